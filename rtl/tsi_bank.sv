@@ -47,7 +47,8 @@ module tsi_bank #(
 
     entry_t                   storage [QUEUE_DEPTH];
     logic [POINTER_WIDTH-1:0] write_pointer;
-    logic [POINTER_WIDTH-1:0] read_pointer;
+    logic [QUEUE_DEPTH-1:0]   read_select;
+    entry_t                   head_entry;
     logic [COUNT_WIDTH-1:0]   count;
     logic [COUNT_WIDTH-1:0]   count_next;
     logic                     push;
@@ -92,19 +93,19 @@ module tsi_bank #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= '0;
-            read_pointer <= '0;
+            read_select <= QUEUE_DEPTH'(1);
             count <= '0;
             push_ready <= 1'b1;
         end else begin
             if (flush) begin
                 write_pointer <= '0;
-                read_pointer <= '0;
+                read_select <= QUEUE_DEPTH'(1);
             end else begin
                 if (push) begin
                     write_pointer <= write_pointer == POINTER_WIDTH'(QUEUE_DEPTH - 1) ? '0 : write_pointer + 1'b1;
                 end
                 if (issue) begin
-                    read_pointer <= read_pointer == POINTER_WIDTH'(QUEUE_DEPTH - 1) ? '0 : read_pointer + 1'b1;
+                    read_select <= {read_select[QUEUE_DEPTH-2:0], read_select[QUEUE_DEPTH-1]};
                 end
             end
             count <= count_next;
@@ -116,6 +117,16 @@ module tsi_bank #(
     always_ff @(posedge clk) begin
         if (push) begin
             storage[write_pointer] <= push_entry;
+        end
+    end
+
+    // Select the head entry
+    // The read pointer is one-hot, which turns the 72-way multiplexer into an
+    // AND-OR tree without a decoder in front of it.
+    always_comb begin
+        head_entry = '0;
+        for (int index = 0; index < QUEUE_DEPTH; index++) begin
+            head_entry |= storage[index] & {$bits(entry_t){read_select[index]}};
         end
     end
 
@@ -137,7 +148,7 @@ module tsi_bank #(
     end
 
     always_ff @(posedge clk) begin
-        issue_entry <= storage[read_pointer];
+        issue_entry <= head_entry;
         read_entry <= issue_entry;
         merge_entry <= read_entry;
         read_word <= sram_read_data;
@@ -191,6 +202,7 @@ module tsi_bank #(
             assert (!(egress_clear_select && merge_valid));
             assert (!(egress_read_select && issue_valid));
             assert (!(push && count == COUNT_WIDTH'(QUEUE_DEPTH) && !issue));
+            assert (read_select != '0 && (read_select & (read_select - 1'b1)) == '0);
         end
     end
 
