@@ -169,7 +169,10 @@ A clear never meets an engine write to the same page, because the engine writes
 the page that the egress does not read.
 
 Queue ready is registered from a free-entry count that covers the dispatcher's
-pipeline, so no combinational ready crosses the die. The queues follow the
+pipeline, so no combinational ready crosses the die. The queue's read pointer
+is one-hot, with one register bit for each entry, so the 72-way read
+multiplexer is an AND-OR tree without a decoder. With a binary pointer the
+decode's buffer trees set the worst setup paths of the block (run r06). The queues follow the
 valid/ready contract of the reference document "Ready/valid and one-entry
 elastic buffer".
 

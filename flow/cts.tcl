@@ -337,6 +337,40 @@ set tree_nets [concat [lmap net [dict values $group_nets] { $net getName }] [[[$
 clock_tree_synthesis -clk_nets $tree_nets -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 500 -apply_ndr none
+
+# Split the clock nets that the tree builder leaves over the library's fanout
+# limit of 8. Where a tree's top levels span less than the buffer distance,
+# its root drives every buffer of a lower level at once. The loads are
+# halved along the wider side of their outline until each part has at most
+# eight, and each part gets a buffer at its centroid.
+proc split_loads {iterms} {
+  if {[llength $iterms] <= 8} {
+    return [list $iterms]
+  }
+  set points [lmap iterm $iterms { lassign [$iterm getAvgXY] found x y; list $x $y $iterm }]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lmap point [lsort -integer -index $axis $points] { lindex $point 2 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$half - 1}]]] [split_loads [lrange $sorted $half end]]]
+}
+set split_count 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {![string match clknet_* [$net getName]] || $driver eq "NULL" || [llength [sinks $net]] <= 8} {
+    continue
+  }
+  set parts [split_loads [sinks $net]]
+  foreach part $parts {
+    lassign [centroid $part] x y
+    set name clock_split_$split_count
+    incr split_count
+    insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins [lmap iterm $part { pin_name $iterm }] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  }
+  puts [format "flow: %s split into %d parts of at most 8 loads" [$net getName] [llength $parts]]
+}
 detailed_placement
 
 # Return the pin that drives a net

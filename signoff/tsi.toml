@@ -98,10 +98,10 @@ reason = "the response word is held while the acknowledge is high, and the ring 
 # Scan outputs outside shift
 [[crossing]]
 scheme = "other"
-from = ["u_reset_sync_ring.stages"]
+from = ["u_ring.*", "u_reset_sync_ring.*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "in the functional mode a scan output only follows the last flop of its chain, which may be a ring flop, and nothing outside samples it"
+reason = "in the functional mode a scan output only follows the last flop of its chain, which may be any ring flop since chains are stitched by placement, and nothing outside samples it"
 
 # Feed points where the chip's TopMetal2 straps cross the TopMetal1 pins,
 # written by signoff/feed_points.py
