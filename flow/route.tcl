@@ -2,7 +2,7 @@
 
 source flow/open.tcl
 source flow/report.tcl
-open_design build/flow/4_cts.odb
+open_design build/flow/4_1_balance.odb
 set block [ord::get_db_block]
 set reports build/flow/reports
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -21,12 +21,14 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
 
 # Repair slew and capacitance on the global routes. Nets between the west
-# deck's channels detour around the SRAM column, so they are longer here
-# than placement saw.
+# deck's channels detour around the SRAM column, and detailed routing makes
+# some nets longer still, so the margins are wide. All repair is done here,
+# because an incremental detailed route after routing also re-routes the
+# clock trunk's neighbours and left trunk nets open.
 estimate_parasitics -global_routing
 report_corners "global route"
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 30
 detailed_placement
 global_route -end_incremental
 
@@ -34,14 +36,16 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 report_corners "global route, design repaired"
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.05 -allow_setup_violations
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_corners "global route, timing repaired"
 report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3 > $reports/route_global_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_global_drv.rpt
+report_clock_tree $reports/route_global_clock.txt
 
 # Add diodes where a net breaks the antenna ratio
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
