@@ -232,6 +232,44 @@ foreach iterm $ungated {
   set quadrant [expr {[um $y] < $tap_y ? "south" : "north"}][expr {[um $x] < $tap_x ? "west" : "east"}]
   dict lappend free_groups free_$quadrant $iterm
 }
+# Halve a quadrant whose flops spread over more than 400 um, at the median
+# along whichever axis leaves the halves more compact. A quadrant's flops
+# can lie in two bands with nothing at their centroid, and one tree over
+# both reached some leaves through a buffer in the far band, 0.7 ns apart.
+proc scatter {points} {
+  set count [llength $points]
+  set mean_x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double($count)}]
+  set mean_y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / double($count)}]
+  set total 0.0
+  foreach point $points {
+    set total [expr {$total + ([lindex $point 0] - $mean_x) ** 2 + ([lindex $point 1] - $mean_y) ** 2}]
+  }
+  return $total
+}
+foreach group [dict keys $free_groups] {
+  set iterms [dict get $free_groups $group]
+  set points [lmap iterm $iterms { lassign [$iterm getAvgXY] found x y; list [um $x] [um $y] $iterm }]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= 400.0} {
+    continue
+  }
+  set half [expr {[llength $points] / 2}]
+  set best ""
+  foreach axis {0 1} {
+    set sorted [lsort -real -index $axis $points]
+    set first [lrange $sorted 0 [expr {$half - 1}]]
+    set second [lrange $sorted $half end]
+    set total [expr {[scatter $first] + [scatter $second]}]
+    if {$best eq "" || $total < $best} {
+      set best $total
+      set halves [list $first $second]
+    }
+  }
+  set free_groups [dict remove $free_groups $group]
+  dict set free_groups ${group}_0 [lmap point [lindex $halves 0] { lindex $point 2 }]
+  dict set free_groups ${group}_1 [lmap point [lindex $halves 1] { lindex $point 2 }]
+}
 dict for {group iterms} $free_groups {
   dict set targets $group [centroid $iterms]
   dict set group_sinks $group $iterms
@@ -371,6 +409,37 @@ foreach net [$block getNets] {
   }
   puts [format "flow: %s split into %d parts of at most 8 loads" [$net getName] [llength $parts]]
 }
+
+# Give registers far from their leaf buffer a buffer of their own. The tree
+# builder can leave a register that placement pulled away from its cluster
+# on a buffer hundreds of microns off, where its clock slew breaks the limit.
+set near_count 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {![string match clknet_* [$net getName]] || $driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  foreach iterm [sinks $net] {
+    lassign [$iterm getAvgXY] found x y
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![string match sg13g2_buf_* [$master getName]] && abs($x - $driver_x) + abs($y - $driver_y) > 200 * $dbu} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  foreach part [split_loads $far] {
+    lassign [centroid $part] x y
+    set name clock_near_$near_count
+    incr near_count
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [lmap iterm $part { pin_name $iterm }] \
+      -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  }
+}
+puts "flow: $near_count buffers for registers over 200 um from their leaf buffer"
 detailed_placement
 
 # Return the pin that drives a net

@@ -14,8 +14,21 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef build/flow/$stage.spef
-read_spef -corner slow build/flow/$stage.spef
-read_spef -corner fast build/flow/$stage.spef
+
+# Write the corners' copies with the capacitance unit scaled, as sign-off
+# scales its own extraction
+set channel [open build/flow/$stage.spef]
+set text [read $channel]
+close $channel
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $factor PF" scaled]} {
+    error "flow: no *C_UNIT 1 PF line in build/flow/$stage.spef"
+  }
+  set channel [open build/flow/${stage}_$corner.spef w]
+  puts -nonewline $channel $scaled
+  close $channel
+  read_spef -corner $corner build/flow/${stage}_$corner.spef
+}
 
 # Report timing at both corners and the clock tree
 report_corners "$stage extracted"

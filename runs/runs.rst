@@ -72,3 +72,12 @@ estimated from placement.
      - 0
      - 14 (5 opens)
      - 1,998,425 (59%)
+   * - r07 repair at global route
+     - ab01a64
+     - full sign-off run
+     - -0.300
+     - -1.326
+     - -0.113
+     - 0
+     - 0
+     - 2,022,701 (60.2%)

@@ -79,6 +79,15 @@ to = ["u_reset_sync_ring.stages"]
 modes = ["func"]
 reason = "the ring reset is asserted at once and released after two ring edges"
 
+# Scan outputs outside shift, ahead of the bridge entries that would
+# otherwise take a chain ending on a bridge register
+[[crossing]]
+scheme = "other"
+from = ["u_ring.*", "u_reset_sync_ring.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "in the functional mode a scan output only follows the last flop of its chain, which may be any ring flop since chains are stitched by placement, and nothing outside samples it"
+
 # Ring-to-core bridge
 [[crossing]]
 scheme = "synchroniser"
@@ -94,14 +103,6 @@ reason = "the request word is held while the request is high, and the core loads
 scheme = "qualified"
 from = ["u_table_port.bridge_rdata"]
 reason = "the response word is held while the acknowledge is high, and the ring node loads it only after its synchronized acknowledge"
-
-# Scan outputs outside shift
-[[crossing]]
-scheme = "other"
-from = ["u_ring.*", "u_reset_sync_ring.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "in the functional mode a scan output only follows the last flop of its chain, which may be any ring flop since chains are stitched by placement, and nothing outside samples it"
 
 # Feed points where the chip's TopMetal2 straps cross the TopMetal1 pins,
 # written by signoff/feed_points.py
