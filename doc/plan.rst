@@ -375,7 +375,9 @@ the tap, balanced branches reach the six gates at their regions' centroids.
 Trunk wires use Metal4 and Metal5 at double width and spacing. The SRAM clock
 pins hang from the ungated part of the trunk, 0.15 ns ahead of the flops, which
 helps the SRAM read paths and the SRAM input hold. Ungated flops are balanced to
-the same latency as gated ones.
+the same latency as gated ones. They are grouped by quadrant around the tap,
+and a quadrant whose flops spread over more than 400 um is halved, so that
+each group has a compact tree of its own and its branch from the trunk.
 
 The specification limits the insertion delay to 2.7 ns at every flop and SRAM
 clock pin, read at the slow corner with OCV. With the 5% late derate this leaves

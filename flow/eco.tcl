@@ -86,10 +86,12 @@ foreach inst [$block getInsts] {
 }
 puts "flow: $sram_buffers SRAM outputs buffered beside their pins"
 
-# Repair setup, then hold. The SRAM data pins need up to 1.03 ns of hold at
-# the slow corner, and the extracted clock differs from the global route's
-# estimate by enough to leave some of them short.
-repair_timing -setup -setup_margin 0.05
+# Repair setup by sizing alone, then hold. Buffering here stops with
+# RSZ-0074, since the routed nets have no global route to rebuffer along.
+# The SRAM data pins need up to 1.03 ns of hold at the slow corner, and the
+# extracted clock differs from the global route's estimate by enough to
+# leave some of them short.
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -allow_setup_violations
 detailed_placement
 check_placement -verbose
