@@ -86,12 +86,8 @@ $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/extract.tcl flow/report.tcl flow/open
 	@set -o pipefail; EXTRACT_STAGE=$* /usr/bin/time -f "flow: extract $* took %e s, %M kB" \
 	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/extract_$*.log
 
-# Hold ECO on the extracted routes
-$(FLOW_DIR)/5_2_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/eco.tcl flow/report.tcl flow/open.tcl $(CONSTRAINTS)
-	$(call stage,eco)
-
 # Fill and write the final views
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_2_eco.odb flow/final.tcl flow/open.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/final.tcl flow/open.tcl $(CONSTRAINTS)
 	$(call stage,final)
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb

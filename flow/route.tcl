@@ -22,22 +22,147 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/route_c
 
 # Repair slew and capacitance on the global routes. Nets between the west
 # deck's channels detour around the SRAM column, and detailed routing makes
-# some nets longer still, so the margins are wide. All repair is done here,
-# because an incremental detailed route after routing also re-routes the
-# clock trunk's neighbours and left trunk nets open.
+# some nets longer still, so the margins are wide. Every SRAM pin with a far
+# driver or load first gets a buffer beside it, since the SRAMs' own limits
+# (0.6 ns of input slew, 64 fF of output load) are tighter than the cells'.
+# All repair is done here, because an incremental detailed route after
+# routing also re-routes the clock trunk's neighbours and left trunk nets
+# open (r06, r08).
 estimate_parasitics -global_routing
 report_corners "global route"
 global_route -start_incremental
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# Return a free point in um, stepping from a pin toward some others until
+# clear of every SRAM by 10 um
+proc free_point {iterm others} {
+  global dbu core macro_boxes
+  lassign [$iterm getAvgXY] found x y
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach other $others {
+    lassign [$other getAvgXY] found other_x other_y
+    set sum_x [expr {$sum_x + $other_x}]
+    set sum_y [expr {$sum_y + $other_y}]
+  }
+  set target_x [expr {$sum_x / [llength $others]}]
+  set target_y [expr {$sum_y / [llength $others]}]
+  set length [expr {max(1.0, hypot($target_x - $x, $target_y - $y))}]
+  set margin [expr {10 * $dbu}]
+  for {set step 1} {$step <= 60} {incr step} {
+    set distance [expr {min($length, 5.0 * $dbu * $step)}]
+    set point_x [expr {$x + ($target_x - $x) * $distance / $length}]
+    set point_y [expr {$y + ($target_y - $y) * $distance / $length}]
+    set clear [expr {$point_x > [$core xMin] + $margin && $point_x < [$core xMax] - $margin &&
+                     $point_y > [$core yMin] + $margin && $point_y < [$core yMax] - $margin}]
+    foreach box $macro_boxes {
+      lassign $box x1 y1 x2 y2
+      if {$point_x > $x1 - $margin && $point_x < $x2 + $margin && $point_y > $y1 - $margin && $point_y < $y2 + $margin} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      return [list [expr {$point_x / $dbu}] [expr {$point_y / $dbu}]]
+    }
+  }
+  return ""
+}
+
+# Legalize once first, which sets up the placer that insert_buffer calls on
+# (it stops with signal 8 in pointOffMacro otherwise)
+detailed_placement
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [string match *CLK [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set farthest 0
+    set others {}
+    foreach other [$net getITerms] {
+      if {$other ne $iterm} {
+        lassign [$other getAvgXY] found x y
+        set farthest [expr {max($farthest, abs($x - $pin_x) + abs($y - $pin_y))}]
+        lappend others $other
+        if {[string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+          set farthest 0
+          break
+        }
+      }
+    }
+    if {$farthest < 200 * $dbu || [llength $others] == 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set location [free_point $iterm $others]
+    if {$location eq ""} {
+      continue
+    }
+    set name sram_pin_$sram_buffers
+    incr sram_buffers
+    if {[$iterm isOutputSignal]} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [$net getName] -load_pins [lmap other $others { pin_name $other }] \
+        -location $location -buffer_name $name -net_name ${name}_net
+    } elseif {[$iterm isInputSignal]} {
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [pin_name $iterm]] -location $location \
+        -buffer_name $name -net_name ${name}_net
+    }
+  }
+}
+puts "flow: $sram_buffers SRAM pins buffered beside the pin"
 repair_design -slew_margin 20 -cap_margin 30
 detailed_placement
 global_route -end_incremental
 
-# Repair setup, then hold at both corners
+# Repair setup, then hold at both corners. The setup margin covers the
+# 0.3 ns that the extracted routes lost against the global routes (r08).
 estimate_parasitics -global_routing
 report_corners "global route, design repaired"
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
+
+# Mend the hold checks that the repair leaves with a delay cell in front of
+# each pin that has a nanosecond of setup slack to spare. The repair gives
+# up on some scan inputs between regions (RSZ-0064), and detailed routing
+# moved hold by up to 0.07 ns (r08), which the margin of 0.1 ns covers.
+set mended 0
+for {set round 0} {$round < 2} {incr round} {
+  set short {}
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.1] {
+      dict set short [get_full_name [$path pin]] 1
+    }
+  }
+  set chosen {}
+  foreach name [dict keys $short] {
+    set setup_paths [find_timing_paths -corner slow -path_delay max -to [get_pins $name]]
+    if {[llength $setup_paths] == 0 || [[lindex $setup_paths 0] slack] >= 1e-9} {
+      lappend chosen $name
+    }
+  }
+  foreach name $chosen {
+    set pin [get_pins $name]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set cell hold_mend_$mended
+    incr mended
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $name] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $cell -net_name ${cell}_net
+  }
+}
+puts "flow: $mended delay cells put in front of pins short of hold"
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

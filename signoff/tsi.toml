@@ -83,7 +83,7 @@ reason = "the ring reset is asserted at once and released after two ring edges"
 # otherwise take a chain ending on a bridge register
 [[crossing]]
 scheme = "other"
-from = ["u_ring.*", "u_reset_sync_ring.*"]
+from = ["u_ring.*"]
 to = ["scan_out"]
 modes = ["func"]
 reason = "in the functional mode a scan output only follows the last flop of its chain, which may be any ring flop since chains are stitched by placement, and nothing outside samples it"
