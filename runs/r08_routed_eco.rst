@@ -36,6 +36,12 @@ flow built at commit 9eabafb.
    * - SRAM output load (limit 64 fF)
      - 67.2 fF
      - 66.5 fF at ``u_bank_2`` ``B_DOUT[21]``
+   * - DRC
+     - clean
+     - 16 markers (M4.d 10, M5.d 6) at the open ends
+   * - Power, IR drop
+     - 14.5 mW, 0.113%
+     - 14.1 mW, 0.130%
 
 The flow's own figures on the routed database before the ECO, with the
 scaled capacitance, were -0.183 ns of setup slack on two table port

@@ -81,3 +81,21 @@ estimated from placement.
      - 0
      - 0
      - 2,022,701 (60.2%)
+   * - r08 routed ECO
+     - 9eabafb
+     - full sign-off run
+     - 0.134
+     - 0.000
+     - -0.052
+     - 0
+     - 16 (8 opens)
+     - 2,030,622 (60.4%)
+   * - r09 recorded
+     - 4b4d7fc
+     - full sign-off run, recorded
+     - 0.290
+     - 0.000
+     - -0.024
+     - 0
+     - 0
+     - 2,033,164 (60.5%)

@@ -10,35 +10,35 @@ clock trunk and six regional clock gates.
 
 ![Routed layout](runs/layout.png)
 
-The design is **not signed off**. It has been taken to a routed database and a
-GDS. The last full sign-off run (r06, commit f20c26c) passed 23 checks. It
-failed routing, parasitics, DRC and LVS on five clock trunk nets that the final
-repair stage leaves open, setup slack (-0.710 ns on four endpoints) and
-electrical limits.
-The earlier run r05, on the database before that stage, had clean routing, DRC
-and LVS. Each miss stands in `signoff/pending` with its figure.
+The design is **not signed off**. The last full sign-off run (r09, commit
+4b4d7fc, recorded in `runs/signoff.csv`) passed 27 checks, DRC, LVS, routing,
+electrical limits, setup, power and IR drop among them. It missed hold at the
+fast corner by 0.024 ns on six scan inputs where a chain passes from the
+egress region into a bank region. The project's clock script missed the
+gates' clock pin spread (268 ps against 150 ps). Both misses are described
+under Status, and the sign-off miss also stands in `signoff/pending`.
 
 ## Targets and results
 
 Figures at the slow corner (1.08 V, 125 C) with 5% OCV on the extracted final
-database, from `signoff run` and the project's own checks in run r06 unless the
-row says otherwise.
+database, from `signoff run` and the project's own checks in run r09 at commit
+4b4d7fc unless the row says otherwise.
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup | 115 MHz (8.6956 ns) | -0.710 ns on 4 endpoints (bank queue read multiplexer) | r06, f20c26c |
-| Hold, every corner and mode | 0 ns | met | r06, f20c26c |
-| clk_core insertion delay | 2.7 ns | 2.468 ns | r06, f20c26c, clock script |
-| clk_core skew | 0.6 ns | 0.597 ns | r06, f20c26c, clock script |
-| Regional gate clock pin spread | 150 ps | 116 ps | r06, f20c26c, clock script |
-| clk_core flops behind the six gates | at least 85% | 91.0% (6,416 of 7,051) | r06, f20c26c, clock script |
-| Static IR drop per rail | 3% | 0.113% at the strap crossings | r06, f20c26c |
-| Any map's scatter time | 10,000 cycles | 5,884 cycles (front-loaded bursts, worst map) | testbench, b025c78 |
-| Latency beyond two frames | 8 cycles | 6 cycles | testbench, b025c78 |
-| Cells | about 30,000 | 29,834 at synthesis, buffers and ties aside | r01, 2b8d06b |
-| Starting utilization | 52% | 51.8% | r02, 025117e |
-| Aspect ratio | 1.5:1 | 2,245.44 x 1,496.88 um core | r02, 025117e |
-| DRC, LVS | no marker | clean in r05; in r06 both show the five open trunk nets (14 minimum-area markers, 5 opens) | r05 (route stage before f20c26c), r06, f20c26c |
+| clk_core setup | 115 MHz (8.6956 ns) | +0.290 ns | r09, 4b4d7fc |
+| Hold, every corner and mode | 0 ns | -0.024 ns at the fast corner, 6 scan inputs (both modes); met elsewhere | r09, 4b4d7fc |
+| clk_core insertion delay | 2.7 ns | 2.517 ns | r09, 4b4d7fc, clock script |
+| clk_core skew | 0.6 ns | 0.512 ns | r09, 4b4d7fc, clock script |
+| Regional gate clock pin spread | 150 ps | 268 ps (missed, `u_gate_bank2` at 1.257 ns) | r09, 4b4d7fc, clock script |
+| clk_core flops behind the six gates | at least 85% | 91.3% (6,676 of 7,311) | r09, 4b4d7fc, clock script |
+| Static IR drop per rail | 3% | 0.142% (1.71 mV) at the strap crossings | r09, 4b4d7fc |
+| Any map's scatter time | 10,000 cycles | 5,884 cycles (front-loaded bursts, worst map) | r09, 4b4d7fc, testbench |
+| Latency beyond two frames | 8 cycles | 6 cycles | r09, 4b4d7fc, testbench |
+| Cells | about 30,000 | 29,489 at synthesis, buffers and ties aside | r09, 4b4d7fc |
+| Starting utilization | 52% | 51.95% | r09, 4b4d7fc, utilization script |
+| Aspect ratio | 1.5:1 | 2,245.44 x 1,496.88 um core | r09, 4b4d7fc |
+| DRC, LVS | no marker | clean | r09, 4b4d7fc |
 
 ## Using it
 
@@ -51,7 +51,7 @@ IHP SG13G2 PDK under `$PDK_ROOT`.
 |---|---|
 | `make ci` | The test command: unit benches, testbench with mutants, flow through global placement with its floorplan and scan check, early sign-off |
 | `make place` | Synthesis, floorplan, scan flops, power grid, placement and scan chains into `build/flow/` |
-| `make final` | Clock tree, routing and the GDS |
+| `make final` | Clock tree, clock balance on global routes, routing with all repair ahead of detailed routing, fill and the GDS |
 | `make signoff` | Every stage to GDS, `signoff run`, then the project's own checks |
 | `make check-place` | Holds the placed database to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
@@ -65,23 +65,37 @@ IHP SG13G2 PDK under `$PDK_ROOT`.
 - `doc/plan.rst`: the plan, with floorplan, clocking, budgets and their derivation.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for the chip integrator.
+- `doc/trunk_plan.rst`: the clock trunk's measured latencies at each gate, written by `make trunk-plan` (run r09).
 - `runs/runs.rst`: the table of runs, with a record of each run that decided something.
 
 ## Status
 
-Closed: full RTL, reference model, testbench (12 runs, coverage 98.5% of lines,
-mutants 26 of 30 and 16 of 20 in control logic), constraints for modes func and
-shift, the flow to GDS with the planned clock trunk and gates, and the project's
-own checks (clock tree, clock slew, scan shift, four-state reset, TopMetal2,
-utilization), each seen to fail on a bad input (`make signoff-scripts-bad`).
+RTL freeze is declared at commit d56da0a, which made the bank queue's read
+pointer one-hot after r06. Later RTL changes need a reason from a report, a
+review or a failing test.
 
-Open, each in `signoff/pending`: five clock trunk nets that the final stage's
-incremental re-route leaves open, setup on the bank queues' read multiplexers,
-slew at two slot table data pins, one bank read-data load, the fanout of two
-leaf clock buffers, and the first recorded run. RTL freeze has not been
-declared: the setup misses may call for a change to the queue's read path.
+Closed: full RTL, reference model, testbench (12 runs, coverage 98.6% of
+lines and 98.7% of branches, mutants 27 of 30 and 16 of 20 in control logic),
+constraints for modes func and shift, the flow to GDS with the planned clock
+trunk and gates, and the project's own checks (clock tree, clock slew, scan
+shift, four-state reset, TopMetal2, utilization), each seen to fail on a bad
+input (`make signoff-scripts-bad`). Coverage, mutants and the testbench run in
+CI.
 
-r05 ran on a copy of the route stage's database in which 32 clock buffers had
-been renamed by a script, since the clock stage then gave them their nets'
-names, which Yosys and Verilator refuse. The committed clock stage names them
-apart, and r06 ran on the database that the committed flow builds.
+Open:
+
+- Hold at the fast corner, -0.024 ns on six scan inputs between the egress
+  and bank regions (`signoff/pending`). The route stage repairs hold on the
+  global routes, and the skew between those regions moved by about 0.12 ns
+  on the extracted routes.
+- The gates' clock pin spread, 268 ps against 150 ps, from a 2 mm detour of
+  `u_gate_bank2`'s branch round the east deck. This is a target of the
+  project's clock script, which fails on it, and not a sign-off check.
+- The locked limits plan 60,000 cells where the specification says about
+  30,000 (`limits_cells` in `signoff/pending`). Nothing fails on it.
+
+An incremental detailed route on the routed database re-routes the
+neighbours of the nets it is given, clock trunk segments with their
+non-default rule among them, and left trunk nets open twice (r06, r08). The
+flow therefore does all repair before detailed routing and routes nothing
+again afterwards.
