@@ -57,3 +57,12 @@ branch, which carries the trunk's double width and spacing, about 2 mm round
 the east deck instead of across it. The other five project scripts passed
 (clock slew, scan shift through all eight chains, four-state reset,
 TopMetal2, starting utilization 51.95%).
+
+Two changes were tried on r09's database afterwards, each through the route
+stage only, and neither was kept. Leaving the branches after the tap at the
+default rule, with the trunk alone at double width and spacing, made
+``u_gate_bank2`` later still at global route (1.362 ns, a spread of 330 ps).
+A delay cell in front of each of the 38 scan inputs more than 150 um from
+their driver left the fast corner's hold at -0.043 ns after extraction, now
+on scan inputs inside bank 2's region, whose late gate sets their capture
+clock. Both point at the bank 2 branch's route as the cause to fix next.
