@@ -58,11 +58,18 @@ the east deck instead of across it. The other five project scripts passed
 (clock slew, scan shift through all eight chains, four-state reset,
 TopMetal2, starting utilization 51.95%).
 
-Two changes were tried on r09's database afterwards, each through the route
+Two changes were tried on r09's database afterwards (r09a and r09b in the
+table of runs), each through the route
 stage only, and neither was kept. Leaving the branches after the tap at the
 default rule, with the trunk alone at double width and spacing, made
 ``u_gate_bank2`` later still at global route (1.362 ns, a spread of 330 ps).
 A delay cell in front of each of the 38 scan inputs more than 150 um from
 their driver left the fast corner's hold at -0.043 ns after extraction, now
 on scan inputs inside bank 2's region, whose late gate sets their capture
-clock. Both point at the bank 2 branch's route as the cause to fix next.
+clock. The flow's extraction of r09b read::
+
+    u_bank_queue_2.storage[19][15]$_DFFE_PP_/SCD  1.140  1.096  -0.043 (VIOLATED)
+    u_bank_queue_1.read_word[2]$_DFF_P_/SCD       1.032  1.006  -0.027 (VIOLATED)
+
+Both point at the bank 2 branch's route as the cause to fix next. Neither
+variant went through sign-off.

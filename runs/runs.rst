@@ -99,3 +99,21 @@ estimated from placement.
      - 0
      - 0
      - 2,033,164 (60.5%)
+   * - r09a branches at the default rule (not kept)
+     - 4b4d7fc with the branches' rule removed in the clock stage
+     - global route
+     - 0.234
+     - 0.000
+     - 0.100
+     - 0
+     - 
+     - 
+   * - r09b delay on long scan hops (not kept)
+     - 4b4d7fc with 38 delay cells in the route stage
+     - detailed route, extracted
+     - 0.428
+     - 0.000
+     - -0.043
+     - 0
+     - 
+     - 

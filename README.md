@@ -75,7 +75,8 @@ pointer one-hot after r06. Later RTL changes need a reason from a report, a
 review or a failing test.
 
 Closed: full RTL, reference model, testbench (12 runs, coverage 98.6% of
-lines and 98.7% of branches, mutants 27 of 30 and 16 of 20 in control logic),
+lines and 98.7% of branches, mutants 27 of 30 and 16 of 20 in control logic,
+all in r09 at 4b4d7fc),
 constraints for modes func and shift, the flow to GDS with the planned clock
 trunk and gates, and the project's own checks (clock tree, clock slew, scan
 shift, four-state reset, TopMetal2, utilization), each seen to fail on a bad
