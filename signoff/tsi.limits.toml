@@ -59,3 +59,10 @@ max = 10000
 [[goal]]
 figure = "bench_max_egress_extra_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: core 2,245.44 x 1,496.88 um (1.5:1, 52 %
+# starting utilization) inside a die of 2,255.04 x 1,504.44 um
+[[goal]]
+figure = "die_area_um2"
+min = 3392000
+max = 3393000
