@@ -1,98 +1,178 @@
 Lebrija-TSI integration notes
 =============================
 
-Lebrija-TSI is delivered as one hard block, ``tsi``, about 2,255 um wide and
-1,504 um high (the LEF gives the exact outline). It uses Metal1 to TopMetal1 and
-draws nothing on TopMetal2, which stays with the chip. The ports and registers
-are specified in "Lebrija-TSI interface", and the block's own budgets in
-"Lebrija-TSI plan".
+Lebrija-TSI is delivered as one hard block, ``tsi``, that you place once on the
+chip. Its signals are routed on Metal1 to Metal5, and its supply grid uses
+Metal5 and TopMetal1. Nothing is drawn on TopMetal2, which stays with the chip
+and carries the straps that feed the block. The ports and registers are
+specified in "Lebrija-TSI interface", and the floorplan, clocking and budgets
+in "Lebrija-TSI plan".
+
+The figures below are from run r09 (commit 4b4d7fc), the last full sign-off
+run, which is not signed off. Its misses are listed under "Open items and
+estimates". The tables that are read from the layout or from the sign-off
+report are written by ``make integration-tables`` and are regenerated for every
+released database. Each of them names the run it was read from.
+
+Outline and pins
+----------------
+
+The die is 2,255.04 x 1,504.44 um, and the core is 2,245.44 x 1,496.88 um,
+inset by 4.80 um on the west and east and by 3.78 um on the south and north.
+Every position in these notes is in um from the lower left corner of the die,
+with the block in R0. The strap plan below assumes R0 or a mirror of it, in
+which the block's TopMetal1 supply pins run north to south.
+
+The ingress port is on the west edge, the egress port on the east edge and the
+configuration ring on the north edge. The clocks, the core reset and the test
+ports are on the south edge, with ``clk_core`` at the southwest corner. Place
+the chip's network-timed clock unit beside that corner and keep its connection
+to the pin short and outside the outline. Every signal pin is a rectangle that
+touches the die edge, on Metal2 on the north and south edges and on Metal3 on
+the west and east edges.
+
+The block was timed with every input driven by ``sg13g2_buf_2`` and with
+20 fF on every output. Drive each input at least that strongly and keep the
+load of each output below 20 fF.
+
+.. include:: pins.rst
 
 Supply
 ------
 
-The block has one supply net and one ground net, ``VDD`` and ``VSS``. The SRAMs'
+The block has one supply net, ``VDD``, and one ground net, ``VSS``. The SRAMs'
 array supply is joined to ``VDD`` inside the block. The supply pins are the
-block's TopMetal1 straps, which run north to south over the whole height,
-alternating between ``VDD`` and ``VSS``. Their positions and widths are in the
-LEF.
-
-You supply the block by running TopMetal2 straps east to west across it, so
-that each strap crosses every TopMetal1 pin, and by dropping a TopVia2 array
-wherever a strap meets a pin of its own net. Fill the whole overlap with cuts
-(0.9 um cuts at 1.06 um spacing, 0.5 um enclosure on both metals).
+TopMetal1 straps of the block's grid, which run over the whole height of the
+core and alternate between the two nets (see the supply pin table above).
 
 Strap plan
 ^^^^^^^^^^
 
-Use 10 um straps, alternating ``VDD`` and ``VSS`` every 75 um, so that each net
-has one strap every 150 um. That is ten straps of each net, spread evenly over
-the height of the block. Feed every strap from the chip grid at both the west
+Feed the block with TopMetal2 straps that run east to west over its whole
+width, so that each strap crosses every TopMetal1 pin:
+
+.. list-table:: TopMetal2 straps over the block
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - ``VDD``
+     - ``VSS``
+   * - Width
+     - 10 um
+     - 10 um
+   * - Centre lines, y (um)
+     - 37.5 + 150 k, k = 0 to 9
+     - 112.5 + 150 k, k = 0 to 9
+   * - Pitch of one net
+     - 150 um
+     - 150 um
+   * - Crossings with pins of the same net
+     - 250
+     - 250
+
+The straps of the two nets alternate every 75 um. Drop a TopVia2 array
+wherever a strap crosses a pin of its own net, and fill the whole overlap with
+cuts. A crossing of a 4 um pin holds two by five cuts of 0.9 um at 1.06 um
+spacing, with 0.5 um enclosure on both metals ("SG13G2 Layout Rules",
+section 5.24, TopVia2). Feed every strap from the chip grid at both the west
 and the east edge of the block.
 
-The specification allows 3% of static drop per rail, from the chip's supply to
-the cells, and the drops of the two levels add. The plan shares it as follows,
-at the 1.2 V of the typical corner, where sign-off reads the drop:
+The block's drop analysis was fed at exactly these crossings, as an ideal
+supply at the centre of each one. ``signoff/feed_points.py`` writes them into
+the sign-off configuration. If you move the straps or change their pitch, the
+block's drop figure no longer holds, so the feed points must be written again
+and the drop analysis rerun.
 
-.. list-table::
+Spacing on TopMetal2
+^^^^^^^^^^^^^^^^^^^^
+
+Rule TM2.bR ("SG13G2 Layout Rules", section 5.25, TopMetal2) asks for 5.0 um
+between TopMetal2 lines where at least one line is wider than 5.0 um and the
+two run side by side for more than 50 um. It is not checked inside IND
+regions. Every strap of this plan is 10 um wide, so anything that you draw on
+TopMetal2 over the block, such as another strap, a ring or a signal route, must
+keep 5 um from a strap wherever it runs beside it for more than 50 um. The
+straps of the plan are 65 um apart. Keep each strap at most 30 um wide, the
+widest line that needs no slits (section 7.3, rule Slt.c).
+
+The block draws nothing on TopMetal2, so only your DRC of the assembled layout
+can find a TM2.bR violation. The kit's KLayout deck runs TM2.bR among its
+recommended rules, which ``--no_recommended`` and the precheck mode leave out.
+The deck also measures the rule with shielding, and a shielded measurement
+misses two wide lines that face each other closer than 5 um. Check your strap
+drawing for that case as well. The project's own TopMetal2 check
+(``flow/checks/topmetal2.py``) measures without shielding and fails on that
+case.
+
+Static drop
+^^^^^^^^^^^
+
+The specification allows 3% of static drop per rail, from the chip's supply to
+the cells, and in a hierarchy the levels share it, because their drops add.
+The plan shares it as follows, at the 1.2 V of the typical corner, where
+sign-off reads the drop:
+
+.. list-table:: Static drop budget per rail
    :header-rows: 1
    :widths: 60 20 20
 
    * - Share
-     - %
-     - mV
+     - Drop (%)
+     - Drop (mV)
    * - Block, from the strap crossings to the cell rails
      - 1.5
      - 18
    * - TopMetal2 straps over the block
      - 0.25
      - 3
-   * - Rest of the chip: pads, package and grid up to the block's edges
+   * - Rest of the chip, from the supply pads to the block's edges
      - 1.25
      - 15
    * - Total
      - 3.0
      - 36
 
-The pitch follows from the share of the straps over the block. Each strap feeds
-a band of height p (the pitch between straps of one net) and carries
-I x p / H, drawn evenly along its length W. With both ends fed, the drop at
-mid-block is::
+The block's share is measured by sign-off, from the feed points to every cell:
+
+.. include:: supply_drop.rst
+
+Sign-off holds each rail to the whole 3%. The block's own share of 1.5% is the
+plan's, and the measured drop is well inside it.
+
+The straps were sized for a planning current of 70 mA a rail, an estimate made
+before layout at a dense scatter with every clock region running:
+
+.. list-table:: Planning current at the typical corner (estimate)
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - mW
+   * - About 6,100 flops and the clock tree, every region clocked (about
+       45 fJ a flop a cycle at 115 MHz)
+     - 32
+   * - SRAMs: a fragment-table read every cycle, slot-table and input-page
+       reads once a word, a read and a write in each bank every cycle (about
+       350 pJ a cycle from the kit's typical Liberty views)
+     - 40
+   * - Other logic
+     - 5
+   * - Total, about 70 mA at 1.2 V
+     - 84
+
+Each strap feeds a band of height p, the pitch between straps of one net, and
+carries I x p / H, drawn evenly along its length W. With both ends fed, the
+drop at mid-block is::
 
     dV = I x p x Rs x W / (8 x H x w)
 
 where I is the current of one rail, H = 1,504 um and W = 2,255 um are the
 block's height and width, w is the strap width, and Rs = 0.0145 ohm per square
-is the kit's TopMetal2 sheet resistance. The block's current is an estimate
-before layout, taken at a dense scatter with every region clocked, at the
-typical corner:
+is TopMetal2's sheet resistance in the kit's technology LEF. With I = 70 mA and
+w = 10 um:
 
-.. list-table:: Current estimate
-   :header-rows: 1
-   :widths: 60 20
-
-   * - Part
-     - mW
-   * - About 6,100 flops and the clock tree, every region clocked (about 45 fJ
-       a flop a cycle from the kit's Liberty and the tree's load, at 115 MHz)
-     - 32
-   * - SRAMs at a dense scatter: a fragment-table read every cycle, slot-table
-       and input-page reads once a word, and a read and a write in each bank
-       every cycle (about 350 pJ a cycle)
-     - 40
-   * - Other logic
-     - 5
-   * - Total, rounded up to a planning figure of 70 mA a rail
-     - 84
-
-The SRAM energies come from the kit's typical Liberty views, and the flop count
-from the plan, so the total is an estimate. The frame average is lower, because
-a scatter takes at most about 5,900 of the 14,375 cycles. The power check of
-sign-off, on the final netlist with the testbench's workload run, gives the
-figure, and its drop check gives the block's own share.
-
-With I = 70 mA, the straps give:
-
-.. list-table::
+.. list-table:: Drop on the straps over the block
    :header-rows: 1
    :widths: 30 20 20 30
 
@@ -115,70 +195,145 @@ With I = 70 mA, the straps give:
 
 The 150 um pitch is the widest round pitch that keeps the straps within their
 0.25%, and it leaves most of the TopMetal2 over the block to the chip. Each
-strap carries about 7 mA, far below the 160 mA that the kit's technology LEF
-allows a 10 um TopMetal2 line. If you can feed the straps from one edge only,
-the drop is four times as high. Use 20 um straps every 75 um of one net in that
-case, which takes about half of the TopMetal2 over the block.
+strap carries about 7 mA, far below the 160 mA that the technology LEF allows a
+10 um TopMetal2 line. The current that sign-off measured on the testbench's
+workload (see above) is a small part of the planning figure. The plan keeps
+70 mA, because the workload is one run and not a bound. If you can feed the
+straps from one edge only, the drop is four times as high. In that case use
+20 um straps, one of each net every 75 um, which take about half of the
+TopMetal2 over the block.
 
-The run along a TopMetal1 pin between two crossings belongs to the block's
-share. A pin segment of length p fed at both ends drops
-I x Rs1 x p\ :sup:`2` / (8 x f x W x H), where Rs1 = 0.021 ohm per square and
-f is the fraction of the block's width that one net's TopMetal1 pins cover.
-With the present grid (4 um pins, one of each net every 90 um, so f = 4.4%) this
-is under 0.03 mV at a 150 um pitch. A crossing of a 4 um pin holds two by five
-cuts and carries about 0.3 mA, so the vias add under 0.1 mV. To keep that run in
-the block's figure, feed the block's drop analysis at the crossing points of
-this plan rather than over the whole pins.
+Clocks
+------
 
-Clock entry
------------
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 18 32 12 12 12
 
-``clk_core`` enters at the southwest corner, on the south edge, beside the
-chip's network-timed clock unit. Place the unit at that corner and keep its
-connection to the pin short, outside the outline. Drive the pin at least as
-strongly as the driving cell that the hand-off SDC gives for it
-(``sg13g2_buf_4``). Inside, the
-root mux and buffer sit in the channel at the corner, and the trunk runs from
-there.
+   * - Clock
+     - Frequency
+     - Source
+     - Mode
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - 115 MHz (8.6956 ns)
+     - the chip's network-timed clock unit
+     - func
+     - 0.261 ns
+     - 0.05 ns
+   * - ``clk_ring``
+     - 25 MHz (40 ns)
+     - the ring's clock, asynchronous to ``clk_core``
+     - func
+     - 1.2 ns
+     - 0.05 ns
+   * - ``clk_scan``
+     - 25 MHz (40 ns)
+     - the chip's test controller
+     - shift
+     - 1.2 ns
+     - 0.05 ns
 
-The block's insertion delay is up to 2.7 ns at the slow corner, and the
-Liberty view includes it in every arc. The input delay of 3.9 ns on ``ing_*``
-and the output delay of 4.3 ns on ``egr_*`` count from the mean clock arrival at
-the block's port registers, not from the ``clk_core`` pin. Clock the line
-framers' output registers and the packetizer's input registers at that mean
-arrival, or their difference comes out of those budgets. The trunk plan among
-the hand-off views gives the latency at each regional gate and the mean
-arrival.
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 40 15 15 15 15
 
-``clk_scan`` comes from the chip's test controller and enters on the south edge
-beside ``clk_core``. It needs no balancing against ``clk_core``, because the
-block aligns its two domains in shift mode itself.
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``ing_data[7:0]``, ``ing_valid``, ``ing_sync``
+     - func
+     - ``clk_core``
+     - 0 to 3.9
+     - 
+   * - ``egr_data[7:0]``, ``egr_valid``, ``egr_sync``
+     - func
+     - ``clk_core``
+     - 
+     - 0 to 4.3
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - func
+     - ``clk_core``
+     - 0 to 3.9
+     - 0 to 4.3
+   * - ``ring_in_data[7:0]``, ``ring_in_marker``
+     - func
+     - ``clk_ring``
+     - 0 to 16
+     - 
+   * - ``ring_out_data[7:0]``, ``ring_out_marker``
+     - func
+     - ``clk_ring``
+     - 
+     - 0 to 16
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``, line and ring ports
+     - shift
+     - ``clk_scan``
+     - 0 to 16
+     - 0 to 16
 
-Ring and scan
--------------
+Every budget counts from the mean arrival of its clock at the block's
+registers, not from the clock pin. The constraints take it from the register
+whose latency is nearest that mean. Seen from the chip, the block's registers
+are clocked at the mean latency of the table below after the edge at the
+block's clock pin. Clock the line framers' output registers, the packetizer's
+input registers and the neighbouring ring nodes at that arrival, or the
+difference comes out of the budgets above. ``clk_ring`` needs no balancing
+against ``clk_core``. ``clk_scan`` needs none either, because in shift mode the
+block takes it into both domains from the core trunk, so that they agree.
 
-The ring ports, ``clk_ring`` and ``rst_ring_n`` are on the north edge. Connect
-``ring_in_data`` and ``ring_in_marker`` to the previous node's outputs and
-``ring_out_data`` and ``ring_out_marker`` to the next node's inputs. The block
-passes every byte one ``clk_ring`` cycle later and answers as node 1, which is
-fixed in the hard block. Each direction has 16 ns at 25 MHz, counted from the
-mean ``clk_ring`` arrival at the block's ring registers.
+.. include:: clock_latency.rst
 
-The scan ports (``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``)
-are on the south edge, in its western part. The block has eight chains of about
-800 flops each (estimate), stitched by placement. Their order is in the hand-off
-netlist. Shift runs on ``clk_scan`` at 25 MHz with ``test_mode`` and ``scan_en``
-high, which forces every clock gate on and disables the SRAMs. Shift is the only
-test mode that the block's sign-off times.
+The registers of a clock are the flops that it reaches in that mode, without
+the SRAM clock pins. The mean is the reference that the port budgets count
+from, and it equals the clock arrival that sign-off reports. The port registers
+are the flops on the paths from and to that clock's ports in the budget table.
+The slow corner is 1.08 V and 125 C with the extracted capacitance scaled by
+1.12, and the fast corner is 1.32 V and -40 C with it scaled by 0.88, as
+sign-off reads them. The typical corner was not timed here.
 
-Reset sequencing
-----------------
+The specification limits the ``clk_core`` insertion delay to 2.7 ns and its
+skew to 0.6 ns at the slow corner. The project's clock script, which reads
+the extracted capacitance unscaled, gave 2.517 ns and 0.512 ns in run r09
+(commit 4b4d7fc). The latest figure in the table is higher because of the
+scaled capacitance, and is still within the limit. "Clock trunk latencies"
+gives the latency at each of the six regional gates and at the SRAM clock
+pins.
 
-Both resets are asynchronous and active low, and each must last at least the
-minimum length given in "Lebrija-TSI interface", section Resets. Keep both
-``clk_core`` and ``clk_ring`` running throughout every reset. During a core
-reset the block forces its clock gates on so that every SRAM enable is cleared
-at a clock edge, and the synchronizers and bridge handshake need edges too.
+Resets
+------
+
+Both resets are asynchronous and active low. Each is synchronized to its own
+clock, asserted at once and released after two edges. Keep ``clk_core`` and
+``clk_ring`` running throughout every reset, because the block clears its SRAM
+enables, synchronizers and bridge handshake at clock edges. The lengths and
+effects below are specified in "Lebrija-TSI interface", section Resets.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 18 68
+
+   * - Reset
+     - Minimum length
+     - A reset of this domain alone
+   * - ``rst_core_n``
+     - 320 ns (8 ``clk_ring`` cycles)
+     - Clears the core state, ``CONTROL``, ``STATUS``, the counters, the write
+       queues and the core half of the ring bridge. The tables keep their
+       contents, and ``scatter_enable`` is cleared. While the reset is asserted
+       the egress holds ``egr_valid`` and ``egr_sync`` low and ``egr_data`` at
+       8'hFF, and the ring node answers every request for the core as not
+       ready. A request that was outstanding is withdrawn, and fetches answer
+       aborted until the next write or read is accepted.
+   * - ``rst_ring_n``
+     - 160 ns (4 ``clk_ring`` cycles)
+     - Clears the ring node and its half of the bridge. A request that the core
+       had already sampled completes exactly once, and one that it had not
+       sampled is not carried out. Ring messages that pass during the reset
+       are lost, and ``ring_out`` is idle (marker 0, data 8'h00).
 
 Bring the block up in this order:
 
@@ -190,57 +345,118 @@ Bring the block up in this order:
 4. Load the slot and fragment entries that the map needs, then set
    ``CONTROL.scatter_enable``.
 
-The first ``ing_sync`` after the core reset ends starts frame 0. ``egr_data``
-stays 8'hFF until the first frame that was received whole and scattered with
-the enable set leaves, two frames after it arrived. A ring request sent just
-after a reset can be answered busy until the core has taken the bridge back to
-idle, so repeat it.
+The first ``ing_sync`` after the core reset ends starts frame 0. The egress
+strobes follow the ingress strobes 6 cycles later from the eighth cycle after
+the core reset ends. ``egr_data`` stays 8'hFF until the first frame that was
+received whole and scattered with the enable set leaves, two frames after it
+arrived. A ring request sent just after a reset can be answered busy until the
+core has taken the bridge back to idle, so repeat it.
 
-A core reset alone keeps the tables but clears ``scatter_enable``, so software
-must set the bit again. A request that was outstanding is withdrawn, and the next
-fetch answers aborted, so repeat that request too. After scan, lower
-``test_mode`` and then apply both resets for their minimum lengths before
-traffic, because shift leaves every flop in an arbitrary state and holds the
-synchronized resets inactive.
+After a core reset alone, set ``scatter_enable`` again and repeat any request
+that a fetch answers aborted. After scan, lower ``test_mode`` and then apply
+both resets for their minimum lengths before any traffic, because shift leaves
+every flop in an arbitrary state and holds the synchronized resets inactive.
+
+Test mode and scan
+------------------
+
+``test_mode`` is static. When it is high, both root muxes select ``clk_scan``,
+every clock gate is forced on, every SRAM is disabled and the synchronized
+resets are held inactive. ``scan_en`` selects shift. The block is timed in two
+modes only, ``func`` with both low and ``shift`` with both high.
+
+The eight chains are stitched by placement. Each runs from ``scan_in[n]`` to
+``scan_out[n]``, and the order of its cells is in the hand-off netlist and in
+``build/flow/reports/scan_chains.txt``. One chain passes from the core domain
+into the ring domain through a lockup latch (``sg13g2_dllrq_1``), which opens
+on the low phase of the core flop's clock and so gives the ring flop after it
+half a cycle of hold. No chain ends on the first stage of a synchronizer.
+
+.. include:: scan_chains.rst
+
+Shift the chains on ``clk_scan`` at 25 MHz at most. The constraints of the
+shift mode (``constraints/shift.sdc``) hold ``test_mode`` and ``scan_en`` at 1,
+time every port against ``clk_scan`` with the budgets above, and keep the
+drivers, loads and 5% OCV of the functional mode.
+
+Only shift is timed. A capture cycle, with ``test_mode`` high and ``scan_en``
+low, is not constrained, and the SRAMs are disabled throughout test mode, so
+the flops that take SRAM read data capture no known value. Time your capture
+cycles at the chip, and treat those flops as unknown in your patterns.
+
+SRAM test pins
+^^^^^^^^^^^^^^
+
+Each macro sits behind a wrapper, ``tsi_sram_1p`` for the five 512x64 macros
+and ``tsi_sram_2p`` for the four 256x32 macros, that ties its test pins:
+
+.. list-table:: SRAM pin ties
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Pins
+     - 512x64 (``tsi_sram_1p``)
+     - 256x32 (``tsi_sram_2p``), ports A and B
+   * - ``*_BIST_CLK``, ``*_BIST_EN``, ``*_BIST_MEN``, ``*_BIST_WEN``,
+       ``*_BIST_REN``
+     - 0
+     - 0
+   * - ``*_BIST_ADDR``, ``*_BIST_DIN``, ``*_BIST_BM``
+     - all 0
+     - all 0
+   * - ``*_DLY``
+     - 1
+     - 1
+   * - ``*_MEN``
+     - the wrapper's enable, forced low while ``test_mode`` is high
+     - the same
+   * - ``*_BM``
+     - driven with the write mask
+     - all 1
+   * - Others
+     - 
+     - ``A_REN`` 0, ``B_WEN`` 0, ``B_DIN`` all 0, ``A_DOUT`` unconnected
+
+No BIST pin reaches a port, and scan does not reach the SRAM arrays. The slot
+and fragment tables (``u_slot_mask``, ``u_slot_pointer``, ``u_fragment_0`` and
+``u_fragment_1``) can be written and read back over the ring, every bit of
+them included. The input page and the four bank macros are reached only
+through traffic, from the ingress port to the egress port.
 
 Hand-off views
 --------------
 
-The repository's Makefile builds every view from the routed database.
+``make handoff`` builds the views from the routed database into
+``build/handoff/``. The LEF, the Liberty timing model and the constraints of
+both modes are also committed under ``handoff/``. The GDS, netlist and
+parasitics are never committed, so build them from the release commit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 50 34
+   :widths: 20 80
 
    * - View
-     - Contents
-     - Notes
+     - Use
    * - GDS
-     - The block with its nine SRAMs, Metal1 to TopMetal1
-     - No TopMetal2
+     - The block with its nine SRAMs, Metal1 to TopMetal1, for assembly, DRC
+       and LVS
    * - LEF
-     - Outline, signal pins on their edges, ``VDD`` and ``VSS`` pins on
-       TopMetal1, obstructions on Metal1 to TopMetal1
-     - Used with the kit's technology LEF
+     - Outline, pins and obstructions, for placement and routing, with the
+       kit's technology LEF
    * - Liberty
-     - Timing model at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
-       fast (1.32 V, -40 C) corners
-     - Each corner is written in a session of its own, so that the fast view
-       keeps its own clock-to-output, and without the SDC's driving cells, so
-       that no port driver is counted into the arcs
+     - Timing model for chip-level timing
    * - Netlist
-     - Final Verilog with scan chains, clock tree and hold cells
-     - For chip simulation and LVS
+     - Final Verilog with scan chains, clock tree and hold cells, for chip
+       simulation and LVS
    * - SPEF
-     - Parasitics of each corner
-     - Slow with maximum RC, fast with minimum RC, and typical
+     - Parasitics of the routed block
    * - SDC
-     - Modes ``func`` and ``shift``
-     - Port budgets at the mean clock arrival
+     - Constraints of the modes ``func`` and ``shift``
    * - Trunk plan
-     - Latency at each of the six regional gates and at the SRAM clock pins,
-       and the mean arrival at the port registers
-     - Read on the routed database at the slow corner with OCV
+     - "Clock trunk latencies", the latency at each regional gate and at the
+       SRAM clock pins
+
+.. include:: handoff_timing.rst
 
 What you must not do
 --------------------
@@ -249,15 +465,32 @@ What you must not do
   block's, and the LEF obstructs them.
 * Connect to the supply pins only from TopMetal2 straps, through TopVia2 onto a
   pin of the same net.
-* On TopMetal2, keep 5 um between lines where one is wider than 5 um and they
-  run side by side for over 50 um (the kit's rule TM2.bR). This holds for the
-  straps above, for rings and for fill next to them. The block draws no
-  TopMetal2, so only the chip's DRC on the assembled layout can find a
-  violation.
-* Keep every TopMetal2 strap under 30 um wide, the widest line that the kit
-  allows without slits.
+* Keep TM2.bR over the block, as described under "Spacing on TopMetal2".
 * Do not stop either clock while a reset is asserted, and do not raise
   ``test_mode`` or ``scan_en`` in functional operation.
 * Do not override the block's parameters in chip RTL or simulation. The views
-  hold ``QUEUE_DEPTH`` = 64 and node number 1, and any other value needs a new
-  layout and sign-off.
+  hold ``QUEUE_DEPTH`` = 72 and ``NODE_ID`` = 1, and any other value needs a
+  new layout and sign-off.
+
+Open items and estimates
+------------------------
+
+Run r09 (commit 4b4d7fc) missed hold at the fast corner by 0.024 ns on six scan
+inputs, where a chain passes from the egress region into a bank region, in
+both modes. Shift at the fast corner can therefore fail on those six flops
+until the miss is closed. The project's clock script missed the spread of the
+regional gates' clock pins, 268 ps against the specification's 150 ps, because
+the branch to ``u_gate_bank2`` takes a detour. Sign-off's DRC did not check
+metal density, and it treats the SRAMs as black boxes.
+
+These were not run or are estimates:
+
+* The drop is static, at the typical corner and on one workload. Dynamic drop
+  and current density were not checked, and the chip's straps and grid were
+  not modelled, because the block was fed as an ideal supply at the crossings.
+* The planning current of 70 mA and the strap table derived from it are
+  estimates.
+* Clock latency was read at the slow and fast corners only.
+* Capture cycles in test mode are not timed, and the SRAMs have no test
+  access from the ports.
+* TM2.bR over the block can only be checked on the assembled layout.
