@@ -23,17 +23,18 @@ Every position in these notes is in um from the lower left corner of the die,
 with the block in R0. The strap plan below assumes R0 or a mirror of it, in
 which the block's TopMetal1 supply pins run north to south.
 
-The ingress port is on the west edge, the egress port on the east edge and the
-configuration ring on the north edge. The clocks, the core reset and the test
-ports are on the south edge, with ``clk_core`` at the southwest corner. Place
+The ingress port is on the west edge and the egress port on the east edge.
+The configuration ring, with ``clk_ring`` and ``rst_ring_n``, is on the north
+edge. ``clk_core``, ``clk_scan``, ``rst_core_n`` and the test ports are on the
+south edge, with ``clk_core`` at the southwest corner. Place
 the chip's network-timed clock unit beside that corner and keep its connection
 to the pin short and outside the outline. Every signal pin is a rectangle that
 touches the die edge, on Metal2 on the north and south edges and on Metal3 on
 the west and east edges.
 
 The block was timed with every input driven by ``sg13g2_buf_2`` and with
-20 fF on every output. Drive each input at least that strongly and keep the
-load of each output below 20 fF.
+20 fF on every output. Drive each input at least that strongly and load each
+output with at most 20 fF.
 
 .. include:: pins.rst
 
@@ -158,7 +159,9 @@ before layout at a dense scatter with every clock region running:
      - 40
    * - Other logic
      - 5
-   * - Total, about 70 mA at 1.2 V
+   * - Total
+     - 77
+   * - Planning figure, rounded up to 70 mA at 1.2 V
      - 84
 
 Each strap feeds a band of height p, the pitch between straps of one net, and
@@ -282,8 +285,8 @@ are clocked at the mean latency of the table below after the edge at the
 block's clock pin. Clock the line framers' output registers, the packetizer's
 input registers and the neighbouring ring nodes at that arrival, or the
 difference comes out of the budgets above. ``clk_ring`` needs no balancing
-against ``clk_core``. ``clk_scan`` needs none either, because in shift mode the
-block takes it into both domains from the core trunk, so that they agree.
+against ``clk_core``. ``clk_scan`` needs none against either of them, because
+it replaces both in shift mode and the block aligns its two domains itself.
 
 .. include:: clock_latency.rst
 
@@ -298,8 +301,8 @@ sign-off reads them. The typical corner was not timed here.
 The specification limits the ``clk_core`` insertion delay to 2.7 ns and its
 skew to 0.6 ns at the slow corner. The project's clock script, which reads
 the extracted capacitance unscaled, gave 2.517 ns and 0.512 ns in run r09
-(commit 4b4d7fc). The latest figure in the table is higher because of the
-scaled capacitance, and is still within the limit. "Clock trunk latencies"
+(commit 4b4d7fc). The latest figure in the table is read with the scaled
+capacitance, so it comes out higher than the script's. "Clock trunk latencies"
 gives the latency at each of the six regional gates and at the SRAM clock
 pins.
 
