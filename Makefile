@@ -2,6 +2,7 @@
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/docs.mk
 
 SIGNOFF_CONFIG = signoff/tsi.toml
 CI_DIR         = build/ci
