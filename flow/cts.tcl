@@ -89,6 +89,7 @@ proc outline_middle {iterms} {
 # Floorplan landmarks: the deck channel, the south channel and the central tap
 set west_right 0
 set east_left [$core xMax]
+set east_right 0
 set lowest_west [$core yMax]
 set srams {}
 foreach inst [$block getInsts] {
@@ -102,6 +103,7 @@ foreach inst [$block getInsts] {
     set lowest_west [expr {min($lowest_west, [$box yMin])}]
   } else {
     set east_left [expr {min($east_left, [$box xMin])}]
+    set east_right [expr {max($east_right, [$box xMax])}]
   }
 }
 set channel_x [um [expr {($west_right + $east_left) / 2}]]
@@ -196,12 +198,30 @@ proc path_length {points} {
   return $total
 }
 
-# Build a chain of buffers spread evenly along a path, and return its last net
+# True where a point in microns lies on an SRAM or within 12 um of it
+proc on_sram {x y} {
+  foreach outline $::srams {
+    lassign $outline x1 y1 x2 y2
+    if {$x > $x1 - 12.0 && $x < $x2 + 12.0 && $y > $y1 - 12.0 && $y < $y2 + 12.0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Build a chain of buffers spread evenly along a path, and return its last
+# net. A buffer that would land on an SRAM slides on along the path until
+# clear of it, so that no wire between two buffers must cross an SRAM
+# upright, where only Metal5 is free and it runs across.
 proc add_chain {prefix master input points stages} {
   set length [path_length $points]
   set net $input
   for {set stage 0} {$stage < $stages} {incr stage} {
-    lassign [along $points [expr {$length * $stage / $stages}]] x y
+    set distance [expr {$length * $stage / $stages}]
+    while {$distance < $length && [on_sram {*}[along $points $distance]]} {
+      set distance [expr {$distance + 2.0}]
+    }
+    lassign [along $points $distance] x y
     set net [add_buffer ${prefix}_$stage $master $net $x $y]
   }
   return $net
@@ -317,10 +337,20 @@ set heads [dict create \
 
 # Run every branch from the tap up or down the deck channel, then across to
 # its target. All branches have the same number of stages as the longest.
+# A target beyond the east deck is reached across the deck on Metal5 at the
+# tap's height and then along the deck's east side. The deck channel north
+# and south of the tap is the busiest column on Metal4, while Metal5 over
+# the SRAMs carries nothing but straps. Bank 2's branch up the channel was
+# taken 1.6 mm round the deck by the global router in r09.
+set east_side [expr {[um $east_right] + 20.0}]
 set branch_paths {}
 dict for {group target} $targets {
   lassign $target x y
-  dict set branch_paths $group [list [list $tap_x $tap_y] [list $tap_x $y] [list $x $y]]
+  if {$x > $east_side} {
+    dict set branch_paths $group [list [list $tap_x $tap_y] [list $east_side $tap_y] [list $east_side $y] [list $x $y]]
+  } else {
+    dict set branch_paths $group [list [list $tap_x $tap_y] [list $tap_x $y] [list $x $y]]
+  }
 }
 set longest 0.0
 dict for {group points} $branch_paths {

@@ -1,7 +1,7 @@
 # Fill and final views
 
 source flow/open.tcl
-open_design build/flow/5_route.odb
+open_design build/flow/5_3_eco.odb
 set reports build/flow/reports
 
 # Fill the rows with plain fill, which has no metal but the rails. Decap

@@ -71,12 +71,16 @@ $(FLOW_DIR)/3_3_place.odb: $(FLOW_DIR)/3_2_scan_chains.odb flow/place.tcl flow/o
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_3_place.odb flow/cts.tcl flow/report.tcl flow/open.tcl $(CONSTRAINTS)
 	$(call stage,cts)
 
+# Planned clock nets routed ahead of the signal nets
+$(FLOW_DIR)/4_1_clock_route.odb: $(FLOW_DIR)/4_cts.odb flow/clock_route.tcl flow/report.tcl flow/open.tcl $(CONSTRAINTS)
+	$(call stage,clock_route)
+
 # Clock balance on the global routes
-$(FLOW_DIR)/4_1_balance.odb: $(FLOW_DIR)/4_cts.odb flow/balance.tcl flow/report.tcl flow/open.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/4_2_balance.odb: $(FLOW_DIR)/4_1_clock_route.odb $(FLOW_DIR)/4_1_clock_route.spef flow/balance.tcl flow/report.tcl flow/open.tcl $(CONSTRAINTS)
 	$(call stage,balance)
 
 # Global and detailed routing
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_1_balance.odb flow/route.tcl flow/report.tcl flow/open.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_2_balance.odb $(FLOW_DIR)/4_1_clock_route.spef flow/route.tcl flow/report.tcl flow/open.tcl $(CONSTRAINTS)
 	$(call stage,route)
 
 # Extraction, in a session of its own because it can spoil the wires it reads
@@ -86,8 +90,12 @@ $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb flow/extract.tcl flow/report.tcl flow/open
 	@set -o pipefail; EXTRACT_STAGE=$* /usr/bin/time -f "flow: extract $* took %e s, %M kB" \
 	  $(OPENROAD) flow/extract.tcl 2>&1 | tee $(FLOW_DIR)/logs/extract_$*.log
 
+# Timing ECO on the routed database, timed with its extracted parasitics
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_route.odb $(FLOW_DIR)/5_route.spef flow/eco.tcl flow/report.tcl flow/open.tcl $(CONSTRAINTS)
+	$(call stage,eco)
+
 # Fill and write the final views
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_route.odb flow/final.tcl flow/open.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb flow/final.tcl flow/open.tcl $(CONSTRAINTS)
 	$(call stage,final)
 
 $(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb

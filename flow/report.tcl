@@ -119,3 +119,137 @@ proc report_corners {stage} {
       [sta::time_sta_ui [sta::worst_slack_scene $scene min]] [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
   }
 }
+
+# Put a delay cell in front of each pin short of a hold margin at either
+# corner that has a nanosecond of setup slack to spare, in two rounds, and
+# return the count. The cells are named PREFIX_N.
+proc mend_hold {margin prefix} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set mended 0
+  for {set round 0} {$round < 2} {incr round} {
+    set short {}
+    foreach corner {fast slow} {
+      foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+        dict set short [get_full_name [$path pin]] 1
+      }
+    }
+    set chosen {}
+    foreach name [dict keys $short] {
+      set setup_paths [find_timing_paths -corner slow -path_delay max -to [get_pins $name]]
+      if {[llength $setup_paths] == 0 || [[lindex $setup_paths 0] slack] >= 1e-9} {
+        lappend chosen $name
+      }
+    }
+    foreach name $chosen {
+      set pin [get_pins $name]
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      set cell ${prefix}_$mended
+      incr mended
+      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $name] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $cell -net_name ${cell}_net
+    }
+  }
+  return $mended
+}
+
+# Report each planned clock net (trunk, tap, branches and heads) whose global
+# route leaves the box of its pins by more than 50 um, and return the count
+proc report_clock_detours {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {50 * $dbu}]
+  set detours 0
+  foreach net [$block getNets] {
+    if {![regexp {^clock_(trunk|tap|free|sram|bank|decoder|egress)} [$net getName]] || [$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set pin_box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    set route_box $pin_box
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set route_box [list [expr {min([lindex $route_box 0], [$box xMin])}] [expr {min([lindex $route_box 1], [$box yMin])}] \
+        [expr {max([lindex $route_box 2], [$box xMax])}] [expr {max([lindex $route_box 3], [$box yMax])}]]
+    }
+    set beyond 0
+    foreach low {0 1} high {2 3} {
+      set beyond [expr {max($beyond, [lindex $pin_box $low] - [lindex $route_box $low], [lindex $route_box $high] - [lindex $pin_box $high])}]
+    }
+    if {$beyond > $margin} {
+      incr detours
+      puts [format "flow: clock net %s is routed %.0f um beyond its pins" [$net getName] [expr {double($beyond) / $dbu}]]
+    }
+  }
+  puts "flow: $detours planned clock nets leave the box of their pins"
+  return $detours
+}
+
+# Estimate parasitics on the global routes, and read the planned clock nets'
+# extracted parasitics, since those nets are routed in detail ahead of the
+# others and have no global route
+proc estimate_global_parasitics {} {
+  estimate_parasitics -global_routing
+  foreach corner {slow fast} {
+    read_spef -corner $corner build/flow/4_1_clock_route_$corner.spef
+  }
+}
+
+# Return every shape of a net's wire as a list of layer or via names and
+# coordinates
+proc wire_shapes {net} {
+  set shapes {}
+  set iterator [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $iterator begin [$net getWire]
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set point [$path_shape cget -point]
+        lappend shapes [list via $via [$point getX] [$point getY]]
+      } else {
+        lappend shapes [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Return the wire shapes of every planned clock net (trunk, tap, heads and
+# branches) by name
+proc planned_clock_shapes {} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^clock_(trunk|tap|free|sram|bank|decoder|egress)} [$net getName]] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set shapes [$net getName] [wire_shapes $net]
+    }
+  }
+  return $shapes
+}
+
+# Report the planned clock nets whose wires differ from some earlier shapes,
+# and return their count
+proc compare_planned_clock_shapes {before} {
+  set block [ord::get_db_block]
+  set moved 0
+  dict for {name shapes} $before {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getWire] eq "NULL" || [wire_shapes $net] ne $shapes} {
+      incr moved
+      puts "flow: planned clock net $name was routed again"
+    }
+  }
+  puts "flow: [expr {[dict size $before] - $moved}] of [dict size $before] planned clock nets kept their wires"
+  return $moved
+}

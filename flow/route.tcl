@@ -2,7 +2,7 @@
 
 source flow/open.tcl
 source flow/report.tcl
-open_design build/flow/4_1_balance.odb
+open_design build/flow/4_2_balance.odb
 set block [ord::get_db_block]
 set reports build/flow/reports
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -19,6 +19,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # Route globally
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
+report_clock_detours
 
 # Repair slew and capacitance on the global routes. Nets between the west
 # deck's channels detour around the SRAM column, and detailed routing makes
@@ -28,7 +29,7 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/route_c
 # All repair is done here, because an incremental detailed route after
 # routing also re-routes the clock trunk's neighbours and left trunk nets
 # open (r06, r08).
-estimate_parasitics -global_routing
+estimate_global_parasitics
 report_corners "global route"
 global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
@@ -128,7 +129,7 @@ global_route -end_incremental
 
 # Repair setup, then hold at both corners. The setup margin covers the
 # 0.3 ns that the extracted routes lost against the global routes (r08).
-estimate_parasitics -global_routing
+estimate_global_parasitics
 report_corners "global route, design repaired"
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.3
@@ -138,34 +139,11 @@ repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 # each pin that has a nanosecond of setup slack to spare. The repair gives
 # up on some scan inputs between regions (RSZ-0064), and detailed routing
 # moved hold by up to 0.07 ns (r08), which the margin of 0.1 ns covers.
-set mended 0
-for {set round 0} {$round < 2} {incr round} {
-  set short {}
-  foreach corner {fast slow} {
-    foreach path [find_timing_paths -corner $corner -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.1] {
-      dict set short [get_full_name [$path pin]] 1
-    }
-  }
-  set chosen {}
-  foreach name [dict keys $short] {
-    set setup_paths [find_timing_paths -corner slow -path_delay max -to [get_pins $name]]
-    if {[llength $setup_paths] == 0 || [[lindex $setup_paths 0] slack] >= 1e-9} {
-      lappend chosen $name
-    }
-  }
-  foreach name $chosen {
-    set pin [get_pins $name]
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    set cell hold_mend_$mended
-    incr mended
-    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [list $name] \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $cell -net_name ${cell}_net
-  }
-}
+set mended [mend_hold 0.1 hold_mend]
 puts "flow: $mended delay cells put in front of pins short of hold"
 detailed_placement
 global_route -end_incremental
-estimate_parasitics -global_routing
+estimate_global_parasitics
 report_corners "global route, timing repaired"
 report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3 > $reports/route_global_setup.rpt
@@ -179,6 +157,7 @@ check_placement -verbose
 save_design 5_1_global_route
 
 # Route in detail, then repair any antenna that is left and route again
+set planned_shapes [planned_clock_shapes]
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 set rounds 0
 while {[check_antennas -report_file $reports/route_antennas.rpt] && $rounds < 3} {
@@ -187,5 +166,6 @@ while {[check_antennas -report_file $reports/route_antennas.rpt] && $rounds < 3}
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1
   incr rounds
 }
+compare_planned_clock_shapes $planned_shapes
 
 save_design 5_route

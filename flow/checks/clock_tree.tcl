@@ -189,7 +189,7 @@ proc measure {} {
   puts $plan "====================="
   puts $plan ""
   puts $plan "Late arrivals of the clk_core rising edge in mode func at the slow corner (1.08 V, 125 C),"
-  puts $plan "with 5 % OCV and $parasitics parasitics."
+  puts $plan "with 5 % OCV and parasitics $parasitics."
   puts $plan ""
   puts $plan ".. list-table::"
   puts $plan "   :header-rows: 1"

@@ -16,6 +16,25 @@ set corner_views {
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
 }
 
+# Scale the extracted capacitance per corner as sign-off does
+set corner_capacitance {slow 1.12 fast 0.88}
+
+# Return a copy of a SPEF file with its capacitance unit scaled for a corner
+proc scaled_spef {spef corner} {
+  set factor [dict get $::corner_capacitance $corner]
+  set channel [open $spef]
+  set text [read $channel]
+  close $channel
+  if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $factor PF" scaled]} {
+    error "no *C_UNIT 1 PF line in $spef"
+  }
+  set copy [file rootname $spef]_$corner.spef
+  set channel [open $copy w]
+  puts -nonewline $channel $scaled
+  close $channel
+  return $copy
+}
+
 # True where the database holds detailed routing
 proc routed {block} {
   foreach net [$block getNets] {
@@ -29,7 +48,8 @@ proc routed {block} {
 # Read one corner's views, the database and one mode's constraints with the
 # tree propagated, then annotate parasitics. The -clock_path slew limits that
 # the constraints set are collected in ::clock_slew_limits on the way. One
-# extraction serves every corner and mode, since the kit has one rule set.
+# extraction serves every corner and mode, since the kit has one rule set,
+# and its capacitance is scaled for the corner.
 proc open_timing {database corner sdc} {
   global platform_dir sram_dir parasitics_dir corner_views
   lassign [dict get $corner_views $corner] cells macros
@@ -70,8 +90,8 @@ proc open_timing {database corner sdc} {
       extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
       write_spef $spef
     }
-    read_spef $spef
-    return extracted
+    read_spef [scaled_spef $spef $corner]
+    return "extracted (capacitance x[dict get $::corner_capacitance $corner], as sign-off scales it)"
   }
   estimate_parasitics -placement
   return estimated

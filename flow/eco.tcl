@@ -1,0 +1,135 @@
+# Timing ECO on the routed database
+
+source flow/open.tcl
+source flow/report.tcl
+open_design build/flow/5_route.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports build/flow/reports
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+
+# Time the routes with their extracted parasitics
+read_spef -corner slow build/flow/5_route_slow.spef
+read_spef -corner fast build/flow/5_route_fast.spef
+report_corners "routed, before the ECO"
+report_checks -corner fast -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/eco_hold_before.rpt
+report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 -digits 3 > $reports/eco_setup_before.rpt
+
+# Record every cell and net, so that each net on a new or resized cell, or
+# with other pins, can be routed again
+proc layout_state {} {
+  set state {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state inst:[$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    dict set state net:[$net getName] [llength [$net getITerms]]
+  }
+  return $state
+}
+set before [layout_state]
+
+# Keep the clock network's cells where they are
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+    continue
+  }
+  lappend clock_nets $net
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus FIRM
+      $inst setDoNotTouch true
+    }
+  }
+  $net setDoNotTouch true
+}
+puts "flow: [llength $clock_nets] clock nets kept in place with their drivers"
+
+# Repair setup by sizing alone, then hold, then mend what the hold repair
+# leaves. Buffering for setup stops with RSZ-0074 on routed nets.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_timing -hold -hold_margin 0.05
+set mended [mend_hold 0.05 eco_mend]
+puts "flow: $mended delay cells put in front of pins short of hold"
+
+# Legalize the new and resized cells around the others, which stay locked
+set after [layout_state]
+set locked {}
+foreach inst [$block getInsts] {
+  set key inst:[$inst getName]
+  if {[dict exists $before $key] && [dict get $before $key] eq [dict get $after $key] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# Take the wires off every changed net
+set after [layout_state]
+set changed {}
+foreach inst [$block getInsts] {
+  set key inst:[$inst getName]
+  if {[dict exists $before $key] && [dict get $before $key] eq [dict get $after $key]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set key net:[$net getName]
+  if {![$net isSpecial] && (![dict exists $before $key] || [dict get $before $key] != [dict get $after $key])} {
+    dict set changed [$net getName] $net
+  }
+}
+foreach net [dict values $changed] {
+  if {[$net getSigType] eq "CLOCK"} {
+    error "flow: the ECO changed clock net [$net getName]"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "flow: [dict size $changed] nets to route again after the ECO"
+global_route -end_incremental
+
+# Route the changed nets in detail, then repair any antenna that is left and
+# route again. The router can also re-route neighbours, and an incremental
+# route left clock trunk nets open on this design (r06, r08), so the stage
+# stops if any planned clock net's wire changed. Holding them as special
+# nets crashed the router on writing its access points (r11).
+if {[dict size $changed] > 0} {
+  set planned_shapes [planned_clock_shapes]
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  set rounds 0
+  while {[check_antennas -report_file $reports/eco_antennas.rpt] && $rounds < 3} {
+    repair_antennas sg13g2_antennanp
+    global_connect
+    detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+    incr rounds
+  }
+  set moved [compare_planned_clock_shapes $planned_shapes]
+  if {$moved > 0} {
+    error "flow: detailed routing changed $moved planned clock nets"
+  }
+}
+
+save_design 5_3_eco
