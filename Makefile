@@ -34,10 +34,12 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off: every stage to GDS, the sign-off command, then the project's own checks
-.PHONY: signoff
+# Full sign-off: every stage to GDS, the sign-off command, then the project's own checks.
+# The command has a target of its own, because make -n runs every recipe line
+# that names $(MAKE), and it would otherwise run the whole sign-off.
+.PHONY: signoff signoff-command
 signoff: $(FLOW_DIR)/6_final.gds
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/tsi || status=1; \
-	$(MAKE) --no-print-directory signoff-scripts || status=1; \
-	exit $$status
+	$(MAKE) --no-print-directory --keep-going signoff-command signoff-scripts
+
+signoff-command:
+	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/tsi
