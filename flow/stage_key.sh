@@ -28,7 +28,7 @@ fi
 # Name what changed and write the new key
 mkdir -p "$(dirname "$key")"
 if [[ -f $key ]]; then
-    changed=$(diff <(cat "$key") <(echo "$manifest") | sed -n 's/^> [^ ]*  //p' | paste -s -d ' ')
+    changed=$( (diff "$key" - <<< "$manifest" || true) | sed -n 's/^> [^ ]*  //p' | paste -s -d ' ')
     echo "key: $(basename "$key" .key) changed (${changed})"
 else
     echo "key: $(basename "$key" .key) is new"
