@@ -490,26 +490,44 @@ Floorplan
 ---------
 
 The outline is a rectangle of aspect ratio 1.5:1 at 52% starting utilization.
-The core is sized once, from the first synthesis after ``QUEUE_DEPTH`` is set:
+It is fixed at RTL freeze, and the floorplan script lays it out from the
+numbers below instead of sizing it from each synthesis. The areas are those of
+the frozen netlist as the floorplan stage of run r09 (commit 4b4d7fc) reports
+them, after one tie cell per tie load and the removal of the synthesis
+buffers. The core is rounded up to whole rows (3.78 um) and sites (0.48 um),
+and the die adds ten sites left and right and one row below and above for the
+pins.
 
-.. list-table:: Core size
+.. list-table:: Fixed outline
    :header-rows: 1
    :widths: 60 20
 
    * - Item
      - Value
-   * - Five 512x64 macros (150,102 um\ :sup:`2` each)
-     - 0.751 mm\ :sup:`2`
-   * - Four 256x32 macros (96,267 um\ :sup:`2` each)
-     - 0.385 mm\ :sup:`2`
-   * - Standard cells at synthesis, depth 72, one tie cell per tie load
-     - 0.607 mm\ :sup:`2`
-   * - Core area, (macros + cells) / 0.52
-     - 3.35 mm\ :sup:`2`
-   * - Height, sqrt(3.35 mm\ :sup:`2` / 1.5), on the row grid
+   * - Five 512x64 and four 256x32 macros
+     - 1,135,579 um\ :sup:`2`
+   * - 38,046 standard cells at the floorplan
+     - 610,388 um\ :sup:`2`
+   * - Cells and macros
+     - 1,745,966 um\ :sup:`2`
+   * - Core area at 52%, 1,745,966 / 0.52
+     - 3,357,627 um\ :sup:`2`
+   * - Height at 1.5:1, sqrt(3,357,627 / 1.5) = 1,496.13 um, up to 396 rows
      - 1,496.88 um
-   * - Width, 1.5 x height, on the site grid
+   * - Width, 1.5 x 1,496.88 = 2,245.32 um, up to 4,678 sites
      - 2,245.44 um
+   * - Starting utilization, 1,745,966 / (2,245.44 x 1,496.88)
+     - 51.95%
+   * - Die, 2,245.44 + 2 x 4.80 by 1,496.88 + 2 x 3.78
+     - 2,255.04 x 1,504.44 um
+   * - Die area
+     - 3,392,572 um\ :sup:`2`
+
+The core then spans x 4.80 to 2,250.24 um and y 3.78 to 1,500.66 um. The
+sign-off limits hold the die area between 3,392,000 and 3,393,000 um\ :sup:`2`,
+and the CI floorplan check compares both boxes with these numbers. The first
+synthesis at a depth of 72 (run r01, 606,822 um\ :sup:`2` of cells) gave the
+same outline at 51.8%.
 
 A step of 16 in ``QUEUE_DEPTH`` moves the cell area by about 0.08 mm\ :sup:`2`
 (1,024 queue flops), which is 2.5 points of utilization. The depth is therefore

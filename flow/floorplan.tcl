@@ -26,24 +26,22 @@ foreach inst [$block getInsts] {
 }
 puts [format "flow: %d cells of %.0f um2, macros %.0f um2" $cell_count $cell_area $macro_area]
 
-# Size the core at 52 % utilization, 1.5 times as wide as high
+# Lay out the fixed outline. It was set at RTL freeze from the frozen netlist
+# at 52 % and 1.5:1 (derived in doc/plan.rst, Floorplan), so it no longer
+# follows the cell area. The core sits ten sites and one row inside the die.
 set site [[lindex [[ord::get_db] getLibs] 0] findSite CoreSite]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set target_area [expr {($macro_area + $cell_area) / 0.52}]
-set core_height [expr {ceil(sqrt($target_area / 1.5) / $row_height) * $row_height}]
-set core_width [expr {ceil(1.5 * $core_height / $site_width) * $site_width}]
-puts [format "flow: core %.2f x %.2f um, utilization %.1f %%" $core_width $core_height \
-  [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]
-
-# Leave a margin of ten sites and one row for the pins
-set core_x [expr {10 * $site_width}]
-set core_y $row_height
+set core_x 4.80
+set core_y 3.78
+set core_width 2245.44
+set core_height 1496.88
 set core_right [expr {$core_x + $core_width}]
 set core_top [expr {$core_y + $core_height}]
-initialize_floorplan -site CoreSite \
-  -die_area [list 0 0 [expr {$core_right + $core_x}] [expr {$core_top + $core_y}]] \
+initialize_floorplan -site CoreSite -die_area {0 0 2255.04 1504.44} \
   -core_area [list $core_x $core_y $core_right $core_top]
+puts [format "flow: core %.2f x %.2f um, utilization %.2f %%" $core_width $core_height \
+  [expr {100.0 * ($macro_area + $cell_area) / ($core_width * $core_height)}]]
 
 # Put the tracks on the cells' grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
