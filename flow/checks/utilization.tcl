@@ -32,11 +32,21 @@ foreach inst [$start_block getInsts] {
   set master [$inst getMaster]
   set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
-set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 
-# The floorplan rounds the core up to whole rows and sites from the exact
-# rectangle at 52 %. At this size that lowers the utilization by at most
-# 0.28 points and never raises it.
+# Compare the outline with the one fixed at RTL freeze
+set start_dbu [$start_block getDbUnitsPerMicron]
+proc microns {rect dbu} {
+  lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] { format %.2f [expr {double($value) / $dbu}] }
+}
+expect {[microns $outline $start_dbu] eq {0.00 0.00 2255.04 1504.44}} \
+  "die is the fixed 2,255.04 x 1,504.44 um ([microns $outline $start_dbu])"
+expect {[microns $core $start_dbu] eq {4.80 3.78 2250.24 1500.66}} \
+  "core is the fixed 2,245.44 x 1,496.88 um ([microns $core $start_dbu])"
+
+# The fixed core is the exact 52 % rectangle of the frozen netlist, rounded
+# up to whole rows and sites, which lowers the utilization by at most 0.28
+# points. A start outside that window means the netlist has changed since.
+set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 expect {$utilization >= 51.7 && $utilization <= 52.0} \
   [format "starting utilization %.2f %% is 52 %% or at most 0.3 points below" $utilization]
 
