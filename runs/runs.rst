@@ -117,3 +117,12 @@ estimated from placement.
      - 0
      - 
      - 
+   * - r10 stage keys
+     - fcc7748 on r09's databases
+     - none (make -n and make -q)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

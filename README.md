@@ -58,6 +58,12 @@ IHP SG13G2 PDK under `$PDK_ROOT`.
 | `python3 model/gen_cases.py` | Regenerates the test cases under `tests/cases/` from the reference model |
 
 `build/` holds every generated database and report and is not committed.
+A stage is rebuilt only when the content of its scripts, constraints or
+settings, or of the stage before it, has changed. Each output's key in
+`build/flow/keys/` lists those hashes, so a new checkout with a finished
+`build/` rebuilds nothing, and `make -n` shows what would run. Every key
+carries `NUM_CORES`, so give every make the same value, or the flow rebuilds
+from synthesis.
 
 ## Documents
 
