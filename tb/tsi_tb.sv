@@ -61,6 +61,23 @@ module tsi_tb;
   // Distance from a clk_ring edge within which a reset edge counts as either side, in ns
   localparam real EDGE_MARGIN = 1.0;
 
+  // Minimum reset lengths, in ns
+  localparam real CORE_RESET_NS = 320.0;
+  localparam real RING_RESET_NS = 160.0;
+
+  // Distance from every clock edge that a directed reset release keeps, in ns
+  localparam real RELEASE_MARGIN = 2.0;
+
+  // Order of the resets at power-up
+  localparam int POWER_UP_TOGETHER = 0;
+  localparam int POWER_UP_RING_FIRST = 1;
+  localparam int POWER_UP_CORE_FIRST = 2;
+
+  // Ring access in the first ring cycle after a core reset
+  localparam int FIRST_NONE = 0;
+  localparam int FIRST_READ = 1;
+  localparam int FIRST_ENABLE = 2;
+
   // Ports
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
@@ -156,6 +173,7 @@ module tsi_tb;
   int core_release_edges = 1000;
   bit core_reset_acted = 1'b0;
   bit ring_reset_acted = 1'b0;
+  int first_cycle_syncs = 0;
 
   // Frame tracker, the specification's frame rules
   int epoch = 0;
@@ -213,6 +231,7 @@ module tsi_tb;
   int transmit_index[$];
   int ring_edge = 0;
   int ring_release_edges = 1000;
+  bit ring_release_clean = 1'b0;
   int core_high_run = 1000;
   real ring_edge_time[0:63];
   real core_change_time[$];
@@ -252,6 +271,12 @@ module tsi_tb;
   bit last_request_cut = 1'b0;
   int requests_done = 0;
   int longest_completion = 0;
+  logic [7:0] first_status = 8'h00;
+  int first_status_edge = -1;
+  int last_status_edge = -1;
+
+  // Window of the workload's gate figures, read by the gate monitor where it is bound
+  bit gate_window = 1'b0;
 
   // Command to the ring host, one at a time
   localparam int COMMAND_WRITE = 0;
@@ -326,6 +351,19 @@ module tsi_tb;
       end
     join_none
   endtask
+
+  // Time since the last rising edge of each clock, at a given moment
+  function automatic real ring_phase_at(input real moment);
+    real since_first;
+    since_first = moment - ring_phase - ring_period / 2.0;
+    return since_first - ring_period * $floor(since_first / ring_period);
+  endfunction
+
+  function automatic real core_phase_at(input real moment);
+    real since_first;
+    since_first = moment - core_period / 2.0;
+    return since_first - core_period * $floor(since_first / core_period);
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Case files
@@ -547,14 +585,18 @@ module tsi_tb;
     int record;
     int state;
     record = core_edge % RECORDS;
+
+    // The synchronizer releases the core at the second edge, so a sample at that edge may or
+    // may not count. From the third edge every sample counts, while the egress strobes are
+    // judged only from 8 cycles after the release.
     if (!rst_core_n || core_release_edges <= 1) begin
       state = 0;
-    end else if (core_release_edges <= 4) begin
+    end else if (core_release_edges == 2) begin
       state = 1;
     end else begin
       state = 2;
     end
-    record_care[record] = state == 2;
+    record_care[record] = state == 2 && core_release_edges >= 5;
     record_valid[record] = ing_valid;
     record_sync[record] = ing_sync;
     record_data[record] = 8'hFF;
@@ -566,6 +608,9 @@ module tsi_tb;
     if (state == 2 && ing_valid) begin
       if (ing_sync) begin
         open_frame(driven_frame);
+        if (core_release_edges == 3) begin
+          first_cycle_syncs++;
+        end
       end
       if (tracking) begin
         if (tracked_slots >= SLOTS) begin
@@ -701,10 +746,13 @@ module tsi_tb;
       return;
     end
     slot = previous_message % MESSAGES_KEPT;
-    disturbed = !rst_ring_n || ring_release_edges <= 3;
-    if (!rst_ring_n) begin
+
+    // A release away from a ring edge is seen exactly: the node drops the bytes of the first two
+    // edges and passes the third. Near an edge either count is allowed.
+    disturbed = !rst_ring_n || ring_release_edges <= (ring_release_clean ? 2 : 3);
+    if (!rst_ring_n || ring_release_clean && ring_release_edges <= 2) begin
       if (ring_out_data !== 8'h00 || ring_out_marker !== 1'b0) begin
-        fail($sformatf("ring_out %02x marker %b during ring reset", ring_out_data, ring_out_marker));
+        fail($sformatf("ring_out %02x marker %b during ring reset or its release", ring_out_data, ring_out_marker));
       end
     end else if (disturbed) begin
       if (!(ring_out_data === 8'h00 && ring_out_marker === 1'b0) &&
@@ -742,7 +790,7 @@ module tsi_tb;
       if (previous_message >= 0 && previous_index == 5) begin
         message_last_edge[previous_message%MESSAGES_KEPT] = ring_edge + 1;
       end
-      if (previous_message >= 0 && (!rst_ring_n || ring_release_edges <= 2)) begin
+      if (previous_message >= 0 && (!rst_ring_n || ring_release_edges <= (ring_release_clean ? 1 : 2))) begin
         message_disturbed[previous_message%MESSAGES_KEPT] = 1'b1;
       end
       sent_message = previous_message;
@@ -767,6 +815,11 @@ module tsi_tb;
     ring_reset_acted = 1'b1;
     ring_reset_ring_edge = ring_edge;
     host_ring_reset();
+  end
+
+  always @(posedge rst_ring_n) begin
+    ring_release_clean = ring_edge > 0 && ring_phase_at($realtime) > EDGE_MARGIN &&
+        ring_phase_at($realtime) < ring_period - EDGE_MARGIN;
   end
 
   // ---------------------------------------------------------------------------
@@ -898,6 +951,7 @@ module tsi_tb;
     status_edge = message_status_edge[slot];
     last_edge = message_last_edge[slot];
     disturbed = message_disturbed[slot];
+    last_status_edge = status_edge;
     if (trace) begin
       $display("ring %0t: message %0d in %02x %02x %02x%02x %02x%02x out %02x %02x %02x%02x %02x%02x, byte 1 at %0d%s, core %0d",
                $time, message, bytes[0], bytes[1], bytes[2], bytes[3], bytes[4], bytes[5], answer[0], answer[1], answer[2],
@@ -929,6 +983,10 @@ module tsi_tb;
       end
       ring_transact({op, NODE}, 8'h00, address, data, answer, status_edge, last_edge, disturbed);
       status = answer[1];
+      if (attempts == 1) begin
+        first_status = status;
+        first_status_edge = status_edge;
+      end
       if (status == 8'h00 && disturbed) begin
         continue;
       end
@@ -1261,6 +1319,153 @@ module tsi_tb;
     release_core_reset();
   endtask
 
+  // Wait for the clock edge at which a release count reaches a value
+  task automatic wait_core_release(input int count);
+    do begin
+      @(posedge clk_core);
+      #(0.5);
+    end while (core_release_edges != count);
+  endtask
+
+  task automatic wait_ring_release(input int count);
+    do begin
+      @(posedge clk_ring);
+      #(0.5);
+    end while (ring_release_edges != count);
+  endtask
+
+  task automatic wait_ring_core_release(input int count);
+    do begin
+      @(posedge clk_ring);
+      #(0.5);
+    end while (core_high_run != count);
+  endtask
+
+  function automatic bit release_clear_of_edges(input real moment);
+    return core_phase_at(moment) > RELEASE_MARGIN && core_phase_at(moment) < core_period - RELEASE_MARGIN &&
+        ring_phase_at(moment) > RELEASE_MARGIN && ring_phase_at(moment) < ring_period - RELEASE_MARGIN;
+  endfunction
+
+  // Queue ring bytes with random markers, where every header names another node
+  task automatic send_stray_bytes(input int count);
+    logic [7:0] value;
+    bit marker;
+    for (int index = 0; index < count; index++) begin
+      value = 8'($urandom);
+      marker = $urandom_range(0, 5) == 0;
+      if (marker && value[5:0] == NODE) begin
+        value[5:0] = NODE + 6'd1;
+      end
+      transmit_data.push_back(value);
+      transmit_marker.push_back(marker);
+      transmit_message.push_back(-1);
+      transmit_index.push_back(-1);
+    end
+  endtask
+
+  task automatic drain_stray_bytes();
+    while (transmit_data.size() > 0) begin
+      @(negedge clk_ring);
+    end
+  endtask
+
+  // Apply a core reset of the minimum length, released clear of both clocks' edges and of a
+  // frame sync. Slot 0 with its sync is driven so that the core samples it at the third edge
+  // after the release, the first that counts. The ring access, if any, is sent so that its
+  // status byte meets the first ring edge at which the node sees the release.
+  task automatic core_reset_first_cycle(input int access);
+    logic [7:0] status;
+    int syncs;
+    syncs = first_cycle_syncs;
+    do begin
+      @(negedge clk_core);
+      #(0.7);
+    end while (!release_clear_of_edges($realtime + CORE_RESET_NS) || frame_cycle < 50 || cycles_to_sync() < 200);
+    rst_core_n = 1'b0;
+    #(CORE_RESET_NS);
+    rst_core_n = 1'b1;
+    fork
+      begin
+        wait_core_release(2);
+        frame_length = frame_cycle;
+      end
+      begin
+        wait_ring_core_release(1);
+        ring_gap = 0;
+        if (access != FIRST_NONE && transmit_data.size() > 0) begin
+          bench_problem("ring bytes still queued at the core reset release");
+        end
+        if (access == FIRST_READ) begin
+          host_request(OP_READ, CONTROL, 16'h0000, 16'h0000, 1'b1, 1'b1, status);
+        end else if (access == FIRST_ENABLE) begin
+          host_request(OP_WRITE, CONTROL, 16'h0001, 16'h0000, 1'b0, 1'b1, status);
+        end
+      end
+    join
+
+    // Check that the sync and the request met their cycles, and judge the outcome
+    wait_core(4);
+    if (first_cycle_syncs != syncs + 1) begin
+      bench_problem("the frame sync missed the first core cycle after the reset");
+    end
+    if (access != FIRST_NONE) begin
+      if (first_status_edge != core_release_ring_edge + 2) begin
+        bench_problem($sformatf("the first ring request after the core reset met ring edge %0d after the release, not 3",
+                                first_status_edge - core_release_ring_edge + 1));
+      end
+      if (status != DONE) begin
+        fail($sformatf("request in the first ring cycle after a core reset ended with status %02x", status));
+      end
+      host_settle();
+      if (access == FIRST_ENABLE) begin
+        enable_now = 1'b1;
+      end
+    end
+    if (access == FIRST_NONE) begin
+      $display("core reset of %0.0f ns, frame sync in the first core cycle after it", CORE_RESET_NS);
+    end else begin
+      $display("core reset of %0.0f ns, frame sync and ring request in the first cycles after it, first answer %02x",
+               CORE_RESET_NS, first_status);
+    end
+  endtask
+
+  // Apply a ring reset of the minimum length, released 10 ns after a ring edge, and send a fetch
+  // or a read of CONTROL, which the core holds at 0 here, whose marker meets the first ring edge
+  // after the release
+  task automatic ring_reset_first_cycle(input bit fetch);
+    logic [7:0] status;
+    logic [15:0] data;
+    drain_stray_bytes();
+    @(posedge clk_ring);
+    #(10.0);
+    rst_ring_n = 1'b0;
+    #(RING_RESET_NS);
+    rst_ring_n = 1'b1;
+    wait_ring_release(2);
+    ring_gap = 0;
+    if (fetch) begin
+      host_fetch(status, data);
+      if (status != DONE || data !== 16'h0000) begin
+        fail($sformatf("fetch in the first ring cycle after a ring reset answered %02x with %04x, expected done with 0000",
+                       status, data));
+      end
+    end else begin
+      host_request(OP_READ, CONTROL, 16'h0000, 16'h0000, 1'b1, 1'b0, status);
+      if (first_status != DONE) begin
+        fail($sformatf("read in the first ring cycle after a ring reset answered %02x", first_status));
+      end
+      host_settle();
+    end
+    if (!ring_release_clean || (fetch ? last_status_edge : first_status_edge) != ring_release_ring_edge + 3) begin
+      bench_problem("the first message after the ring reset missed the first ring cycle");
+    end
+    if (fetch) begin
+      $display("ring reset of %0.0f ns, fetch in the first ring cycle after it", RING_RESET_NS);
+    end else begin
+      $display("ring reset of %0.0f ns, read in the first ring cycle after it", RING_RESET_NS);
+    end
+  endtask
+
   // Call one procedure of the service process and wait for it
   task automatic service(input int kind, input int argument);
     service_kind = kind;
@@ -1272,8 +1477,8 @@ module tsi_tb;
     end
   endtask
 
-  task automatic start_run();
-    service(SERVICE_POWER_UP, 0);
+  task automatic start_run(input int order);
+    service(SERVICE_POWER_UP, order);
     service(SERVICE_CLEAR, 0);
     service(SERVICE_LOAD, 0);
   endtask
@@ -1319,16 +1524,29 @@ module tsi_tb;
   localparam int SERVICE_SENTINELS = 6;
   localparam int SERVICE_CHECK_SENTINELS = 7;
 
-  // Power-up with both resets
-  task automatic power_up();
+  // Power-up with both resets, or with each alone at its minimum length from a state that no
+  // reset has set, while stray ring bytes and line traffic run
+  task automatic power_up(input int order);
     start_ingress();
-    #(2.0);
-    rst_core_n = 1'b0;
-    rst_ring_n = 1'b0;
-    #(200.0 + $urandom_range(0, 80));
-    rst_ring_n = 1'b1;
-    #(150.0 + $urandom_range(0, 80));
-    release_core_reset();
+    if (order == POWER_UP_TOGETHER) begin
+      #(2.0);
+      rst_core_n = 1'b0;
+      rst_ring_n = 1'b0;
+      #(200.0 + $urandom_range(0, 80));
+      rst_ring_n = 1'b1;
+      #(150.0 + $urandom_range(0, 80));
+      release_core_reset();
+    end else if (order == POWER_UP_RING_FIRST) begin
+      send_stray_bytes(120);
+      ring_reset_first_cycle(1'b1);
+      send_stray_bytes(6);
+      core_reset_first_cycle(FIRST_READ);
+    end else begin
+      send_stray_bytes(120);
+      wait_core(200);
+      core_reset_first_cycle(FIRST_NONE);
+      ring_reset_first_cycle(1'b0);
+    end
     wait_core(300);
   endtask
 
@@ -1573,7 +1791,7 @@ module tsi_tb;
         @(service_posted);
       end
       case (service_kind)
-        SERVICE_POWER_UP: power_up();
+        SERVICE_POWER_UP: power_up(service_argument);
         SERVICE_CLEAR: clear_tables();
         SERVICE_LOAD: load_map(service_argument != 0);
         SERVICE_ENABLE: enable_scatter(service_argument != 0);
@@ -1612,15 +1830,20 @@ module tsi_tb;
   initial begin : workload_run
     wait (test_id == TEST_WORKLOAD || test_id == TEST_WORST_MAP || test_id == TEST_SAME_WORD ||
           test_id == TEST_OCTET_LATENCY);
-    start_run();
+    start_run(POWER_UP_TOGETHER);
     start_latency();
     service(SERVICE_ENABLE, 1);
 
     // Bound the steady traffic, for a power window
     if (test_id == TEST_WORKLOAD) begin
       $display("FIGURE workload_start_ns %0d", int'($realtime));
+      gate_window = 1'b1;
       run_frames(6, 1'b1);
+      gate_window = 1'b0;
       $display("FIGURE workload_end_ns %0d", int'($realtime));
+
+      // Give a bound gate monitor two cycles to report the window before the verdict
+      wait_core(2);
     end else begin
       run_frames(4, 1'b1);
     end
@@ -1647,8 +1870,9 @@ module tsi_tb;
     int refused;
     int cut_count;
     int carried;
+    int scattered;
     wait (test_id == TEST_CORE_RESET);
-    start_run();
+    start_run(POWER_UP_RING_FIRST);
     service(SERVICE_ENABLE, 1);
     run_frames(2, 1'b1);
 
@@ -1724,9 +1948,16 @@ module tsi_tb;
     service(SERVICE_CHECK_SENTINELS, 4);
     $display("core reset sweep: %0d requests refused, %0d cut before their last byte, %0d of 100 writes carried out",
              refused, cut_count, carried);
+
+    // Enable the scatter in the first ring cycle after a core reset, so that the frame of the
+    // first counted sync is the first one sent
     wait_frames(1);
-    service(SERVICE_ENABLE, 1);
+    core_reset_first_cycle(FIRST_ENABLE);
+    scattered = octets_scattered;
     run_frames(3, 1'b1);
+    if (octets_scattered == scattered) begin
+      fail("no octet was sent from the frame that started in the first cycle after the core reset");
+    end
 
     // A core reset stops a running table_clear
     $display("core reset during table_clear");
@@ -1764,7 +1995,7 @@ module tsi_tb;
     int cut_count;
     int carried;
     wait (test_id == TEST_RING_RESET);
-    start_run();
+    start_run(POWER_UP_CORE_FIRST);
     service(SERVICE_ENABLE, 1);
     run_frames(1, 1'b1);
     service(SERVICE_SENTINELS, 2);
@@ -1820,10 +2051,20 @@ module tsi_tb;
     finish_run(1'b0);
   end
 
-  // Random inputs with no reset, then both resets at their minimum lengths
+  // Random inputs with no reset, then both resets at their minimum lengths, once from there and
+  // then at every cycle of a ring transfer
   initial begin : both_resets_run
     logic [7:0] status;
     logic [15:0] data;
+    logic [15:0] value;
+    int target;
+    int other;
+    int message;
+    int offset;
+    bit read;
+    bit cut;
+    int cut_count;
+    int carried;
     wait (test_id == TEST_BOTH_RESETS);
     start_ingress();
     for (int step = 0; step < 600; step++) begin
@@ -1853,6 +2094,66 @@ module tsi_tb;
     service(SERVICE_LOAD, 0);
     service(SERVICE_ENABLE, 1);
     run_frames(4, 1'b1);
+
+    // Both resets at once, at their minimum lengths, at every clk_core cycle of a write or a read
+    $display("both resets in each cycle of a ring transfer");
+    service(SERVICE_SENTINELS, 2);
+    cut_count = 0;
+    carried = 0;
+    for (int step = 0; step < 200; step++) begin
+      offset = step / 2;
+      read = step % 2 == 1;
+      target = spare_fragment(0, offset % 4);
+      other = spare_fragment(1, offset % 4);
+      value = 16'hC000 + 16'(offset);
+      while (cycles_to_sync() < 400 || frame_cycle < 50) begin
+        @(negedge clk_core);
+      end
+      ring_idle(2);
+      ring_gap = 0;
+      message = next_message;
+      fork
+        host_request(read ? OP_READ : OP_WRITE, 16'(read ? other : target), read ? 16'h0000 : value, shadow[other], read,
+                     1'b1, status);
+        begin
+          wait_message_start(message);
+          repeat (offset) @(negedge clk_core);
+          #(0.7);
+          rst_core_n = 1'b0;
+          rst_ring_n = 1'b0;
+          #(RING_RESET_NS);
+          rst_ring_n = 1'b1;
+          #(CORE_RESET_NS - RING_RESET_NS);
+          rst_core_n = 1'b1;
+        end
+      join
+      cut = status != DONE || last_request_cut;
+      cut_count += int'(cut);
+
+      // Fetch as soon as the node answers, then see the write done once or not at all
+      host_settle();
+      if (!read) begin
+        host_read(16'(target), 16'h0000, 1'b0, data);
+        if (data !== shadow[target] && (data !== value || cut)) begin
+          fail($sformatf("entry %04x reads %04x after both resets, expected %04x%s", target, data, shadow[target],
+                         cut ? "" : $sformatf(" or %04x", value)));
+        end
+        carried += int'(data == value);
+
+        // A second write to the same entry must stay, so the first cannot come late
+        host_write(16'(target), value ^ 16'h0FF0);
+        host_settle();
+      end
+      for (int index = 0; index < 2; index++) begin
+        host_check(16'(index == 0 ? target : other));
+      end
+    end
+    service(SERVICE_CHECK_SENTINELS, 2);
+    $display("both resets sweep: %0d requests cut before their last byte, %0d of 100 writes carried out", cut_count,
+             carried);
+    wait_frames(1);
+    service(SERVICE_ENABLE, 1);
+    run_frames(3, 1'b1);
     finish_run(1'b0);
   end
 
@@ -1864,7 +2165,7 @@ module tsi_tb;
     int kind;
     int address;
     wait (test_id == TEST_RING_TRAFFIC);
-    start_run();
+    start_run(POWER_UP_TOGETHER);
     service(SERVICE_ENABLE, 1);
     wait_frames(1);
     $display("ring traffic during scatter");
@@ -1934,7 +2235,7 @@ module tsi_tb;
   // Worst map, then more than 4,096 fragments, and a clear of fragment_limit while fragments are dropped
   initial begin : oversized_map_run
     wait (test_id == TEST_OVERSIZED_MAP);
-    start_run();
+    start_run(POWER_UP_TOGETHER);
     service(SERVICE_ENABLE, 1);
     run_frames(3, 1'b1);
 
@@ -1953,7 +2254,7 @@ module tsi_tb;
   // Idle output before the enable, the loaded connections after it, idle again once it is cleared
   initial begin : scatter_enable_run
     wait (test_id == TEST_SCATTER_ENABLE);
-    start_run();
+    start_run(POWER_UP_TOGETHER);
     $display("idle output before the enable");
     run_frames(3, 1'b0);
     start_latency();
@@ -1964,10 +2265,10 @@ module tsi_tb;
     finish_run(1'b1);
   end
 
-  // Early sync, late slot, a sync without valid, and an overrun
+  // Early sync, late slot, a sync without valid, and two overruns, the second cut by a core reset
   initial begin : frame_errors_run
     wait (test_id == TEST_FRAME_ERRORS);
-    start_run();
+    start_run(POWER_UP_TOGETHER);
     service(SERVICE_ENABLE, 1);
     run_frames(3, 1'b1);
 
@@ -2011,6 +2312,23 @@ module tsi_tb;
     end
     service(SERVICE_CLEAR_STATUS, 2);
     run_frames(2, 1'b1);
+
+    // Assert the core reset in the cycle in which a second overrun flushes the scatter
+    $display("core reset in the flush cycle of an overrun");
+    plan_frame(SLOTS, SLOTS, 1, -1, 0);
+    wait_frames(2);
+    repeat (2) @(posedge clk_core);
+    @(negedge clk_core);
+    #(0.7);
+    if (expect_overrun_count != 2) begin
+      bench_problem("no second overrun was caused");
+    end
+    rst_core_n = 1'b0;
+    #(CORE_RESET_NS);
+    release_core_reset();
+    wait_frames(1);
+    service(SERVICE_ENABLE, 1);
+    run_frames(3, 1'b1);
     finish_run(1'b0);
   end
 
