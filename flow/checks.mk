@@ -10,13 +10,14 @@ PYTHON_EXE    ?= python3
 CHECK_OPENROAD = openroad -exit -no_init -threads 4
 CASES_DIR      = $(SCRIPTS_DIR)/cases
 
-.PHONY: signoff-scripts clock-tree clock-tree-cts clock-slew trunk-plan scan-shift xcheck topmetal2 utilization \
-        signoff-scripts-bad clock-tree-bad clock-slew-bad scan-shift-bad xcheck-bad topmetal2-bad utilization-bad
+.PHONY: signoff-scripts clock-tree clock-tree-cts clock-slew trunk-plan scan-shift xcheck gating gating-doc topmetal2 \
+        utilization signoff-scripts-bad clock-tree-bad clock-slew-bad scan-shift-bad xcheck-bad gating-bad \
+        reset-cases-bad topmetal2-bad utilization-bad
 
 # Every check on the final layout, with a closing count
 signoff-scripts: $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST)
 	@passed=0; failed=0; \
-	for check in clock-tree clock-slew scan-shift xcheck topmetal2 utilization; do \
+	for check in clock-tree clock-slew scan-shift xcheck gating topmetal2 utilization; do \
 	    echo "signoff-scripts: $$check"; \
 	    if $(MAKE) --no-print-directory $$check; then \
 	        passed=$$((passed + 1)); echo "signoff-scripts: $$check passed"; \
@@ -59,6 +60,14 @@ scan-shift: $(FINAL_NETLIST) $(SCAN_REPORT)
 xcheck:
 	XCHECK_OUT=$(SCRIPTS_DIR)/xcheck tests/xcheck/run.sh
 
+# Gate rules and closed shares, on the RTL with the gate monitor bound
+gating:
+	GATING_OUT=$(SCRIPTS_DIR)/gating tests/gating/run.sh
+
+# Copy the closed shares into doc/
+gating-doc: gating
+	cp $(SCRIPTS_DIR)/gating/gating.rst doc/gating.rst
+
 # Nothing on TopMetal2
 topmetal2: $(FINAL_GDS)
 	$(PYTHON_EXE) flow/checks/topmetal2.py $<
@@ -81,7 +90,8 @@ endef
 # Every check on its bad input
 signoff-scripts-bad:
 	@failed=0; \
-	for case in clock-tree-bad clock-slew-bad scan-shift-bad xcheck-bad topmetal2-bad utilization-bad; do \
+	for case in clock-tree-bad clock-slew-bad scan-shift-bad xcheck-bad gating-bad reset-cases-bad topmetal2-bad \
+	        utilization-bad; do \
 	    $(MAKE) --no-print-directory $$case || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff-scripts-bad: $$failed cases not caught"; \
@@ -111,6 +121,25 @@ xcheck-bad:
 	! cmp -s rtl/tsi_egress.sv $(CASES_DIR)/xcheck_rtl/tsi_egress.sv
 	$(call expect_failure,XCHECK_RTL=$(CASES_DIR)/xcheck_rtl XCHECK_OUT=$(CASES_DIR)/xcheck \
 	    tests/xcheck/run.sh,xcheck-bad,egr_data xxxxxxxx)
+
+gating-bad:
+	rm -rf $(CASES_DIR)/gating_rtl
+	mkdir -p $(CASES_DIR)/gating_rtl
+	cp rtl/*.sv $(CASES_DIR)/gating_rtl/
+	sed -i -f tests/cases/gating_bank_always_on.sed $(CASES_DIR)/gating_rtl/tsi_bank.sv
+	! cmp -s rtl/tsi_bank.sv $(CASES_DIR)/gating_rtl/tsi_bank.sv
+	$(call expect_failure,GATING_RTL=$(CASES_DIR)/gating_rtl GATING_RUNS="+test=workload +seed=1" \
+	    GATING_OUT=$(CASES_DIR)/gating tests/gating/run.sh,gating-bad,bank 0 region clocks with an empty queue)
+
+# The testbench's reset cases on a synchronizer one stage too deep
+reset-cases-bad:
+	rm -rf $(CASES_DIR)/reset_rtl
+	mkdir -p $(CASES_DIR)/reset_rtl
+	cp rtl/*.sv $(CASES_DIR)/reset_rtl/
+	sed -i -f tests/cases/reset_sync_three_stages.sed $(CASES_DIR)/reset_rtl/tsi_reset_sync.sv
+	! cmp -s rtl/tsi_reset_sync.sv $(CASES_DIR)/reset_rtl/tsi_reset_sync.sv
+	$(call expect_failure,GATING_RTL=$(CASES_DIR)/reset_rtl GATING_RUNS="+test=core_reset +seed=5" \
+	    GATING_OUT=$(CASES_DIR)/reset tests/gating/run.sh,reset-cases-bad,in the first ring cycle after a ring reset)
 
 topmetal2-bad: $(FINAL_GDS)
 	$(PYTHON_EXE) tests/cases/topmetal2_straps.py $< $(CASES_DIR)/topmetal2_straps.gds

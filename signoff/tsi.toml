@@ -4,6 +4,18 @@ include = "signoff/tsi.limits.toml"
 patience = 3
 design = "design.json"
 
+# The testbench again with the gate monitor bound inside the block, which the
+# design's own bench may not reach; it checks the gates' rules on the RTL only
+[[extra_bench]]
+top = "tsi_tb"
+files = ["tb/tsi_tb.sv", "tb/tsi_gate_monitor.sv"]
+plusargs = [
+  "+test=workload +seed=1",
+  "+test=worst_map +seed=2",
+  "+test=core_reset +seed=5",
+  "+test=frame_errors +seed=11",
+]
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"

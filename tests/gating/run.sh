@@ -1,0 +1,72 @@
+#!/bin/bash
+# Testbench runs with the gate monitor bound
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+rtl=${GATING_RTL:-rtl}
+out=${GATING_OUT:-build/scripts/gating}
+liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+default_runs="+test=workload +seed=1;+test=worst_map +seed=2;+test=core_reset +seed=5;+test=frame_errors +seed=11"
+runs=${GATING_RUNS:-$default_runs}
+
+fail() {
+    echo "gating: FAIL $*"
+    exit 1
+}
+
+echo "gating: RTL from $rtl/, runs: $runs"
+ls "$rtl"/*.sv > /dev/null 2>&1 || fail "no RTL in $rtl/"
+mkdir -p "$out"
+
+# Take the root clock mux from Liberty. The clock gate's model comes from
+# tests/scan, because Liberty gives that cell no function.
+echo "gating: clock mux model from $(basename "$liberty")"
+yosys -q -p "read_liberty -ignore_miss_func $liberty; hierarchy -top sg13g2_mux2_2; write_verilog -noattr $out/cells.v" \
+    > "$out/cells.log" 2>&1 || fail "yosys could not read $liberty (see $out/cells.log)"
+
+# Build the bench in design.json's file order, with the monitor and the kit's SRAM models
+sources=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" | sed "s#rtl/#$rtl/#g")
+[ -n "$sources" ] || fail "design.json lists no RTL"
+echo "gating: building the bench"
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    --x-initial unique --x-assign unique --top-module tsi_tb --Mdir "$out/obj" -o bench \
+    tests/scan/sg13g2_slgcp_1.sv "$out/cells.v" \
+    $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $sources tb/tsi_tb.sv tb/tsi_gate_monitor.sv \
+    > "$out/build.log" 2>&1 || fail "Verilator could not build the bench (see $out/build.log)"
+
+# Run each, and read its verdict and the monitor's count
+failed=0
+IFS=';' read -ra run_list <<< "$runs"
+for plusargs in "${run_list[@]}"; do
+    name=$(echo "$plusargs" | tr -d '+' | tr ' =' ',=')
+    echo "gating: running $name"
+    timeout 300 "$out/obj/bench" +verilator+seed+1 $plusargs +period_ns=8.6956 > "$out/$name.log" 2>&1
+    status=$?
+    verdict=$(grep -E "^BENCH (PASS|FAIL)" "$out/$name.log" | tail -n 1)
+    if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q "%Error" "$out/$name.log" \
+            || ! grep -q "^gate monitor: bound in tsi_tb.dut" "$out/$name.log"; then
+        echo "gating: $name FAILED (exit $status, ${verdict:-no verdict})"
+        grep -E "%Error|^ERROR" "$out/$name.log" | head -n 5
+        failed=$((failed + 1))
+    else
+        echo "gating: $name passed with no gate violation"
+    fi
+done
+[ $failed -eq 0 ] || fail "$failed runs failed"
+
+# Collect the closed share of each gate over the workload window
+workload="$out/test=workload,seed=1.log"
+[ -f "$workload" ] || { echo "gating: PASS (no workload run, so no figures)"; exit 0; }
+grep "^GATE " "$workload" > "$out/shares.txt"
+grep -q "^gate monitor: .* 0 violations" "$workload" || fail "the workload run gave no monitor summary"
+[ "$(wc -l < "$out/shares.txt")" -eq 6 ] || fail "the workload run printed $(wc -l < "$out/shares.txt") gate lines, not 6"
+awk '{ printf "gating: %-15s closed %5.1f%% of %d core cycles\n", $2, 100 * $8, $6 }' "$out/shares.txt"
+
+# Write the figures as a document for doc/
+commit=$(git rev-parse --short HEAD)
+git diff --quiet HEAD -- rtl tb tests/gating design.json || commit="$commit with local changes"
+python3 tests/gating/write_doc.py "$out/shares.txt" "$workload" "$commit" > "$out/gating.rst" \
+    || fail "could not write $out/gating.rst"
+echo "gating: PASS, figures in $out/gating.rst"
