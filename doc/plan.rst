@@ -680,6 +680,11 @@ its own ingress strobe cycle less 2 x 14,375, the maximum).
      - always
      - always
      - RTL assertion, in every testbench run
+   * - Bank region clocks only with queue work, decoder region only with
+       slots to scatter
+     - always
+     - always
+     - gate monitor bound in the block, ``make gating`` in CI
    * - Static drop per rail
      - 3%, of which the block's share is 1.5%
      - below 1.5%

@@ -83,10 +83,12 @@ goes beyond the specification's rule, which names only unscattered slots. The
 monitor counts those cycles instead of failing on them.
 
 You run the monitor with ``make gating``, on the runs ``workload``,
-``worst_map``, ``core_reset`` and ``frame_errors``. A bank gate held open
-shows the check failing (``make gating-bad``). Sign-off also runs those four
-runs with the monitor bound, as an extra bench of its coverage and mutant
-checks.
+``worst_map``, ``core_reset`` and ``frame_errors``, and CI runs it too. A bank
+gate held open shows the check failing (``make gating-bad``). Sign-off cannot
+build the monitor into its mutants, because it flattens the block and renames
+the nets that the monitor reads. Its extra bench binds a smaller check into the
+gate cells instead (``tb/tsi_gate_test_check.sv``), which fails when a gate's
+test enable is high in the functional mode after the core reset has ended.
 
 Closed share
 ------------

@@ -49,12 +49,13 @@ IHP SG13G2 PDK under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: unit benches, testbench with mutants, flow through global placement with its floorplan and scan check, early sign-off |
+| `make ci` | The test command: unit benches, testbench with mutants, gate monitor, flow through global placement with its floorplan and scan check, early sign-off |
 | `make place` | Synthesis, floorplan, scan flops, power grid, placement and scan chains into `build/flow/` |
 | `make final` | Clock tree, clock balance on global routes, routing with all repair ahead of detailed routing, fill and the GDS |
 | `make signoff` | Every stage to GDS, `signoff run`, then the project's own checks |
 | `make check-place` | Holds the placed database to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
+| `make gating` | The gate monitor on four testbench runs, with each gate's closed share (`make gating-doc` copies them into `doc/gating.rst`) |
 | `python3 model/gen_cases.py` | Regenerates the test cases under `tests/cases/` from the reference model |
 
 `build/` holds every generated database and report and is not committed.
@@ -66,6 +67,8 @@ IHP SG13G2 PDK under `$PDK_ROOT`.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for the chip integrator.
 - `doc/trunk_plan.rst`: the clock trunk's measured latencies at each gate, written by `make trunk-plan` (run r09).
+- `doc/test_plan.rst`: the testbench's runs, and the run that covers each reset case.
+- `doc/gating.rst`: the regional gates' rules, their checks and each gate's closed share, written by `make gating-doc`.
 - `runs/runs.rst`: the table of runs, with a record of each run that decided something.
 
 ## Status
