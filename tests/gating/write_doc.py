@@ -98,7 +98,7 @@ low phase before the rising edge, so that the region receives no edge. The
 window is that of the power figure, from ``workload_start_ns`` to
 ``workload_end_ns`` of the run ``workload`` (seed 1), {cycles:,} core cycles
 with the scatter of the workload map in every frame. The figures come from the
-RTL at commit {commit}.
+testbench and the RTL at commit {commit}.
 
 .. list-table::
    :header-rows: 1
@@ -111,10 +111,12 @@ RTL at commit {commit}.
         print(f"""   * - ``{name}``
      - {closed:,}
      - {100 * share:.1f}%""")
+    table_cycles = int(summary.group(3))
+    tail = int(summary.group(2))
     print(f"""
-In that window the decoder region clocked {int(summary.group(3)):,} cycles for
-table accesses. Up to the window's end it closed at most
-{int(summary.group(2))} cycles after a scatter's last slot read or bank push.""")
+In that window the decoder region clocked for table accesses in
+{table_cycles:,} {"cycle" if table_cycles == 1 else "cycles"}. Its longest tail after a scatter's last slot read or
+bank push, up to the window's end, was {tail} {"cycle" if tail == 1 else "cycles"} against the 80 allowed.""")
 
 
 if __name__ == "__main__":
