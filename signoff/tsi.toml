@@ -4,6 +4,14 @@ include = "signoff/tsi.limits.toml"
 patience = 3
 design = "design.json"
 
+# The workload run again with a check bound into every gate cell, which the
+# design's own bench may not reach. The mutant check flattens the block and
+# keeps only the cells' names, so the full gate monitor runs in make gating.
+[[extra_bench]]
+top = "tsi_tb"
+files = ["tb/tsi_tb.sv", "tb/tsi_gate_test_check.sv"]
+plusargs = ["+test=workload +seed=1"]
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
