@@ -213,7 +213,7 @@ proc through_buffers {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
         lappend loads {*}[through_buffers [[$inst findITerm X] getNet]]
       } else {
         lappend loads $iterm

@@ -26,7 +26,8 @@ yosys -q -p "read_liberty -ignore_miss_func $liberty; delete sg13g2_slgcp_1; wri
     > "$out/cells.log" 2>&1 || fail "yosys could not read $liberty (see $out/cells.log)"
 
 # Count each chain's flops. The report also lists the lockup latches, which
-# add no cycle, so every member is looked up in the netlist.
+# add no cycle, so every member is looked up in the netlist. Its comment
+# lines list the hops between clock regions.
 awk '
     FNR == NR {
         if ($1 ~ /^sg13g2_/ && $3 ~ /^\(/) {
@@ -34,6 +35,9 @@ awk '
             sub(/^\\/, "", name)
             cell[name] = $1
         }
+        next
+    }
+    /^#/ {
         next
     }
     {
