@@ -11,7 +11,7 @@ CHECK_OPENROAD = openroad -exit -no_init -threads 4
 CASES_DIR      = $(SCRIPTS_DIR)/cases
 
 .PHONY: signoff-scripts clock-tree clock-tree-cts clock-slew trunk-plan scan-shift xcheck topmetal2 utilization \
-        signoff-scripts-bad clock-tree-bad clock-slew-bad scan-shift-bad xcheck-bad topmetal2-bad utilization-bad
+        signoff-scripts-bad clock-tree-bad clock-slew-bad scan-shift-bad scan-end-bad xcheck-bad topmetal2-bad utilization-bad
 
 # Every check on the final layout, with a closing count
 signoff-scripts: $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST)
@@ -81,7 +81,7 @@ endef
 # Every check on its bad input
 signoff-scripts-bad:
 	@failed=0; \
-	for case in clock-tree-bad clock-slew-bad scan-shift-bad xcheck-bad topmetal2-bad utilization-bad; do \
+	for case in clock-tree-bad clock-slew-bad scan-shift-bad scan-end-bad xcheck-bad topmetal2-bad utilization-bad; do \
 	    $(MAKE) --no-print-directory $$case || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff-scripts-bad: $$failed cases not caught"; \
@@ -102,6 +102,11 @@ scan-shift-bad: $(FINAL_NETLIST) $(SCAN_REPORT)
 	! cmp -s $< $(CASES_DIR)/scan_swapped_inputs.v
 	$(call expect_failure,SCAN_NETLIST=$(CASES_DIR)/scan_swapped_inputs.v SCAN_CHAINS=$(SCAN_REPORT) \
 	    SCAN_OUT=$(CASES_DIR)/scan tests/scan/run.sh,scan-shift-bad,scan_out3 never repeats scan_in3)
+
+scan-end-bad: $(FLOW_DIR)/3_1_global_place.odb
+	CASE_DB=$< CASE_OUT=$(CASES_DIR)/scan_synchronizer_end.odb $(CHECK_OPENROAD) tests/cases/scan_synchronizer_end.tcl
+	$(call expect_failure,SCAN_DB=$(CASES_DIR)/scan_synchronizer_end.odb $(CHECK_OPENROAD) flow/scan_chains.tcl,\
+	    scan-end-bad,would end on u_ring)
 
 xcheck-bad:
 	rm -rf $(CASES_DIR)/xcheck_rtl
