@@ -483,8 +483,65 @@ Pins and scan
 Inputs are driven by ``sg13g2_buf_2`` in the constraints. Port delays count
 from the mean clock arrival at the block's registers.
 
-There are eight scan chains, stitched by placement after global placement.
-No chain ends on a synchronizer's first stage.
+There are eight scan chains, stitched after global placement. The stitching
+script finds each scan flop's clock region from the net on its clock pin: the
+GCLK output of one of the six regional gates, the core root mux for the ungated
+flops, or the ring root mux. It lays the regions end to end in a fixed order
+(ungated, decoder, egress, bank 0 to bank 3), orders the flops of each region
+along a serpentine of 30 um bands, and cuts the sequence into eight chains of
+equal length. The ring flops come last, on chain 7 behind the lockup latch. A
+chain therefore changes region only where one region's flops run out, which
+gives seven hops. They are listed in comment lines at the head of the chain
+report (``build/flow/reports/scan_chains.txt``).
+
+Each of the six hops between core regions gets a delay cell
+(``sg13g2_dlygate4sd3_1``, named ``scan_hop_<n>``) beside the capturing flop,
+about 0.28 ns at the fast corner. The regions' clock arrivals differ by up to
+0.27 ns, and in r09 (commit 4b4d7fc) they moved by another 0.12 ns between the
+global routes and the extracted ones, which the hold repair on estimated wires
+cannot see. The hop into the ring
+has the lockup latch.
+
+The cuts depend only on the region sizes, so every chain ends in the same
+region in every build. The flop that ends it is chosen by name, not by place:
+it is the last scan flop of that region in dictionary order, or the one before
+it where two chains end in one region. The script stops with an error if an end
+is a synchronizer's first stage, that is, if the fan-in cone of its data input
+starts at no register or at a register of the other clock domain. You can see
+that error with ``make scan-end-bad``. With the netlist of r09 the chains end
+as follows.
+
+.. list-table:: Chain ends
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Chain
+     - Region
+     - Last flop
+   * - 0
+     - decoder
+     - ``u_fragment.table_write[1]``
+   * - 1
+     - bank 0
+     - ``u_bank_queue_0.write_pointer[6]``
+   * - 2
+     - bank 0
+     - ``u_bank_queue_0.write_strobe``
+   * - 3
+     - bank 1
+     - ``u_bank_queue_1.write_strobe``
+   * - 4
+     - bank 2
+     - ``u_bank_queue_2.write_pointer[6]``
+   * - 5
+     - bank 2
+     - ``u_bank_queue_2.write_strobe``
+   * - 6
+     - bank 3
+     - ``u_bank_queue_3.write_strobe``
+   * - 7
+     - ring
+     - ``u_ring.u_core_reset_sync.stages[1]``
 
 Floorplan
 ---------
