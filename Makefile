@@ -3,6 +3,7 @@
 include flow/flow.mk
 include flow/checks.mk
 include flow/docs.mk
+include flow/picture.mk
 
 SIGNOFF_CONFIG = signoff/tsi.toml
 CI_DIR         = build/ci
