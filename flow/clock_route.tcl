@@ -15,21 +15,27 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# Route the planned clock nets (trunk, tap, heads and branches) before any
-# signal net. With the signal nets set aside as special nets, which neither
-# router routes, global routing takes each planned net's direct path, and
-# detailed routing draws it with its rule. The signal nets are routed later
-# around these wires. In r09 the global router took bank 2's branch 1.6 mm
-# round the east deck to relieve the deck channel at the tap, which left
-# u_gate_bank2 0.27 ns later than the other gates.
-set planned {}
+# Find every pin's access points while all nets are still signal nets.
+# Detailed routing below skips the pins of the nets set aside, and a later
+# detailed route that finds those pins without points stops with DRT-1231.
+pin_access
+
+# Route the clock nets before any signal net. With the signal nets set aside
+# as special nets, which neither router routes, global routing takes each
+# clock net's direct path, and detailed routing draws it, the planned nets
+# (trunk, tap, heads and branches) with their rule. The signal nets are
+# routed later around these wires. In r09 the global router took bank 2's
+# branch 1.6 mm round the east deck to relieve the deck channel at the tap,
+# which left u_gate_bank2 0.27 ns later than the other gates, and a trial
+# stitching of the scan chains saw the decoder tree's root net detour too.
+set clock_nets {}
 set aside {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  if {[regexp {^clock_(trunk|tap|free|sram|bank|decoder|egress)} [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
-    lappend planned $net
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
   } else {
     $net setSpecial
     lappend aside $net
@@ -42,17 +48,14 @@ foreach net $aside {
   $net clearSpecial
 }
 
-# Fix the cells on the planned nets, so that no later legalization moves a
-# pin from under its wire. The delay cells stay free, since the balance
-# stage resizes them, and routing reconnects a pin that moves.
-foreach net $planned {
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match clock_pad_* [$inst getName]]} {
-      $inst setPlacementStatus FIRM
-    }
+# Fix the planned buffers, so that no later legalization moves a pin from
+# under its wire. A register or delay cell that moves is reconnected by the
+# detailed route of all nets.
+foreach inst [$block getInsts] {
+  if {[regexp {^clock_(trunk|tap|free|sram|bank|decoder|egress)} [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus FIRM
   }
 }
-puts "flow: [llength $planned] planned clock nets routed ahead of the signal nets"
+puts "flow: [llength $clock_nets] clock nets routed ahead of the signal nets"
 
 save_design 4_1_clock_route

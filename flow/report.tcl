@@ -190,7 +190,7 @@ proc report_clock_detours {} {
   return $detours
 }
 
-# Estimate parasitics on the global routes, and read the planned clock nets'
+# Estimate parasitics on the global routes, and read the clock nets'
 # extracted parasitics, since those nets are routed in detail ahead of the
 # others and have no global route
 proc estimate_global_parasitics {} {

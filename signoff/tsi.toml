@@ -94,7 +94,7 @@ scheme = "other"
 from = ["u_ring.*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "in the functional mode a scan output only follows the last flop of its chain, which may be any ring flop since chains are stitched by placement, and nothing outside samples it"
+reason = "in the functional mode a scan output only follows the last flop of its chain, and nothing outside samples it; the stitching ends chain 7 on the ring's core reset synchronizer's last stage, u_ring.u_core_reset_sync.stages[1]"
 
 # Ring-to-core bridge
 [[crossing]]
