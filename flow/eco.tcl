@@ -54,13 +54,23 @@ foreach net [$block getNets] {
 }
 puts "flow: [llength $clock_nets] clock nets kept in place with their drivers"
 
-# Repair setup by sizing alone, then hold, then mend what the hold repair
-# leaves. Buffering for setup stops with RSZ-0074 on routed nets.
+# Return the worst slack of a kind (max or min) at a corner, in ns
+proc worst_slack {corner kind} {
+  return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $kind]]
+}
+
+# Repair only where a check fails, so that a clean design is not routed
+# again: setup by sizing alone, then hold with a margin, then mend what the
+# hold repair leaves. Buffering for setup stops with RSZ-0074 on routed nets.
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05
-set mended [mend_hold 0.05 eco_mend]
-puts "flow: $mended delay cells put in front of pins short of hold"
+if {[worst_slack slow max] < 0} {
+  repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
+if {min([worst_slack fast min], [worst_slack slow min]) < 0} {
+  repair_timing -hold -hold_margin 0.05
+  set mended [mend_hold 0.05 eco_mend]
+  puts "flow: $mended delay cells put in front of pins short of hold"
+}
 
 # Legalize the new and resized cells around the others, which stay locked
 set after [layout_state]
