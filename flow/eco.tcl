@@ -50,7 +50,6 @@ foreach net [$block getNets] {
       $inst setDoNotTouch true
     }
   }
-  $net setDoNotTouch true
 }
 puts "flow: [llength $clock_nets] clock nets kept in place with their drivers"
 
