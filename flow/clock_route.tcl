@@ -20,22 +20,24 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # detailed route that finds those pins without points stops with DRT-1231.
 pin_access
 
-# Route the clock nets before any signal net. With the signal nets set aside
-# as special nets, which neither router routes, global routing takes each
-# clock net's direct path, and detailed routing draws it, the planned nets
-# (trunk, tap, heads and branches) with their rule. The signal nets are
-# routed later around these wires. In r09 the global router took bank 2's
-# branch 1.6 mm round the east deck to relieve the deck channel at the tap,
-# which left u_gate_bank2 0.27 ns later than the other gates, and a trial
-# stitching of the scan chains saw the decoder tree's root net detour too.
-set clock_nets {}
+# Route the planned clock nets (trunk, tap, heads and branches) before any
+# signal net. With the other nets set aside as special nets, which neither
+# router routes, global routing takes each planned net's direct path, and
+# detailed routing draws it with its rule. The signal nets are routed later
+# around these wires. In r09 the global router took bank 2's branch 1.6 mm
+# round the east deck to relieve the deck channel at the tap, which left
+# u_gate_bank2 0.27 ns later than the other gates. The trees below the gates
+# stay with the signal nets, because the route stage's repairs need
+# estimated parasitics on them, and extracted ones stop the resizer from
+# inserting buffers (r11).
+set planned {}
 set aside {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
-  if {[$net getSigType] eq "CLOCK"} {
-    lappend clock_nets $net
+  if {[regexp {^clock_(trunk|tap|free|sram|bank|decoder|egress)} [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+    lappend planned $net
   } else {
     $net setSpecial
     lappend aside $net
@@ -56,6 +58,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
-puts "flow: [llength $clock_nets] clock nets routed ahead of the signal nets"
+puts "flow: [llength $planned] planned clock nets routed ahead of the signal nets"
 
 save_design 4_1_clock_route

@@ -190,9 +190,10 @@ proc report_clock_detours {} {
   return $detours
 }
 
-# Estimate parasitics on the global routes, and read the clock nets'
+# Estimate parasitics on the global routes, and read the planned clock nets'
 # extracted parasitics, since those nets are routed in detail ahead of the
-# others and have no global route
+# others and have no global route. The resizer inserts no buffer once
+# extracted parasitics are read, so only the balance's resizing uses this.
 proc estimate_global_parasitics {} {
   estimate_parasitics -global_routing
   foreach corner {slow fast} {

@@ -17,7 +17,10 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# Route globally
+# Route globally. The planned clock nets are routed in detail already, and
+# their wires are obstacles here. They have no global route, so the
+# estimates below leave out their wires, which shifts every gate about
+# equally, and the extracted routes show the rest.
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
 report_clock_detours
 
@@ -29,7 +32,7 @@ report_clock_detours
 # All repair is done here, because an incremental detailed route after
 # routing also re-routes the clock trunk's neighbours and left trunk nets
 # open (r06, r08).
-estimate_global_parasitics
+estimate_parasitics -global_routing
 report_corners "global route"
 global_route -start_incremental
 set dbu [$block getDbUnitsPerMicron]
@@ -129,7 +132,7 @@ global_route -end_incremental
 
 # Repair setup, then hold at both corners. The setup margin covers the
 # 0.3 ns that the extracted routes lost against the global routes (r08).
-estimate_global_parasitics
+estimate_parasitics -global_routing
 report_corners "global route, design repaired"
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.3
@@ -143,7 +146,7 @@ set mended [mend_hold 0.1 hold_mend]
 puts "flow: $mended delay cells put in front of pins short of hold"
 detailed_placement
 global_route -end_incremental
-estimate_global_parasitics
+estimate_parasitics -global_routing
 report_corners "global route, timing repaired"
 report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3 > $reports/route_global_setup.rpt
