@@ -2,6 +2,7 @@
 
 include flow/flow.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG = signoff/tsi.toml
 CI_DIR         = build/ci
@@ -34,9 +35,10 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off: every stage to GDS, the sign-off command, then the project's own checks
+# Full sign-off: every stage to GDS, the hand-off views, the sign-off command,
+# then the project's own checks
 .PHONY: signoff
-signoff: $(FLOW_DIR)/6_final.gds
+signoff: $(FLOW_DIR)/6_final.gds handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/tsi || status=1; \
 	$(MAKE) --no-print-directory signoff-scripts || status=1; \
