@@ -237,3 +237,16 @@ VSS = [
   ["TopMetal1", 2184.80, 712.50], ["TopMetal1", 2184.80, 862.50], ["TopMetal1", 2184.80, 1012.50], ["TopMetal1", 2184.80, 1162.50],
   ["TopMetal1", 2184.80, 1312.50], ["TopMetal1", 2184.80, 1462.50],
 ]
+
+# Hand-off views, built by make handoff and committed by make handoff-update
+[[rebuilt]]
+committed = "handoff/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "handoff/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "handoff/*.sdc"
+built = "build/handoff/*.sdc"
