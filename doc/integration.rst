@@ -135,11 +135,12 @@ Clock entry
 
 ``clk_core`` enters at the southwest corner, on the south edge, beside the
 chip's network-timed clock unit. Place the unit at that corner and keep its
-connection to the pin short, outside the outline. Drive the pin at least as
-strongly as the driving cell that the hand-off SDC gives for it
-(``sg13g2_buf_4``). Inside, the
-root mux and buffer sit in the channel at the corner, and the trunk runs from
-there.
+connection to the pin short, outside the outline. The Liberty views are
+written without a port driver, so each arc starts from a sharp edge at its pin.
+Your chip timing adds the driver's delay into the pin, but not the slower edge
+that it gives inside the block, so drive the pin at least as strongly as the
+``sg13g2_buf_2`` that the block's sign-off assumes. Inside, the root mux and
+buffer sit in the channel at the corner, and the trunk runs from there.
 
 The block's insertion delay is up to 2.7 ns at the slow corner, and the
 Liberty view includes it in every arc. The input delay of 3.9 ns on ``ing_*``
@@ -148,7 +149,9 @@ the block's port registers, not from the ``clk_core`` pin. Clock the line
 framers' output registers and the packetizer's input registers at that mean
 arrival, or their difference comes out of those budgets. The trunk plan among
 the hand-off views gives the latency at each regional gate and the mean
-arrival.
+arrival. The hand-off SDC gives the mean arrival of each clock at each corner,
+counted from a sharp edge at the pin (2.21 ns for ``clk_core`` at the slow
+corner in run r09, commit 4b4d7fc), and times every port budget from it.
 
 ``clk_scan`` comes from the chip's test controller and enters on the south edge
 beside ``clk_core``. It needs no balancing against ``clk_core``, because the
@@ -163,6 +166,13 @@ The ring ports, ``clk_ring`` and ``rst_ring_n`` are on the north edge. Connect
 passes every byte one ``clk_ring`` cycle later and answers as node 1, which is
 fixed in the hard block. Each direction has 16 ns at 25 MHz, counted from the
 mean ``clk_ring`` arrival at the block's ring registers.
+
+The ``clk_ring`` pin carries 0.16 pF of wire to the ring's root mux, which the
+Liberty views give as the pin's capacitance. Behind an ``sg13g2_buf_2`` its
+edge reaches the mux with a 0.52 ns slew, and the ring registers clock about
+0.5 ns later than the views' figure from a sharp edge (1.20 ns against 0.68 ns
+at the slow corner in run r09). Drive ``clk_ring`` with a strong buffer beside
+the pin.
 
 The scan ports (``scan_in[7:0]``, ``scan_out[7:0]``, ``scan_en``, ``test_mode``)
 are on the south edge, in its western part. The block has eight chains of about
@@ -206,7 +216,14 @@ synchronized resets inactive.
 Hand-off views
 --------------
 
-The repository's Makefile builds every view from the routed database.
+``make handoff`` builds every view from the final database into
+``build/handoff/``. The LEF, the six Liberty views and the two SDCs are also
+kept under ``handoff/`` in the repository (``make handoff-update``), and
+sign-off fails where they differ from a fresh build. ``make handoff-check``
+reads each view back in the tool that uses it and joins the block's supply pins
+from TopMetal2 straps in a chip-level wrapper. ``make handoff-compare`` times
+each Liberty view against the block itself, and "Timing model against the
+block" gives the figures.
 
 .. list-table::
    :header-rows: 1
@@ -218,25 +235,34 @@ The repository's Makefile builds every view from the routed database.
    * - GDS
      - The block with its nine SRAMs, Metal1 to TopMetal1
      - No TopMetal2
-   * - LEF
+   * - LEF (``tsi.lef``)
      - Outline, signal pins on their edges, ``VDD`` and ``VSS`` pins on
-       TopMetal1, obstructions on Metal1 to TopMetal1
+       TopMetal1, obstructions on Metal1 to Metal5 and TopMetal1 over the
+       whole block except within one routing pitch of each pin
      - Used with the kit's technology LEF
-   * - Liberty
+   * - Liberty (``tsi_CORNER_MODE.lib``)
      - Timing model at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
-       fast (1.32 V, -40 C) corners
-     - Each corner is written in a session of its own, so that the fast view
-       keeps its own clock-to-output, and without the SDC's driving cells, so
-       that no port driver is counted into the arcs
-   * - Netlist
-     - Final Verilog with scan chains, clock tree and hold cells
+       fast (1.32 V, -40 C) corners, for modes ``func`` and ``shift``, with
+       ``VDD`` and ``VSS`` as supply pins
+     - Each view is written in a session of its own with one corner loaded, so
+       that the fast view keeps its own clock-to-output, and without the SDC's
+       driving cells, so that no port driver is counted into the arcs. The
+       views carry no OCV, and each output has one clock-to-output arc, taken
+       from its latest path
+   * - Netlist (``tsi.v``, ``tsi_power.v``)
+     - Final Verilog with scan chains, clock tree and hold cells, without and
+       with supply connections, fill left out
      - For chip simulation and LVS
-   * - SPEF
+   * - SPEF (``tsi_CORNER.spef``)
      - Parasitics of each corner
-     - Slow with maximum RC, fast with minimum RC, and typical
-   * - SDC
-     - Modes ``func`` and ``shift``
-     - Port budgets at the mean clock arrival
+     - Slow with the capacitance scaled by 1.12, fast by 0.88, and typical
+       nominal, as sign-off scales its extraction
+   * - SDC (``tsi_MODE.sdc``)
+     - Modes ``func`` and ``shift``: clocks, port budgets, case analysis,
+       output loads and the exceptions between clocks and on the resets
+     - Port budgets at the mean clock arrival, which a virtual clock of the
+       port registers carries. Set ``tsi_corner`` to ``slow``, ``typical`` or
+       ``fast`` before you read it
    * - Trunk plan
      - Latency at each of the six regional gates and at the SRAM clock pins,
        and the mean arrival at the port registers

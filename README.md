@@ -52,7 +52,11 @@ IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make ci` | The test command: unit benches, testbench with mutants, flow through global placement with its floorplan and scan check, early sign-off |
 | `make place` | Synthesis, floorplan, scan flops, power grid, placement and scan chains into `build/flow/` |
 | `make final` | Clock tree, clock balance on global routes, routing with all repair ahead of detailed routing, fill and the GDS |
-| `make signoff` | Every stage to GDS, `signoff run`, then the project's own checks |
+| `make signoff` | Every stage to GDS, the hand-off views, `signoff run`, then the project's own checks |
+| `make handoff` | The hand-off views of the final database into `build/handoff/`: GDS, LEF, Liberty for each corner and mode, netlists with and without supplies, SPEF for each corner, SDC for each mode |
+| `make handoff-update` | Copies the built LEF, Liberty and SDC into `handoff/`, which sign-off compares with each new build |
+| `make handoff-check` | Reads every hand-off view back in OpenROAD, OpenSTA and Yosys, and places the block in a chip-level wrapper |
+| `make handoff-compare` | Times each Liberty view against the block at its corner and mode, and writes `doc/handoff_timing.rst` |
 | `make check-place` | Holds the placed database to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
 | `python3 model/gen_cases.py` | Regenerates the test cases under `tests/cases/` from the reference model |
@@ -66,6 +70,7 @@ IHP SG13G2 PDK under `$PDK_ROOT`.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for the chip integrator.
 - `doc/trunk_plan.rst`: the clock trunk's measured latencies at each gate, written by `make trunk-plan` (run r09).
+- `doc/handoff_timing.rst`: the timing models against the block's own timing, written by `make handoff-compare` (run r09).
 - `runs/runs.rst`: the table of runs, with a record of each run that decided something.
 
 ## Status
