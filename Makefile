@@ -4,6 +4,7 @@ include flow/flow.mk
 include flow/checks.mk
 include flow/docs.mk
 include flow/picture.mk
+include flow/handoff.mk
 
 SIGNOFF_CONFIG = signoff/tsi.toml
 CI_DIR         = build/ci
@@ -36,11 +37,12 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off: every stage to GDS, the sign-off command, then the project's own checks.
-# The command has a target of its own, because make -n runs every recipe line
-# that names $(MAKE), and it would otherwise run the whole sign-off.
+# Full sign-off: every stage to GDS, the hand-off views, the sign-off command,
+# then the project's own checks. The command has a target of its own, because
+# make -n runs every recipe line that names $(MAKE), and it would otherwise
+# run the whole sign-off.
 .PHONY: signoff signoff-command
-signoff: $(FLOW_DIR)/6_final.gds
+signoff: $(FLOW_DIR)/6_final.gds handoff
 	$(MAKE) --no-print-directory --keep-going signoff-command signoff-scripts
 
 signoff-command:

@@ -298,6 +298,13 @@ The slow corner is 1.08 V and 125 C with the extracted capacitance scaled by
 1.12, and the fast corner is 1.32 V and -40 C with it scaled by 0.88, as
 sign-off reads them. The typical corner was not timed here.
 
+The ``clk_ring`` pin carries 0.16 pF of wire to the ring's root mux, which the
+Liberty views give as the pin's capacitance. Behind an ``sg13g2_buf_2`` its
+edge reaches the mux with a 0.52 ns slew, and the ring registers clock about
+0.5 ns later than the views' figure from a sharp edge (1.20 ns against 0.68 ns
+at the slow corner in run r09). Drive ``clk_ring`` with a strong buffer beside
+the pin.
+
 The specification limits the ``clk_core`` insertion delay to 2.7 ns and its
 skew to 0.6 ns at the slow corner. The project's clock script, which reads
 the extracted capacitance unscaled, gave 2.517 ns and 0.512 ns in run r09
@@ -429,35 +436,57 @@ through traffic, from the ingress port to the egress port.
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed database into
-``build/handoff/``. The LEF, the Liberty timing model and the constraints of
-both modes are also committed under ``handoff/``. The GDS, netlist and
-parasitics are never committed, so build them from the release commit.
+``make handoff`` builds every view from the final database into
+``build/handoff/``. The LEF, the six Liberty views and the two SDCs are also
+kept under ``handoff/`` in the repository (``make handoff-update``), and
+sign-off fails where they differ from a fresh build. ``make handoff-check``
+reads each view back in the tool that uses it and joins the block's supply pins
+from TopMetal2 straps in a chip-level wrapper. ``make handoff-compare`` times
+each Liberty view against the block itself, and "Timing model against the
+block" gives the figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 18 42 40
 
    * - View
-     - Use
+     - Content
+     - Notes
    * - GDS
-     - The block with its nine SRAMs, Metal1 to TopMetal1, for assembly, DRC
-       and LVS
-   * - LEF
-     - Outline, pins and obstructions, for placement and routing, with the
-       kit's technology LEF
-   * - Liberty
-     - Timing model for chip-level timing
-   * - Netlist
-     - Final Verilog with scan chains, clock tree and hold cells, for chip
-       simulation and LVS
-   * - SPEF
-     - Parasitics of the routed block
-   * - SDC
-     - Constraints of the modes ``func`` and ``shift``
+     - The block with its nine SRAMs, Metal1 to TopMetal1
+     - No TopMetal2
+   * - LEF (``tsi.lef``)
+     - Outline, signal pins on their edges, ``VDD`` and ``VSS`` pins on
+       TopMetal1, obstructions on Metal1 to Metal5 and TopMetal1 over the
+       whole block except within one routing pitch of each pin
+     - Used with the kit's technology LEF
+   * - Liberty (``tsi_CORNER_MODE.lib``)
+     - Timing model at the slow (1.08 V, 125 C), typical (1.2 V, 25 C) and
+       fast (1.32 V, -40 C) corners, for modes ``func`` and ``shift``, with
+       ``VDD`` and ``VSS`` as supply pins
+     - Each view is written in a session of its own with one corner loaded, so
+       that the fast view keeps its own clock-to-output, and without the SDC's
+       driving cells, so that no port driver is counted into the arcs. The
+       views carry no OCV, and each output has one clock-to-output arc, taken
+       from its latest path
+   * - Netlist (``tsi.v``, ``tsi_power.v``)
+     - Final Verilog with scan chains, clock tree and hold cells, without and
+       with supply connections, fill left out
+     - For chip simulation and LVS
+   * - SPEF (``tsi_CORNER.spef``)
+     - Parasitics of each corner
+     - Slow with the capacitance scaled by 1.12, fast by 0.88, and typical
+       nominal, as sign-off scales its extraction
+   * - SDC (``tsi_MODE.sdc``)
+     - Modes ``func`` and ``shift``: clocks, port budgets, case analysis,
+       output loads and the exceptions between clocks and on the resets
+     - Port budgets at the mean clock arrival, which a virtual clock of the
+       port registers carries. Set ``tsi_corner`` to ``slow``, ``typical`` or
+       ``fast`` before you read it
    * - Trunk plan
      - "Clock trunk latencies", the latency at each regional gate and at the
        SRAM clock pins
+     - ``doc/trunk_plan.rst``
 
 .. include:: handoff_timing.rst
 
