@@ -2,7 +2,7 @@
 
 source flow/open.tcl
 source flow/report.tcl
-open_design build/flow/4_1_clock_route.odb
+open_design build/flow/4_cts.odb
 set block [ord::get_db_block]
 set reports build/flow/reports
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -26,7 +26,7 @@ report_clock_detours
 # undercounts, so each chain of delay cells above a tree is resized until its
 # registers meet the register mean, or its SRAMs come the planned offset
 # before it.
-estimate_global_parasitics
+estimate_parasitics -global_routing
 report_corners "global route, before the balance"
 set sram_offset 0.15
 set tolerance 0.04
@@ -90,4 +90,4 @@ dict for {pins pads} $chains {
 # because repair after resized cells in this session stops with EST-0104.
 detailed_placement
 check_placement -verbose
-save_design 4_2_balance
+save_design 4_1_balance

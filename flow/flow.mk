@@ -100,24 +100,18 @@ $(KEY_DIR)/4_cts.odb.key: $(KEY_DIR)/3_3_place.odb.key flow/cts.tcl flow/report.
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_3_place.odb $(KEY_DIR)/4_cts.odb.key
 	$(call stage,cts)
 
-# Planned clock nets routed ahead of the signal nets
-$(KEY_DIR)/4_1_clock_route.odb.key: $(KEY_DIR)/4_cts.odb.key flow/clock_route.tcl flow/report.tcl flow/open.tcl $(CONSTRAINTS)
-$(FLOW_DIR)/4_1_clock_route.odb: $(FLOW_DIR)/4_cts.odb $(KEY_DIR)/4_1_clock_route.odb.key
-	$(call stage,clock_route)
-
-# Clock balance on the global routes, with the planned nets' parasitics
-$(KEY_DIR)/4_2_balance.odb.key: $(KEY_DIR)/4_1_clock_route.spef.key flow/balance.tcl flow/report.tcl flow/open.tcl $(CONSTRAINTS)
-$(FLOW_DIR)/4_2_balance.odb: $(FLOW_DIR)/4_1_clock_route.odb $(FLOW_DIR)/4_1_clock_route.spef $(KEY_DIR)/4_2_balance.odb.key
+# Clock balance on the global routes
+$(KEY_DIR)/4_1_balance.odb.key: $(KEY_DIR)/4_cts.odb.key flow/balance.tcl flow/report.tcl flow/open.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/4_1_balance.odb: $(FLOW_DIR)/4_cts.odb $(KEY_DIR)/4_1_balance.odb.key
 	$(call stage,balance)
 
 # Global and detailed routing
-$(KEY_DIR)/5_route.odb.key: $(KEY_DIR)/4_2_balance.odb.key flow/route.tcl flow/report.tcl flow/open.tcl $(CONSTRAINTS)
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_2_balance.odb $(FLOW_DIR)/4_1_clock_route.spef $(KEY_DIR)/5_route.odb.key
+$(KEY_DIR)/5_route.odb.key: $(KEY_DIR)/4_1_balance.odb.key flow/route.tcl flow/report.tcl flow/open.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/4_1_balance.odb $(KEY_DIR)/5_route.odb.key
 	$(call stage,route)
 
 # Extraction, in a session of its own because it can spoil the wires it reads
 EXTRACT_FILES = flow/extract.tcl flow/report.tcl flow/open.tcl $(CONSTRAINTS)
-$(KEY_DIR)/4_1_clock_route.spef.key: $(KEY_DIR)/4_1_clock_route.odb.key $(EXTRACT_FILES)
 $(KEY_DIR)/5_route.spef.key: $(KEY_DIR)/5_route.odb.key $(EXTRACT_FILES)
 $(KEY_DIR)/6_final.spef.key: $(KEY_DIR)/6_final.odb.key $(EXTRACT_FILES)
 $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%.odb $(KEY_DIR)/%.spef.key

@@ -190,17 +190,6 @@ proc report_clock_detours {} {
   return $detours
 }
 
-# Estimate parasitics on the global routes, and read the planned clock nets'
-# extracted parasitics, since those nets are routed in detail ahead of the
-# others and have no global route. The resizer inserts no buffer once
-# extracted parasitics are read, so only the balance's resizing uses this.
-proc estimate_global_parasitics {} {
-  estimate_parasitics -global_routing
-  foreach corner {slow fast} {
-    read_spef -corner $corner build/flow/4_1_clock_route_$corner.spef
-  }
-}
-
 # Return every shape of a net's wire as a list of layer or via names and
 # coordinates
 proc wire_shapes {net} {

@@ -2,7 +2,7 @@
 
 source flow/open.tcl
 source flow/report.tcl
-open_design build/flow/4_2_balance.odb
+open_design build/flow/4_1_balance.odb
 set block [ord::get_db_block]
 set reports build/flow/reports
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -17,10 +17,7 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
-# Route globally. The planned clock nets are routed in detail already, and
-# their wires are obstacles here. They have no global route, so the
-# estimates below leave out their wires, which shifts every gate about
-# equally, and the extracted routes show the rest.
+# Route globally
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
 report_clock_detours
 
@@ -160,7 +157,6 @@ check_placement -verbose
 save_design 5_1_global_route
 
 # Route in detail, then repair any antenna that is left and route again
-set planned_shapes [planned_clock_shapes]
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 set rounds 0
 while {[check_antennas -report_file $reports/route_antennas.rpt] && $rounds < 3} {
@@ -169,6 +165,5 @@ while {[check_antennas -report_file $reports/route_antennas.rpt] && $rounds < 3}
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1
   incr rounds
 }
-compare_planned_clock_shapes $planned_shapes
 
 save_design 5_route
