@@ -45,5 +45,6 @@ ci:
 signoff: $(FLOW_DIR)/6_final.gds handoff
 	$(MAKE) --no-print-directory --keep-going signoff-command signoff-scripts
 
+# Give SIGNOFF_ARGS=--record to write runs/signoff.csv from the run
 signoff-command:
-	signoff run $(SIGNOFF_CONFIG) -j 8 --out build/signoff/tsi
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/tsi

@@ -18,7 +18,7 @@ databases were then touched in stage order.
 A fresh clone whose ``build/`` holds the finished stages rebuilds nothing. The
 14 lines of ``make -n`` are the key checks, none of which changed a key::
 
-    $ git clone -b stamps <worktree> clone && cd clone && ln -s <build> build
+    $ git clone <repository> clone && cd clone && git checkout fcc7748 && ln -s <build> build
     $ test flow/route.tcl -nt build/flow/5_route.odb && echo newer
     newer
     $ make -q route final; echo "exit $?"
@@ -50,7 +50,7 @@ nothing before::
     exit 0
 
 The first attempt at this case stopped with ``Error 1`` at the route key,
-because ``diff`` exits 1 when the lists differ and the helper ran under
+because ``diff`` exits 1 when the lists differ and ``flow/stage_key.sh`` ran under
 ``pipefail``. Commit fcc7748 fixed that.
 
 Only synthesis, floorplan and power grid really ran through their keys, in a
