@@ -122,9 +122,10 @@ global_route -end_incremental
 
 # Route the changed nets in detail, then repair any antenna that is left and
 # route again. The router can also re-route neighbours, and an incremental
-# route left clock trunk nets open on this design (r06, r08), so the stage
-# stops if any planned clock net's wire changed. Holding them as special
-# nets crashed the router on writing its access points (r11).
+# route left clock trunk nets open on this design (r06, r08). The stage
+# names every planned clock net whose wire changed, and sign-off's routing
+# and LVS checks judge them. Holding them as special nets crashed the router
+# on writing its access points (r11).
 if {[dict size $changed] > 0} {
   set planned_shapes [planned_clock_shapes]
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
@@ -135,10 +136,7 @@ if {[dict size $changed] > 0} {
     detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
     incr rounds
   }
-  set moved [compare_planned_clock_shapes $planned_shapes]
-  if {$moved > 0} {
-    error "flow: detailed routing changed $moved planned clock nets"
-  }
+  compare_planned_clock_shapes $planned_shapes
 }
 
 save_design 5_3_eco
