@@ -126,3 +126,66 @@ estimated from placement.
      - 
      - 
      - 
+   * - r11a branch paths across the east deck
+     - 44c9d04 (trial)
+     - global route
+     - -1.106 (before balance)
+     - 
+     - -0.075
+     - 0
+     - 
+     - 
+   * - r11b planned clock nets routed first (not kept)
+     - 44c9d04 with a clock route stage
+     - detailed route, stopped (DRT-1231 on 77 pins)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - r11c every clock net routed first (not kept)
+     - a6a8e01
+     - global route, hold repair
+     - 1.138
+     - 0.000
+     - -0.552 (slow corner)
+     - 0
+     - 
+     - 
+   * - r11d ECO holding clock nets as special nets (not kept)
+     - r09b's database
+     - detailed route, crashed (signal 11)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r11e ECO with the incremental route
+     - r09b's database
+     - detailed route, 14 of 38 planned nets re-routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - r11f kept flow, incremental ECO route
+     - d24b60a, ECO stage of da959d5
+     - full sign-off run
+     - 0.273
+     - 0.000
+     - 0.017
+     - 0
+     - 15 (7 opens on planned clock nets)
+     - 894,234 cells (60.4%)
+   * - r11g a tree per band under the decoder and egress gates (not kept)
+     - d24b60a with flow/cts.tcl changed
+     - global route
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
