@@ -5,14 +5,15 @@ FINAL_DB      ?= $(FLOW_DIR)/6_final.odb
 FINAL_GDS     ?= $(FLOW_DIR)/6_final.gds
 FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 CTS_DB        ?= $(FLOW_DIR)/4_cts.odb
+CHECK_PLAN_DB ?= $(CTS_DB)
 SCAN_REPORT   ?= $(FLOW_DIR)/reports/scan_chains.txt
 PYTHON_EXE    ?= python3
 CHECK_OPENROAD = openroad -exit -no_init -threads 4
 CASES_DIR      = $(SCRIPTS_DIR)/cases
 
 .PHONY: signoff-scripts clock-tree clock-tree-cts clock-slew trunk-plan scan-shift xcheck gating gating-doc topmetal2 \
-        utilization signoff-scripts-bad clock-tree-bad clock-slew-bad scan-shift-bad scan-end-bad xcheck-bad gating-bad \
-        reset-cases-bad topmetal2-bad utilization-bad
+        utilization signoff-scripts-bad clock-tree-bad clock-slew-bad scan-shift-bad scan-end-bad \
+        xcheck-bad gating-bad reset-cases-bad topmetal2-bad utilization-bad
 
 # Every check on the final layout, with a closing count
 signoff-scripts: $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST)
@@ -28,12 +29,15 @@ signoff-scripts: $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST)
 	echo "signoff-scripts: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Clock tree figures at the slow corner
-clock-tree: $(FINAL_DB)
-	CHECK_DB=$< CHECK_OUT=$(SCRIPTS_DIR)/clock_tree $(CHECK_OPENROAD) flow/checks/clock_tree.tcl
+# Clock tree figures at the slow corner, with the planned figures from the
+# clock stage's database beside them
+clock-tree: $(FINAL_DB) $(CHECK_PLAN_DB)
+	CHECK_DB=$< CHECK_PLAN_DB=$(CHECK_PLAN_DB) CHECK_OUT=$(SCRIPTS_DIR)/clock_tree \
+	  $(CHECK_OPENROAD) flow/checks/clock_tree.tcl
 
-clock-tree-cts: $(CTS_DB)
-	CHECK_DB=$< CHECK_OUT=$(SCRIPTS_DIR)/clock_tree_cts $(CHECK_OPENROAD) flow/checks/clock_tree.tcl
+clock-tree-cts: $(CTS_DB) $(CHECK_PLAN_DB)
+	CHECK_DB=$< CHECK_PLAN_DB=$(CHECK_PLAN_DB) CHECK_OUT=$(SCRIPTS_DIR)/clock_tree_cts \
+	  $(CHECK_OPENROAD) flow/checks/clock_tree.tcl
 
 # Clock tree slew in both modes at both corners
 clock-slew: $(FINAL_DB)
@@ -46,10 +50,12 @@ clock-slew: $(FINAL_DB)
 	test $$failed -eq 0
 
 # Copy the trunk plan into doc/. The table is copied even where a target is
-# missed, because it records the measured latencies either way.
-trunk-plan: $(FINAL_DB)
+# missed, because it records the measured latencies either way. Name the run
+# behind the databases with CHECK_RUN (CHECK_RUN='r11h, commit abc1234').
+trunk-plan: $(FINAL_DB) $(CHECK_PLAN_DB)
 	rm -f $(SCRIPTS_DIR)/clock_tree/trunk_plan.rst
-	-CHECK_DB=$< CHECK_OUT=$(SCRIPTS_DIR)/clock_tree $(CHECK_OPENROAD) flow/checks/clock_tree.tcl
+	-CHECK_DB=$< CHECK_PLAN_DB=$(CHECK_PLAN_DB) CHECK_RUN='$(CHECK_RUN)' CHECK_OUT=$(SCRIPTS_DIR)/clock_tree \
+	  $(CHECK_OPENROAD) flow/checks/clock_tree.tcl
 	cp $(SCRIPTS_DIR)/clock_tree/trunk_plan.rst doc/trunk_plan.rst
 
 # Scan shift through every chain of the final netlist
@@ -90,17 +96,18 @@ endef
 # Every check on its bad input
 signoff-scripts-bad:
 	@failed=0; \
-	for case in clock-tree-bad clock-slew-bad scan-shift-bad scan-end-bad xcheck-bad gating-bad reset-cases-bad \
-	        topmetal2-bad utilization-bad; do \
+	for case in clock-tree-bad clock-slew-bad scan-shift-bad scan-end-bad xcheck-bad gating-bad \
+	        reset-cases-bad topmetal2-bad utilization-bad; do \
 	    $(MAKE) --no-print-directory $$case || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff-scripts-bad: $$failed cases not caught"; \
 	test $$failed -eq 0
 
-clock-tree-bad: $(CTS_DB)
+clock-tree-bad: $(CTS_DB) $(CHECK_PLAN_DB)
 	CASE_DB=$< CASE_OUT=$(CASES_DIR)/clock_late_gate.odb $(CHECK_OPENROAD) tests/cases/clock_late_gate.tcl
-	$(call expect_failure,CHECK_DB=$(CASES_DIR)/clock_late_gate.odb CHECK_OUT=$(CASES_DIR)/clock_tree \
-	    $(CHECK_OPENROAD) flow/checks/clock_tree.tcl,clock-tree-bad,FAIL regional gate clock pins)
+	$(call expect_failure,CHECK_DB=$(CASES_DIR)/clock_late_gate.odb CHECK_PLAN_DB=$(CHECK_PLAN_DB) \
+	    CHECK_OUT=$(CASES_DIR)/clock_tree $(CHECK_OPENROAD) flow/checks/clock_tree.tcl,clock-tree-bad,\
+	    FAIL regional gate clock pins)
 
 clock-slew-bad: $(CTS_DB)
 	$(call expect_failure,CHECK_DB=$< CHECK_SDC=tests/cases/clock_slew_limit.sdc \

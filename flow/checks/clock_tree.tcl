@@ -3,15 +3,20 @@
 source flow/checks/timing_session.tcl
 set database [setting CHECK_DB build/flow/6_final.odb]
 set work_dir [setting CHECK_OUT build/scripts/clock_tree]
+set plan_database [setting CHECK_PLAN_DB build/flow/4_cts.odb]
+set figures_file [setting CHECK_FIGURES ""]
+set run [setting CHECK_RUN ""]
+set script [info script]
 set failures 0
 
 proc expect {condition message} {
   if {[uplevel 1 [list expr $condition]]} {
     puts "clock_tree: ok   $message"
-  } else {
-    incr ::failures
-    puts "clock_tree: FAIL $message"
+    return 1
   }
+  incr ::failures
+  puts "clock_tree: FAIL $message"
+  return 0
 }
 
 # Find the late arrival of the clk_core rising edge at a pin (ns) and its path
@@ -37,13 +42,100 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
 
-proc measure {} {
-  global database work_dir
+# Find the one cell whose name matches a pattern and whose master has a pin
+proc find_cell {pattern mterm} {
+  set found [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match $pattern [$inst getName]] && [[$inst getMaster] findMTerm $mterm] ne "NULL" ? $inst : [continue]}
+  }]
+  if {[llength $found] != 1} {
+    error "[llength $found] cells match $pattern with a pin $mterm, not one"
+  }
+  return [lindex $found 0]
+}
 
-  puts "clock_tree: $database at the slow corner, mode func, 5 % OCV"
+# List the root mux, the central tap and the six gates, each with the pin timed
+proc branches {} {
+  set rows [list "root mux" [find_cell u_clock_mux_core.* X] X "central tap" [find_cell clock_tap X] X]
+  foreach wrapper {u_gate_bank0 u_gate_bank1 u_gate_bank2 u_gate_bank3 u_gate_decoder u_gate_egress} {
+    lappend rows $wrapper [find_cell $wrapper.* GCLK] CLK
+  }
+  return $rows
+}
+
+# Time the branch pins of the planning database and write them to the figures file
+proc record_planned {} {
+  global database figures_file
+
+  puts "clock_tree: planned arrivals in $database at the slow corner, mode func, 5 % OCV"
+  if {![file exists $database]} {
+    error "planning database $database is missing"
+  }
+  set parasitics [open_timing $database slow constraints/func.sdc]
+  if {$parasitics ne "estimated"} {
+    error "planning database $database holds detailed routing, so its parasitics are $parasitics"
+  }
+  sta::worst_slack_cmd max
+  set lines {}
+  foreach {row inst pin} [branches] {
+    set arrival [lindex [late_arrival [get_pins [$inst getName]/$pin]] 0]
+    if {$arrival eq ""} {
+      error "clk_core does not reach $row in $database"
+    }
+    puts [format "clock_tree: planned %-14s %.3f ns" $row $arrival]
+    lappend lines [list $row [format %.3f $arrival]]
+  }
+  set channel [open $figures_file w]
+  puts $channel "# Planned arrivals (ns) from flow/checks/clock_tree.tcl on $database, parasitics estimated from placement"
+  puts $channel [join $lines \n]
+  close $channel
+}
+
+# Run the planning database in a session of its own, because a session
+# holds one database, and read back its figures
+proc planned_arrivals {} {
+  global plan_database work_dir script
+
+  if {![file exists $plan_database]} {
+    error "planning database $plan_database is missing (set CHECK_PLAN_DB)"
+  }
+  file mkdir $work_dir
+  set figures $work_dir/planned_arrivals.txt
+  file delete $figures
+  flush stdout
+  if {[catch {exec env CHECK_DB=$plan_database CHECK_FIGURES=$figures \
+      openroad -exit -no_init -threads [ord::thread_count] $script >@ stdout 2>@ stderr}]} {
+    error "the planning session on $plan_database failed"
+  }
+  if {![file exists $figures]} {
+    error "the planning session wrote no $figures"
+  }
+
+  # Read one row name and arrival per line
+  set planned [dict create]
+  set channel [open $figures]
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[catch {llength $line} count] || $count != 2 || ![string is double -strict [lindex $line 1]]} {
+      close $channel
+      error "unparsed line in $figures: $line"
+    }
+    dict set planned {*}$line
+  }
+  close $channel
+  return $planned
+}
+
+proc measure {} {
+  global database work_dir plan_database run
+
   if {![file exists $database]} {
     error "$database is missing"
   }
+  set planned [planned_arrivals]
+
+  puts "clock_tree: $database at the slow corner, mode func, 5 % OCV"
   set parasitics [open_timing $database slow constraints/func.sdc]
   puts "clock_tree: parasitics $parasitics"
   sta::worst_slack_cmd max
@@ -56,43 +148,30 @@ proc measure {} {
   set gate_spread_limit 0.150
   set gated_share_limit 85.0
 
-  # Find the six regional gates
+  # Time the root mux, the central tap and the six gates
+  set rows {}
   set gates {}
   set gate_outputs {}
-  foreach wrapper {u_gate_bank0 u_gate_bank1 u_gate_bank2 u_gate_bank3 u_gate_decoder u_gate_egress} {
-    set found [lmap inst [$block getInsts] {
-      expr {[string match "$wrapper.*" [$inst getName]] && [[$inst getMaster] findMTerm GCLK] ne "NULL" ? $inst : [continue]}
-    }]
-    if {[llength $found] != 1} {
-      error "$wrapper holds [llength $found] clock gate cells, not one"
-    }
-    set inst [lindex $found 0]
-    set arrival [lindex [late_arrival [get_pins [$inst getName]/CLK]] 0]
+  foreach {row inst pin} [branches] {
+    set arrival [lindex [late_arrival [get_pins [$inst getName]/$pin]] 0]
     if {$arrival eq ""} {
-      error "clk_core does not reach $wrapper"
+      error "clk_core does not reach $row"
+    }
+    if {![dict exists $planned $row]} {
+      error "the planning session gave no arrival for $row"
     }
     set box [$inst getBBox]
-    dict set gates $wrapper [dict create arrival $arrival \
-      x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-    dict set gate_outputs [$inst getName]/GCLK $wrapper
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    dict set rows $row [dict create x $x y $y arrival $arrival planned [dict get $planned $row]]
+    if {$pin eq "CLK"} {
+      dict set gates $row $arrival
+      dict set gate_outputs [$inst getName]/GCLK $row
+    }
+    puts [format "clock_tree: %-14s at %4.0f, %4.0f um, %s %.3f ns, planned %.3f ns" \
+      $row $x $y [expr {$pin eq "CLK" ? "clock pin" : "output"}] $arrival [dict get $planned $row]]
   }
   puts "clock_tree: found [dict size $gates] regional gates"
-
-  # Find the root mux
-  set root [lmap inst [$block getInsts] {
-    expr {[string match "u_clock_mux_core.*" [$inst getName]] && [[$inst getMaster] findMTerm X] ne "NULL" ? $inst : [continue]}
-  }]
-  if {[llength $root] != 1} {
-    error "u_clock_mux_core holds [llength $root] cells, not one"
-  }
-  set root_arrival [lindex [late_arrival [get_pins [[lindex $root 0] getName]/X]] 0]
-  if {$root_arrival eq ""} {
-    error "clk_core does not reach the root mux"
-  }
-  set box [[lindex $root 0] getBBox]
-  set root_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set root_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-  puts [format "clock_tree: root mux at %4.0f, %4.0f um, output %.3f ns" $root_x $root_y $root_arrival]
 
   # Sort the clock pins into gated flops, ungated flops and SRAMs
   set ungated {}
@@ -150,10 +229,13 @@ proc measure {} {
   set earliest [tcl::mathfunc::min {*}$all]
   set latest [tcl::mathfunc::max {*}$all]
   set over [llength [lmap arrival $all { expr {$arrival > $insertion_limit ? 1 : [continue]} }]]
-  expect {$latest <= $insertion_limit} [format "insertion delay %.3f ns at most %.1f ns (%s, %d pins over)" \
-    $latest $insertion_limit $worst_pin $over]
-  expect {$latest - $earliest <= $skew_limit} [format "skew %.3f ns at most %.1f ns (arrivals %.3f to %.3f ns)" \
-    [expr {$latest - $earliest}] $skew_limit $earliest $latest]
+  set met [expect {$latest <= $insertion_limit} [format "insertion delay %.3f ns at most %.1f ns (%s, %d pins over)" \
+    $latest $insertion_limit $worst_pin $over]]
+  set targets [list [list "Insertion delay" [format "%.1f ns or less" $insertion_limit] [format "%.3f ns" $latest] $met]]
+  set skew [expr {$latest - $earliest}]
+  set met [expect {$skew <= $skew_limit} [format "skew %.3f ns at most %.1f ns (arrivals %.3f to %.3f ns)" \
+    $skew $skew_limit $earliest $latest]]
+  lappend targets [list "Skew" [format "%.1f ns or less" $skew_limit] [format "%.3f ns" $skew] $met]
 
   # Skew between launch and capture of timed paths
   foreach side {setup hold} {
@@ -170,51 +252,96 @@ proc measure {} {
   }
 
   # Regional gates
-  set gate_arrivals [lmap {name gate} $gates { dict get $gate arrival }]
+  set gate_arrivals [dict values $gates]
   set spread [expr {[tcl::mathfunc::max {*}$gate_arrivals] - [tcl::mathfunc::min {*}$gate_arrivals]}]
-  expect {$spread <= $gate_spread_limit} [format "regional gate clock pins within %.0f ps of each other, at most %.0f ps" \
-    [expr {1000 * $spread}] [expr {1000 * $gate_spread_limit}]]
+  set met [expect {$spread <= $gate_spread_limit} [format "regional gate clock pins within %.0f ps of each other, at most %.0f ps" \
+    [expr {1000 * $spread}] [expr {1000 * $gate_spread_limit}]]]
+  lappend targets [list "Spread of the gate clock pins" [format "%.0f ps or less" [expr {1000 * $gate_spread_limit}]] \
+    [format "%.0f ps" [expr {1000 * $spread}]] $met]
   set share [expr {100.0 * [llength $gated] / [llength $flops]}]
-  expect {$share >= $gated_share_limit} [format "%.1f %% of clk_core flops behind the gates (%d of %d), at least %.0f %%" \
-    $share [llength $gated] [llength $flops] $gated_share_limit]
+  set met [expect {$share >= $gated_share_limit} [format "%.1f %% of clk_core flops behind the gates (%d of %d), at least %.0f %%" \
+    $share [llength $gated] [llength $flops] $gated_share_limit]]
+  lappend targets [list "clk_core flops behind the gates" [format "%.0f %% or more" $gated_share_limit] \
+    [format "%.1f %% (%d of %d)" $share [llength $gated] [llength $flops]] $met]
   puts [format "clock_tree: note SRAM clock pins %+.3f ns against the flops' mean (%.3f to %.3f ns)" \
     [expr {[mean $sram_arrivals] - [mean $flops]}] [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
 
   # Write the trunk plan
   file mkdir $work_dir
   set plan [open $work_dir/trunk_plan.rst w]
-  puts $plan ".. Generated by flow/checks/clock_tree.tcl (make trunk-plan) from $database. Do not edit."
+  set source "$database and $plan_database"
+  if {$run ne ""} {
+    append source " of run $run"
+  }
+  puts $plan ".. Generated by flow/checks/clock_tree.tcl (make trunk-plan) from $source. Do not edit."
   puts $plan ""
   puts $plan "Clock trunk latencies"
   puts $plan "====================="
   puts $plan ""
-  puts $plan "Late arrivals of the clk_core rising edge in mode func at the slow corner (1.08 V, 125 C),"
-  puts $plan "with 5 % OCV and parasitics $parasitics."
+  puts $plan "The table gives the late arrivals of the clk_core rising edge in mode func at the slow"
+  puts $plan "corner (1.08 V, 125 C), with 5 % OCV. For the root mux and the central tap the arrival"
+  puts $plan "is read at the cell's output, and for a regional gate at its clock pin. Measured figures"
+  puts $plan "come from $database, with parasitics $parasitics."
+  puts $plan "Planned figures are the clock stage's placement estimate. They time the same pins in"
+  puts $plan "$plan_database at the same corner and mode, with parasitics estimated from placement."
+  if {$run ne ""} {
+    puts $plan "Both databases are from run $run."
+  }
   puts $plan ""
   puts $plan ".. list-table::"
   puts $plan "   :header-rows: 1"
   puts $plan ""
-  puts $plan "   * - Branch\n     - Location (um)\n     - Clock pin (ns)\n     - Sinks\n     - Sink mean (ns)\n     - Sink latest (ns)"
-  puts $plan [format "   * - root mux\n     - %.0f, %.0f\n     - %.3f (output)\n     - \n     - \n     - " \
-    $root_x $root_y $root_arrival]
-  dict for {name gate} $gates {
+  puts $plan "   * - Branch\n     - Location (um)\n     - Planned (ns)\n     - Measured (ns)\n     - Sinks\n     - Sink mean (ns)\n     - Sink latest (ns)"
+  dict for {name row} $rows {
+    set cells [format "   * - %s\n     - %.0f, %.0f\n     - %.3f\n     - %.3f" \
+      $name [dict get $row x] [dict get $row y] [dict get $row planned] [dict get $row arrival]]
+    if {![dict exists $gates $name]} {
+      puts $plan "$cells\n     - \n     - \n     - "
+      continue
+    }
     if {![dict exists $behind $name]} {
       error "$name clocks no flop"
     }
     set arrivals [dict get $behind $name]
-    set row [list $name [dict get $gate x] [dict get $gate y] [dict get $gate arrival] [llength $arrivals] \
-      [mean $arrivals] [tcl::mathfunc::max {*}$arrivals]]
-    puts [format "clock_tree: %-14s at %4.0f, %4.0f um, clock pin %.3f ns, %4d flops, mean %.3f ns, latest %.3f ns" {*}$row]
-    puts $plan [format "   * - %s\n     - %.0f, %.0f\n     - %.3f\n     - %d\n     - %.3f\n     - %.3f" {*}$row]
+    set sinks [list [llength $arrivals] [mean $arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    puts [format "clock_tree: %-14s %4d flops, mean %.3f ns, latest %.3f ns" $name {*}$sinks]
+    puts $plan [format "%s\n     - %d\n     - %.3f\n     - %.3f" $cells {*}$sinks]
   }
   if {[llength $ungated]} {
-    puts $plan [format "   * - ungated flops\n     - \n     - \n     - %d\n     - %.3f\n     - %.3f" [llength $ungated] \
-      [mean $ungated] [tcl::mathfunc::max {*}$ungated]]
+    puts $plan [format "   * - ungated flops\n     - \n     - \n     - \n     - %d\n     - %.3f\n     - %.3f" \
+      [llength $ungated] [mean $ungated] [tcl::mathfunc::max {*}$ungated]]
   }
-  puts $plan [format "   * - SRAM clock pins\n     - \n     - \n     - %d\n     - %.3f\n     - %.3f" [llength $srams] \
-    [mean $sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
+  puts $plan [format "   * - SRAM clock pins\n     - \n     - \n     - \n     - %d\n     - %.3f\n     - %.3f" \
+    [llength $srams] [mean $sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
+
+  # Targets against the measured figures
+  puts $plan ""
+  puts $plan "Targets"
+  puts $plan "-------"
+  puts $plan ""
+  puts $plan "The specification's clock targets are read on the measured figures, over every clk_core"
+  puts $plan "flop and SRAM clock pin. The gates' enable rules and each gate's closed share on the"
+  puts $plan "workload are given in the clock gating notes (``doc/gating.rst``)."
+  puts $plan ""
+  puts $plan ".. list-table::"
+  puts $plan "   :header-rows: 1"
+  puts $plan ""
+  puts $plan "   * - Target\n     - Limit\n     - Measured\n     - Result"
+  foreach target $targets {
+    lassign $target name limit measured met
+    puts $plan [format "   * - %s\n     - %s\n     - %s\n     - %s" $name $limit $measured [expr {$met ? "pass" : "miss"}]]
+  }
   close $plan
   puts "clock_tree: wrote $work_dir/trunk_plan.rst"
+}
+
+if {$figures_file ne ""} {
+  if {[catch {record_planned} message]} {
+    puts "clock_tree: FAIL $message"
+    exit 1
+  }
+  puts "clock_tree: wrote $figures_file"
+  exit 0
 }
 
 if {[catch {measure} message]} {
