@@ -12,7 +12,7 @@ CHECK_OPENROAD = openroad -exit -no_init -threads 4
 CASES_DIR      = $(SCRIPTS_DIR)/cases
 
 .PHONY: signoff-scripts clock-tree clock-tree-cts clock-slew trunk-plan scan-shift xcheck gating gating-doc topmetal2 \
-        utilization signoff-scripts-bad clock-tree-bad clock-slew-bad scan-shift-bad scan-end-bad \
+        utilization signoff-scripts-bad clock-tree-bad clock-plan-bad clock-slew-bad scan-shift-bad scan-end-bad \
         xcheck-bad gating-bad reset-cases-bad topmetal2-bad utilization-bad
 
 # Every check on the final layout, with a closing count
@@ -96,7 +96,7 @@ endef
 # Every check on its bad input
 signoff-scripts-bad:
 	@failed=0; \
-	for case in clock-tree-bad clock-slew-bad scan-shift-bad scan-end-bad xcheck-bad gating-bad \
+	for case in clock-tree-bad clock-plan-bad clock-slew-bad scan-shift-bad scan-end-bad xcheck-bad gating-bad \
 	        reset-cases-bad topmetal2-bad utilization-bad; do \
 	    $(MAKE) --no-print-directory $$case || failed=$$((failed + 1)); \
 	done; \
@@ -108,6 +108,15 @@ clock-tree-bad: $(CTS_DB) $(CHECK_PLAN_DB)
 	$(call expect_failure,CHECK_DB=$(CASES_DIR)/clock_late_gate.odb CHECK_PLAN_DB=$(CHECK_PLAN_DB) \
 	    CHECK_OUT=$(CASES_DIR)/clock_tree $(CHECK_OPENROAD) flow/checks/clock_tree.tcl,clock-tree-bad,\
 	    FAIL regional gate clock pins)
+
+# Give the clock tree check a missing planning database, then a routed one,
+# whose parasitics are no placement estimate
+clock-plan-bad: $(CTS_DB) $(FINAL_DB)
+	rm -f $(CASES_DIR)/no_plan.odb
+	$(call expect_failure,CHECK_DB=$(CTS_DB) CHECK_PLAN_DB=$(CASES_DIR)/no_plan.odb CHECK_OUT=$(CASES_DIR)/clock_plan \
+	    $(CHECK_OPENROAD) flow/checks/clock_tree.tcl,clock-plan-missing,planning database $(CASES_DIR)/no_plan.odb is missing)
+	$(call expect_failure,CHECK_DB=$(CTS_DB) CHECK_PLAN_DB=$(FINAL_DB) CHECK_OUT=$(CASES_DIR)/clock_plan \
+	    $(CHECK_OPENROAD) flow/checks/clock_tree.tcl,clock-plan-routed,holds detailed routing)
 
 clock-slew-bad: $(CTS_DB)
 	$(call expect_failure,CHECK_DB=$< CHECK_SDC=tests/cases/clock_slew_limit.sdc \
