@@ -153,5 +153,34 @@ so the run was stopped there.
 
 r11h, ECO with every net routed anew. The ECO stage now destroys every
 wire after its edits and routes the whole block from its guides, the way the
-route stage does.
+route stage does. On r11f's routed database it resized one cell and
+inserted ten hold buffers, and detailed routing ended with no violation. The
+full sign-off run passed every check, routing, DRC and LVS among them, except
+slack, where only the two hold rows of ``signoff/pending`` failed because
+nothing failed under them any more. The recorded run repeats it with those
+rows removed::
+
+    SIGNOFF FAIL tsi (not signed off): 30 passed; failed: slack
+
+Setup is +0.173 ns (func, slow) and hold +0.051 ns (shift, fast). The clock
+script misses two targets::
+
+    clock_tree: FAIL skew 0.619 ns at most 0.6 ns (arrivals 2.041 to 2.660 ns)
+    clock_tree: FAIL regional gate clock pins within 165 ps of each other, at most 150 ps
+
+r11f's 129 ps came from the incremental route that left the bank 2 nets
+open, and does not stand.
+
+r11i, guides along the planned path (not kept). After the route stage's
+repairs, each planned two-pin clock net whose global route left the box of
+its pins by over 50 um got new guides along an L from pin to pin, Metal5
+across and Metal4 upright. ``clock_bank2_0_net`` (250 um beyond) and
+``clock_bank3_driver_net`` (61 um) were guided so. Detailed routing then
+kept 27 violations through 150 iterations in the deck channel at the tap,
+where the guided net crosses the full channel on Metal5, and the run was
+stopped.
+
+Three attempts at the gate spread are recorded (r11a kept, r11b, r11i), and
+the miss stands in ``signoff/pending`` with r11h's 165 ps. The skew miss
+came with the region-ordered chains, and one attempt (r11g) is recorded.
 

@@ -189,3 +189,21 @@ estimated from placement.
      - 0
      - 
      - 
+   * - r11h ECO with every net routed anew, sign-off
+     - 91d1cab (ECO stage of e93bac0)
+     - full sign-off run, recorded
+     - 0.173
+     - 0.000
+     - 0.051
+     - 0
+     - 0
+     - 894,234 cells (60.4%)
+   * - r11i guides along the planned path for detoured clock nets (not kept)
+     - 91d1cab with flow/route.tcl changed
+     - detailed route, stopped (27 violations after 150 iterations)
+     - 
+     - 
+     - 
+     - 0
+     - 27
+     - 

@@ -93,6 +93,8 @@ proc open_timing {database corner sdc} {
     read_spef [scaled_spef $spef $corner]
     return "extracted (capacitance x[dict get $::corner_capacitance $corner], as sign-off scales it)"
   }
+  # Estimate clock wires on Metal4 and Metal5, as the clock stage does
+  set_wire_rc -clock -layers {Metal4 Metal5}
   estimate_parasitics -placement
   return estimated
 }
