@@ -8,8 +8,8 @@ and carries the straps that feed the block. The ports and registers are
 specified in "Lebrija-TSI interface", and the floorplan, clocking and budgets
 in "Lebrija-TSI plan".
 
-The figures below are from run r09 (commit 4b4d7fc), the last full sign-off
-run, which is not signed off. Its misses are listed under "Open items and
+The figures below are from run r11h (flow of commit 91d1cab), the release
+run of release 1.0, which is not signed off. Its misses are listed under "Open items and
 estimates". The tables that are read from the layout or from the sign-off
 report are written by ``make integration-tables`` and are regenerated for every
 released database. Each of them names the run it was read from.
@@ -302,16 +302,16 @@ The ``clk_ring`` pin carries 0.16 pF of wire to the ring's root mux, which the
 Liberty views give as the pin's capacitance. Behind an ``sg13g2_buf_2`` its
 edge reaches the mux with a 0.52 ns slew, and the ring registers clock about
 0.5 ns later than the views' figure from a sharp edge (1.20 ns against 0.68 ns
-at the slow corner in run r09). Drive ``clk_ring`` with a strong buffer beside
+at the slow corner in run r09, commit 4b4d7fc, and not measured again since).
+Drive ``clk_ring`` with a strong buffer beside
 the pin.
 
 The specification limits the ``clk_core`` insertion delay to 2.7 ns and its
 skew to 0.6 ns at the slow corner. The project's clock script, which reads
-the extracted capacitance unscaled, gave 2.517 ns and 0.512 ns in run r09
-(commit 4b4d7fc). The latest figure in the table is read with the scaled
-capacitance, so it comes out higher than the script's. "Clock trunk latencies"
-gives the latency at each of the six regional gates and at the SRAM clock
-pins.
+the extracted capacitance scaled by 1.12 as sign-off does, gave 2.660 ns and
+0.619 ns in run r11h, so the skew is missed by 19 ps. "Clock trunk
+latencies" gives the planned and measured latency at the root, the tap, each
+of the six regional gates and the SRAM clock pins.
 
 Resets
 ------
@@ -375,7 +375,12 @@ every clock gate is forced on, every SRAM is disabled and the synchronized
 resets are held inactive. ``scan_en`` selects shift. The block is timed in two
 modes only, ``func`` with both low and ``shift`` with both high.
 
-The eight chains are stitched by placement. Each runs from ``scan_in[n]`` to
+The eight chains are stitched clock region by clock region (the six gated
+regions, the ungated flops, then the ring), each region in placement order.
+A chain changes region only at seven known hops. Six of them carry a delay
+cell (``scan_hop_0`` to ``scan_hop_5``), and the seventh is the lockup latch.
+Each chain ends on a register fixed by the stitching, chain 7 on
+``u_ring.u_core_reset_sync.stages[1]``. Each runs from ``scan_in[n]`` to
 ``scan_out[n]``, and the order of its cells is in the hand-off netlist and in
 ``build/flow/reports/scan_chains.txt``. One chain passes from the core domain
 into the ring domain through a lockup latch (``sg13g2_dllrq_1``), which opens
@@ -507,12 +512,13 @@ What you must not do
 Open items and estimates
 ------------------------
 
-Run r09 (commit 4b4d7fc) missed hold at the fast corner by 0.024 ns on six scan
-inputs, where a chain passes from the egress region into a bank region, in
-both modes. Shift at the fast corner can therefore fail on those six flops
-until the miss is closed. The project's clock script missed the spread of the
-regional gates' clock pins, 268 ps against the specification's 150 ps, because
-the branch to ``u_gate_bank2`` takes a detour. Sign-off's DRC did not check
+Run r11h meets setup and hold at every corner in both modes. The project's
+clock script missed two targets: the skew of ``clk_core`` (0.619 ns against
+0.6 ns, between an SRAM clock pin of the west deck and four decoder
+registers) and the spread of the regional gates' clock pins (165 ps against
+150 ps, because global routing takes the branch to ``u_gate_bank2`` round the
+deck channel at the tap). Neither shows in the block's timing, which sign-off
+checks with the real arrivals. Sign-off's DRC did not check
 metal density, and it treats the SRAMs as black boxes.
 
 These were not run or are estimates:

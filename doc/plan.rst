@@ -379,6 +379,22 @@ the same latency as gated ones. They are grouped by quadrant around the tap,
 and a quadrant whose flops spread over more than 400 um is halved, so that
 each group has a compact tree of its own and its branch from the trunk.
 
+A branch runs up or down the deck channel from the tap and then across to
+its target. A target beyond the east deck (``u_gate_bank1``,
+``u_gate_bank2``) is reached across the deck on Metal5 at the tap's height
+and then along the deck's east side, because only Metal5 is free over an
+SRAM and it runs across. A branch buffer that would land on an SRAM slides
+along its path until clear of it. The deck channel at the tap carries most
+of the vertical traffic between the deck halves, and global routing can
+still take a branch round it. The balance and route stages report each planned clock net that
+leaves the box of its pins by over 50 um.
+
+After detailed routing and extraction, the ECO stage (``flow/eco.tcl``)
+repairs setup by sizing and hold by delay cells, only where a check fails,
+and then routes every net again from its guides. An incremental detailed
+route is not used, because it re-routes the clock trunk's neighbours and
+left trunk nets with their non-default rule open.
+
 The specification limits the insertion delay to 2.7 ns at every flop and SRAM
 clock pin, read at the slow corner with OCV. With the 5% late derate this leaves
 2.7 / 1.05 = 2.57 ns of nominal delay, which is split as follows (estimates

@@ -252,7 +252,8 @@ proc write_scan {stamp} {
   set chains {}
   set channel [open $scan_report]
   foreach line [split [read $channel] \n] {
-    if {$line eq ""} {
+    # Skip the list of region changes at the top of the report
+    if {$line eq "" || [string index $line 0] eq "#"} {
       continue
     }
     if {![regexp {^(\d+) (\S+)$} $line -> chain name]} {

@@ -1,0 +1,36 @@
+Release 1.0
+===========
+
+Release 1.0 is cut from run r11h: the flow of commit 91d1cab from the region-
+ordered scan chains' placement, with the ECO stage routing every net again
+(record ``runs/r11_clock_first.rst``). The release database was built stage
+by stage, and ``make`` then found every stage up to date by its keys. On that
+database these were run:
+
+* ``make signoff``: the hand-off views, a full sign-off run and the project's
+  own scripts. The sign-off run failed only on the two hold rows of
+  ``signoff/pending``, under which nothing failed any more.
+* ``make signoff-command SIGNOFF_ARGS=--record`` with those rows removed,
+  which wrote ``runs/signoff.csv``::
+
+      SIGNOFF PASS tsi: 30 passed; not applicable: frozen, levels, faults, record
+
+* ``make handoff handoff-update`` and ``make handoff-compare``: the committed
+  views match the built ones (sign-off's rebuilt check, 9 of 9), and all 108
+  timing model figures agree with the block within 5.6 ps.
+* ``make trunk-plan``, ``make integration-tables`` and ``make clock-picture``
+  regenerated ``doc/trunk_plan.rst``, the integration tables and
+  ``runs/clock_tree.png``. ``flow/path_excerpts.py`` wrote the worst setup
+  and hold path of each mode and corner into ``runs/r11h_paths.txt``.
+
+The project's scripts passed clock slew, scan shift, four-state reset, gate
+monitor, TopMetal2 and utilization, and the clock script missed two targets::
+
+    clock_tree: ok   insertion delay 2.660 ns at most 2.7 ns
+    clock_tree: FAIL skew 0.619 ns at most 0.6 ns (arrivals 2.041 to 2.660 ns)
+    clock_tree: FAIL regional gate clock pins within 165 ps of each other, at most 150 ps
+    clock_tree: ok   91.3 % of clk_core flops behind the gates (6676 of 7311), at least 85 %
+
+Both misses stand in ``signoff/pending``, so the block is not signed off and
+``signoff run --release`` was not run. ``make handoff-check`` was not run on
+the release views.

@@ -10,15 +10,22 @@ clock trunk and six regional clock gates.
 
 ![Routed layout](runs/layout.png)
 
-This is release 1.0 of the block. It is **not signed off**: only a
-`SIGNOFF PASS` is, and two targets of the project's own clock script are
-missed. The release run (r11h, the flow of commit 91d1cab, recorded in
-`runs/signoff.csv`) passed 30 of sign-off's checks in both modes at the slow,
-typical and fast corners, among them setup, hold, DRC, LVS, routing,
-electrical limits, power, IR drop and the rebuilt hand-off views. The clock
-script missed the clk_core skew (0.619 ns against 0.6 ns) and the gates'
-clock pin spread (165 ps against 150 ps). Both stand in `signoff/pending`
-with their causes, and the Status section below describes them.
+This is release 1.0 of the block. It is **not signed off**. The sign-off
+command gave `SIGNOFF PASS` on the release run (r11h, the flow of commit
+91d1cab, recorded in `runs/signoff.csv`), with all 30 checks passed in both
+modes at the slow, typical and fast corners, but the block is signed off only
+when the project's own scripts pass as well, and its clock script misses two
+targets: the clk_core skew (0.619 ns against 0.6 ns) and the gates' clock
+pin spread (165 ps against 150 ps). Both stand in `signoff/pending` with
+their causes, and the Status section below describes them. Because they are
+open, `signoff run --release` was not run.
+
+The hand-off views are GDS, an abstract LEF, Liberty timing models at three
+corners for each mode, netlists with and without supplies, SPEF at each
+corner and an SDC for each mode. `make handoff` builds them into
+`build/handoff/`, and the LEF, Liberty and SDC files are kept in `handoff/`,
+which sign-off compares with every new build. `doc/integration.rst` is the
+integrator's guide, and `doc/trunk_plan.rst` the trunk plan.
 
 ## Targets and results
 
@@ -105,7 +112,7 @@ chains stitched region by region with fixed ends, the ECO stage, the
 hand-off views, and the project's own checks (clock tree, clock slew, scan
 shift, four-state reset, gate monitor, TopMetal2, utilization), each seen to
 fail on a bad input (`make signoff-scripts-bad`). Sign-off of r11h passes
-every check, hold at every corner and mode included.
+every check (`SIGNOFF PASS`), hold at every corner and mode included.
 
 Open (both in `signoff/pending`, runs in `runs/r11_clock_first.rst`):
 
