@@ -32,5 +32,7 @@ monitor, TopMetal2 and utilization, and the clock script missed two targets::
     clock_tree: ok   91.3 % of clk_core flops behind the gates (6676 of 7311), at least 85 %
 
 Both misses stand in ``signoff/pending``, so the block is not signed off and
-``signoff run --release`` was not run. ``make handoff-check`` was not run on
-the release views.
+``signoff run --release`` was not run. ``make handoff-check`` read every
+release view back (LEF and netlists in OpenROAD, Liberty in OpenSTA and
+Yosys). CI (``make ci``) passed all five steps on a clean clone of the
+release commit.
