@@ -1,5 +1,5 @@
 r11: the bank 2 branch, clock nets routed first, and the ECO stage
-=================================================================
+==================================================================
 
 In r09 the project's clock script missed the gates' clock pin spread (268 ps
 against 150 ps), because ``u_gate_bank2`` was 0.27 ns later than the other
@@ -155,14 +155,26 @@ r11h, ECO with every net routed anew. The ECO stage now destroys every
 wire after its edits and routes the whole block from its guides, the way the
 route stage does. On r11f's routed database it resized one cell and
 inserted ten hold buffers, and detailed routing ended with no violation. The
-full sign-off run passed every check, routing, DRC and LVS among them, except
-slack, where only the two hold rows of ``signoff/pending`` failed because
-nothing failed under them any more. The recorded run repeats it with those
-rows removed::
+full sign-off run (``make signoff``) passed every check, routing, DRC and LVS
+among them, except slack, where only the two hold rows of ``signoff/pending``
+failed because nothing failed under them any more::
 
-    SIGNOFF FAIL tsi (not signed off): 30 passed; failed: slack
+    fail pending/hold/func/fast_1p32V_m40C: nothing fails under the pending row tsi:slack:hold/func/fast_1p32V_m40C: remove the row
+    fail pending/hold/shift/fast_1p32V_m40C: nothing fails under the pending row tsi:slack:hold/shift/fast_1p32V_m40C: remove the row
+    SIGNOFF FAIL tsi (not signed off): 30 passed; failed: slack; not applicable: frozen, levels, faults
 
-Setup is +0.173 ns (func, slow) and hold +0.051 ns (shift, fast). The clock
+The recorded run (``make signoff-command SIGNOFF_ARGS=--record``) repeated it
+on the same database with those rows removed. Its setup and hold reports are
+identical to the first run's, and it printed::
+
+    SIGNOFF PASS tsi: 30 passed; not applicable: frozen, levels, faults, record
+
+These lines are copied from the console logs of the two runs
+(``signoff_r11h.log`` and ``signoff_r11h_record.log``, kept in the build
+folder and not committed).
+
+Setup is +0.173 ns (func, slow) and hold +0.051 ns (shift, fast), and the
+worst path of each mode and corner is in ``runs/r11h_paths.txt``. The clock
 script misses two targets::
 
     clock_tree: FAIL skew 0.619 ns at most 0.6 ns (arrivals 2.041 to 2.660 ns)
