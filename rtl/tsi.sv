@@ -63,40 +63,46 @@ module tsi #(
     logic [63:0]      page_data;
     logic [63:0]      page_read_data;
 
-    logic             slot_table_mask_enable;
-    logic             slot_table_pointer_enable;
-    logic             slot_table_write;
+    logic             slot_table_read_next;
     logic             slot_table_read;
     logic [8:0]       slot_table_address;
-    logic [15:0]      slot_table_data;
-    logic [3:0]       slot_table_lanes;
-    logic [63:0]      slot_mask_dout;
-    logic [63:0]      slot_pointer_dout;
-
-    logic [1:0]       fragment_table_enable;
-    logic [1:0]       fragment_table_write;
+    logic [1:0]       fragment_table_read_next;
     logic [1:0]       fragment_table_read;
-    logic [8:0]       fragment_table_address_0;
-    logic [8:0]       fragment_table_address_1;
-    logic [15:0]      fragment_table_data;
-    logic [3:0]       fragment_table_lanes;
+    logic [8:0]       fragment_table_address;
+
+    // The gate monitor reads the requests
+    // verilator lint_off UNUSEDSIGNAL
+    logic             slot_request;
+    logic             fragment_request;
+    // verilator lint_on UNUSEDSIGNAL
+    logic             slot_stall;
+    logic             slot_mask_access;
+    logic             slot_pointer_access;
+    logic [8:0]       slot_word;
+    logic [1:0]       fragment_stall;
+    logic [1:0]       fragment_access;
+    logic [8:0]       fragment_word;
+    logic             table_write;
+    logic [3:0]       table_lanes;
+    logic [15:0]      table_wdata;
+    logic [63:0]      table_bit_mask;
+
+    logic             slot_mask_enable;
+    logic             slot_mask_write;
+    logic             slot_mask_read;
+    logic [8:0]       slot_mask_address;
+    logic [63:0]      slot_mask_dout;
+    logic             slot_pointer_enable;
+    logic             slot_pointer_write;
+    logic             slot_pointer_read;
+    logic [8:0]       slot_pointer_address;
+    logic [63:0]      slot_pointer_dout;
+    logic [1:0]       fragment_enable;
+    logic [1:0]       fragment_write;
+    logic [1:0]       fragment_read;
+    logic [1:0][8:0]  fragment_address;
     logic [63:0]      fragment_0_dout;
     logic [63:0]      fragment_1_dout;
-
-    logic             slot_request;
-    logic             slot_write;
-    logic             slot_select;
-    logic [8:0]       slot_word;
-    logic [3:0]       slot_lanes;
-    logic [15:0]      slot_wdata;
-    logic             slot_done;
-    logic             fragment_request;
-    logic             fragment_write;
-    logic             fragment_select;
-    logic [8:0]       fragment_word;
-    logic [3:0]       fragment_lanes;
-    logic [15:0]      fragment_wdata;
-    logic             fragment_done;
 
     logic             bridge_req;
     logic             bridge_write;
@@ -211,41 +217,41 @@ module tsi #(
     );
 
     tsi_table_port u_table_port (
-        .clk               (core_clock),
-        .rst_n             (core_rst_n),
-        .bridge_req        (bridge_req),
-        .bridge_write      (bridge_write),
-        .bridge_address    (bridge_address),
-        .bridge_wdata      (bridge_wdata),
-        .bridge_ack        (bridge_ack),
-        .bridge_rdata      (bridge_rdata),
-        .scatter_enable    (scatter_enable),
-        .table_clearing    (table_clearing),
-        .frame_good        (frame_good),
-        .framing_error     (framing_error),
-        .overrun           (overrun),
-        .fragment_limit    (fragment_limit),
-        .scatter_done      (scatter_done),
-        .scatter_fragments (scatter_fragments),
-        .scatter_cycles    (scatter_cycles),
-        .slot_request      (slot_request),
-        .slot_write        (slot_write),
-        .slot_select       (slot_select),
-        .slot_word         (slot_word),
-        .slot_lanes        (slot_lanes),
-        .slot_wdata        (slot_wdata),
-        .slot_done         (slot_done),
-        .fragment_request  (fragment_request),
-        .fragment_write    (fragment_write),
-        .fragment_select   (fragment_select),
-        .fragment_word     (fragment_word),
-        .fragment_lanes    (fragment_lanes),
-        .fragment_wdata    (fragment_wdata),
-        .fragment_done     (fragment_done),
-        .slot_mask_dout    (slot_mask_dout),
-        .slot_pointer_dout (slot_pointer_dout),
-        .fragment_0_dout   (fragment_0_dout),
-        .fragment_1_dout   (fragment_1_dout)
+        .clk                 (core_clock),
+        .rst_n               (core_rst_n),
+        .bridge_req          (bridge_req),
+        .bridge_write        (bridge_write),
+        .bridge_address      (bridge_address),
+        .bridge_wdata        (bridge_wdata),
+        .bridge_ack          (bridge_ack),
+        .bridge_rdata        (bridge_rdata),
+        .scatter_enable      (scatter_enable),
+        .table_clearing      (table_clearing),
+        .frame_good          (frame_good),
+        .framing_error       (framing_error),
+        .overrun             (overrun),
+        .fragment_limit      (fragment_limit),
+        .scatter_done        (scatter_done),
+        .scatter_fragments   (scatter_fragments),
+        .scatter_cycles      (scatter_cycles),
+        .slot_request        (slot_request),
+        .slot_read_next      (slot_table_read_next),
+        .slot_stall          (slot_stall),
+        .slot_mask_access    (slot_mask_access),
+        .slot_pointer_access (slot_pointer_access),
+        .slot_word           (slot_word),
+        .fragment_request    (fragment_request),
+        .fragment_read_next  (fragment_table_read_next),
+        .fragment_stall      (fragment_stall),
+        .fragment_access     (fragment_access),
+        .fragment_word       (fragment_word),
+        .table_write         (table_write),
+        .table_lanes         (table_lanes),
+        .table_wdata         (table_wdata),
+        .slot_mask_dout      (slot_mask_dout),
+        .slot_pointer_dout   (slot_pointer_dout),
+        .fragment_0_dout     (fragment_0_dout),
+        .fragment_1_dout     (fragment_1_dout)
     );
 
     // Ingress and input page
@@ -313,8 +319,9 @@ module tsi #(
         .scatter_cycles    (scatter_cycles)
     );
 
-    // Decoder region
-    assign decoder_gate_enable = scatter_running || flush || slot_request || fragment_request;
+    // Decoder region. The flush edge clears the pipeline of an overrun scatter, whose slots are
+    // still unscattered, so that no push or SRAM read is left standing while the region is closed.
+    assign decoder_gate_enable = scatter_running || flush;
 
     tsi_clock_gate u_gate_decoder (
         .clk         (core_clock),
@@ -333,49 +340,62 @@ module tsi #(
         .page_read_address    (page_read_address),
         .page_read_grant      (page_read_grant),
         .page_read_data       (page_read_data),
-        .table_mask_enable    (slot_table_mask_enable),
-        .table_pointer_enable (slot_table_pointer_enable),
-        .table_write          (slot_table_write),
+        .table_read_next      (slot_table_read_next),
+        .table_stall          (slot_stall),
         .table_read           (slot_table_read),
         .table_address        (slot_table_address),
-        .table_data           (slot_table_data),
-        .table_lanes          (slot_table_lanes),
         .slot_mask_data       (slot_mask_dout),
         .slot_pointer_data    (slot_pointer_dout),
-        .slot_request         (slot_request),
-        .slot_write           (slot_write),
-        .slot_select          (slot_select),
-        .slot_word            (slot_word),
-        .slot_lanes           (slot_lanes),
-        .slot_wdata           (slot_wdata),
-        .slot_done            (slot_done),
         .record_pop           (record_pop),
         .record_valid         (record_valid),
         .record               (record),
         .idle                 (decoder_idle)
     );
 
+    // Table port mux. The table port takes a macro only in a cycle that its owner leaves free,
+    // so its access select also picks read or write and the address.
+    assign table_bit_mask = {{16{table_lanes[3]}}, {16{table_lanes[2]}}, {16{table_lanes[1]}}, {16{table_lanes[0]}}};
+
+    assign slot_mask_enable = slot_mask_access || slot_table_read;
+    assign slot_mask_write = slot_mask_access && table_write;
+    assign slot_mask_read = slot_mask_access ? !table_write : slot_table_read;
+    assign slot_mask_address = slot_mask_access ? slot_word : slot_table_address;
+
+    assign slot_pointer_enable = slot_pointer_access || slot_table_read;
+    assign slot_pointer_write = slot_pointer_access && table_write;
+    assign slot_pointer_read = slot_pointer_access ? !table_write : slot_table_read;
+    assign slot_pointer_address = slot_pointer_access ? slot_word : slot_table_address;
+
+    always_comb begin
+        for (int memory = 0; memory < 2; memory++) begin
+            fragment_enable[memory] = fragment_access[memory] || fragment_table_read[memory];
+            fragment_write[memory] = fragment_access[memory] && table_write;
+            fragment_read[memory] = fragment_access[memory] ? !table_write : fragment_table_read[memory];
+            fragment_address[memory] = fragment_access[memory] ? fragment_word : fragment_table_address;
+        end
+    end
+
     tsi_sram_1p u_slot_mask (
         .clk        (core_clock),
         .test_mode  (test_mode),
-        .enable     (slot_table_mask_enable),
-        .write      (slot_table_write),
-        .read       (slot_table_read),
-        .address    (slot_table_address),
-        .write_data ({4{slot_table_data}}),
-        .bit_mask   ({{16{slot_table_lanes[3]}}, {16{slot_table_lanes[2]}}, {16{slot_table_lanes[1]}}, {16{slot_table_lanes[0]}}}),
+        .enable     (slot_mask_enable),
+        .write      (slot_mask_write),
+        .read       (slot_mask_read),
+        .address    (slot_mask_address),
+        .write_data ({4{table_wdata}}),
+        .bit_mask   (table_bit_mask),
         .read_data  (slot_mask_dout)
     );
 
     tsi_sram_1p u_slot_pointer (
         .clk        (core_clock),
         .test_mode  (test_mode),
-        .enable     (slot_table_pointer_enable),
-        .write      (slot_table_write),
-        .read       (slot_table_read),
-        .address    (slot_table_address),
-        .write_data ({4{slot_table_data}}),
-        .bit_mask   ({{16{slot_table_lanes[3]}}, {16{slot_table_lanes[2]}}, {16{slot_table_lanes[1]}}, {16{slot_table_lanes[0]}}}),
+        .enable     (slot_pointer_enable),
+        .write      (slot_pointer_write),
+        .read       (slot_pointer_read),
+        .address    (slot_pointer_address),
+        .write_data ({4{table_wdata}}),
+        .bit_mask   (table_bit_mask),
         .read_data  (slot_pointer_dout)
     );
 
@@ -388,22 +408,12 @@ module tsi #(
         .record               (record),
         .record_pop           (record_pop),
         .banks_ready          (banks_ready),
-        .table_enable         (fragment_table_enable),
-        .table_write          (fragment_table_write),
+        .table_read_next      (fragment_table_read_next),
+        .table_stall          (fragment_stall),
         .table_read           (fragment_table_read),
-        .table_address_0      (fragment_table_address_0),
-        .table_address_1      (fragment_table_address_1),
-        .table_data           (fragment_table_data),
-        .table_lanes          (fragment_table_lanes),
+        .table_address        (fragment_table_address),
         .fragment_0_data      (fragment_0_dout),
         .fragment_1_data      (fragment_1_dout),
-        .fragment_request     (fragment_request),
-        .fragment_write       (fragment_write),
-        .fragment_select      (fragment_select),
-        .fragment_word        (fragment_word),
-        .fragment_lanes       (fragment_lanes),
-        .fragment_wdata       (fragment_wdata),
-        .fragment_done        (fragment_done),
         .fragment_valid       (fragment_valid),
         .fragment_destination (fragment_destination),
         .fragment_offset      (fragment_offset),
@@ -417,26 +427,40 @@ module tsi #(
     tsi_sram_1p u_fragment_0 (
         .clk        (core_clock),
         .test_mode  (test_mode),
-        .enable     (fragment_table_enable[0]),
-        .write      (fragment_table_write[0]),
-        .read       (fragment_table_read[0]),
-        .address    (fragment_table_address_0),
-        .write_data ({4{fragment_table_data}}),
-        .bit_mask   ({{16{fragment_table_lanes[3]}}, {16{fragment_table_lanes[2]}}, {16{fragment_table_lanes[1]}}, {16{fragment_table_lanes[0]}}}),
+        .enable     (fragment_enable[0]),
+        .write      (fragment_write[0]),
+        .read       (fragment_read[0]),
+        .address    (fragment_address[0]),
+        .write_data ({4{table_wdata}}),
+        .bit_mask   (table_bit_mask),
         .read_data  (fragment_0_dout)
     );
 
     tsi_sram_1p u_fragment_1 (
         .clk        (core_clock),
         .test_mode  (test_mode),
-        .enable     (fragment_table_enable[1]),
-        .write      (fragment_table_write[1]),
-        .read       (fragment_table_read[1]),
-        .address    (fragment_table_address_1),
-        .write_data ({4{fragment_table_data}}),
-        .bit_mask   ({{16{fragment_table_lanes[3]}}, {16{fragment_table_lanes[2]}}, {16{fragment_table_lanes[1]}}, {16{fragment_table_lanes[0]}}}),
+        .enable     (fragment_enable[1]),
+        .write      (fragment_write[1]),
+        .read       (fragment_read[1]),
+        .address    (fragment_address[1]),
+        .write_data ({4{table_wdata}}),
+        .bit_mask   (table_bit_mask),
         .read_data  (fragment_1_dout)
     );
+
+    // Check that a table access never meets a unit read, and that the units neither read nor
+    // plan a read while their region is closed, where their enable flops hold
+    always_ff @(posedge core_clock) begin
+        if (core_rst_n && !test_mode && !scan_en) begin
+            assert (!(slot_mask_access && slot_table_read));
+            assert (!(slot_pointer_access && slot_table_read));
+            assert ((fragment_access & fragment_table_read) == 2'b00);
+            if (!decoder_gate_enable) begin
+                assert (!slot_table_read && fragment_table_read == 2'b00);
+                assert (!slot_table_read_next && fragment_table_read_next == 2'b00);
+            end
+        end
+    end
 
     tsi_dispatch u_dispatch (
         .clk                  (decoder_clock),

@@ -12,23 +12,12 @@ module tsi_decoder (
     input  logic        page_read_grant,
     input  logic [63:0] page_read_data,
 
-    output logic        table_mask_enable,
-    output logic        table_pointer_enable,
-    output logic        table_write,
+    output logic        table_read_next,
+    input  logic        table_stall,
     output logic        table_read,
     output logic [8:0]  table_address,
-    output logic [15:0] table_data,
-    output logic [3:0]  table_lanes,
     input  logic [63:0] slot_mask_data,
     input  logic [63:0] slot_pointer_data,
-
-    input  logic        slot_request,
-    input  logic        slot_write,
-    input  logic        slot_select,
-    input  logic [8:0]  slot_word,
-    input  logic [3:0]  slot_lanes,
-    input  logic [15:0] slot_wdata,
-    output logic        slot_done,
 
     input  logic        record_pop,
     output logic        record_valid,
@@ -38,10 +27,6 @@ module tsi_decoder (
 );
 
     localparam int FIFO_DEPTH = 8;
-
-    // Take a waiting table access by force after this many waiting edges, which keeps done
-    // within ten cycles of the request.
-    localparam logic [3:0] WAIT_LIMIT = 4'd8;
 
     typedef struct packed {
         logic [7:0]  octet;
@@ -64,10 +49,6 @@ module tsi_decoder (
     logic [3:0]     in_flight;
     logic           decode_wants;
     logic           decode_issue;
-    logic           access_pending;
-    logic           access_take;
-    logic           access_issued;
-    logic [3:0]     access_wait;
 
     record_t        selected;
     logic           slot_enable;
@@ -80,11 +61,10 @@ module tsi_decoder (
     // Decide the next read
     assign in_flight = fifo_count + 4'(issue_valid) + 4'(read_valid) + 4'(select_valid);
     assign decode_wants = active && !flush && in_flight < 4'(FIFO_DEPTH);
-    assign access_pending = slot_request && !access_issued && !slot_done;
-    assign access_take = access_pending && (!decode_wants || access_wait >= WAIT_LIMIT);
-    assign page_read_request = decode_wants && !access_take;
+    assign page_read_request = decode_wants && !table_stall;
     assign page_read_address = {input_page, next_slot[10:3]};
     assign decode_issue = page_read_grant;
+    assign table_read_next = decode_issue;
 
     // Walk the slots
     always_ff @(posedge clk or negedge rst_n) begin
@@ -106,44 +86,17 @@ module tsi_decoder (
         end
     end
 
-    // Count the wait of a table access
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            access_wait <= '0;
-        end else if (access_pending && !access_take) begin
-            access_wait <= access_wait + 1'b1;
-        end else begin
-            access_wait <= '0;
-        end
-    end
-
-    // Drive the slot tables
+    // Read the slot tables
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            table_mask_enable <= 1'b0;
-            table_pointer_enable <= 1'b0;
-            table_write <= 1'b0;
             table_read <= 1'b0;
-            access_issued <= 1'b0;
-            slot_done <= 1'b0;
         end else begin
-            table_mask_enable <= access_take ? !slot_select : decode_issue;
-            table_pointer_enable <= access_take ? slot_select : decode_issue;
-            table_write <= access_take && slot_write;
-            table_read <= access_take ? !slot_write : decode_issue;
-            access_issued <= access_take;
-            slot_done <= access_issued;
+            table_read <= decode_issue;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (access_take) begin
-            table_address <= slot_word;
-            table_data <= slot_wdata;
-            table_lanes <= slot_lanes;
-        end else begin
-            table_address <= next_slot[10:2];
-        end
+        table_address <= next_slot[10:2];
     end
 
     // Follow the reads through the memories

@@ -11,23 +11,12 @@ module tsi_fragment (
     output logic        record_pop,
     input  logic        banks_ready,
 
-    output logic [1:0]  table_enable,
-    output logic [1:0]  table_write,
+    output logic [1:0]  table_read_next,
+    input  logic [1:0]  table_stall,
     output logic [1:0]  table_read,
-    output logic [8:0]  table_address_0,
-    output logic [8:0]  table_address_1,
-    output logic [15:0] table_data,
-    output logic [3:0]  table_lanes,
+    output logic [8:0]  table_address,
     input  logic [63:0] fragment_0_data,
     input  logic [63:0] fragment_1_data,
-
-    input  logic        fragment_request,
-    input  logic        fragment_write,
-    input  logic        fragment_select,
-    input  logic [8:0]  fragment_word,
-    input  logic [3:0]  fragment_lanes,
-    input  logic [15:0] fragment_wdata,
-    output logic        fragment_done,
 
     output logic        fragment_valid,
     output logic [10:0] fragment_destination,
@@ -39,8 +28,6 @@ module tsi_fragment (
     output logic [12:0] fragment_count,
     output logic        idle
 );
-
-    localparam logic [3:0] WAIT_LIMIT = 4'd8;
 
     typedef struct packed {
         logic [7:0] bits;
@@ -64,11 +51,6 @@ module tsi_fragment (
     logic        limit_flagged;
 
     logic        lookup_wants;
-    logic        conflict;
-    logic        access_pending;
-    logic        access_take;
-    logic        access_issued;
-    logic [3:0]  access_wait;
     logic        step;
     logic        lookup;
     logic        drop;
@@ -109,12 +91,9 @@ module tsi_fragment (
     assign limit_reached = fragment_count[12];
     assign dropped_total = 14'(fragment_count) + 14'(remaining_count);
 
-    // Arbitrate between lookups and table access
+    // Look up unless the table port stalls this macro
     assign lookup_wants = held_valid && banks_ready && !limit_reached && !flush;
-    assign conflict = lookup_wants && held_entry[2] == fragment_select;
-    assign access_pending = fragment_request && !access_issued && !fragment_done;
-    assign access_take = access_pending && (!conflict || access_wait >= WAIT_LIMIT);
-    assign lookup = lookup_wants && !(access_take && conflict);
+    assign lookup = lookup_wants && !table_stall[held_entry[2]];
     assign drop = held_valid && limit_reached && !flush;
     assign step = lookup || drop;
     assign advance = !held_valid || (step && (last_fragment || drop));
@@ -163,57 +142,20 @@ module tsi_fragment (
         end
     end
 
-    // Count the wait of a table access
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            access_wait <= '0;
-        end else if (access_pending && !access_take) begin
-            access_wait <= access_wait + 1'b1;
-        end else begin
-            access_wait <= '0;
-        end
-    end
+    // Read the fragment tables
+    assign table_read_next[0] = lookup && !held_entry[2];
+    assign table_read_next[1] = lookup && held_entry[2];
 
-    // Drive the fragment tables
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            table_enable <= 2'b00;
-            table_write <= 2'b00;
             table_read <= 2'b00;
-            access_issued <= 1'b0;
-            fragment_done <= 1'b0;
         end else begin
-            for (int memory = 0; memory < 2; memory++) begin
-                if (access_take && fragment_select == 1'(memory)) begin
-                    table_enable[memory] <= 1'b1;
-                    table_write[memory] <= fragment_write;
-                    table_read[memory] <= !fragment_write;
-                end else begin
-                    table_enable[memory] <= lookup && held_entry[2] == 1'(memory);
-                    table_write[memory] <= 1'b0;
-                    table_read[memory] <= lookup && held_entry[2] == 1'(memory);
-                end
-            end
-            access_issued <= access_take;
-            fragment_done <= access_issued;
+            table_read <= table_read_next;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (access_take && !fragment_select) begin
-            table_address_0 <= fragment_word;
-        end else begin
-            table_address_0 <= held_entry[11:3];
-        end
-        if (access_take && fragment_select) begin
-            table_address_1 <= fragment_word;
-        end else begin
-            table_address_1 <= held_entry[11:3];
-        end
-        if (access_take) begin
-            table_data <= fragment_wdata;
-            table_lanes <= fragment_lanes;
-        end
+        table_address <= held_entry[11:3];
     end
 
     // Follow the lookups through the memories

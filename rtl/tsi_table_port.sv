@@ -22,26 +22,29 @@ module tsi_table_port (
     input  logic [15:0] scatter_cycles,
 
     output logic        slot_request,
-    output logic        slot_write,
-    output logic        slot_select,
+    input  logic        slot_read_next,
+    output logic        slot_stall,
+    output logic        slot_mask_access,
+    output logic        slot_pointer_access,
     output logic [8:0]  slot_word,
-    output logic [3:0]  slot_lanes,
-    output logic [15:0] slot_wdata,
-    input  logic        slot_done,
 
     output logic        fragment_request,
-    output logic        fragment_write,
-    output logic        fragment_select,
+    input  logic [1:0]  fragment_read_next,
+    output logic [1:0]  fragment_stall,
+    output logic [1:0]  fragment_access,
     output logic [8:0]  fragment_word,
-    output logic [3:0]  fragment_lanes,
-    output logic [15:0] fragment_wdata,
-    input  logic        fragment_done,
+
+    output logic        table_write,
+    output logic [3:0]  table_lanes,
+    output logic [15:0] table_wdata,
 
     input  logic [63:0] slot_mask_dout,
     input  logic [63:0] slot_pointer_dout,
     input  logic [63:0] fragment_0_dout,
     input  logic [63:0] fragment_1_dout
 );
+
+    localparam logic [3:0] WAIT_LIMIT = 4'd8;
 
     typedef enum logic [2:0] {
         CORE_SETTLE,
@@ -73,9 +76,16 @@ module tsi_table_port (
     logic        clear_start;
     logic        slot_clearing;
     logic        fragment_clearing;
-    logic        table_write;
-    logic [3:0]  table_lanes;
-    logic [15:0] table_wdata;
+    logic        slot_select;
+    logic        fragment_select;
+    logic        slot_pending;
+    logic        fragment_pending;
+    logic        slot_take;
+    logic        fragment_take;
+    logic [3:0]  slot_waited;
+    logic [3:0]  fragment_waited;
+    logic        slot_done;
+    logic        fragment_done;
     logic [63:0] slot_mask_data;
     logic [63:0] slot_pointer_data;
     logic [63:0] fragment_0_data;
@@ -289,7 +299,7 @@ module tsi_table_port (
 
     assign table_clearing = slot_clearing || fragment_clearing;
 
-    // Share write, lanes and data between both ports
+    // Share write, lanes and data between the tables
     always_ff @(posedge clk) begin
         if (clear_start) begin
             table_write <= 1'b1;
@@ -302,12 +312,49 @@ module tsi_table_port (
         end
     end
 
-    assign slot_write = table_write;
-    assign slot_lanes = table_lanes;
-    assign slot_wdata = table_wdata;
-    assign fragment_write = table_write;
-    assign fragment_lanes = table_lanes;
-    assign fragment_wdata = table_wdata;
+    // Take a table macro in a cycle that its owner leaves free. After WAIT_LIMIT cycles of
+    // waiting, stall the owner for one cycle, which ends every access within ten cycles.
+    assign slot_pending = slot_request && !slot_mask_access && !slot_pointer_access && !slot_done;
+    assign slot_stall = slot_pending && slot_waited >= WAIT_LIMIT;
+    assign slot_take = slot_pending && !slot_read_next;
+
+    assign fragment_pending = fragment_request && fragment_access == 2'b00 && !fragment_done;
+    assign fragment_take = fragment_pending && !fragment_read_next[fragment_select];
+
+    always_comb begin
+        for (int memory = 0; memory < 2; memory++) begin
+            fragment_stall[memory] = fragment_pending && fragment_waited >= WAIT_LIMIT && fragment_select == 1'(memory);
+        end
+    end
+
+    // Count the cycles waited
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_waited <= 4'd0;
+            fragment_waited <= 4'd0;
+        end else begin
+            slot_waited <= slot_pending && !slot_take ? slot_waited + 4'd1 : 4'd0;
+            fragment_waited <= fragment_pending && !fragment_take ? fragment_waited + 4'd1 : 4'd0;
+        end
+    end
+
+    // Drive the table macros for one cycle
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            slot_mask_access <= 1'b0;
+            slot_pointer_access <= 1'b0;
+            fragment_access <= 2'b00;
+            slot_done <= 1'b0;
+            fragment_done <= 1'b0;
+        end else begin
+            slot_mask_access <= slot_take && !slot_select;
+            slot_pointer_access <= slot_take && slot_select;
+            fragment_access[0] <= fragment_take && !fragment_select;
+            fragment_access[1] <= fragment_take && fragment_select;
+            slot_done <= slot_mask_access || slot_pointer_access;
+            fragment_done <= fragment_access != 2'b00;
+        end
+    end
 
     // Capture every table memory output
     always_ff @(posedge clk) begin
