@@ -351,12 +351,17 @@ Requests that meet
      - Both take effect, in decode order
    * - Two fragments to one destination bit in one frame
      - The later one in decode order wins
+   * - Table read or write and a decoder or fragment-stage read on one table
+       memory in one cycle
+     - The unit's read goes first. The table access waits for the next cycle
+       in which the unit leaves that memory free, and neither access is lost.
+   * - Table read or write while the owning unit reads that memory in every
+       cycle
+     - After 8 cycles of waiting, the unit skips one read for it, which
+       delays the scatter by one cycle, and the table access goes ahead
    * - Table write against a decoder or fragment read of the same entry
      - The order is free: a write that completes during a scatter can be seen
        from any slot of that frame on; it is seen by every later frame
-   * - Table write while the owning unit reads its memory every cycle
-     - The owner stalls one cycle after 8 cycles of waiting; the access ends
-       within 10 cycles
    * - Egress read or clear against an engine read or write on a bank port
      - Egress wins; the engine waits and loses no write
    * - Ring request during a core reset

@@ -77,8 +77,9 @@ cycles on average. Each frame passes through three pages:
      - 310
    * - Table port
      - ``tsi_table_port``
-     - Core half of the ring bridge, registers, counters, table reads and
-       writes, table clear
+     - Core half of the ring bridge, registers, counters and table clear.
+       Reads and writes the slot and fragment tables from its own registers,
+       through a port mux at each table macro
      - ungated
      - 260
    * - Ring node
@@ -225,11 +226,11 @@ Memories
    * - ``u_slot_mask``, ``u_slot_pointer``
      - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
      - 2,048 x 16 bits each, 4 slots a word
-     - Decoder reads, table port writes with a bit mask
+     - Decoder reads, table port reads and writes with a bit mask
    * - ``u_fragment_0``, ``u_fragment_1``
      - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
      - 4,096 x 16 bits, 4 entries a word, words interleaved
-     - Fragment stage reads, table port writes with a bit mask
+     - Fragment stage reads, table port reads and writes with a bit mask
    * - ``u_bank_0`` to ``u_bank_3``
      - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - Two pages of 128 words
@@ -256,10 +257,22 @@ behavioural model returns the old word. The design never uses that read data
 without forwarding, so a missing compare shows as a lost update in simulation
 as well.
 
-A table access from the ring waits for a cycle in which the owning unit (the
-slot decoder for the slot table, the fragment stage for the fragment table)
-does not use that macro. After 8 cycles of waiting the owner stalls its unit for
-one cycle, so every access ends within 10 cycles.
+The table port drives enable, write, address, data and bit mask of the four
+table macros from its own ungated registers, through a port mux in front of
+each wrapper, so a table access needs no edge of the decoder region. The
+owning unit (the slot decoder for the slot table, the fragment stage for the
+fragment table) reads from its own registers and tells the table port one cycle
+ahead which macro it will read. The table port takes a macro only for a cycle
+that its owner leaves free, and after 8 cycles of waiting it stalls the owner
+for one cycle, so every access ends within 10 cycles. The table port captures
+all four ``DOUT`` words in every cycle (256 flops), because picking the 16 bits
+that a read returns would put a multiplexer between ``DOUT`` and the flop.
+
+A unit's SRAM enable flop holds its value while the decoder region is closed.
+The region therefore closes only after an edge at which the unit issues no
+read (the end of a scatter, or the flush edge of an overrun), so every such
+flop is low while the region is closed. An RTL assertion checks this, and
+another checks that a table access never meets a unit read.
 
 Clocks, resets and modes
 ------------------------
@@ -357,7 +370,8 @@ specification's 85%. Each is a ``tsi_clock_gate`` wrapper around
      - its queue holds an entry, a push is arriving, or its engine is busy
    * - ``u_gate_decoder``
      - decoder, fragment stage, dispatcher (770 flops)
-     - from the frame sync until the last fragment of the page is dispatched
+     - from the frame sync until the last fragment of the page is dispatched,
+       and in the flush cycle of an overrun
    * - ``u_gate_egress``
      - egress (310 flops)
      - in the cycles around each slot strobe, read, clear and sweep
