@@ -52,19 +52,20 @@ module tsi_control_tb;
     logic [15:0] scatter_cycles = 16'h0000;
 
     logic        slot_request;
-    logic        slot_write;
-    logic        slot_select;
+    logic        slot_read_next;
+    logic        slot_stall;
+    logic        slot_mask_access;
+    logic        slot_pointer_access;
     logic [8:0]  slot_word;
-    logic [3:0]  slot_lanes;
-    logic [15:0] slot_wdata;
-    logic        slot_done;
     logic        fragment_request;
-    logic        fragment_write;
-    logic        fragment_select;
+    logic [1:0]  fragment_read_next;
+    logic [1:0]  fragment_stall;
+    logic [1:0]  fragment_access;
     logic [8:0]  fragment_word;
-    logic [3:0]  fragment_lanes;
-    logic [15:0] fragment_wdata;
-    logic        fragment_done;
+    logic        table_write;
+    logic [3:0]  table_lanes;
+    logic [15:0] table_wdata;
+    logic [1:0]  slot_read_pair;
     logic [63:0] slot_mask_dout;
     logic [63:0] slot_pointer_dout;
     logic [63:0] fragment_0_dout;
@@ -115,69 +116,80 @@ module tsi_control_tb;
     );
 
     tsi_table_port u_table_port (
-        .clk               (clk_core),
-        .rst_n             (core_rst_n),
-        .bridge_req        (bridge_req),
-        .bridge_write      (bridge_write),
-        .bridge_address    (bridge_address),
-        .bridge_wdata      (bridge_wdata),
-        .bridge_ack        (bridge_ack),
-        .bridge_rdata      (bridge_rdata),
-        .scatter_enable    (scatter_enable),
-        .table_clearing    (table_clearing),
-        .frame_good        (frame_good),
-        .framing_error     (framing_error),
-        .overrun           (overrun),
-        .fragment_limit    (fragment_limit),
-        .scatter_done      (scatter_done),
-        .scatter_fragments (scatter_fragments),
-        .scatter_cycles    (scatter_cycles),
-        .slot_request      (slot_request),
-        .slot_write        (slot_write),
-        .slot_select       (slot_select),
-        .slot_word         (slot_word),
-        .slot_lanes        (slot_lanes),
-        .slot_wdata        (slot_wdata),
-        .slot_done         (slot_done),
-        .fragment_request  (fragment_request),
-        .fragment_write    (fragment_write),
-        .fragment_select   (fragment_select),
-        .fragment_word     (fragment_word),
-        .fragment_lanes    (fragment_lanes),
-        .fragment_wdata    (fragment_wdata),
-        .fragment_done     (fragment_done),
-        .slot_mask_dout    (slot_mask_dout),
-        .slot_pointer_dout (slot_pointer_dout),
-        .fragment_0_dout   (fragment_0_dout),
-        .fragment_1_dout   (fragment_1_dout)
+        .clk                 (clk_core),
+        .rst_n               (core_rst_n),
+        .bridge_req          (bridge_req),
+        .bridge_write        (bridge_write),
+        .bridge_address      (bridge_address),
+        .bridge_wdata        (bridge_wdata),
+        .bridge_ack          (bridge_ack),
+        .bridge_rdata        (bridge_rdata),
+        .scatter_enable      (scatter_enable),
+        .table_clearing      (table_clearing),
+        .frame_good          (frame_good),
+        .framing_error       (framing_error),
+        .overrun             (overrun),
+        .fragment_limit      (fragment_limit),
+        .scatter_done        (scatter_done),
+        .scatter_fragments   (scatter_fragments),
+        .scatter_cycles      (scatter_cycles),
+        .slot_request        (slot_request),
+        .slot_read_next      (slot_read_next),
+        .slot_stall          (slot_stall),
+        .slot_mask_access    (slot_mask_access),
+        .slot_pointer_access (slot_pointer_access),
+        .slot_word           (slot_word),
+        .fragment_request    (fragment_request),
+        .fragment_read_next  (fragment_read_next),
+        .fragment_stall      (fragment_stall),
+        .fragment_access     (fragment_access),
+        .fragment_word       (fragment_word),
+        .table_write         (table_write),
+        .table_lanes         (table_lanes),
+        .table_wdata         (table_wdata),
+        .slot_mask_dout      (slot_mask_dout),
+        .slot_pointer_dout   (slot_pointer_dout),
+        .fragment_0_dout     (fragment_0_dout),
+        .fragment_1_dout     (fragment_1_dout)
     );
 
-    tsi_table_owner u_slot_owner (
-        .clk     (clk_core),
-        .rst_n   (core_rst_n),
-        .request (slot_request),
-        .write   (slot_write),
-        .select  (slot_select),
-        .word    (slot_word),
-        .lanes   (slot_lanes),
-        .wdata   (slot_wdata),
-        .done    (slot_done),
-        .dout_0  (slot_mask_dout),
-        .dout_1  (slot_pointer_dout)
+    // The decoder reads mask and pointer together, so one announcement and one stall cover both
+    tsi_table_owner #(
+        .NAME       ("slot"),
+        .JOINT_READ (1'b1)
+    ) u_slot_owner (
+        .clk       (clk_core),
+        .rst_n     (core_rst_n),
+        .request   (slot_request),
+        .access    ({slot_pointer_access, slot_mask_access}),
+        .stall     ({2{slot_stall}}),
+        .word      (slot_word),
+        .write     (table_write),
+        .lanes     (table_lanes),
+        .wdata     (table_wdata),
+        .read_next (slot_read_pair),
+        .dout_0    (slot_mask_dout),
+        .dout_1    (slot_pointer_dout)
     );
 
-    tsi_table_owner u_fragment_owner (
-        .clk     (clk_core),
-        .rst_n   (core_rst_n),
-        .request (fragment_request),
-        .write   (fragment_write),
-        .select  (fragment_select),
-        .word    (fragment_word),
-        .lanes   (fragment_lanes),
-        .wdata   (fragment_wdata),
-        .done    (fragment_done),
-        .dout_0  (fragment_0_dout),
-        .dout_1  (fragment_1_dout)
+    assign slot_read_next = slot_read_pair[0];
+
+    tsi_table_owner #(
+        .NAME       ("fragment"),
+        .JOINT_READ (1'b0)
+    ) u_fragment_owner (
+        .clk       (clk_core),
+        .rst_n     (core_rst_n),
+        .request   (fragment_request),
+        .access    (fragment_access),
+        .stall     (fragment_stall),
+        .word      (fragment_word),
+        .write     (table_write),
+        .lanes     (table_lanes),
+        .wdata     (table_wdata),
+        .read_next (fragment_read_next),
+        .dout_0    (fragment_0_dout),
+        .dout_1    (fragment_1_dout)
     );
 
     // Report a failure
@@ -207,6 +219,18 @@ module tsi_control_tb;
         end
         return u_slot_owner.write_count[address[11]][address[10:0]];
     endfunction
+
+    // Set the busy runs and free gaps of both table owners
+    task automatic set_owners(input int busy_min, input int busy_max, input int gap_min, input int gap_max);
+        u_slot_owner.busy_min = busy_min;
+        u_slot_owner.busy_max = busy_max;
+        u_slot_owner.gap_min = gap_min;
+        u_slot_owner.gap_max = gap_max;
+        u_fragment_owner.busy_min = busy_min;
+        u_fragment_owner.busy_max = busy_max;
+        u_fragment_owner.gap_min = gap_min;
+        u_fragment_owner.gap_max = gap_max;
+    endtask
 
     function automatic logic [15:0] random_table_address();
         logic [15:0] address;
@@ -280,6 +304,103 @@ module tsi_control_tb;
             fail("bridge response changed while ack was high");
         end
         held_response <= bridge_rdata;
+    end
+
+    // Collect the table requests that the ring hands to the core
+    typedef struct packed {
+        logic        write;
+        logic [15:0] address;
+        logic [15:0] data;
+    } table_request_t;
+
+    table_request_t open_requests [$];
+    logic           request_before = 1'b0;
+
+    // Look just after the ring edge, so the request is listed before the core can act on it
+    always @(posedge clk_ring) begin
+        #1;
+        if (bridge_req && !request_before && bridge_address[15:13] == 3'b000) begin
+            open_requests.push_back({bridge_write, bridge_address, bridge_wdata});
+        end
+        request_before = bridge_req;
+    end
+
+    // Match each table access to its ring request. A clear access may still show in the cycle
+    // in which a core reset drops table_clearing.
+    int   ring_reads = 0;
+    int   ring_writes = 0;
+    int   clear_writes = 0;
+    logic clearing_before = 1'b0;
+    logic ack_before = 1'b0;
+
+    function automatic bit request_matches(input table_request_t request, input bit fragment_table,
+                                           input int memory);
+        if (request.address[12] != fragment_table || request.write != table_write) begin
+            return 1'b0;
+        end
+        if (fragment_table) begin
+            if (request.address[2] != 1'(memory) || request.address[11:3] != fragment_word) begin
+                return 1'b0;
+            end
+        end else if (request.address[11] != 1'(memory) || request.address[10:2] != slot_word) begin
+            return 1'b0;
+        end
+        return !request.write || (table_lanes == 4'b0001 << request.address[1:0] && table_wdata == request.data);
+    endfunction
+
+    task automatic check_access(input bit fragment_table, input int memory);
+        int    found;
+        string table_name;
+        table_name = "slot";
+        if (fragment_table) begin
+            table_name = "fragment";
+        end
+        if (table_clearing || clearing_before) begin
+            clear_writes++;
+            if (!table_write || table_lanes != 4'b1111 || table_wdata != 16'h0000) begin
+                fail($sformatf("clear access on %s macro %0d is not a zero write to all lanes", table_name, memory));
+            end
+            return;
+        end
+        found = -1;
+        for (int index = open_requests.size() - 1; index >= 0 && found < 0; index--) begin
+            if (request_matches(open_requests[index], fragment_table, memory)) begin
+                found = index;
+            end
+        end
+        if (found < 0) begin
+            fail($sformatf("access (write %b) to %s macro %0d word %0d lanes %b data %h matches no ring request",
+                           table_write, table_name, memory, fragment_table ? fragment_word : slot_word,
+                           table_lanes, table_wdata));
+            return;
+        end
+        ring_writes += int'(table_write);
+        ring_reads += int'(!table_write);
+        repeat (found + 1) begin
+            void'(open_requests.pop_front());
+        end
+    endtask
+
+    always @(posedge clk_core) begin
+        for (int memory = 0; memory < 2; memory++) begin
+            if (memory == 0 ? slot_mask_access : slot_pointer_access) begin
+                check_access(1'b0, memory);
+            end
+            if (fragment_access[memory]) begin
+                check_access(1'b1, memory);
+            end
+        end
+
+        // An acknowledged table request must have had its access
+        if (bridge_ack && !ack_before) begin
+            if (open_requests.size() > 0 && bridge_req
+                    && open_requests[$] == {bridge_write, bridge_address, bridge_wdata}) begin
+                fail($sformatf("table request to %h acknowledged without an access", bridge_address));
+            end
+            open_requests.delete();
+        end
+        clearing_before <= table_clearing;
+        ack_before <= bridge_ack;
     end
 
     // Record what the core sampled
@@ -519,8 +640,7 @@ module tsi_control_tb;
         logic [7:0]  status;
         int          dirty;
         $display("%t test table clear", $realtime);
-        u_slot_owner.wait_max = 0;
-        u_fragment_owner.wait_max = 0;
+        set_owners(0, 0, 1, 1);
         clear_cycles = 0;
         ring_write(16'h2000, 16'h0002);
         ring_read(16'h2000, rdata);
@@ -546,8 +666,7 @@ module tsi_control_tb;
         end
         expect_read(16'h1abc, 16'hbeef);
         expect_read(16'h2000, 16'h0000);
-        u_slot_owner.wait_max = 8;
-        u_fragment_owner.wait_max = 8;
+        set_owners(0, 12, 1, 3);
     endtask
 
     // A core reset stops a clear
@@ -580,11 +699,22 @@ module tsi_control_tb;
         end
     endtask
 
+    // Fill the tables with random words, so that a read in the wrong cycle returns a wrong entry
+    task automatic fill_tables();
+        for (int word = 0; word < 512; word++) begin
+            u_slot_owner.memory_0[word] = {$urandom, $urandom};
+            u_slot_owner.memory_1[word] = {$urandom, $urandom};
+            u_fragment_owner.memory_0[word] = {$urandom, $urandom};
+            u_fragment_owner.memory_1[word] = {$urandom, $urandom};
+        end
+    endtask
+
     // Random table and register traffic
     task automatic test_tables(input int count);
         logic [15:0] address;
         logic [15:0] data;
         $display("%t test tables", $realtime);
+        fill_tables();
         for (int index = 0; index < count; index++) begin
             address = random_table_address();
             data = 16'($urandom);
@@ -637,16 +767,17 @@ module tsi_control_tb;
         end
     end
 
-    task automatic measure_round_trip(input string name, input logic [15:0] address, input int wait_cycles);
+    task automatic measure_round_trip(input string name, input logic [15:0] address, input bit owner_busy);
         int worst;
         int best;
         logic [15:0] rdata;
         best = 1000;
         worst = 0;
-        u_slot_owner.wait_min = wait_cycles;
-        u_slot_owner.wait_max = wait_cycles;
-        u_fragment_owner.wait_min = wait_cycles;
-        u_fragment_owner.wait_max = wait_cycles;
+        if (owner_busy) begin
+            set_owners(12, 12, 0, 0);
+        end else begin
+            set_owners(0, 0, 1, 1);
+        end
         for (int index = 0; index < 20; index++) begin
             ring_read(address, rdata);
             best = round_trip < best ? round_trip : best;
@@ -654,10 +785,7 @@ module tsi_control_tb;
             idle_ring(index % 7);
         end
         $display("FIGURE round_trip_%s ring cycles from req rise to ack seen: %0d to %0d", name, best, worst);
-        u_slot_owner.wait_min = 0;
-        u_slot_owner.wait_max = 8;
-        u_fragment_owner.wait_min = 0;
-        u_fragment_owner.wait_max = 8;
+        set_owners(0, 12, 1, 3);
     endtask
 
     // Requests during a core reset
@@ -831,7 +959,7 @@ module tsi_control_tb;
         logic [7:0]  status;
         logic [15:0] rdata;
         $display("%t test aborted fetch", $realtime);
-        u_fragment_owner.wait_min = 8;
+        set_owners(12, 12, 0, 0);
         ring_request(OP_WRITE, 16'h1000, 16'h4321, 1'b0, status, rdata);
         if (status !== STATUS_DONE) begin
             fail("write not accepted");
@@ -840,7 +968,7 @@ module tsi_control_tb;
         #(CORE_RESET_LENGTH);
         rst_core_n = 1'b1;
         clear_expected_registers();
-        u_fragment_owner.wait_min = 0;
+        set_owners(0, 12, 1, 3);
         idle_ring(3);
         ring_request(OP_FETCH, 16'h0000, 16'h0000, 1'b0, status, rdata);
         if (status !== STATUS_ABORTED) begin
@@ -857,8 +985,7 @@ module tsi_control_tb;
         int          busy_answers;
         $display("%t test back-to-back requests", $realtime);
         busy_answers = 0;
-        u_slot_owner.wait_max = 2;
-        u_fragment_owner.wait_max = 2;
+        set_owners(0, 2, 1, 3);
         for (int index = 0; index < 48; index++) begin
             addresses[index] = {3'b000, 13'(index * 97 + 5)};
             values[index] = 16'($urandom);
@@ -889,8 +1016,7 @@ module tsi_control_tb;
             end
         end
         $display("  %0d busy answers", busy_answers);
-        u_slot_owner.wait_max = 8;
-        u_fragment_owner.wait_max = 8;
+        set_owners(0, 12, 1, 3);
     endtask
 
     // A ring reset while the core holds a table write behind a clear
@@ -922,6 +1048,26 @@ module tsi_control_tb;
         expect_read(16'h0555, 16'h7777);
     endtask
 
+    // Sum up the table accesses
+    task automatic report_tables();
+        $display("  ring table accesses matched: %0d reads, %0d writes; clear writes: %0d",
+                 ring_reads, ring_writes, clear_writes);
+        $display("  slot owner: %0d accesses, %0d stalls, latest access in cycle %0d of its request",
+                 u_slot_owner.accesses, u_slot_owner.stalls, u_slot_owner.worst_cycle);
+        $display("  fragment owner: %0d accesses, %0d stalls, latest access in cycle %0d of its request",
+                 u_fragment_owner.accesses, u_fragment_owner.stalls, u_fragment_owner.worst_cycle);
+        $display("FIGURE table_access_worst_cycle %0d",
+                 u_slot_owner.worst_cycle > u_fragment_owner.worst_cycle ? u_slot_owner.worst_cycle
+                                                                        : u_fragment_owner.worst_cycle);
+        errors += u_slot_owner.errors + u_fragment_owner.errors;
+        if (u_slot_owner.stalls == 0 || u_fragment_owner.stalls == 0) begin
+            fail("a table owner was never stalled");
+        end
+        if (ring_reads == 0 || ring_writes == 0) begin
+            fail("no ring table access was matched");
+        end
+    endtask
+
     // Watchdog
     initial begin
         #50ms;
@@ -936,6 +1082,13 @@ module tsi_control_tb;
         end
         void'($urandom(seed));
         $display("%t unit testbench, seed %0d", $realtime, seed);
+
+        // Let the owners read through their stalls, to see the checks fail
+        if ($test$plusargs("owner_ignores_stall")) begin
+            $display("%t table owners ignore the stall", $realtime);
+            u_slot_owner.obey_stall = 1'b0;
+            u_fragment_owner.obey_stall = 1'b0;
+        end
         #400;
         rst_core_n = 1'b1;
         rst_ring_n = 1'b1;
@@ -944,10 +1097,14 @@ module tsi_control_tb;
         test_passthrough();
         test_clear();
         test_tables(150);
+        $display("%t owners read in every cycle", $realtime);
+        set_owners(12, 12, 0, 0);
+        test_tables(40);
+        set_owners(0, 12, 1, 3);
         test_registers();
-        measure_round_trip("register", 16'h2002, 0);
-        measure_round_trip("table_wait_0", 16'h0123, 0);
-        measure_round_trip("table_wait_10", 16'h1123, 8);
+        measure_round_trip("register", 16'h2002, 1'b0);
+        measure_round_trip("table_free", 16'h0123, 1'b0);
+        measure_round_trip("table_busy", 16'h1123, 1'b1);
         test_core_reset_requests();
         test_abort();
         test_resets();
@@ -955,6 +1112,7 @@ module tsi_control_tb;
         test_clear_ring_reset();
         test_clear_reset();
         check_registers(1'b0);
+        report_tables();
 
         if (errors == 0) begin
             $display("UNIT PASS");
