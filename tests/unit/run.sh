@@ -14,6 +14,7 @@ run_bench() {
     local top=$2
     shift 2
     echo "unit: building $name"
+    rm -f $out/$name/bench
     if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
             --top-module "$top" --Mdir $out/$name -o bench "$@" > $out/$name.build.log 2>&1; then
         echo "unit: $name FAILED to build (see $out/$name.build.log)"
@@ -34,11 +35,36 @@ run_bench() {
     fi
 }
 
+# Run a built bench on a bad input, which must end in the given error
+run_rejected() {
+    local name=$1
+    local option=$2
+    local pattern=$3
+    echo "unit: running $name with $option, which must fail"
+    if [ ! -x $out/$name/bench ]; then
+        echo "unit: $name with $option FAILED, no bench was built"
+        failed=$((failed + 1))
+        return
+    fi
+    timeout 120 $out/$name/bench $option > $out/$name.rejected.log 2>&1
+    local status=$?
+    if [ $status -ne 0 ] && grep -q "$pattern" $out/$name.rejected.log; then
+        echo "unit: $name with $option failed as it must: $(grep -m 1 "$pattern" $out/$name.rejected.log | sed 's/^ *//')"
+        passed=$((passed + 1))
+    else
+        echo "unit: $name with $option FAILED to report \"$pattern\" (exit $status)"
+        failed=$((failed + 1))
+    fi
+}
+
 run_bench bank tsi_bank_tb tests/unit/tsi_bank_tb.sv rtl/tsi_bank.sv rtl/tsi_sram_2p.sv \
     $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 run_bench egress tsi_egress_tb tests/unit/tsi_egress_tb.sv rtl/tsi_egress.sv
 run_bench control tsi_control_tb tests/unit/tsi_control_tb.sv tests/unit/tsi_table_owner.sv \
     rtl/tsi_ring.sv rtl/tsi_table_port.sv rtl/tsi_sync_bit.sv rtl/tsi_reset_sync.sv
+
+# An owner that reads through its stall holds the table port off past the access bound
+run_rejected control +owner_ignores_stall "owner: no access within 10 cycles"
 
 echo "unit: $passed passed, $failed failed"
 [ $failed -eq 0 ]
