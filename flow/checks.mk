@@ -143,6 +143,7 @@ xcheck-bad:
 	$(call expect_failure,XCHECK_RTL=$(CASES_DIR)/xcheck_rtl XCHECK_OUT=$(CASES_DIR)/xcheck \
 	    tests/xcheck/run.sh,xcheck-bad,egr_data xxxxxxxx)
 
+# Hold a bank gate open, then the decoder gate
 gating-bad:
 	rm -rf $(CASES_DIR)/gating_rtl
 	mkdir -p $(CASES_DIR)/gating_rtl
@@ -151,6 +152,12 @@ gating-bad:
 	! cmp -s rtl/tsi_bank.sv $(CASES_DIR)/gating_rtl/tsi_bank.sv
 	$(call expect_failure,GATING_RTL=$(CASES_DIR)/gating_rtl GATING_RUNS="+test=workload +seed=1" \
 	    GATING_OUT=$(CASES_DIR)/gating tests/gating/run.sh,gating-bad,bank 0 region clocks with an empty queue)
+	cp rtl/tsi_bank.sv $(CASES_DIR)/gating_rtl/
+	sed -i -f tests/cases/gating_decoder_always_on.sed $(CASES_DIR)/gating_rtl/tsi.sv
+	! cmp -s rtl/tsi.sv $(CASES_DIR)/gating_rtl/tsi.sv
+	$(call expect_failure,GATING_RTL=$(CASES_DIR)/gating_rtl GATING_RUNS="+test=workload +seed=1" \
+	    GATING_OUT=$(CASES_DIR)/gating_decoder tests/gating/run.sh,gating-decoder-bad,\
+	    decoder region clocks with no slot left to scatter)
 
 # The testbench's reset cases on a synchronizer one stage too deep
 reset-cases-bad:

@@ -16,15 +16,26 @@ module tsi_gate_monitor (
     input logic       egress_clear_select,
     input logic       scatter_start,
     input logic       flush,
-    input logic       overrun,
     input logic       page_read_grant,
     input logic       slot_request,
-    input logic       fragment_request
+    input logic       fragment_request,
+    input logic       table_clearing,
+    input logic       scatter_enable
 );
 
     localparam int SLOTS = 2048;
     localparam int GATES = 6;
     localparam int MOST_ERRORS = 10;
+
+    // Kinds of violation, each with its own share of printed errors
+    localparam int BANK_OPEN = 0;
+    localparam int BANK_GATED = 1;
+    localparam int DECODER_GATED = 2;
+    localparam int DECODER_CLEAR = 3;
+    localparam int DECODER_ACCESS = 4;
+    localparam int DECODER_FLUSH = 5;
+    localparam int DECODER_IDLE = 6;
+    localparam int KINDS = 7;
 
     // Edges for a flushed bank to write what its engine still holds
     localparam int FLUSH_DRAIN = 4;
@@ -41,10 +52,19 @@ module tsi_gate_monitor (
     int  slots_read;
     int  quiet;
     int  longest_tail;
-    int  table_cycles;
-    int  window_table_cycles;
+    bit  cut;
+    int  outside_edges;
+    int  enabled_edges;
+    int  clear_edges;
+    int  access_edges;
+    int  slot_edges;
+    int  fragment_edges;
+    int  flush_edges;
+    int  idle_edges;
+    int  window_outside_edges;
     int  judged;
     int  errors;
+    int  kind_errors[KINDS];
     bit  window;
     int  window_cycles;
     int  closed[GATES];
@@ -59,10 +79,38 @@ module tsi_gate_monitor (
         endcase
     endfunction
 
-    task automatic complain(input string text);
+    // Print the first few errors of each kind, so that one kind cannot hide another
+    task automatic complain(input int kind, input string text);
         errors++;
-        if (errors <= MOST_ERRORS) begin
+        kind_errors[kind]++;
+        if (kind_errors[kind] <= MOST_ERRORS) begin
             $error("gate monitor: %s", text);
+        end
+    endtask
+
+    // Count a decoder region edge outside the rule by what opened the gate
+    task automatic judge_outside();
+        outside_edges++;
+        enabled_edges += int'(scatter_enable);
+        window_outside_edges += int'(tsi_tb.gate_window);
+        if (table_clearing) begin
+            clear_edges++;
+            complain(DECODER_CLEAR, "decoder region clocks for table_clear outside a scatter");
+        end else if (slot_request || fragment_request) begin
+            access_edges++;
+            slot_edges += int'(slot_request);
+            fragment_edges += int'(fragment_request);
+            if (slot_request) begin
+                complain(DECODER_ACCESS, "decoder region clocks for a slot table access outside a scatter");
+            end else begin
+                complain(DECODER_ACCESS, "decoder region clocks for a fragment table access outside a scatter");
+            end
+        end else if (flush) begin
+            flush_edges++;
+            complain(DECODER_FLUSH, "decoder region clocks for a flush with no scatter running");
+        end else begin
+            idle_edges++;
+            complain(DECODER_IDLE, "decoder region clocks with no slot left to scatter");
         end
     endtask
 
@@ -76,10 +124,20 @@ module tsi_gate_monitor (
         slots_read = 0;
         quiet = 0;
         longest_tail = 0;
-        table_cycles = 0;
-        window_table_cycles = 0;
+        outside_edges = 0;
+        enabled_edges = 0;
+        clear_edges = 0;
+        access_edges = 0;
+        slot_edges = 0;
+        fragment_edges = 0;
+        flush_edges = 0;
+        idle_edges = 0;
+        window_outside_edges = 0;
         judged = 0;
         errors = 0;
+        for (int kind = 0; kind < KINDS; kind++) begin
+            kind_errors[kind] = 0;
+        end
         window = 1'b0;
         window_cycles = 0;
         for (int gate = 0; gate < GATES; gate++) begin
@@ -120,11 +178,12 @@ module tsi_gate_monitor (
                 end else begin
                     bank_work = pushed[bank] != written[bank] || push_valid[bank];
                     if (clocks[bank] && !bank_work) begin
-                        complain($sformatf("bank %0d region clocks with an empty queue and an idle engine", bank));
+                        complain(BANK_OPEN,
+                                 $sformatf("bank %0d region clocks with an empty queue and an idle engine", bank));
                     end
                     if (bank_work && !clocks[bank]) begin
-                        complain($sformatf("bank %0d region is gated with %0d entries to write", bank,
-                                           pushed[bank] - written[bank]));
+                        complain(BANK_GATED, $sformatf("bank %0d region is gated with %0d entries to write", bank,
+                                                       pushed[bank] - written[bank]));
                     end
                 end
                 if (push_valid[bank] && !flush) begin
@@ -139,8 +198,9 @@ module tsi_gate_monitor (
             end
 
             // Check that the decoder region clocks in every cycle from the scatter's start to
-            // its last slot read, and after that only for the pipeline tail, a table access
-            // or the flush of an overrun
+            // its last slot read, and after that only for the pipeline tail. The flush of an
+            // overrun may take one more edge, but only while the scatter it cuts still runs.
+            cut = flush && scattering && (slots_read < SLOTS || quiet <= DECODER_TAIL);
             if (flush) begin
                 scattering = 1'b0;
             end
@@ -150,15 +210,11 @@ module tsi_gate_monitor (
                 quiet = 0;
             end
             if (scattering && slots_read < SLOTS && !flush && !clocks[4]) begin
-                complain($sformatf("decoder region is gated after %0d of %0d slots", slots_read, SLOTS));
+                complain(DECODER_GATED,
+                         $sformatf("decoder region is gated after %0d of %0d slots", slots_read, SLOTS));
             end
-            if (clocks[4] && !(scattering && (slots_read < SLOTS || quiet <= DECODER_TAIL))) begin
-                if (slot_request || fragment_request) begin
-                    table_cycles++;
-                    window_table_cycles += int'(tsi_tb.gate_window);
-                end else if (!(flush && overrun)) begin
-                    complain("decoder region clocks with no slot left to scatter");
-                end
+            if (clocks[4] && !cut && !(scattering && (slots_read < SLOTS || quiet <= DECODER_TAIL))) begin
+                judge_outside();
             end
             if (scattering && slots_read >= SLOTS) begin
                 if (clocks[4]) begin
@@ -196,9 +252,20 @@ module tsi_gate_monitor (
             $display("GATE %s closed_cycles %0d window_cycles %0d closed_share %0.4f", gate_name(gate), closed[gate],
                      window_cycles, real'(closed[gate]) / real'(window_cycles));
         end
-        $display("gate monitor: %0d cycles judged, %0d violations, longest decoder tail %0d cycles, %0d decoder cycles for table accesses in the window",
-                 judged, errors, longest_tail, window_table_cycles);
+        $display("gate monitor: %0d cycles judged, %0d violations, longest decoder tail %0d cycles, ", judged, errors,
+                 longest_tail, "%0d decoder edges outside a scatter in the window", window_outside_edges);
     endtask
+
+    // Sum up the whole run
+    final begin
+        $display("gate monitor: run of %0d cycles judged, %0d bank violations, %0d decoder violations, ", judged,
+                 kind_errors[BANK_OPEN] + kind_errors[BANK_GATED],
+                 errors - kind_errors[BANK_OPEN] - kind_errors[BANK_GATED],
+                 "%0d decoder edges outside a scatter (%0d in table_clear, ", outside_edges, clear_edges,
+                 "%0d for ring table accesses, %0d slot and %0d fragment, ", access_edges, slot_edges, fragment_edges,
+                 "%0d in a flush, %0d idle), ", flush_edges, idle_edges,
+                 "%0d of them with scatter_enable set", enabled_edges);
+    end
 
 endmodule
 
@@ -220,8 +287,9 @@ bind tsi tsi_gate_monitor u_gate_monitor (
     .egress_clear_select (egress_clear_select),
     .scatter_start       (scatter_start),
     .flush               (flush),
-    .overrun             (overrun),
     .page_read_grant     (page_read_grant),
     .slot_request        (slot_request),
-    .fragment_request    (fragment_request)
+    .fragment_request    (fragment_request),
+    .table_clearing      (table_clearing),
+    .scatter_enable      (scatter_enable)
 );

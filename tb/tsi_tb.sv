@@ -1785,6 +1785,32 @@ module tsi_tb;
     end
   endtask
 
+  // Write spare entries and read them and live map entries of both tables, in the quiet part of the
+  // next frame, after its scatter
+  task automatic access_tables_between_scatters(input int round);
+    int frame;
+    int address;
+    wait_frames(1);
+    wait_quiet();
+    frame = frame_number;
+    if (scatter_frame != frame - 1 || last_scatter_state != 1) begin
+      bench_problem("no scatter ran ahead of the table accesses");
+    end
+    for (int index = 0; index < 6; index++) begin
+      address = sentinel_address(12 * (round % 2) + 2 * index + round % 2);
+      host_write(16'(address), 16'h7FFF & (16'h2469 * 16'(6 * round + index + 1)));
+    end
+    host_settle();
+    for (int index = 0; index < 6; index++) begin
+      host_check(16'(sentinel_address(12 * (round % 2) + 2 * index + round % 2)));
+      host_check(map_words[$urandom_range(1, int'(map_words[0]))][31:16]);
+    end
+    if (frame_number != frame || scatter_running) begin
+      bench_problem("the table accesses between scatters ran into the next frame");
+    end
+    $display("table accesses between scatters in frame %0d, %0d core cycles before its end", frame, cycles_to_sync());
+  endtask
+
   initial begin : services
     forever begin
       while (!service_pending) begin
@@ -1824,6 +1850,7 @@ module tsi_tb;
   localparam int TEST_SCATTER_ENABLE = 8;
   localparam int TEST_FRAME_ERRORS = 9;
   localparam int TEST_OCTET_LATENCY = 10;
+  localparam int TEST_TABLE_ACCESS = 11;
   int test_id = -1;
 
   // Sustained workload, and the worst map with even or front-loaded slots
@@ -2332,6 +2359,23 @@ module tsi_tb;
     finish_run(1'b0);
   end
 
+  // Ring table accesses outside a scatter, before the enable and between scatters
+  initial begin : table_access_run
+    wait (test_id == TEST_TABLE_ACCESS);
+    start_run(POWER_UP_TOGETHER);
+    $display("table accesses before the scatter enable");
+    service(SERVICE_SENTINELS, 2);
+    service(SERVICE_CHECK_SENTINELS, 2);
+    run_frames(1, 1'b0);
+    service(SERVICE_ENABLE, 1);
+    for (int round = 0; round < 3; round++) begin
+      access_tables_between_scatters(round);
+    end
+    run_frames(2, 1'b1);
+    service(SERVICE_CHECK_SENTINELS, 2);
+    finish_run(1'b0);
+  end
+
   // ---------------------------------------------------------------------------
   // Main
 
@@ -2367,6 +2411,7 @@ module tsi_tb;
         case_name = "compact";
         run_timing = 2;
       end
+      "table_access": case_name = "compact";
       default: begin
         $display("ERROR: unknown test %s", test_name);
         errors++;
@@ -2395,6 +2440,7 @@ module tsi_tb;
       "oversized_map": test_id = TEST_OVERSIZED_MAP;
       "scatter_enable": test_id = TEST_SCATTER_ENABLE;
       "frame_errors": test_id = TEST_FRAME_ERRORS;
+      "table_access": test_id = TEST_TABLE_ACCESS;
       default: test_id = TEST_OCTET_LATENCY;
     endcase
   end

@@ -6,7 +6,7 @@ rtl=${GATING_RTL:-rtl}
 out=${GATING_OUT:-build/scripts/gating}
 liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-default_runs="+test=workload +seed=1;+test=worst_map +seed=2;+test=core_reset +seed=5;+test=frame_errors +seed=11"
+default_runs="+test=workload +seed=1;+test=worst_map +seed=2;+test=core_reset +seed=5;+test=frame_errors +seed=11;+test=table_access +seed=13"
 runs=${GATING_RUNS:-$default_runs}
 
 fail() {
@@ -36,22 +36,26 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
     $sources tb/tsi_tb.sv tb/tsi_gate_monitor.sv \
     > "$out/build.log" 2>&1 || fail "Verilator could not build the bench (see $out/build.log)"
 
-# Run each, and read its verdict and the monitor's count
+# Run each, and read its verdict and the monitor's count. The error limit lets a run go on after
+# a gate violation, so that the monitor counts every edge outside the rules.
 failed=0
 IFS=';' read -ra run_list <<< "$runs"
 for plusargs in "${run_list[@]}"; do
     name=$(echo "$plusargs" | tr -d '+' | tr ' =' ',=')
     echo "gating: running $name"
-    timeout 300 "$out/obj/bench" +verilator+seed+1 $plusargs +period_ns=8.6956 > "$out/$name.log" 2>&1
+    timeout 300 "$out/obj/bench" +verilator+seed+1 +verilator+error+limit+1000 $plusargs +period_ns=8.6956 \
+        > "$out/$name.log" 2>&1
     status=$?
     verdict=$(grep -E "^BENCH (PASS|FAIL)" "$out/$name.log" | tail -n 1)
+    summary=$(grep "^gate monitor: run of" "$out/$name.log" | sed 's/^gate monitor: //')
     if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q "%Error" "$out/$name.log" \
-            || ! grep -q "^gate monitor: bound in tsi_tb.dut" "$out/$name.log"; then
+            || ! grep -q "^gate monitor: bound in tsi_tb.dut" "$out/$name.log" || [ -z "$summary" ]; then
         echo "gating: $name FAILED (exit $status, ${verdict:-no verdict})"
         grep -E "%Error|^ERROR" "$out/$name.log" | head -n 5
+        echo "gating: ${summary:-no monitor summary}"
         failed=$((failed + 1))
     else
-        echo "gating: $name passed with no gate violation"
+        echo "gating: $name passed with no gate violation, $summary"
     fi
 done
 [ $failed -eq 0 ] || fail "$failed runs failed"

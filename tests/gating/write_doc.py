@@ -27,7 +27,7 @@ def main():
 
     log = open(log_path).read()
     summary = re.search(r"^gate monitor: (\d+) cycles judged, 0 violations, longest decoder tail (\d+) cycles, "
-                        r"(\d+) decoder cycles for table accesses in the window$", log, re.M)
+                        r"0 decoder edges outside a scatter in the window$", log, re.M)
     if not summary:
         sys.exit("the workload log lacks the monitor's summary line")
     cycles = shares[0][2]
@@ -70,21 +70,24 @@ both rules in every core cycle, out of reset and outside scan.
        2,048th slot read, and then for at most 80 cycles after the last slot
        read or bank push (eight queued slot records of eight fragments and the
        lookup pipeline). Outside that span it clocks only in the flush cycle of
-       an overrun and while the table port has a slot or fragment table access
-       pending.
+       an overrun that cuts a running scatter. Any other edge fails the check,
+       one for a slot or fragment table access included.
    * - ``u_gate_egress``
      - Egress assembler
      - No rule in the specification. The enable covers each group's read,
        clear and shift.
 
-Note that the decoder region also clocks for table accesses, because the
-slot and fragment tables are read and written through its memory ports. This
-goes beyond the specification's rule, which names only unscattered slots. The
-monitor counts those cycles instead of failing on them.
+The monitor counts the decoder region's edges outside the rule by what opened
+the gate (slot table access, fragment table access, flush or nothing) and
+prints the counts at the end of every run. The run ``table_access`` reads and
+writes both tables over the ring before the scatter enable is set and in the
+quiet part of frames between scatters, where a table access must not open the
+region.
 
 You run the monitor with ``make gating``, on the runs ``workload``,
-``worst_map``, ``core_reset`` and ``frame_errors``, and CI runs it too. A bank
-gate held open shows the check failing (``make gating-bad``). Sign-off cannot
+``worst_map``, ``core_reset``, ``frame_errors`` and ``table_access``, and CI
+runs it too. A bank gate and the decoder gate held open show the checks
+failing (``make gating-bad``). Sign-off cannot
 build the monitor into its mutants, because it flattens the block and renames
 the nets that the monitor reads. Its extra bench binds a smaller check into the
 gate cells instead (``tb/tsi_gate_test_check.sv``), which fails when a gate's
@@ -111,12 +114,10 @@ testbench and the RTL at commit {commit}.
         print(f"""   * - ``{name}``
      - {closed:,}
      - {100 * share:.1f}%""")
-    table_cycles = int(summary.group(3))
     tail = int(summary.group(2))
     print(f"""
-In that window the decoder region clocked for table accesses in
-{table_cycles:,} {"cycle" if table_cycles == 1 else "cycles"}. Its longest tail after a scatter's last slot read or
-bank push, up to the window's end, was {tail} {"cycle" if tail == 1 else "cycles"} against the 80 allowed.""")
+In that window the decoder region's longest tail after a scatter's last slot
+read or bank push was {tail} {"cycle" if tail == 1 else "cycles"} against the 80 allowed.""")
 
 
 if __name__ == "__main__":
