@@ -207,3 +207,12 @@ estimated from placement.
      - 0
      - 27
      - 
+   * - r12 decoder gate rule
+     - 615f871 on the RTL of release 1.0
+     - none (make gating, RTL testbench)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
