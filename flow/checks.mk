@@ -12,8 +12,8 @@ CHECK_OPENROAD = openroad -exit -no_init -threads 4
 CASES_DIR      = $(SCRIPTS_DIR)/cases
 
 .PHONY: signoff-scripts clock-tree clock-tree-cts clock-slew trunk-plan scan-shift xcheck gating gating-doc topmetal2 \
-        utilization signoff-scripts-bad clock-tree-bad clock-plan-bad clock-slew-bad scan-shift-bad scan-end-bad \
-        xcheck-bad gating-bad reset-cases-bad topmetal2-bad utilization-bad
+        utilization mutant-proofs signoff-scripts-bad clock-tree-bad clock-plan-bad clock-slew-bad scan-shift-bad \
+        scan-end-bad xcheck-bad gating-bad reset-cases-bad topmetal2-bad utilization-bad mutant-proofs-bad
 
 # Every check on the final layout, with a closing count
 signoff-scripts: $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST)
@@ -74,6 +74,10 @@ gating:
 gating-doc: gating
 	cp $(SCRIPTS_DIR)/gating/gating.rst doc/gating.rst
 
+# Proofs that the surviving mutants change no output, with the lemmas they rest on
+mutant-proofs:
+	FORMAL_OUT=$(SCRIPTS_DIR)/formal tests/formal/run.sh
+
 # Nothing on TopMetal2
 topmetal2: $(FINAL_GDS)
 	$(PYTHON_EXE) flow/checks/topmetal2.py $<
@@ -97,7 +101,7 @@ endef
 signoff-scripts-bad:
 	@failed=0; \
 	for case in clock-tree-bad clock-plan-bad clock-slew-bad scan-shift-bad scan-end-bad xcheck-bad gating-bad \
-	        reset-cases-bad topmetal2-bad utilization-bad; do \
+	        reset-cases-bad topmetal2-bad utilization-bad mutant-proofs-bad; do \
 	    $(MAKE) --no-print-directory $$case || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff-scripts-bad: $$failed cases not caught"; \
@@ -168,6 +172,23 @@ reset-cases-bad:
 	! cmp -s rtl/tsi_reset_sync.sv $(CASES_DIR)/reset_rtl/tsi_reset_sync.sv
 	$(call expect_failure,GATING_RTL=$(CASES_DIR)/reset_rtl GATING_RUNS="+test=core_reset +seed=5" \
 	    GATING_OUT=$(CASES_DIR)/reset tests/gating/run.sh,reset-cases-bad,in the first ring cycle after a ring reset)
+
+# Each harness on a change that does reach an output or break a lemma
+mutant-proofs-bad:
+	$(call expect_failure,FORMAL_OUT=$(CASES_DIR)/formal FORMAL_PROOFS=bridge:bridge_ready_during_core_reset \
+	    tests/formal/run.sh,mutant-proofs-bridge-bad,bridge with bridge_ready_during_core_reset FAILED)
+	$(call expect_failure,FORMAL_OUT=$(CASES_DIR)/formal FORMAL_PROOFS=dispatch_idle:dispatch_idle_without_near \
+	    tests/formal/run.sh,mutant-proofs-dispatch-bad,dispatch_idle with dispatch_idle_without_near FAILED)
+	$(call expect_failure,FORMAL_OUT=$(CASES_DIR)/formal FORMAL_PROOFS=frame_control:frame_control_overrun_unreset \
+	    tests/formal/run.sh,mutant-proofs-frame-bad,frame_control with frame_control_overrun_unreset FAILED)
+	$(call expect_failure,FORMAL_OUT=$(CASES_DIR)/formal FORMAL_PROOFS=region_flush:decoder_enables_kept_on_flush \
+	    tests/formal/run.sh,mutant-proofs-region-bad,region_flush with decoder_enables_kept_on_flush FAILED)
+	$(call expect_failure,FORMAL_OUT=$(CASES_DIR)/formal FORMAL_PROOFS=bank_flush:bank_push_on_flush \
+	    tests/formal/run.sh,mutant-proofs-flush-bad,bank_flush with bank_push_on_flush FAILED)
+	$(call expect_failure,FORMAL_OUT=$(CASES_DIR)/formal FORMAL_PROOFS=bank_busy:bank_idle_with_push \
+	    tests/formal/run.sh,mutant-proofs-busy-bad,bank_busy with bank_idle_with_push FAILED)
+	$(call expect_failure,FORMAL_OUT=$(CASES_DIR)/formal FORMAL_PROOFS=table_port_hold:table_request_dropped \
+	    tests/formal/run.sh,mutant-proofs-hold-bad,table_port_hold with table_request_dropped FAILED)
 
 topmetal2-bad: $(FINAL_GDS)
 	$(PYTHON_EXE) tests/cases/topmetal2_straps.py $< $(CASES_DIR)/topmetal2_straps.gds
