@@ -7,7 +7,9 @@ from the reference model (``model/gen_cases.py``, cases in ``tests/cases/``),
 and the testbench follows the frame, scatter and register rules itself. Ring
 requests go through one host process that knows which answers the interface
 allows at each ring edge. Sign-off runs the testbench on the RTL and on both
-netlists, twelve runs selected by ``+test=NAME +seed=N``.
+netlists, twelve runs selected by ``+test=NAME +seed=N``. A thirteenth run,
+``table_access``, runs only under ``make gating``, because sign-off's bench
+holds twelve runs at most.
 
 Runs
 ----
@@ -58,6 +60,11 @@ Runs
    * - ``octet_latency``
      - compact
      - Latency of every octet with the case's own slot timing
+   * - ``table_access``
+     - compact
+     - Ring reads and writes of both tables before the scatter enable is set
+       and in the quiet part of three frames between scatters, with the
+       spare entries read back at the end (``make gating`` only)
 
 Resets
 ------
@@ -157,15 +164,165 @@ four-phase handshake back at idle about 62 core cycles after the marker. Its
 shortest phase, from the fall of the request to the fall of the acknowledge,
 lasts about two core cycles, so the sweeps meet every phase at least once.
 
+The three sweeps below ran in sign-off's bench check at commit 071bb3a, on
+the RTL of release 1.0. Each printed its own summary and ended with
+``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Sweep
+     - Summary printed by the run
+     - Result
+   * - Core reset, ``core_reset`` seed 5
+     - 16 requests refused, 36 cut before their last byte, 65 of 100 writes
+       carried out
+     - passed
+   * - Ring reset, ``ring_reset`` seed 6
+     - 32 requests cut before their last byte, 78 of 100 writes carried out
+     - passed
+   * - Both resets, ``both_resets`` seed 7
+     - 48 requests cut before their last byte, 67 of 100 writes carried out
+     - passed
+
 Clock gates
 -----------
 
 The specification's gating rules are checked by a monitor bound inside the
 block, which the testbench itself may not reach. You run it with
-``make gating``, which CI runs as well. Sign-off's coverage and mutant checks
-run the workload again with a smaller check bound into the gate cells.
-"Lebrija-TSI clock gating" gives the rules, the checks and the closed share of
-each gate.
+``make gating``, which CI runs as well, on the runs ``workload``,
+``worst_map``, ``core_reset``, ``frame_errors`` and ``table_access``.
+Sign-off's coverage and mutant checks run the workload again with a smaller
+check bound into the gate cells. "Lebrija-TSI clock gating" gives the rules,
+the checks and the closed share of each gate.
+
+The monitor fails on every decoder region edge outside a scatter, including
+an edge that only serves a slot or fragment table access or the table clear.
+It counts those edges by cause and prints the counts at the end of each run.
+On the RTL of release 1.0 every run of ``make gating`` fails on such edges
+and on nothing else (run r12, from 4,221 edges in ``table_access`` to 11,081
+in ``core_reset``), because the decoder and the fragment stage serve the
+table port's accesses. The miss stands in ``signoff/pending`` until the table
+port reaches the table SRAMs through its own registers. Note that
+"Lebrija-TSI clock gating" is written by ``make gating-doc`` from a passing
+run, so it still describes the monitor of commit 83a32a1 until then.
+
+``make gating-bad`` holds a bank gate open and then the decoder gate open,
+and expects the monitor's complaint for each.
+
+Mutants
+-------
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 more in
+control logic, and runs both benches (the twelve runs and the workload with
+the gate cell check) on each. Six mutants survive it, the same six at release
+1.0 and at commit 071bb3a. Five of them cannot be caught by a test, because
+none changes an output under the clocks, the functional mode and the reset
+rules of the specification. Each of the five is shown equivalent instead by a
+proof in ``tests/formal``, which you run with ``make mutant-proofs``. Every proof is run on a copy of the RTL with the
+mutant applied by a sed script from ``tests/cases``, and starts from a state
+of zeros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 18 40
+
+   * - Mutant
+     - Change
+     - Outcome
+     - Proof
+   * - 0
+     - ``u_table_port.u_req_sync`` never sees the core reset
+     - equivalent
+     - ``bridge`` miter
+   * - 11
+     - The second flop of ``u_table_port.u_req_sync`` is never reset
+     - equivalent
+     - ``bridge`` miter
+   * - 90
+     - ``u_dispatch.idle`` ignores ``push_valid``
+     - equivalent
+     - ``dispatch_idle``, with lemmas ``bank_busy`` and ``table_port_hold``
+   * - 93
+     - ``u_frame_control.flush`` is never reset
+     - equivalent
+     - ``frame_control`` miter, with lemmas ``region_flush`` and
+       ``bank_flush``
+   * - 97
+     - ``u_decoder.table_read`` ignores ``!slot_write``
+     - not answered
+     - The table accesses are leaving the decoder, which removes or moves
+       ``u_decoder.table_read``, so this mutant is left until that change
+   * - 108
+     - ``u_ring.settled`` stays 1 while the core is ready
+     - equivalent
+     - ``bridge`` miter
+
+The ``bridge`` miter holds the ring node, the table port and both reset
+synchronizers twice, original and mutant, and compares ``ring_out`` and every
+output of the table port in every step. One step is half a ``clk_core``
+period, and a ``clk_ring`` edge falls on a ``clk_core`` falling edge at least
+two ``clk_core`` periods after the previous one, which every 25 MHz edge does
+against a 115 MHz clock. Mutant 0 needs that relation, because the ring node
+raises a request no earlier than its third edge after a core reset ends, while
+the core's synchronizer has let go after two ``clk_core`` edges. Mutant 108
+needs it because the core drops its acknowledge within three ``clk_core``
+edges, so a ring request can never reach its pending state while the old
+acknowledge is still seen. Mutant 11 needs only the core reset synchronizer,
+which holds the reset for two ``clk_core`` edges, and the unreset flop takes
+the reset value at the first of them.
+
+Mutant 90 lets the frame control end ``scatter_running`` one edge early, so
+that the decoder region misses one edge at the end of a scatter. The
+``dispatch_idle`` harness holds the frame control and the decoder region
+twice, with the original and the mutant dispatcher, and proves by induction
+that every output stays equal. Its invariants state the one cycle in which
+``scatter_running`` may differ and allow a data register of the region to
+differ only while its valid bit is low. ``LAST_SCATTER`` stays equal because
+the banks never all report idle between a push and the next bank write, which
+lemma ``bank_busy`` proves on the bank. A table request stays up until its
+done has been seen, which lemma ``table_port_hold`` proves on the table port.
+
+Mutant 93 keeps ``flush`` high from the start of a core reset until the next
+``clk_core`` edge. The ``frame_control`` miter proves that ``flush`` is the
+only output that differs and only while the core reset is asserted. Lemma
+``region_flush`` proves that the decoder region, with its clock gate, ignores
+a flush in reset and gives no push there, and lemma ``bank_flush`` proves the
+same for a bank without a push. The flush reaches nothing else.
+
+``make mutant-proofs-bad`` gives every harness a change that does reach an
+output or breaks a lemma, and expects each proof to fail. All of them fail
+with a counterexample from reset except ``dispatch_idle``, which fails in its
+induction step, because a trace from reset to the end of a scatter would take
+2,048 slot reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Proof
+     - Result at commit 071bb3a
+   * - ``bridge``, mutant 0
+     - proved by pdr in 550 s
+   * - ``bridge``, mutant 11
+     - proved by pdr in 495 s
+   * - ``bridge``, mutant 108
+     - proved by pdr in 440 s
+   * - ``dispatch_idle``, mutant 90
+     - proved by induction in 10 s
+   * - ``frame_control``, mutant 93
+     - proved by pdr in 1 s
+   * - Lemmas ``bank_busy``, ``table_port_hold``, ``region_flush``,
+       ``bank_flush``
+     - proved by induction, 11 s at most
+
+The proofs assume the functional mode (``test_mode`` and ``scan_en`` low),
+which the mutant check's own proof does not. The decoder slices copy the decoder gate enable of
+``tsi`` and must follow it when it changes. Lemma ``bank_busy`` assumes the
+bank's own assertion that no push meets a full queue, which the testbench
+checks in every run but no proof covers. Neither the proofs nor the bad
+inputs run in CI or in sign-off.
 
 Not covered
 -----------
@@ -181,3 +338,4 @@ Not covered
   bytes and line traffic leave. Sign-off's gate-level runs start the netlists
   from random contents and from all ones.
 - Scan shift, which ``tests/scan`` covers on the final netlist.
+- Mutant 97, which waits for the table port change (see Mutants).
