@@ -76,7 +76,7 @@ proc place_sram {wrapper x y orientation} {
 # Spacing around the SRAMs
 set halo 10.0
 set pair_gap 2.0
-set deck_gap 80.0
+set deck_gap 200.0
 set mouth_depth 20.0
 
 set single [[find_sram u_input_page] getMaster]

@@ -93,6 +93,39 @@ foreach first $outlines {
 }
 expect {!$overlaps} "no SRAM overlaps another"
 
+# Deck channel width and the east area's utilization. The deck channel
+# carries the trunk, the tap and the decoder's links between D0, D1 and D2,
+# and filled Metal4 at 80 um in release 1.0.
+set west_edge 0
+set east_edge [$block getDieArea]
+set east_edge [$east_edge xMax]
+foreach {wrapper orientation deck} $plan {
+  set box [[lindex [lmap inst $macros { expr {[string match "*$wrapper*" [$inst getName]] ? $inst : [continue]} }] 0] getBBox]
+  if {$deck eq "west"} {
+    set west_edge [expr {max($west_edge, [$box xMax])}]
+  } else {
+    set east_edge [expr {min($east_edge, [$box xMin])}]
+  }
+}
+set deck_channel [expr {double($east_edge - $west_edge) / $dbu}]
+expect {$deck_channel >= 200.0} [format "deck channel %.1f um wide, at least 200 um" $deck_channel]
+set east_cells 0.0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {![[$inst getMaster] isBlock] && [$box xMin] >= $east_edge} {
+    set east_cells [expr {$east_cells + double([$box getDX]) * [$box getDY]}]
+  }
+}
+set east_rows 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > $east_edge} {
+    set east_rows [expr {$east_rows + double([$box xMax] - max([$box xMin], $east_edge)) * ([$box yMax] - [$box yMin])}]
+  }
+}
+set east_share [expr {100.0 * $east_cells / $east_rows}]
+expect {$east_share <= 50.0} [format "cells fill %.1f %% of the rows east of the deck channel, at most 50 %%" $east_share]
+
 # Keep-outs around the SRAMs and at the channel mouths
 set global [info exists ::env(CHECK_GLOBAL)]
 set halo [expr {round(10.0 * $dbu)}]
