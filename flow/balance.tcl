@@ -31,6 +31,42 @@ report_corners "global route, before the balance"
 set sram_offset 0.15
 set tolerance 0.04
 set pad_sizes {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+
+# Resize a chain of delay cells above some pins until their mean arrival
+# meets a goal. Each step tries every size on every cell of the chain and
+# keeps the trial that leaves the smallest error. The sizes do not order by
+# delay: a buf_8 loads the branch above it more than a buf_4, so in r12c the
+# smaller cell made a gate's clock pin earlier.
+proc resize_chain {pins pads goal} {
+  global pad_sizes tolerance
+  set error [expr {$goal - [lindex [spread $pins clk_core] 0]}]
+  for {set step 0} {$step < 4 && abs($error) > $tolerance} {incr step} {
+    set best ""
+    foreach pad $pads {
+      set master [[$pad getMaster] getName]
+      foreach size $pad_sizes {
+        if {$size eq $master} {
+          continue
+        }
+        replace_cell [$pad getName] $size
+        set trial [expr {$goal - [lindex [spread $pins clk_core] 0]}]
+        if {abs($trial) < abs($error) && ($best eq "" || abs($trial) < abs($best_error))} {
+          set best [list $pad $size]
+          set best_error $trial
+        }
+      }
+      replace_cell [$pad getName] $master
+    }
+    if {$best eq ""} {
+      break
+    }
+    replace_cell [[lindex $best 0] getName] [lindex $best 1]
+    set error $best_error
+  }
+  puts [format "flow: %d clock pins below %s now %.3f ns against %.3f ns" [llength $pins] \
+    [join [lmap pad $pads { $pad getName }]] [lindex [spread $pins clk_core] 0] $goal]
+}
+
 set core_root ""
 foreach inst [$block getInsts] {
   if {[regexp {^u_clock_mux_core\.} [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_mux2_2"} {
@@ -41,6 +77,25 @@ set groups {}
 foreach entry [clock_sinks $core_root] {
   dict lappend groups [lindex $entry 1] [lindex $entry 0]
 }
+
+# Resize the delay cells in front of the early gates until their clock pins
+# meet the latest gate's
+set gate_chains {}
+foreach inst [$block getInsts] {
+  if {![string match clock_pad_* [$inst getName]]} {
+    continue
+  }
+  set below [clock_sinks [[$inst findITerm X] getNet]]
+  set gate_pins [lmap entry $below { expr {[lindex $entry 1] eq "gate" ? [lindex $entry 0] : [continue]} }]
+  if {[llength $gate_pins] == 1} {
+    dict lappend gate_chains [lindex $gate_pins 0] $inst
+  }
+}
+set gate_goal [tcl::mathfunc::max {*}[arrivals [lmap entry [dict get $groups gate] { lindex $entry 0 }] clk_core]]
+dict for {pin pads} $gate_chains {
+  resize_chain [list $pin] $pads $gate_goal
+}
+
 lassign [spread [concat {*}[dict values [dict remove $groups gate sram mux]]] clk_core] register_mean
 set chains {}
 foreach inst [$block getInsts] {
@@ -55,36 +110,11 @@ foreach inst [$block getInsts] {
 }
 dict for {pins pads} $chains {
   set goal [expr {[string match *u_macro/* [lindex $pins 0]] ? $register_mean - $sram_offset : $register_mean}]
-  set error [expr {$goal - [lindex [spread $pins clk_core] 0]}]
-  for {set step 0} {$step < 8 && abs($error) > $tolerance} {incr step} {
-    set direction [expr {$error > 0 ? 1 : -1}]
-    set swapped ""
-    foreach pad $pads {
-      set master [[$pad getMaster] getName]
-      set index [expr {[lsearch $pad_sizes $master] + $direction}]
-      if {$index >= 0 && $index < [llength $pad_sizes]} {
-        replace_cell [$pad getName] [lindex $pad_sizes $index]
-        set swapped [list $pad $master]
-        break
-      }
-    }
-    if {$swapped eq ""} {
-      break
-    }
-    set previous $error
-    set error [expr {$goal - [lindex [spread $pins clk_core] 0]}]
-
-    # Stop where the goal is passed, on whichever side is nearer
-    if {$error * $previous < 0} {
-      if {abs($error) > abs($previous)} {
-        replace_cell [[lindex $swapped 0] getName] [lindex $swapped 1]
-      }
-      break
-    }
-  }
-  puts [format "flow: %d clock pins below %s now %.3f ns against %.3f ns" [llength $pins] \
-    [join [lmap pad $pads { $pad getName }]] [lindex [spread $pins clk_core] 0] $goal]
+  resize_chain $pins $pads $goal
 }
+
+estimate_parasitics -global_routing
+report_clock_levels $reports/clock_levels_balance.txt "after the balance, parasitics from global routes"
 
 # Write the balanced database. Routing starts in a session of its own,
 # because repair after resized cells in this session stops with EST-0104.

@@ -56,7 +56,12 @@ trunk-plan: $(FINAL_DB) $(CHECK_PLAN_DB)
 	rm -f $(SCRIPTS_DIR)/clock_tree/trunk_plan.rst
 	-CHECK_DB=$< CHECK_PLAN_DB=$(CHECK_PLAN_DB) CHECK_RUN='$(CHECK_RUN)' CHECK_OUT=$(SCRIPTS_DIR)/clock_tree \
 	  $(CHECK_OPENROAD) flow/checks/clock_tree.tcl
+	CHECK_DB=$< CHECK_LEVELS=$(SCRIPTS_DIR)/clock_levels_final.txt $(CHECK_OPENROAD) flow/clock_levels.tcl
 	cp $(SCRIPTS_DIR)/clock_tree/trunk_plan.rst doc/trunk_plan.rst
+	echo >> doc/trunk_plan.rst
+	python3 flow/clock_drift.py --rst --run '$(CHECK_RUN)' 'clock stage' $(FLOW_DIR)/reports/clock_levels_cts.txt \
+	  'global route' $(FLOW_DIR)/reports/clock_levels_global_route.txt \
+	  extracted $(SCRIPTS_DIR)/clock_levels_final.txt >> doc/trunk_plan.rst
 
 # Scan shift through every chain of the final netlist
 scan-shift: $(FINAL_NETLIST) $(SCAN_REPORT)

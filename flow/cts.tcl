@@ -9,8 +9,14 @@ set core [$block getCoreArea]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set reports build/flow/reports
 
-# Estimate clock wires on Metal4 and Metal5, where the tree is routed
-set_wire_rc -clock -layers {Metal4 Metal5}
+# Estimate clock wires from release 1.0's extracted tree, with the
+# capacitance scaled per corner as sign-off scales it. The platform's Metal4
+# and Metal5 figures (1.26e-4 pF/um, unscaled) came 0.1 to 0.24 ns short at
+# the regional trees: extraction gave the tree's nets 1.6e-4 pF/um, and the
+# leaf nets run mostly on Metal2 and Metal3.
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  set_wire_rc -clock -resistance 0.8e-3 -capacitance [expr {1.6e-4 * $factor}] -corner $corner
+}
 
 proc um {value} {
   return [expr {$value / double($::dbu)}]
@@ -86,32 +92,69 @@ proc outline_middle {iterms} {
     [um [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]]
 }
 
-# Floorplan landmarks: the deck channel, the south channel and the central tap
+# Floorplan landmarks: the deck channel, the south channel and the central
+# tap. The tap lies in the deck channel level with the joint of the two
+# lowest west SRAMs, between the mouths of D0 and D1. From there every gate
+# but bank 0's lies north or east, so no branch doubles back, and the
+# channel is clear of the D1 pin band and the decoder's links.
 set west_right 0
 set east_left [$core xMax]
 set east_right 0
-set lowest_west [$core yMax]
 set srams {}
+set west_srams {}
+set east_centres {}
+set west_centres {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
-  lappend srams [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  set outline [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  lappend srams $outline
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist"} {
     set west_right [expr {max($west_right, [$box xMax])}]
-    set lowest_west [expr {min($lowest_west, [$box yMin])}]
+    lappend west_srams $outline
+    lappend west_centres [um [expr {([$box yMin] + [$box yMax]) / 2}]]
   } else {
     set east_left [expr {min($east_left, [$box xMin])}]
     set east_right [expr {max($east_right, [$box xMax])}]
+    lappend east_centres [um [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
 }
+set west_srams [lsort -real -index 1 $west_srams]
 set channel_x [um [expr {($west_right + $east_left) / 2}]]
-set south_y [um [expr {([$core yMin] + $lowest_west) / 2}]]
+set south_y [expr {([um [$core yMin]] + [lindex $west_srams 0 1]) / 2}]
 set tap_x $channel_x
-set tap_y [um [expr {([$core yMin] + [$core yMax]) / 2}]]
+set tap_y [expr {([lindex $west_srams 0 1] + [lindex $west_srams 1 3]) / 2}]
 puts [format "flow: deck channel at x %.1f, south channel at y %.1f, central tap at %.1f %.1f um" \
   $channel_x $south_y $tap_x $tap_y]
+
+# Name the channel that holds a point in microns. A channel of a deck is
+# counted by the SRAMs whose middle lies south of it, so an SRAM's clock pin
+# on its edge falls in the channel that the pin faces.
+set halo 10.0
+proc channel_of {x y} {
+  if {$x <= [um $::west_right]} {
+    return west_[llength [lmap centre $::west_centres { expr {$centre < $y ? 1 : [continue]} }]]
+  } elseif {$x < [um $::east_left]} {
+    return deck
+  } elseif {$x <= [um $::east_right]} {
+    return east_[llength [lmap centre $::east_centres { expr {$centre < $y ? 1 : [continue]} }]]
+  }
+  return strip
+}
+
+# Return the point where a spine in the deck channel meets a channel, at a
+# height in microns
+proc mouth {channel side y} {
+  set inset [expr {$::halo + 8.0}]
+  if {[string match west_* $channel]} {
+    return [list [expr {[um $::west_right] + $inset}] $y]
+  } elseif {[string match east_* $channel]} {
+    return [list [expr {[um $::east_left] - $inset}] $y]
+  }
+  return [list $::channel_x $y]
+}
 
 # Move a point that falls on an SRAM or its halo to the nearer channel edge
 proc clear_of_srams {x y} {
@@ -235,27 +278,35 @@ proc move_pins {iterms net} {
   }
 }
 
-# Place each regional gate at the centroid of the flops that it drives
+# Place each bank gate at the centroid of the flops that it drives. The
+# decoder's and the egress's flops lie in channels that SRAMs separate, so
+# their gates sit on the spine that feeds those channels, in the deck
+# channel. The egress's flops gather at the west ends of E0 and E1, where
+# the banks' outputs leave, and in the deck channel beside them, so a spine
+# in the east strip (r12c) reached most of them over 700 um of leaf tree.
+set spine_sides {decoder deck egress deck sram_west deck sram_east deck}
 set targets {}
 dict for {region gate} $gates {
   lassign [centroid [dict get $group_sinks $region]] x y
+  if {$region eq "decoder"} {
+    set x [expr {[um $west_right] + $halo + 30.0}]
+  } elseif {$region eq "egress"} {
+    set x [expr {[um $east_left] - $halo - 30.0}]
+  }
   fix_cell $gate $x $y
   dict set targets $region [list $x $y]
   puts [format "flow: u_gate_%-8s at %7.1f %7.1f um for %4d flops" $region $x $y [llength [dict get $group_sinks $region]]]
 }
 
-# Split the ungated flops into quadrants around the central tap, so that
-# each gets a small tree of its own
+# Group the ungated flops by channel, so that each channel gets a small
+# tree of its own and no tree net crosses an SRAM
 set free_groups {}
 foreach iterm $ungated {
   lassign [$iterm getAvgXY] found x y
-  set quadrant [expr {[um $y] < $tap_y ? "south" : "north"}][expr {[um $x] < $tap_x ? "west" : "east"}]
-  dict lappend free_groups free_$quadrant $iterm
+  dict lappend free_groups free_[channel_of [um $x] [um $y]] $iterm
 }
-# Halve a quadrant whose flops spread over more than 400 um, at the median
-# along whichever axis leaves the halves more compact. A quadrant's flops
-# can lie in two bands with nothing at their centroid, and one tree over
-# both reached some leaves through a buffer in the far band, 0.7 ns apart.
+# Halve each group whose pins spread over a limit (um), at the median along
+# whichever axis leaves the halves more compact, until none does
 proc scatter {points} {
   set count [llength $points]
   set mean_x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double($count)}]
@@ -266,44 +317,53 @@ proc scatter {points} {
   }
   return $total
 }
-foreach group [dict keys $free_groups] {
-  set iterms [dict get $free_groups $group]
-  set points [lmap iterm $iterms { lassign [$iterm getAvgXY] found x y; list [um $x] [um $y] $iterm }]
-  set xs [lmap point $points { lindex $point 0 }]
-  set ys [lmap point $points { lindex $point 1 }]
-  if {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= 400.0} {
-    continue
-  }
-  set half [expr {[llength $points] / 2}]
-  set best ""
-  foreach axis {0 1} {
-    set sorted [lsort -real -index $axis $points]
-    set first [lrange $sorted 0 [expr {$half - 1}]]
-    set second [lrange $sorted $half end]
-    set total [expr {[scatter $first] + [scatter $second]}]
-    if {$best eq "" || $total < $best} {
-      set best $total
-      set halves [list $first $second]
+proc compact_groups {groups limit} {
+  set halving 1
+  while {$halving} {
+    set halving 0
+    foreach group [dict keys $groups] {
+      set iterms [dict get $groups $group]
+      set points [lmap iterm $iterms { lassign [$iterm getAvgXY] found x y; list [um $x] [um $y] $iterm }]
+      set xs [lmap point $points { lindex $point 0 }]
+      set ys [lmap point $points { lindex $point 1 }]
+      if {[llength $points] < 2 || max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= $limit} {
+        continue
+      }
+      set half [expr {[llength $points] / 2}]
+      set best ""
+      foreach axis {0 1} {
+        set sorted [lsort -real -index $axis $points]
+        set first [lrange $sorted 0 [expr {$half - 1}]]
+        set second [lrange $sorted $half end]
+        set total [expr {[scatter $first] + [scatter $second]}]
+        if {$best eq "" || $total < $best} {
+          set best $total
+          set halves [list $first $second]
+        }
+      }
+      set groups [dict remove $groups $group]
+      dict set groups ${group}_0 [lmap point [lindex $halves 0] { lindex $point 2 }]
+      dict set groups ${group}_1 [lmap point [lindex $halves 1] { lindex $point 2 }]
+      set halving 1
     }
   }
-  set free_groups [dict remove $free_groups $group]
-  dict set free_groups ${group}_0 [lmap point [lindex $halves 0] { lindex $point 2 }]
-  dict set free_groups ${group}_1 [lmap point [lindex $halves 1] { lindex $point 2 }]
+  return $groups
 }
+set free_groups [compact_groups $free_groups 900.0]
 dict for {group iterms} $free_groups {
   dict set targets $group [centroid $iterms]
   dict set group_sinks $group $iterms
   puts [format "flow: %-16s %4d flops around %7.1f %7.1f um" $group [llength $iterms] {*}[dict get $targets $group]]
 }
 
-# Split the SRAM clock pins by deck
+# Split the SRAM clock pins by deck, and end each deck's branch on the deck
+# channel's side of its column, where its spine runs
 foreach iterm $sram_pins {
   set deck [expr {[[[$iterm getInst] getMaster] getName] eq "RM_IHPSG13_1P_512x64_c2_bm_bist" ? "sram_west" : "sram_east"}]
   dict lappend group_sinks $deck $iterm
 }
-foreach deck {sram_west sram_east} {
-  dict set targets $deck [centroid [dict get $group_sinks $deck]]
-}
+dict set targets sram_west [list [expr {[um $west_right] + $halo + 30.0}] [lindex [centroid [dict get $group_sinks sram_west]] 1]]
+dict set targets sram_east [list [expr {[um $east_left] - $halo - 30.0}] [lindex [centroid [dict get $group_sinks sram_east]] 1]]
 
 # Put the root mux at the southwest corner beside clk_core, and legalize
 # the gates and the mux before the trunk is laid out from them
@@ -362,7 +422,16 @@ puts [format "flow: longest branch %.0f um, %d stages on every branch" $longest 
 set group_nets {}
 dict for {group points} $branch_paths {
   regexp {^[a-z]+} $group kind
-  set source [expr {[dict exists $heads $kind] ? [dict get $heads $kind] : $tap}]
+  set source $tap
+  if {[dict exists $heads $kind]} {
+    set source [dict get $heads $kind]
+    if {[llength [sinks $source]] >= 8} {
+      set source [dict get $heads [expr {$kind eq "free" ? "sram" : "free"}]]
+    }
+    if {[llength [sinks $source]] >= 8} {
+      error "flow: both head buffers at the tap have eight loads"
+    }
+  }
   set net [add_chain clock_$group sg13g2_buf_16 $source $points $branch_stages]
   puts [format "flow: branch %-16s %6.0f um" $group [path_length $points]]
   if {![dict exists $gates $group]} {
@@ -381,7 +450,7 @@ dict for {group points} $branch_paths {
   # centroid. The gate's own weak output would be slow over that distance.
   lassign [dict get $targets $group] x y
   lassign [outline_middle [sinks $gated]] middle_x middle_y
-  if {abs($middle_x - $x) + abs($middle_y - $y) > $driver_distance} {
+  if {abs($middle_x - $x) + abs($middle_y - $y) > $driver_distance || [dict exists $spine_sides $group]} {
     set loads [sinks $gated]
     set driven [add_buffer clock_${group}_driver sg13g2_buf_16 $gated $x $y]
     fix_cell [[$driven getFirstOutput] getInst] [expr {$x + 10.0}] $y
@@ -391,6 +460,42 @@ dict for {group points} $branch_paths {
       [expr {abs($middle_x - $x) + abs($middle_y - $y)}]]
   }
 }
+
+# Give each region that spans channels separated by SRAMs one leaf tree per
+# channel, fed from a buffer where the channel meets the region's spine. A
+# tree over several channels would cross an SRAM upright, where only Metal5
+# is free, and release 1.0's decoder tree spread 0.62 ns that way.
+dict for {group side} $spine_sides {
+  set net [dict get $group_nets $group]
+  set by_channel {}
+  foreach iterm [dict get $group_sinks $group] {
+    lassign [$iterm getAvgXY] found x y
+    dict lappend by_channel [channel_of [um $x] [um $y]] $iterm
+  }
+  if {[dict size $by_channel] < 2} {
+    continue
+  }
+  set group_sinks [dict remove $group_sinks $group]
+  set group_nets [dict remove $group_nets $group]
+
+  # Halve a channel's share where it runs along the deck channel or the east
+  # strip, which span the core's height. The decoder's registers in the deck
+  # channel reach from D0 to D2, and one tree over them came 0.1 ns later
+  # than the rest of the region in r12b.
+  set by_channel [compact_groups $by_channel 500.0]
+  dict for {channel iterms} $by_channel {
+    lassign [centroid $iterms] x y
+    if {[string match west_* $channel] || [string match east_* $channel]} {
+      lassign [mouth $channel $side $y] x y
+    }
+    set leaf [add_buffer clock_spine_${group}_$channel sg13g2_buf_16 $net $x $y]
+    move_pins $iterms $leaf
+    dict set group_sinks ${group}_$channel $iterms
+    dict set group_nets ${group}_$channel $leaf
+    puts [format "flow: %-16s %4d sinks in %-7s fed at %7.1f %7.1f um" $group [llength $iterms] $channel $x $y]
+  }
+}
+
 foreach iterm $root_loads {
   if {[$iterm getNet] eq $core_clock} {
     error "flow: [pin_name $iterm] was left on the root net"
@@ -440,9 +545,32 @@ foreach net [$block getNets] {
   puts [format "flow: %s split into %d parts of at most 8 loads" [$net getName] [llength $parts]]
 }
 
-# Give registers far from their leaf buffer a buffer of their own. The tree
-# builder can leave a register that placement pulled away from its cluster
-# on a buffer hundreds of microns off, where its clock slew breaks the limit.
+# Move each register that sits over 200 um from its leaf buffer to the
+# nearest leaf buffer of its own group that has room, or else give it a
+# buffer of its own. The tree builder can leave a register that placement
+# pulled away from its cluster on a buffer hundreds of microns off, where its
+# clock slew breaks the limit, and a buffer of its own makes it a level later
+# than the rest of its group.
+set group_of {}
+dict for {group iterms} $group_sinks {
+  foreach iterm $iterms {
+    dict set group_of [pin_name $iterm] $group
+  }
+}
+set leaf_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {![string match clknet_* [$net getName]] || $driver eq "NULL"} {
+    continue
+  }
+  foreach iterm [sinks $net] {
+    if {[dict exists $group_of [pin_name $iterm]]} {
+      dict lappend leaf_nets [dict get $group_of [pin_name $iterm]] $net
+      break
+    }
+  }
+}
+set moved_count 0
 set near_count 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -458,10 +586,35 @@ foreach net [$block getNets] {
       lappend far $iterm
     }
   }
-  if {[llength $far] == 0} {
+  set stranded {}
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    if {[dict exists $group_of [pin_name $iterm]]} {
+      foreach candidate [dict get $leaf_nets [dict get $group_of [pin_name $iterm]]] {
+        if {$candidate eq $net || [llength [sinks $candidate]] >= 8} {
+          continue
+        }
+        lassign [[$candidate getFirstOutput] getAvgXY] found leaf_x leaf_y
+        set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$distance <= 200 * $dbu && ($best eq "" || $distance < $best_distance)} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best eq ""} {
+      lappend stranded $iterm
+    } else {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved_count
+    }
+  }
+  if {[llength $stranded] == 0} {
     continue
   }
-  foreach part [split_loads $far] {
+  foreach part [split_loads $stranded] {
     lassign [centroid $part] x y
     set name clock_near_$near_count
     incr near_count
@@ -469,7 +622,7 @@ foreach net [$block getNets] {
       -location [list $x $y] -buffer_name $name -net_name ${name}_net
   }
 }
-puts "flow: $near_count buffers for registers over 200 um from their leaf buffer"
+puts "flow: $moved_count registers over 200 um from their leaf buffer moved to a nearer one, $near_count buffers for the rest"
 detailed_placement
 
 # Return the pin that drives a net
@@ -530,12 +683,80 @@ puts [format "flow: gate clock pins from %.3f to %.3f ns" [tcl::mathfunc::min {*
 # group meets the latest one, and the SRAMs come the planned offset earlier
 set sram_offset 0.15
 set means [dict map {group pins} $group_pins { lindex [spread $pins clk_core] 0 }]
-set latest [tcl::mathfunc::max {*}[dict values [dict filter $means key free_* bank* decoder egress]]]
+set latest [tcl::mathfunc::max {*}[dict values [dict filter $means key free_* bank* decoder* egress*]]]
 puts "flow: group means before padding: [dict map {group mean} $means { format %.3f $mean }]"
 dict for {group pins} $group_pins {
   set goal [expr {[string match sram_* $group] ? $latest - $sram_offset : $latest}]
   pad_net [dict get $group_nets $group] $pins clk_core $goal
 }
+
+# Give every gate and group but the latest one a delay cell, even where the
+# padding added none, so that the balance stage can resize it on the global
+# routes. In r12a two bank regions without one stayed 0.12 ns early.
+set fastest_pad 0
+proc add_fastest_pad {net} {
+  if {[string match clock_pad_* [[[$net getFirstOutput] getInst] getName]]} {
+    return 0
+  }
+  foreach iterm [sinks $net] {
+    if {[string match clock_pad_* [[$iterm getInst] getName]]} {
+      return 0
+    }
+  }
+  lassign [centroid [sinks $net]] x y
+  set name clock_pad_$::pad_count
+  incr ::pad_count
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  return 1
+}
+estimate_parasitics -placement
+set times [arrivals $gate_pins clk_core]
+set latest_gate [lindex $gate_pins [lsearch -exact $times [tcl::mathfunc::max {*}$times]]]
+foreach gate [dict values $gates] {
+  if {"[$gate getName]/CLK" ne $latest_gate} {
+    incr fastest_pad [add_fastest_pad [[$gate findITerm CLK] getNet]]
+  }
+}
+set means [dict map {group pins} $group_pins { lindex [spread $pins clk_core] 0 }]
+set latest_mean [tcl::mathfunc::max {*}[dict values $means]]
+dict for {group mean} $means {
+  if {$mean != $latest_mean} {
+    incr fastest_pad [add_fastest_pad [dict get $group_nets $group]]
+  }
+}
+puts "flow: $fastest_pad gates and groups given a delay cell for the balance stage"
+detailed_placement
+estimate_parasitics -placement
+dict for {group pins} $group_pins {
+  puts [format "flow: %-16s %4d sinks, clk_core arrival mean %.3f, from %.3f to %.3f ns" \
+    $group [llength $pins] {*}[spread $pins clk_core]]
+}
+
+# Delay each register that its tree reaches over 60 ps before the median of
+# its group, with a buffer in front of it on its own net. The tree builder
+# hangs a few registers a level higher than the rest, and the fanout split
+# leaves some beside buffers on one net.
+set evened 0
+dict for {group pins} $group_pins {
+  if {[string match sram_* $group]} {
+    continue
+  }
+  set times [arrivals $pins clk_core]
+  set median [lindex [lsort -real $times] [expr {[llength $times] / 2}]]
+  set early {}
+  foreach pin $pins time $times {
+    if {$median - $time > 0.06} {
+      dict lappend early [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getName] $pin
+    }
+  }
+  dict for {net_name loads} $early {
+    lassign [centroid [lmap pin $loads { sta::sta_to_db_pin [get_pins $pin] }]] x y
+    insert_buffer -buffer_cell sg13g2_buf_1 -net $net_name -load_pins $loads -location [list $x $y] \
+      -buffer_name clock_even_$evened -net_name clock_even_${evened}_net
+    incr evened
+  }
+}
+puts "flow: $evened buffers in front of registers over 60 ps early"
 detailed_placement
 estimate_parasitics -placement
 dict for {group pins} $group_pins {
@@ -548,7 +769,7 @@ dict for {group pins} $group_pins {
 # own depth meets the core registers. clk_scan clocks both domains in shift
 # mode, and taken straight from its port it would reach the ring registers
 # about 2 ns before the core ones, which breaks hold between them.
-set register_pins [concat {*}[dict values [dict filter $group_pins key free_* bank* decoder egress]]]
+set register_pins [concat {*}[dict values [dict filter $group_pins key free_* bank* decoder* egress*]]]
 set ring_a1 [$ring_mux findITerm A1]
 set ring_depth [expr {[lindex [spread $ring_pins clk_scan] 0] - [lindex [arrivals [list [pin_name $ring_a1]] clk_scan] 0]}]
 $ring_a1 disconnect
@@ -592,6 +813,28 @@ foreach net $built_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
+# Give the regional trees' inner nets the same rule. Extraction of release
+# 1.0 gave them 1.6e-4 pF/um against 1.17e-4 on the spaced trunk, and their
+# coupling was the largest share of the drift from the clock stage to
+# sign-off. The leaf nets keep the default rule for pin access.
+set inner_count 0
+foreach net [$block getNets] {
+  if {![regexp {^(clknet_|clock_split_|clock_spine_)} [$net getName]] || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set inner 1
+  foreach iterm [sinks $net] {
+    if {![regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+      set inner 0
+    }
+  }
+  if {$inner} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr inner_count
+  }
+}
+puts "flow: $inner_count inner tree nets routed with double width and spacing"
+
 # Time the port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc constraints/flow.sdc
@@ -612,6 +855,7 @@ global_connect
 # Report the tree at the slow corner with the late derate
 estimate_parasitics -placement
 report_clock_tree $reports/cts_clock.txt
+report_clock_levels $reports/clock_levels_cts.txt "clock stage, parasitics estimated from placement"
 
 # Report timing at both corners
 foreach corner {slow fast} {

@@ -160,7 +160,7 @@ proc report_clock_detours {} {
   set margin [expr {50 * $dbu}]
   set detours 0
   foreach net [$block getNets] {
-    if {![regexp {^clock_(trunk|tap|free|sram|bank|decoder|egress)} [$net getName]] || [$net getNonDefaultRule] eq "NULL"} {
+    if {![regexp {^clock_(trunk|tap|free|sram|bank|decoder|egress|spine)} [$net getName]] || [$net getNonDefaultRule] eq "NULL"} {
       continue
     }
     set xs {}
@@ -221,7 +221,7 @@ proc wire_shapes {net} {
 proc planned_clock_shapes {} {
   set shapes {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {^clock_(trunk|tap|free|sram|bank|decoder|egress)} [$net getName]] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    if {[regexp {^clock_(trunk|tap|free|sram|bank|decoder|egress|spine)} [$net getName]] && [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
       dict set shapes [$net getName] [wire_shapes $net]
     }
   }
@@ -242,4 +242,140 @@ proc compare_planned_clock_shapes {before} {
   }
   puts "flow: [expr {[dict size $before] - $moved}] of [dict size $before] planned clock nets kept their wires"
   return $moved
+}
+
+# Return the late clk_core arrival (ns) at a pin and the pins of its path,
+# at the scenes whose name matches ::level_scene
+set ::level_scene slow
+proc late_clock_path {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set worst ""
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ $::level_scene \\S+ clk_core \\^ \\(clock prop" [$path tag]] &&
+        ($worst eq "" || [$path arrival] > [$worst arrival])} {
+      set worst $path
+    }
+  }
+  $paths finish
+  if {$worst eq ""} {
+    return {}
+  }
+  return [list [expr {[$worst arrival] * 1e9}] [lreverse [lmap step [$worst pins] { get_full_name $step }]]]
+}
+
+# Write each clk_core sink's arrival split by tree level: trunk (root to the
+# tap's output), branch (to the gate's clock pin, or to the top of an
+# ungated group's tree), gate (through the gate and its driver), regional
+# tree (to the input of the leaf buffer) and leaf. Return the lines.
+proc report_clock_levels {file_name stage} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_clock_mux_core\.} [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_mux2_2"} {
+      set root [[$inst findITerm X] getNet]
+    }
+  }
+  sta::worst_slack_cmd max
+  set cache {}
+  set lines [list "# clk_core arrival by tree level (ns, late, $::level_scene corner), $stage" \
+    "# region pin arrival trunk branch gate tree leaf"]
+  foreach entry [clock_sinks $root] {
+    lassign $entry sink region
+    if {$region in {gate mux}} {
+      continue
+    }
+    lassign [late_clock_path $sink] arrival pins
+    if {$arrival eq ""} {
+      error "no clk_core arrival at $sink"
+    }
+    set times {}
+    foreach pin $pins {
+      if {![dict exists $cache $pin]} {
+        dict set cache $pin [expr {[string first / $pin] < 0 ? 0.0 : [lindex [late_clock_path $pin] 0]}]
+      }
+      lappend times [dict get $cache $pin]
+    }
+    set tap [lsearch -regexp $pins {^clock_tap/X$}]
+    set entry_index [lsearch -regexp $pins {^u_gate_}]
+    set root_index -1
+    for {set index [expr {$tap + 1}]} {$index < [llength $pins]} {incr index} {
+      set inst [file dirname [lindex $pins $index]]
+      if {$entry_index >= 0} {
+        if {$index <= $entry_index || [regexp {^u_gate_} $inst] || [regexp {^clock_.*_driver$} $inst]} {
+          continue
+        }
+      } elseif {[regexp {^clock_(free|sram)$} $inst] ||
+          (![regexp {^clock_(spine|pad|split|near|ring)_} $inst] && [regexp {^clock_\S+_[0-9]+$} $inst])} {
+        continue
+      } else {
+        set entry_index $index
+      }
+      set root_index $index
+      break
+    }
+    if {$tap < 0 || $entry_index < 0 || $root_index < 0} {
+      error "cannot split the clock path to $sink into levels"
+    }
+    set leaf_index [expr {max($root_index, [llength $pins] - 3)}]
+    lassign [lmap index [list $tap $entry_index $root_index $leaf_index] { lindex $times $index }] tap_time entry_time root_time leaf_time
+    lappend lines [format "%s %s %.4f %.4f %.4f %.4f %.4f %.4f" $region $sink $arrival $tap_time \
+      [expr {$entry_time - $tap_time}] [expr {$root_time - $entry_time}] [expr {$leaf_time - $root_time}] \
+      [expr {$arrival - $leaf_time}]]
+  }
+  set channel [open $file_name w]
+  puts $channel [join $lines \n]
+  close $channel
+  puts "flow: clock levels of [expr {[llength $lines] - 2}] sinks written to $file_name"
+  return $lines
+}
+
+# Count the global-route guides that cross a cut line 40 um long, 30 um from
+# the central tap on each side, against the tracks that cross it. Metal4 runs
+# upright and Metal5 across, so the north and south cuts count Metal4 and the
+# east and west cuts Metal5.
+proc report_tap_site {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tap [$block findInst clock_tap]
+  if {$tap eq "NULL"} {
+    error "no clock_tap in the design"
+  }
+  lassign [[$tap findITerm X] getAvgXY] found tap_x tap_y
+
+  set reach [expr {round(30 * $dbu)}]
+  set half [expr {round(20 * $dbu)}]
+  set cuts [list \
+    north Metal4 [list [expr {$tap_x - $half}] [expr {$tap_y + $reach}] [expr {$tap_x + $half}] [expr {$tap_y + $reach}]] \
+    south Metal4 [list [expr {$tap_x - $half}] [expr {$tap_y - $reach}] [expr {$tap_x + $half}] [expr {$tap_y - $reach}]] \
+    east Metal5 [list [expr {$tap_x + $reach}] [expr {$tap_y - $half}] [expr {$tap_x + $reach}] [expr {$tap_y + $half}]] \
+    west Metal5 [list [expr {$tap_x - $reach}] [expr {$tap_y - $half}] [expr {$tap_x - $reach}] [expr {$tap_y + $half}]]]
+  set guides 0
+  foreach {side layer line} $cuts {
+    dict set crossings $side 0
+  }
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      incr guides
+      set name [[$guide getLayer] getName]
+      set box [$guide getBox]
+      foreach {side layer line} $cuts {
+        lassign $line x1 y1 x2 y2
+        if {$name eq $layer && [$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+          dict incr crossings $side
+        }
+      }
+    }
+  }
+  if {$guides == 0} {
+    error "the design holds no global-route guides"
+  }
+  puts [format "flow: clock_tap at %.1f %.1f um" [expr {double($tap_x) / $dbu}] [expr {double($tap_y) / $dbu}]]
+  foreach {side layer line} $cuts {
+    set tracks [expr {int(40.0 / 0.48)}]
+    if {$layer eq "Metal5"} {
+      set tracks [expr {int(40.0 / 0.42)}]
+    }
+    puts [format "flow: %-5s %s guides crossing a 40 um cut: %3d, tracks %3d" $side $layer [dict get $crossings $side] $tracks]
+  }
 }

@@ -20,6 +20,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # Route globally
 global_route -congestion_iterations 100 -congestion_report_file $reports/route_congestion.rpt -verbose
 report_clock_detours
+report_tap_site
 
 # Repair slew and capacitance on the global routes. Nets between the west
 # deck's channels detour around the SRAM column, and detailed routing makes
@@ -149,12 +150,18 @@ report_checks -corner slow -path_delay max -group_path_count 10 -endpoint_path_c
   -fields {slew cap fanout} -digits 3 > $reports/route_global_setup.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_global_drv.rpt
 report_clock_tree $reports/route_global_clock.txt
+report_clock_levels $reports/clock_levels_global_route.txt "global route, timing repaired"
 
 # Add diodes where a net breaks the antenna ratio
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 global_connect
 check_placement -verbose
 save_design 5_1_global_route
+
+# Stop here to judge a change at global route (ROUTE_GLOBAL_ONLY=1)
+if {[info exists ::env(ROUTE_GLOBAL_ONLY)] && $::env(ROUTE_GLOBAL_ONLY)} {
+  exit
+}
 
 # Route in detail, then repair any antenna that is left and route again
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
