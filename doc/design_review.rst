@@ -202,3 +202,90 @@ random memory and flop contents.
        measured from each octet's own arrival.
      - ``octet_latency`` (uneven slot pattern, the same in every frame,
        ``FIGURE egress_extra_cycles``)
+
+Review of the plan change after release 1.0
+-------------------------------------------
+
+Release 1.0 missed the skew and gate spread targets, and its decoder gate
+opened for table accesses. The plan then changed: a deck channel of about
+200 um, a tap between the mouths of D0 and D1, a spine with one leaf tree per
+channel for each region that SRAMs split, and table accesses through the table
+port's own registers. One reviewer with only the specification, the plan and
+release 1.0's clock figures worked cases through the plan change (R17 to R19),
+and a second one worked cases through the table port's RTL change (R20 to
+R23).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - A rule of "central, away from the D1 and D2 mouths" allows a tap at
+       (900, 924) um. The trunk grows by 212 um, and the branches to bank 0,
+       bank 1 and egress double back 232 um, which gives 174 ps of gate
+       spread, or 2.77 ns of insertion at the latest egress sink once padded.
+     - serious
+     - The tap lies on a monotone path from the root to the far gates, between
+       the mouths of D0 and D1 (y 363 um), in the widened deck channel. If the
+       gates' clock pins spread over 60 ps at global route, they move beside
+       the tap.
+     - Planned gate arrivals of the clock stage and the global-route figures
+       of runs r12a and r12b in "Lebrija-TSI trunk plan", the clock script on
+       the routed database
+   * - R18
+     - With a perfect decoder tree, release 1.0's sinks still span 2.059 ns
+       (egress) to 2.623 ns (ungated), 0.564 ns, against a drift of 0.167 ns
+       from global route to extraction.
+     - serious
+     - The egress gets a spine in the east strip with a leaf tree per channel,
+       the ungated flops a branch and tree per channel, and global-route
+       targets carry the measured drift.
+     - Clock script's per-region spread on the extracted database, the drift
+       table of "Lebrija-TSI trunk plan"
+   * - R19
+     - A core reset while the ring's table request is outstanding could leave
+       the core ignoring a request that the ring holds.
+     - checked, no fault
+     - None needed: the ring node withdraws an outstanding request when the
+       core reset starts and answers the next fetch with aborted.
+     - Core reset sweeps across each cycle of a ring transfer, which must also
+       meet the table port's arbitration wait (see R22)
+   * - R20
+     - The control unit bench still connected the table port's removed
+       request and done ports, so it no longer built and the unit step of CI
+       failed.
+     - serious
+     - The bench's table owner models the read announcements, stalls and the
+       four table macros of the new interface.
+     - ``tests/unit`` control bench, and its run with owners that ignore the
+       stall, which must fail
+   * - R21
+     - No run kept one fragment macro busy for 9 cycles in a row, so the
+       fragment stage's stall was never taken, and a copy without it passed
+       every run.
+     - minor
+     - The R11 map (512 slots of two 4-bit fragments, all entries in
+       ``u_fragment_0``) with ring accesses to ``u_fragment_0`` in its fragment
+       window.
+     - (set at merge)
+   * - R22
+     - The core reset sweeps ran with the scatter off, so no reset fell while
+       a table access waited or in its stall cycle.
+     - minor
+     - The sweeps set the scatter enable again after each reset and place the
+       reset in each cycle of a waiting, stalled, taken and done access.
+     - (set at merge)
+   * - R23
+     - The plan gave a gated share of about 94% and a table port of 260
+       flops. The synthesized netlist has 6,607 of 7,256 ``clk_core`` flops
+       behind the gates (91.1%) and about 360 flops in the table port, 256
+       of them the SRAM output captures.
+     - minor
+     - The plan states about 91% and 360 flops, with the synthesis that
+       gives them.
+     - "Lebrija-TSI plan", Clock tree and Units

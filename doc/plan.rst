@@ -81,7 +81,7 @@ cycles on average. Each frame passes through three pages:
        Reads and writes the slot and fragment tables from its own registers,
        through a port mux at each table macro
      - ungated
-     - 260
+     - 360
    * - Ring node
      - ``tsi_ring``
      - Parses ring messages, passes the others on and holds one request for
@@ -354,8 +354,9 @@ to return low before it sends another.
 Clock tree
 ----------
 
-Six regional gates clock about 94% of the ``clk_core`` flops, against the
-specification's 85%. Each is a ``tsi_clock_gate`` wrapper around
+Six regional gates clock about 91% of the ``clk_core`` flops, against the
+specification's 85% (6,607 of 7,256 in the synthesized netlist after the
+table port change). Each is a ``tsi_clock_gate`` wrapper around
 ``sg13g2_slgcp_1``.
 
 .. list-table:: Regional gates
@@ -384,24 +385,61 @@ Trunk and insertion delay
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
 The trunk starts at the root mux in the southwest corner, runs east along
-channel D0 to the channel between the decks, and north to a central tap. From
-the tap, balanced branches reach the six gates at their regions' centroids.
-Trunk wires use Metal4 and Metal5 at double width and spacing. The SRAM clock
-pins hang from the ungated part of the trunk, 0.15 ns ahead of the flops, which
-helps the SRAM read paths and the SRAM input hold. Ungated flops are balanced to
-the same latency as gated ones. They are grouped by quadrant around the tap,
-and a quadrant whose flops spread over more than 400 um is halved, so that
-each group has a compact tree of its own and its branch from the trunk.
+channel D0 to the channel between the decks, and north to the central tap.
+The tap sits in the deck channel level with the joint of ``u_input_page`` and
+``u_slot_mask`` (about y 360 um), between the mouths of D0 and D1. From there
+every gate but ``u_gate_bank0`` lies north or east, so no branch doubles back,
+and the tap is clear of the D1 pin band and the decoder's links, which filled
+the channel at release 1.0's tap (y 752 um). Balanced branches run from the
+tap to the six gates. Trunk and branch wires use Metal4 and Metal5 at double
+width and spacing, and so do the regional trees' inner nets. The SRAM clock
+pins hang from the ungated part of the trunk, 0.15 ns ahead of the flops,
+which helps the SRAM read paths and the SRAM input hold. Ungated flops are
+balanced to the same latency as gated ones.
+
+The SRAMs block every layer but Metal5, so a tree net between two channels
+of one deck must cross an SRAM upright on Metal5, which runs across. A region
+whose registers lie in several channels is therefore fed along a spine, with
+one leaf tree per channel, each from a buffer where the channel meets the
+spine. A channel's share that spreads over 500 um is halved. The egress
+registers gather at the west ends of E0 and E1, where the banks' outputs
+leave, and in the deck channel beside them, so the egress spine runs in the
+deck channel rather than in the east strip:
+
+.. list-table:: Spines
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Region
+     - Spine
+     - Leaf trees
+   * - Decoder
+     - deck channel, gate beside it
+     - D0, D1, D2 and the deck channel
+   * - Egress
+     - deck channel, gate beside the west ends of E0 and E1
+     - E0 and E1 (the banks' pin rows), the deck channel and the east strip
+   * - SRAM clock pins
+     - deck channel
+     - one per channel that the pins face
+   * - Ungated flops
+     - none, a branch per channel
+     - one per channel, halved where its flops spread over 900 um
 
 A branch runs up or down the deck channel from the tap and then across to
-its target. A target beyond the east deck (``u_gate_bank1``,
-``u_gate_bank2``) is reached across the deck on Metal5 at the tap's height
-and then along the deck's east side, because only Metal5 is free over an
-SRAM and it runs across. A branch buffer that would land on an SRAM slides
-along its path until clear of it. The deck channel at the tap carries most
-of the vertical traffic between the deck halves, and global routing can
-still take a branch round it. The balance and route stages report each planned clock net that
-leaves the box of its pins by over 50 um.
+its target. A target beyond the east deck is reached across channel E0 at
+the tap's height and then along the deck's east side. A branch buffer that
+would land on an SRAM slides along its path until clear of it. The balance
+and route stages report each planned clock net that leaves the box of its
+pins by over 50 um.
+
+The clock stage estimates clock wires at 0.8e-3 kohm/um and 1.6e-4 pF/um,
+with the capacitance scaled per corner as sign-off scales it (1.12 slow, 0.88
+fast). Those are release 1.0's extracted tree nets, which came 0.1 to 0.24 ns
+later than the platform's Metal4 and Metal5 figures at the regional trees.
+The balance stage then resizes the delay cells in front of the early gates
+and above each register group on the global routes, and the trunk plan gives
+the drift that is left between the stages.
 
 After detailed routing and extraction, the ECO stage (``flow/eco.tcl``)
 repairs setup by sizing and hold by delay cells, only where a check fails,
@@ -653,7 +691,7 @@ channels absorb the difference.
    * - ``u_fragment_1``, R0
      - 191.34
 
-.. list-table:: East deck, macros at x from about 880 to 1,583 um
+.. list-table:: East deck, macros at x from about 1,004 to 1,707 um
    :header-rows: 1
    :widths: 70 30
 
@@ -675,12 +713,20 @@ channels absorb the difference.
      - about 195
 
 The banks' logic that does not fit in E0 and E1 is placed east of the macros,
-and the egress sits at the east edge between E0 and E1. The 80 um channel
-between the decks carries the decoder's links between D0, D1 and D2, the trunk
-and the central tap. The dispatcher's bank writes travel about 1.2 mm, so they
-get a register stage on the way, and the credit return gets one as well.
-Placement density is capped with soft blockages in the channel mouths, because
-logic packed there overflows the routing at the macro pins.
+and the egress sits at the east edge between E0 and E1. The channel between
+the decks carries the decoder's links between D0, D1 and D2, the trunk's
+north leg, the central tap and the decoder's clock spine. At 80 um it was
+full on Metal4 at release 1.0's tap (167 global-route guides against about
+177 tracks), so the east deck sits 120 um further east (``deck_gap`` of
+200 um in ``flow/floorplan.tcl``), and the channel is 220.2 um from SRAM edge
+to SRAM edge, 200.2 um between the halos. The outline, the pin sides and the
+macro orientations are unchanged. The cells then fill 39.6% of the rows east
+of the deck channel after placement (run r12a, against 41.9% in release 1.0),
+and the placement check holds the channel to at least 200 um and that share
+to at most 50%. The dispatcher's bank writes travel up to about 1.9 mm, so
+they get a register stage on the way, and the credit return gets one as
+well. Placement density is capped with soft blockages in the channel mouths,
+because logic packed there overflows the routing at the macro pins.
 
 Power grid
 ----------
@@ -726,6 +772,12 @@ estimates until timing is read on the extracted layout.
    * - Gate enable
      - 8.43 - 1.10 latency difference, less the gate's setup
      - 7.3 ns
+   * - Table access take, from the table port's wait count through the
+       decoder's read request and the page writer's grant back to the table
+       port's access flops
+     - 8.43, over about 2 to 3 mm of wire and about 10 gate levels (3.5 to
+       4.5 ns, estimate)
+     - 8.43 ns
    * - ``ing_*`` to first flop
      - 8.43 - 3.9
      - 4.53 ns
@@ -775,7 +827,7 @@ its own ingress strobe cycle less 2 x 14,375, the maximum).
      - the project's clock script, which also lists the latency at each gate
    * - Flops behind the regional gates
      - 85% at least
-     - 94%
+     - 91%
      - the project's gating count on the final netlist
    * - Table access time
      - 10 cycles
