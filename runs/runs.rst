@@ -216,3 +216,39 @@ estimated from placement.
      - 
      - 
      - 
+   * - r12a deck channel, tap site, spines, clock wire model
+     - e93f021 flow on the table port RTL (881bd03), stage by stage
+     - detailed route and extraction
+     - 0.406
+     - 0.000
+     - 0.031
+     - 0
+     - 0
+     - 
+   * - r12b a delay cell for every gate and group, second balance pass (not kept)
+     - r12a with flow/cts.tcl and flow/balance.tcl changed
+     - global route
+     - 0.332
+     - 0.000
+     - 0.101
+     - 0
+     - 
+     - 
+   * - r12c compact deck-channel trees, stepwise sizing
+     - r12b with flow/cts.tcl and flow/balance.tcl changed
+     - global route
+     - 0.370
+     - 0.000
+     - 0.100
+     - 0
+     - 
+     - 
+   * - r12d egress spine in the deck channel, sizing over every cell
+     - 263cfa9, stage by stage
+     - GDS, clock script
+     - 0.569
+     - 0.000
+     - 0.048
+     - 0
+     - 0
+     - 891,160 cells (60.3%)
