@@ -181,14 +181,12 @@ mutant-proofs-bad:
 	    tests/formal/run.sh,mutant-proofs-dispatch-bad,dispatch_idle with dispatch_idle_without_near FAILED)
 	$(call expect_failure,FORMAL_OUT=$(CASES_DIR)/formal FORMAL_PROOFS=frame_control:frame_control_overrun_unreset \
 	    tests/formal/run.sh,mutant-proofs-frame-bad,frame_control with frame_control_overrun_unreset FAILED)
-	$(call expect_failure,FORMAL_OUT=$(CASES_DIR)/formal FORMAL_PROOFS=region_flush:decoder_enables_kept_on_flush \
-	    tests/formal/run.sh,mutant-proofs-region-bad,region_flush with decoder_enables_kept_on_flush FAILED)
+	$(call expect_failure,FORMAL_OUT=$(CASES_DIR)/formal FORMAL_PROOFS=region_flush:decoder_word_cleared_on_flush \
+	    tests/formal/run.sh,mutant-proofs-region-bad,region_flush with decoder_word_cleared_on_flush FAILED)
 	$(call expect_failure,FORMAL_OUT=$(CASES_DIR)/formal FORMAL_PROOFS=bank_flush:bank_push_on_flush \
 	    tests/formal/run.sh,mutant-proofs-flush-bad,bank_flush with bank_push_on_flush FAILED)
 	$(call expect_failure,FORMAL_OUT=$(CASES_DIR)/formal FORMAL_PROOFS=bank_busy:bank_idle_with_push \
 	    tests/formal/run.sh,mutant-proofs-busy-bad,bank_busy with bank_idle_with_push FAILED)
-	$(call expect_failure,FORMAL_OUT=$(CASES_DIR)/formal FORMAL_PROOFS=table_port_hold:table_request_dropped \
-	    tests/formal/run.sh,mutant-proofs-hold-bad,table_port_hold with table_request_dropped FAILED)
 
 topmetal2-bad: $(FINAL_GDS)
 	$(PYTHON_EXE) tests/cases/topmetal2_straps.py $< $(CASES_DIR)/topmetal2_straps.gds

@@ -9,7 +9,7 @@ timeout=${FORMAL_TIMEOUT:-7200}
 # Each proof is a harness and the change that its gate copy gets ("none" for the RTL as it is)
 default_proofs="bridge:mutant_0_request_sync_unreset bridge:mutant_11_request_sync_output_unreset"
 default_proofs="$default_proofs bridge:mutant_108_settled_stuck"
-default_proofs="$default_proofs dispatch_idle:mutant_90_dispatch_idle_without_push bank_busy:none table_port_hold:none"
+default_proofs="$default_proofs dispatch_idle:mutant_90_dispatch_idle_without_push bank_busy:none"
 default_proofs="$default_proofs frame_control:mutant_93_flush_unreset region_flush:none bank_flush:none"
 proofs=${FORMAL_PROOFS:-$default_proofs}
 
@@ -61,8 +61,6 @@ depth 3"; engine="smtbmc yices" ;;
         dispatch_idle) options="mode prove
 multiclock on
 depth 10"; engine="smtbmc yices" ;;
-        table_port_hold) options="mode prove
-depth 12"; engine="smtbmc yices" ;;
         *) options="mode prove
 depth 3"; engine="smtbmc yices" ;;
     esac

@@ -13,8 +13,8 @@ module tsi_bridge_miter (
     input         scatter_done,
     input  [12:0] scatter_fragments,
     input  [15:0] scatter_cycles,
-    input         slot_done,
-    input         fragment_done,
+    input         slot_read_next,
+    input  [1:0]  fragment_read_next,
     input  [63:0] slot_mask_dout,
     input  [63:0] slot_pointer_dout,
     input  [63:0] fragment_0_dout,
@@ -44,92 +44,92 @@ module tsi_bridge_miter (
     wire        gold_scatter_enable, gate_scatter_enable;
     wire        gold_table_clearing, gate_table_clearing;
     wire        gold_slot_request, gate_slot_request;
-    wire        gold_slot_write, gate_slot_write;
-    wire        gold_slot_select, gate_slot_select;
+    wire        gold_slot_stall, gate_slot_stall;
+    wire        gold_slot_mask_access, gate_slot_mask_access;
+    wire        gold_slot_pointer_access, gate_slot_pointer_access;
     wire [8:0]  gold_slot_word, gate_slot_word;
-    wire [3:0]  gold_slot_lanes, gate_slot_lanes;
-    wire [15:0] gold_slot_wdata, gate_slot_wdata;
     wire        gold_fragment_request, gate_fragment_request;
-    wire        gold_fragment_write, gate_fragment_write;
-    wire        gold_fragment_select, gate_fragment_select;
+    wire [1:0]  gold_fragment_stall, gate_fragment_stall;
+    wire [1:0]  gold_fragment_access, gate_fragment_access;
     wire [8:0]  gold_fragment_word, gate_fragment_word;
-    wire [3:0]  gold_fragment_lanes, gate_fragment_lanes;
-    wire [15:0] gold_fragment_wdata, gate_fragment_wdata;
+    wire        gold_table_write, gate_table_write;
+    wire [3:0]  gold_table_lanes, gate_table_lanes;
+    wire [15:0] gold_table_wdata, gate_table_wdata;
 
     tsi_bridge_gold gold (
-        .clk_core          (clk_core),
-        .clk_ring          (clk_ring),
-        .rst_core_n        (rst_core_n),
-        .rst_ring_n        (rst_ring_n),
-        .ring_in_data      (ring_in_data),
-        .ring_in_marker    (ring_in_marker),
-        .ring_out_data     (gold_ring_out_data),
-        .ring_out_marker   (gold_ring_out_marker),
-        .scatter_enable    (gold_scatter_enable),
-        .table_clearing    (gold_table_clearing),
-        .frame_good        (frame_good),
-        .framing_error     (framing_error),
-        .overrun           (overrun),
-        .fragment_limit    (fragment_limit),
-        .scatter_done      (scatter_done),
-        .scatter_fragments (scatter_fragments),
-        .scatter_cycles    (scatter_cycles),
-        .slot_request      (gold_slot_request),
-        .slot_write        (gold_slot_write),
-        .slot_select       (gold_slot_select),
-        .slot_word         (gold_slot_word),
-        .slot_lanes        (gold_slot_lanes),
-        .slot_wdata        (gold_slot_wdata),
-        .slot_done         (slot_done),
-        .fragment_request  (gold_fragment_request),
-        .fragment_write    (gold_fragment_write),
-        .fragment_select   (gold_fragment_select),
-        .fragment_word     (gold_fragment_word),
-        .fragment_lanes    (gold_fragment_lanes),
-        .fragment_wdata    (gold_fragment_wdata),
-        .fragment_done     (fragment_done),
-        .slot_mask_dout    (slot_mask_dout),
-        .slot_pointer_dout (slot_pointer_dout),
-        .fragment_0_dout   (fragment_0_dout),
-        .fragment_1_dout   (fragment_1_dout)
+        .clk_core            (clk_core),
+        .clk_ring            (clk_ring),
+        .rst_core_n          (rst_core_n),
+        .rst_ring_n          (rst_ring_n),
+        .ring_in_data        (ring_in_data),
+        .ring_in_marker      (ring_in_marker),
+        .ring_out_data       (gold_ring_out_data),
+        .ring_out_marker     (gold_ring_out_marker),
+        .scatter_enable      (gold_scatter_enable),
+        .table_clearing      (gold_table_clearing),
+        .frame_good          (frame_good),
+        .framing_error       (framing_error),
+        .overrun             (overrun),
+        .fragment_limit      (fragment_limit),
+        .scatter_done        (scatter_done),
+        .scatter_fragments   (scatter_fragments),
+        .scatter_cycles      (scatter_cycles),
+        .slot_request        (gold_slot_request),
+        .slot_read_next      (slot_read_next),
+        .slot_stall          (gold_slot_stall),
+        .slot_mask_access    (gold_slot_mask_access),
+        .slot_pointer_access (gold_slot_pointer_access),
+        .slot_word           (gold_slot_word),
+        .fragment_request    (gold_fragment_request),
+        .fragment_read_next  (fragment_read_next),
+        .fragment_stall      (gold_fragment_stall),
+        .fragment_access     (gold_fragment_access),
+        .fragment_word       (gold_fragment_word),
+        .table_write         (gold_table_write),
+        .table_lanes         (gold_table_lanes),
+        .table_wdata         (gold_table_wdata),
+        .slot_mask_dout      (slot_mask_dout),
+        .slot_pointer_dout   (slot_pointer_dout),
+        .fragment_0_dout     (fragment_0_dout),
+        .fragment_1_dout     (fragment_1_dout)
     );
 
     tsi_bridge_gate gate (
-        .clk_core          (clk_core),
-        .clk_ring          (clk_ring),
-        .rst_core_n        (rst_core_n),
-        .rst_ring_n        (rst_ring_n),
-        .ring_in_data      (ring_in_data),
-        .ring_in_marker    (ring_in_marker),
-        .ring_out_data     (gate_ring_out_data),
-        .ring_out_marker   (gate_ring_out_marker),
-        .scatter_enable    (gate_scatter_enable),
-        .table_clearing    (gate_table_clearing),
-        .frame_good        (frame_good),
-        .framing_error     (framing_error),
-        .overrun           (overrun),
-        .fragment_limit    (fragment_limit),
-        .scatter_done      (scatter_done),
-        .scatter_fragments (scatter_fragments),
-        .scatter_cycles    (scatter_cycles),
-        .slot_request      (gate_slot_request),
-        .slot_write        (gate_slot_write),
-        .slot_select       (gate_slot_select),
-        .slot_word         (gate_slot_word),
-        .slot_lanes        (gate_slot_lanes),
-        .slot_wdata        (gate_slot_wdata),
-        .slot_done         (slot_done),
-        .fragment_request  (gate_fragment_request),
-        .fragment_write    (gate_fragment_write),
-        .fragment_select   (gate_fragment_select),
-        .fragment_word     (gate_fragment_word),
-        .fragment_lanes    (gate_fragment_lanes),
-        .fragment_wdata    (gate_fragment_wdata),
-        .fragment_done     (fragment_done),
-        .slot_mask_dout    (slot_mask_dout),
-        .slot_pointer_dout (slot_pointer_dout),
-        .fragment_0_dout   (fragment_0_dout),
-        .fragment_1_dout   (fragment_1_dout)
+        .clk_core            (clk_core),
+        .clk_ring            (clk_ring),
+        .rst_core_n          (rst_core_n),
+        .rst_ring_n          (rst_ring_n),
+        .ring_in_data        (ring_in_data),
+        .ring_in_marker      (ring_in_marker),
+        .ring_out_data       (gate_ring_out_data),
+        .ring_out_marker     (gate_ring_out_marker),
+        .scatter_enable      (gate_scatter_enable),
+        .table_clearing      (gate_table_clearing),
+        .frame_good          (frame_good),
+        .framing_error       (framing_error),
+        .overrun             (overrun),
+        .fragment_limit      (fragment_limit),
+        .scatter_done        (scatter_done),
+        .scatter_fragments   (scatter_fragments),
+        .scatter_cycles      (scatter_cycles),
+        .slot_request        (gate_slot_request),
+        .slot_read_next      (slot_read_next),
+        .slot_stall          (gate_slot_stall),
+        .slot_mask_access    (gate_slot_mask_access),
+        .slot_pointer_access (gate_slot_pointer_access),
+        .slot_word           (gate_slot_word),
+        .fragment_request    (gate_fragment_request),
+        .fragment_read_next  (fragment_read_next),
+        .fragment_stall      (gate_fragment_stall),
+        .fragment_access     (gate_fragment_access),
+        .fragment_word       (gate_fragment_word),
+        .table_write         (gate_table_write),
+        .table_lanes         (gate_table_lanes),
+        .table_wdata         (gate_table_wdata),
+        .slot_mask_dout      (slot_mask_dout),
+        .slot_pointer_dout   (slot_pointer_dout),
+        .fragment_0_dout     (fragment_0_dout),
+        .fragment_1_dout     (fragment_1_dout)
     );
 
     // Compare every output of the slice in every step
@@ -139,17 +139,17 @@ module tsi_bridge_miter (
         assert (gold_scatter_enable == gate_scatter_enable);
         assert (gold_table_clearing == gate_table_clearing);
         assert (gold_slot_request == gate_slot_request);
-        assert (gold_slot_write == gate_slot_write);
-        assert (gold_slot_select == gate_slot_select);
+        assert (gold_slot_stall == gate_slot_stall);
+        assert (gold_slot_mask_access == gate_slot_mask_access);
+        assert (gold_slot_pointer_access == gate_slot_pointer_access);
         assert (gold_slot_word == gate_slot_word);
-        assert (gold_slot_lanes == gate_slot_lanes);
-        assert (gold_slot_wdata == gate_slot_wdata);
         assert (gold_fragment_request == gate_fragment_request);
-        assert (gold_fragment_write == gate_fragment_write);
-        assert (gold_fragment_select == gate_fragment_select);
+        assert (gold_fragment_stall == gate_fragment_stall);
+        assert (gold_fragment_access == gate_fragment_access);
         assert (gold_fragment_word == gate_fragment_word);
-        assert (gold_fragment_lanes == gate_fragment_lanes);
-        assert (gold_fragment_wdata == gate_fragment_wdata);
+        assert (gold_table_write == gate_table_write);
+        assert (gold_table_lanes == gate_table_lanes);
+        assert (gold_table_wdata == gate_table_wdata);
     end
 
 endmodule

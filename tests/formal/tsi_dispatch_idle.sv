@@ -16,18 +16,8 @@ module tsi_dispatch_idle (
     input  logic [63:0] slot_pointer_dout,
     input  logic [63:0] fragment_0_dout,
     input  logic [63:0] fragment_1_dout,
-    input  logic        slot_request,
-    input  logic        slot_write,
-    input  logic        slot_select,
-    input  logic [8:0]  slot_word,
-    input  logic [3:0]  slot_lanes,
-    input  logic [15:0] slot_wdata,
-    input  logic        fragment_request,
-    input  logic        fragment_write,
-    input  logic        fragment_select,
-    input  logic [8:0]  fragment_word,
-    input  logic [3:0]  fragment_lanes,
-    input  logic [15:0] fragment_wdata,
+    input  logic        slot_stall,
+    input  logic [1:0]  fragment_stall,
     input  logic [3:0]  bank_ready
 );
 
@@ -44,22 +34,12 @@ module tsi_dispatch_idle (
     logic [1:0]        page_read_request;
     logic [1:0][8:0]   page_read_address;
     logic [1:0]        page_read_grant;
-    logic [1:0]        slot_table_mask_enable;
-    logic [1:0]        slot_table_pointer_enable;
-    logic [1:0]        slot_table_write;
+    logic [1:0]        slot_table_read_next;
     logic [1:0]        slot_table_read;
     logic [1:0][8:0]   slot_table_address;
-    logic [1:0][15:0]  slot_table_data;
-    logic [1:0][3:0]   slot_table_lanes;
-    logic [1:0][1:0]   fragment_table_enable;
-    logic [1:0][1:0]   fragment_table_write;
+    logic [1:0][1:0]   fragment_table_read_next;
     logic [1:0][1:0]   fragment_table_read;
-    logic [1:0][8:0]   fragment_table_address_0;
-    logic [1:0][8:0]   fragment_table_address_1;
-    logic [1:0][15:0]  fragment_table_data;
-    logic [1:0][3:0]   fragment_table_lanes;
-    logic [1:0]        slot_done;
-    logic [1:0]        fragment_done;
+    logic [1:0][8:0]   fragment_table_address;
     logic [1:0]        fragment_limit;
     logic [1:0][12:0]  fragment_count;
     logic [1:0][3:0]   push_valid;
@@ -116,7 +96,7 @@ module tsi_dispatch_idle (
             .scatter_cycles    (scatter_cycles[copy])
         );
 
-        assign decoder_gate_enable[copy] = scatter_running[copy] || flush[copy] || slot_request || fragment_request;
+        assign decoder_gate_enable[copy] = scatter_running[copy] || flush[copy];
 
         tsi_clock_gate u_gate_decoder (
             .clk         (clk_core),
@@ -135,22 +115,12 @@ module tsi_dispatch_idle (
             .page_read_address    (page_read_address[copy]),
             .page_read_grant      (page_read_grant[copy]),
             .page_read_data       (page_read_data),
-            .table_mask_enable    (slot_table_mask_enable[copy]),
-            .table_pointer_enable (slot_table_pointer_enable[copy]),
-            .table_write          (slot_table_write[copy]),
+            .table_read_next      (slot_table_read_next[copy]),
+            .table_stall          (slot_stall),
             .table_read           (slot_table_read[copy]),
             .table_address        (slot_table_address[copy]),
-            .table_data           (slot_table_data[copy]),
-            .table_lanes          (slot_table_lanes[copy]),
             .slot_mask_data       (slot_mask_dout),
             .slot_pointer_data    (slot_pointer_dout),
-            .slot_request         (slot_request),
-            .slot_write           (slot_write),
-            .slot_select          (slot_select),
-            .slot_word            (slot_word),
-            .slot_lanes           (slot_lanes),
-            .slot_wdata           (slot_wdata),
-            .slot_done            (slot_done[copy]),
             .record_pop           (record_pop[copy]),
             .record_valid         (record_valid[copy]),
             .record               (record[copy]),
@@ -166,22 +136,12 @@ module tsi_dispatch_idle (
             .record               (record[copy]),
             .record_pop           (record_pop[copy]),
             .banks_ready          (banks_ready[copy]),
-            .table_enable         (fragment_table_enable[copy]),
-            .table_write          (fragment_table_write[copy]),
+            .table_read_next      (fragment_table_read_next[copy]),
+            .table_stall          (fragment_stall),
             .table_read           (fragment_table_read[copy]),
-            .table_address_0      (fragment_table_address_0[copy]),
-            .table_address_1      (fragment_table_address_1[copy]),
-            .table_data           (fragment_table_data[copy]),
-            .table_lanes          (fragment_table_lanes[copy]),
+            .table_address        (fragment_table_address[copy]),
             .fragment_0_data      (fragment_0_dout),
             .fragment_1_data      (fragment_1_dout),
-            .fragment_request     (fragment_request),
-            .fragment_write       (fragment_write),
-            .fragment_select      (fragment_select),
-            .fragment_word        (fragment_word),
-            .fragment_lanes       (fragment_lanes),
-            .fragment_wdata       (fragment_wdata),
-            .fragment_done        (fragment_done[copy]),
             .fragment_valid       (fragment_valid[copy]),
             .fragment_destination (fragment_destination[copy]),
             .fragment_offset      (fragment_offset[copy]),
@@ -229,26 +189,18 @@ module tsi_dispatch_idle (
         end
     end
 
-    // Hold the inputs to what the banks and the table port do (lemmas bank_busy and
-    // table_port_hold). A bank is busy while a push arrives and while it writes, the banks are
-    // never all idle between a push and the next bank write, and a table request stays up until
-    // an edge has seen its done.
+    // Hold the inputs to what the banks do (lemma bank_busy). A bank is busy while a push arrives
+    // and while it writes, and the banks are never all idle between a push and the next bank write.
     logic owed = 1'b0;
-    logic slot_held = 1'b0;
-    logic fragment_held = 1'b0;
 
     always_ff @(posedge clk_core) begin
         owed <= core_rst_n && !flush[0] && ((|push_valid[0]) || (owed && !(|bank_write)));
-        slot_held <= core_rst_n && slot_request && !slot_done[0];
-        fragment_held <= core_rst_n && fragment_request && !fragment_done[0];
     end
 
     always_comb begin
         if (core_rst_n) begin
             assume ((bank_idle & (push_valid[0] | push_valid[1] | bank_write)) == 4'd0);
             assume (!(owed && &bank_idle));
-            assume (!slot_held || slot_request);
-            assume (!fragment_held || fragment_request);
         end
     end
 
@@ -285,16 +237,8 @@ module tsi_dispatch_idle (
                   !(&copies[0].u_frame_control.bank_idle_return)))));
         assert (copies[0].u_decoder.active == copies[1].u_decoder.active);
         assert (copies[0].u_decoder.next_slot == copies[1].u_decoder.next_slot);
-        assert (copies[0].u_decoder.access_wait == copies[1].u_decoder.access_wait);
-        assert (copies[0].u_decoder.table_mask_enable == copies[1].u_decoder.table_mask_enable);
-        assert (copies[0].u_decoder.table_pointer_enable == copies[1].u_decoder.table_pointer_enable);
-        assert (copies[0].u_decoder.table_write == copies[1].u_decoder.table_write);
         assert (copies[0].u_decoder.table_read == copies[1].u_decoder.table_read);
-        assert (copies[0].u_decoder.access_issued == copies[1].u_decoder.access_issued);
-        assert (copies[0].u_decoder.slot_done == copies[1].u_decoder.slot_done);
-        assert (copies[0].u_decoder.table_address == copies[1].u_decoder.table_address);
-        assert (copies[0].u_decoder.table_data == copies[1].u_decoder.table_data);
-        assert (copies[0].u_decoder.table_lanes == copies[1].u_decoder.table_lanes);
+        assert (!core_rst_n || copies[0].u_decoder.table_read == copies[0].u_decoder.issue_valid);
         assert (copies[0].u_decoder.issue_valid == copies[1].u_decoder.issue_valid);
         assert (copies[0].u_decoder.read_valid == copies[1].u_decoder.read_valid);
         assert (copies[0].u_decoder.select_valid == copies[1].u_decoder.select_valid);
@@ -308,16 +252,9 @@ module tsi_dispatch_idle (
         assert (copies[0].u_fragment.fragment_count == copies[1].u_fragment.fragment_count);
         assert (copies[0].u_fragment.limit_flagged == copies[1].u_fragment.limit_flagged);
         assert (copies[0].u_fragment.fragment_limit == copies[1].u_fragment.fragment_limit);
-        assert (copies[0].u_fragment.access_wait == copies[1].u_fragment.access_wait);
-        assert (copies[0].u_fragment.table_enable == copies[1].u_fragment.table_enable);
-        assert (copies[0].u_fragment.table_write == copies[1].u_fragment.table_write);
         assert (copies[0].u_fragment.table_read == copies[1].u_fragment.table_read);
-        assert (copies[0].u_fragment.access_issued == copies[1].u_fragment.access_issued);
-        assert (copies[0].u_fragment.fragment_done == copies[1].u_fragment.fragment_done);
-        assert (copies[0].u_fragment.table_address_0 == copies[1].u_fragment.table_address_0);
-        assert (copies[0].u_fragment.table_address_1 == copies[1].u_fragment.table_address_1);
-        assert (copies[0].u_fragment.table_data == copies[1].u_fragment.table_data);
-        assert (copies[0].u_fragment.table_lanes == copies[1].u_fragment.table_lanes);
+        assert (!core_rst_n || (copies[0].u_fragment.table_read != 2'b00) == copies[0].u_fragment.issue_valid);
+        assert (copies[0].u_fragment.table_read != 2'b11);
         assert (copies[0].u_fragment.issue_valid == copies[1].u_fragment.issue_valid);
         assert (copies[0].u_fragment.read_valid == copies[1].u_fragment.read_valid);
         assert (copies[0].u_fragment.select_valid == copies[1].u_fragment.select_valid);
@@ -326,7 +263,8 @@ module tsi_dispatch_idle (
 
         // Data registers, equal wherever their valid bit is up
         assert (!copies[0].u_decoder.issue_valid ||
-                copies[0].u_decoder.issue_lane == copies[1].u_decoder.issue_lane);
+                (copies[0].u_decoder.issue_lane == copies[1].u_decoder.issue_lane &&
+                 copies[0].u_decoder.table_address == copies[1].u_decoder.table_address));
         assert (!copies[0].u_decoder.read_valid ||
                 copies[0].u_decoder.read_lane == copies[1].u_decoder.read_lane);
         assert (!copies[0].u_decoder.select_valid ||
@@ -335,7 +273,8 @@ module tsi_dispatch_idle (
                  copies[0].u_decoder.mask_word == copies[1].u_decoder.mask_word &&
                  copies[0].u_decoder.pointer_word == copies[1].u_decoder.pointer_word));
         assert (!copies[0].u_fragment.issue_valid ||
-                copies[0].u_fragment.issue_stage == copies[1].u_fragment.issue_stage);
+                (copies[0].u_fragment.issue_stage == copies[1].u_fragment.issue_stage &&
+                 copies[0].u_fragment.table_address == copies[1].u_fragment.table_address));
         assert (!copies[0].u_fragment.read_valid ||
                 copies[0].u_fragment.read_stage == copies[1].u_fragment.read_stage);
         assert (!copies[0].u_fragment.select_valid ||
@@ -346,12 +285,6 @@ module tsi_dispatch_idle (
                 copies[0].original.u_dispatch.ready_return == copies[1].mutant.u_dispatch.ready_return);
         assert (!copies[0].original.u_dispatch.near_valid ||
                 copies[0].original.u_dispatch.near_entry == copies[1].mutant.u_dispatch.near_entry);
-
-        // A table access in flight keeps its request up
-        assert (!core_rst_n || !copies[0].u_decoder.access_issued || slot_held);
-        assert (!core_rst_n || !slot_done[0] || slot_held);
-        assert (!core_rst_n || !copies[0].u_fragment.access_issued || fragment_held);
-        assert (!core_rst_n || !fragment_done[0] || fragment_held);
     end
 
     // Compare every output in every step. A bank stores an entry only with its push.
@@ -366,22 +299,12 @@ module tsi_dispatch_idle (
         assert (scatter_cycles[0] == scatter_cycles[1]);
         assert (page_read_request[0] == page_read_request[1]);
         assert (page_read_address[0] == page_read_address[1]);
-        assert (slot_table_mask_enable[0] == slot_table_mask_enable[1]);
-        assert (slot_table_pointer_enable[0] == slot_table_pointer_enable[1]);
-        assert (slot_table_write[0] == slot_table_write[1]);
+        assert (slot_table_read_next[0] == slot_table_read_next[1]);
         assert (slot_table_read[0] == slot_table_read[1]);
-        assert (slot_table_address[0] == slot_table_address[1]);
-        assert (slot_table_data[0] == slot_table_data[1]);
-        assert (slot_table_lanes[0] == slot_table_lanes[1]);
-        assert (fragment_table_enable[0] == fragment_table_enable[1]);
-        assert (fragment_table_write[0] == fragment_table_write[1]);
+        assert (!slot_table_read[0] || slot_table_address[0] == slot_table_address[1]);
+        assert (fragment_table_read_next[0] == fragment_table_read_next[1]);
         assert (fragment_table_read[0] == fragment_table_read[1]);
-        assert (fragment_table_address_0[0] == fragment_table_address_0[1]);
-        assert (fragment_table_address_1[0] == fragment_table_address_1[1]);
-        assert (fragment_table_data[0] == fragment_table_data[1]);
-        assert (fragment_table_lanes[0] == fragment_table_lanes[1]);
-        assert (slot_done[0] == slot_done[1]);
-        assert (fragment_done[0] == fragment_done[1]);
+        assert (fragment_table_read[0] == 2'b00 || fragment_table_address[0] == fragment_table_address[1]);
         assert (fragment_limit[0] == fragment_limit[1]);
         assert (fragment_count[0] == fragment_count[1]);
         assert (push_valid[0] == push_valid[1]);

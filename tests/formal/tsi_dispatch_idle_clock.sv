@@ -15,18 +15,8 @@ module tsi_dispatch_idle_clock (
     input  [63:0] slot_pointer_dout,
     input  [63:0] fragment_0_dout,
     input  [63:0] fragment_1_dout,
-    input         slot_request,
-    input         slot_write,
-    input         slot_select,
-    input  [8:0]  slot_word,
-    input  [3:0]  slot_lanes,
-    input  [15:0] slot_wdata,
-    input         fragment_request,
-    input         fragment_write,
-    input         fragment_select,
-    input  [8:0]  fragment_word,
-    input  [3:0]  fragment_lanes,
-    input  [15:0] fragment_wdata,
+    input         slot_stall,
+    input  [1:0]  fragment_stall,
     input  [3:0]  bank_ready
 );
 
@@ -53,18 +43,8 @@ module tsi_dispatch_idle_clock (
         .slot_pointer_dout (slot_pointer_dout),
         .fragment_0_dout   (fragment_0_dout),
         .fragment_1_dout   (fragment_1_dout),
-        .slot_request      (slot_request),
-        .slot_write        (slot_write),
-        .slot_select       (slot_select),
-        .slot_word         (slot_word),
-        .slot_lanes        (slot_lanes),
-        .slot_wdata        (slot_wdata),
-        .fragment_request  (fragment_request),
-        .fragment_write    (fragment_write),
-        .fragment_select   (fragment_select),
-        .fragment_word     (fragment_word),
-        .fragment_lanes    (fragment_lanes),
-        .fragment_wdata    (fragment_wdata),
+        .slot_stall        (slot_stall),
+        .fragment_stall    (fragment_stall),
         .bank_ready        (bank_ready)
     );
 

@@ -14,39 +14,19 @@ module tsi_region_flush (
     input  logic [63:0] slot_pointer_dout,
     input  logic [63:0] fragment_0_dout,
     input  logic [63:0] fragment_1_dout,
-    input  logic        slot_request,
-    input  logic        slot_write,
-    input  logic        slot_select,
-    input  logic [8:0]  slot_word,
-    input  logic [3:0]  slot_lanes,
-    input  logic [15:0] slot_wdata,
-    input  logic        fragment_request,
-    input  logic        fragment_write,
-    input  logic        fragment_select,
-    input  logic [8:0]  fragment_word,
-    input  logic [3:0]  fragment_lanes,
-    input  logic [15:0] fragment_wdata,
+    input  logic        slot_stall,
+    input  logic [1:0]  fragment_stall,
     input  logic [3:0]  bank_ready
 );
 
     logic [1:0]        page_read_request;
     logic [1:0][8:0]   page_read_address;
-    logic [1:0]        table_mask_enable;
-    logic [1:0]        table_pointer_enable;
-    logic [1:0]        table_write;
+    logic [1:0]        table_read_next;
     logic [1:0]        table_read;
     logic [1:0][8:0]   table_address;
-    logic [1:0][15:0]  table_data;
-    logic [1:0][3:0]   table_lanes;
-    logic [1:0]        slot_done;
-    logic [1:0][1:0]   fragment_table_enable;
-    logic [1:0][1:0]   fragment_table_write;
+    logic [1:0][1:0]   fragment_table_read_next;
     logic [1:0][1:0]   fragment_table_read;
-    logic [1:0][8:0]   fragment_table_address_0;
-    logic [1:0][8:0]   fragment_table_address_1;
-    logic [1:0][15:0]  fragment_table_data;
-    logic [1:0][3:0]   fragment_table_lanes;
-    logic [1:0]        fragment_done;
+    logic [1:0][8:0]   fragment_table_address;
     logic [1:0]        fragment_limit;
     logic [1:0][12:0]  fragment_count;
     logic [1:0][3:0]   push_valid;
@@ -90,22 +70,12 @@ module tsi_region_flush (
             .page_read_address    (page_read_address[copy]),
             .page_read_grant      (page_read_grant[copy]),
             .page_read_data       (page_read_data),
-            .table_mask_enable    (table_mask_enable[copy]),
-            .table_pointer_enable (table_pointer_enable[copy]),
-            .table_write          (table_write[copy]),
+            .table_read_next      (table_read_next[copy]),
+            .table_stall          (slot_stall),
             .table_read           (table_read[copy]),
             .table_address        (table_address[copy]),
-            .table_data           (table_data[copy]),
-            .table_lanes          (table_lanes[copy]),
             .slot_mask_data       (slot_mask_dout),
             .slot_pointer_data    (slot_pointer_dout),
-            .slot_request         (slot_request),
-            .slot_write           (slot_write),
-            .slot_select          (slot_select),
-            .slot_word            (slot_word),
-            .slot_lanes           (slot_lanes),
-            .slot_wdata           (slot_wdata),
-            .slot_done            (slot_done[copy]),
             .record_pop           (record_pop[copy]),
             .record_valid         (record_valid[copy]),
             .record               (record[copy]),
@@ -121,22 +91,12 @@ module tsi_region_flush (
             .record               (record[copy]),
             .record_pop           (record_pop[copy]),
             .banks_ready          (banks_ready[copy]),
-            .table_enable         (fragment_table_enable[copy]),
-            .table_write          (fragment_table_write[copy]),
+            .table_read_next      (fragment_table_read_next[copy]),
+            .table_stall          (fragment_stall),
             .table_read           (fragment_table_read[copy]),
-            .table_address_0      (fragment_table_address_0[copy]),
-            .table_address_1      (fragment_table_address_1[copy]),
-            .table_data           (fragment_table_data[copy]),
-            .table_lanes          (fragment_table_lanes[copy]),
+            .table_address        (fragment_table_address[copy]),
             .fragment_0_data      (fragment_0_dout),
             .fragment_1_data      (fragment_1_dout),
-            .fragment_request     (fragment_request),
-            .fragment_write       (fragment_write),
-            .fragment_select      (fragment_select),
-            .fragment_word        (fragment_word),
-            .fragment_lanes       (fragment_lanes),
-            .fragment_wdata       (fragment_wdata),
-            .fragment_done        (fragment_done[copy]),
             .fragment_valid       (fragment_valid[copy]),
             .fragment_destination (fragment_destination[copy]),
             .fragment_offset      (fragment_offset[copy]),
@@ -178,8 +138,6 @@ module tsi_region_flush (
     end
 
     always_comb begin
-        assert (regions[0].u_decoder.access_issued == regions[1].u_decoder.access_issued);
-        assert (regions[0].u_decoder.access_wait == regions[1].u_decoder.access_wait);
         assert (regions[0].u_decoder.active == regions[1].u_decoder.active);
         assert (regions[0].u_decoder.fifo_count == regions[1].u_decoder.fifo_count);
         assert (regions[0].u_decoder.issue_lane == regions[1].u_decoder.issue_lane);
@@ -193,21 +151,12 @@ module tsi_region_flush (
         assert (regions[0].u_decoder.read_valid == regions[1].u_decoder.read_valid);
         assert (regions[0].u_decoder.select_lane == regions[1].u_decoder.select_lane);
         assert (regions[0].u_decoder.select_valid == regions[1].u_decoder.select_valid);
-        assert (regions[0].u_decoder.slot_done == regions[1].u_decoder.slot_done);
         assert (regions[0].u_decoder.table_address == regions[1].u_decoder.table_address);
-        assert (regions[0].u_decoder.table_data == regions[1].u_decoder.table_data);
-        assert (regions[0].u_decoder.table_lanes == regions[1].u_decoder.table_lanes);
-        assert (regions[0].u_decoder.table_mask_enable == regions[1].u_decoder.table_mask_enable);
-        assert (regions[0].u_decoder.table_pointer_enable == regions[1].u_decoder.table_pointer_enable);
         assert (regions[0].u_decoder.table_read == regions[1].u_decoder.table_read);
-        assert (regions[0].u_decoder.table_write == regions[1].u_decoder.table_write);
         assert (regions[0].u_decoder.write_pointer == regions[1].u_decoder.write_pointer);
-        assert (regions[0].u_fragment.access_issued == regions[1].u_fragment.access_issued);
-        assert (regions[0].u_fragment.access_wait == regions[1].u_fragment.access_wait);
         assert (regions[0].u_fragment.fragment_0_word == regions[1].u_fragment.fragment_0_word);
         assert (regions[0].u_fragment.fragment_1_word == regions[1].u_fragment.fragment_1_word);
         assert (regions[0].u_fragment.fragment_count == regions[1].u_fragment.fragment_count);
-        assert (regions[0].u_fragment.fragment_done == regions[1].u_fragment.fragment_done);
         assert (regions[0].u_fragment.fragment_limit == regions[1].u_fragment.fragment_limit);
         assert (regions[0].u_fragment.held_entry == regions[1].u_fragment.held_entry);
         assert (regions[0].u_fragment.held_mask == regions[1].u_fragment.held_mask);
@@ -220,13 +169,8 @@ module tsi_region_flush (
         assert (regions[0].u_fragment.read_valid == regions[1].u_fragment.read_valid);
         assert (regions[0].u_fragment.select_stage == regions[1].u_fragment.select_stage);
         assert (regions[0].u_fragment.select_valid == regions[1].u_fragment.select_valid);
-        assert (regions[0].u_fragment.table_address_0 == regions[1].u_fragment.table_address_0);
-        assert (regions[0].u_fragment.table_address_1 == regions[1].u_fragment.table_address_1);
-        assert (regions[0].u_fragment.table_data == regions[1].u_fragment.table_data);
-        assert (regions[0].u_fragment.table_enable == regions[1].u_fragment.table_enable);
-        assert (regions[0].u_fragment.table_lanes == regions[1].u_fragment.table_lanes);
         assert (regions[0].u_fragment.table_read == regions[1].u_fragment.table_read);
-        assert (regions[0].u_fragment.table_write == regions[1].u_fragment.table_write);
+        assert (regions[0].u_fragment.table_address == regions[1].u_fragment.table_address);
         assert (regions[0].u_dispatch.near_entry == regions[1].u_dispatch.near_entry);
         assert (regions[0].u_dispatch.near_valid == regions[1].u_dispatch.near_valid);
         assert (regions[0].u_dispatch.push_entry == regions[1].u_dispatch.push_entry);
@@ -238,22 +182,12 @@ module tsi_region_flush (
     always_comb begin
         assert (page_read_request[0] == page_read_request[1]);
         assert (page_read_address[0] == page_read_address[1]);
-        assert (table_mask_enable[0] == table_mask_enable[1]);
-        assert (table_pointer_enable[0] == table_pointer_enable[1]);
-        assert (table_write[0] == table_write[1]);
+        assert (table_read_next[0] == table_read_next[1]);
         assert (table_read[0] == table_read[1]);
         assert (table_address[0] == table_address[1]);
-        assert (table_data[0] == table_data[1]);
-        assert (table_lanes[0] == table_lanes[1]);
-        assert (slot_done[0] == slot_done[1]);
-        assert (fragment_table_enable[0] == fragment_table_enable[1]);
-        assert (fragment_table_write[0] == fragment_table_write[1]);
+        assert (fragment_table_read_next[0] == fragment_table_read_next[1]);
         assert (fragment_table_read[0] == fragment_table_read[1]);
-        assert (fragment_table_address_0[0] == fragment_table_address_0[1]);
-        assert (fragment_table_address_1[0] == fragment_table_address_1[1]);
-        assert (fragment_table_data[0] == fragment_table_data[1]);
-        assert (fragment_table_lanes[0] == fragment_table_lanes[1]);
-        assert (fragment_done[0] == fragment_done[1]);
+        assert (fragment_table_address[0] == fragment_table_address[1]);
         assert (fragment_limit[0] == fragment_limit[1]);
         assert (fragment_count[0] == fragment_count[1]);
         assert (push_valid[0] == push_valid[1]);
