@@ -223,7 +223,7 @@ def dense_case():
 
 
 def partial_case():
-    """A few connections in cleared tables."""
+    """A few connections in cleared tables, and a changed map that carries no fragment."""
     case = Case("partial", model.Map(), 10)
     table = case.versions[0]
     table.slot_mask[10] = model.mask_word(0x01)
@@ -239,6 +239,32 @@ def partial_case():
     table.fragment[104] = model.fragment_word(True, 6, 0)
     table.fragment[105] = model.fragment_word(True, 1500, 3)
     table.fragment[106] = model.fragment_word(True, 2047, 6)
+
+    # Pointer entries with enable clear in the last slot word, which the decoder reads but never scatters
+    inert = model.Map()
+    for slot in range(2044, model.SLOTS):
+        inert.slot_mask[slot] = model.mask_word(0xFF, slot)
+        inert.slot_pointer[slot] = model.pointer_word(False, 0x5A0 + slot, slot)
+    case.add_version(inert)
+    return case
+
+
+def fragment_window_case():
+    """1,536 empty slots, then 512 slots of two 4-bit fragments whose entries all lie in u_fragment_0."""
+    case = Case("fragment0", model.Map(), 13)
+    rng = case.random
+    table = case.versions[0]
+    groups = 32
+
+    # Entries 2,048 + 8g to 8g + 3 lie in u_fragment_0 (entry bit 2 clear), two slots to a group
+    for slot in range(1536, model.SLOTS):
+        index = slot - 1536
+        first = 2048 + 8 * ((index // 2) % groups) + 2 * (index % 2)
+        table.slot_mask[slot] = model.mask_word(0x11, rng.randrange(256))
+        table.slot_pointer[slot] = model.pointer_word(True, first, rng.randrange(8))
+    for group in range(groups):
+        for lane in range(4):
+            table.fragment[2048 + 8 * group + lane] = random_fragment(rng, 4)
     return case
 
 
@@ -399,7 +425,8 @@ def main():
     arguments = parser.parse_args()
     root = Path(arguments.out)
     check_model()
-    builders = [workload_case, worst_case, same_word_case, compact_case, dense_case, partial_case]
+    builders = [workload_case, worst_case, same_word_case, compact_case, dense_case, partial_case,
+                fragment_window_case]
     for build in builders:
         case = build()
         write_case(case, root)
