@@ -13,7 +13,8 @@ CASES_DIR      = $(SCRIPTS_DIR)/cases
 
 .PHONY: signoff-scripts clock-tree clock-tree-cts clock-slew trunk-plan scan-shift xcheck gating gating-doc topmetal2 \
         utilization mutant-proofs signoff-scripts-bad clock-tree-bad clock-plan-bad clock-slew-bad scan-shift-bad \
-        scan-end-bad xcheck-bad gating-bad reset-cases-bad topmetal2-bad utilization-bad mutant-proofs-bad
+        scan-end-bad xcheck-bad gating-bad reset-cases-bad table-port-bad topmetal2-bad utilization-bad \
+        mutant-proofs-bad
 
 # Every check on the final layout, with a closing count
 signoff-scripts: $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST)
@@ -101,7 +102,7 @@ endef
 signoff-scripts-bad:
 	@failed=0; \
 	for case in clock-tree-bad clock-plan-bad clock-slew-bad scan-shift-bad scan-end-bad xcheck-bad gating-bad \
-	        reset-cases-bad topmetal2-bad utilization-bad mutant-proofs-bad; do \
+	        reset-cases-bad table-port-bad topmetal2-bad utilization-bad mutant-proofs-bad; do \
 	    $(MAKE) --no-print-directory $$case || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff-scripts-bad: $$failed cases not caught"; \
@@ -172,6 +173,22 @@ reset-cases-bad:
 	! cmp -s rtl/tsi_reset_sync.sv $(CASES_DIR)/reset_rtl/tsi_reset_sync.sv
 	$(call expect_failure,GATING_RTL=$(CASES_DIR)/reset_rtl GATING_RUNS="+test=core_reset +seed=5" \
 	    GATING_OUT=$(CASES_DIR)/reset tests/gating/run.sh,reset-cases-bad,in the first ring cycle after a ring reset)
+
+# The testbench's table port cases, without the RTL's assertions, on a fragment stage that is
+# never stalled and on a slot table access that stays pending in its done cycle (mutant 27)
+table-port-bad:
+	rm -rf $(CASES_DIR)/table_rtl
+	mkdir -p $(CASES_DIR)/table_rtl
+	cp rtl/*.sv $(CASES_DIR)/table_rtl/
+	sed -i -f tests/cases/fragment_stall_removed.sed $(CASES_DIR)/table_rtl/tsi_table_port.sv
+	! cmp -s rtl/tsi_table_port.sv $(CASES_DIR)/table_rtl/tsi_table_port.sv
+	$(call expect_failure,GATING_RTL=$(CASES_DIR)/table_rtl GATING_ASSERTIONS=off GATING_RUNS="+test=core_reset +seed=5" \
+	    GATING_OUT=$(CASES_DIR)/table_stall tests/gating/run.sh,table-stall-bad,ring cycles after the last request was taken)
+	cp rtl/tsi_table_port.sv $(CASES_DIR)/table_rtl/
+	sed -i -f tests/cases/mutant_27_slot_pending_without_done.sed $(CASES_DIR)/table_rtl/tsi_table_port.sv
+	! cmp -s rtl/tsi_table_port.sv $(CASES_DIR)/table_rtl/tsi_table_port.sv
+	$(call expect_failure,GATING_RTL=$(CASES_DIR)/table_rtl GATING_ASSERTIONS=off GATING_RUNS="+test=scatter_enable +seed=10" \
+	    GATING_OUT=$(CASES_DIR)/table_clear tests/gating/run.sh,table-clear-bad,waiting for a table clear ended with status 01)
 
 # Each harness on a change that does reach an output or break a lemma
 mutant-proofs-bad:

@@ -52,6 +52,22 @@ module tsi_tb;
   localparam int EGRESS_STEALS = 256;
   localparam int PAGE_WRITES = 256;
 
+  // Scatter cycles of the fragment0 map in which the decoder reads the slot table in every cycle
+  // (1,536 empty slots), then the fragment stage u_fragment_0 (1,024 fragments), with margin
+  localparam int SLOT_WINDOW_FIRST = 200;
+  localparam int SLOT_WINDOW_LAST = 1300;
+  localparam int FRAGMENT_WINDOW_FIRST = 1750;
+  localparam int FRAGMENT_WINDOW_LAST = 2350;
+
+  // Lateness past a window's first cycle at which a reset sweep step waits for the next scatter
+  localparam int WINDOW_SLACK = 300;
+
+  // Length of the frame of back-to-back slots that follows each reset of a sweep
+  localparam int RESTART_FRAME = 2900;
+
+  // Core cycles that a table request may wait for a table clear during a scatter
+  localparam int CLEAR_BOUND = 10300;
+
   // Slots that the decoder may read ahead of the fragment stage
   localparam int DECODE_RUN_AHEAD = 16;
 
@@ -203,6 +219,7 @@ module tsi_tb;
   int last_scatter_floor = 0;
   int last_scatter_ceiling = 0;
   int scatter_table_requests = 0;
+  int windows_missed = 0;
 
   // Egress records, one per core cycle, checked LATENCY cycles later
   bit record_care[0:RECORDS-1];
@@ -1811,6 +1828,249 @@ module tsi_tb;
     $display("table accesses between scatters in frame %0d, %0d core cycles before its end", frame, cycles_to_sync());
   endtask
 
+  // Write and read spare entries while the decoder reads the slot table in every cycle, then while
+  // the fragment stage reads u_fragment_0 in every cycle, in the scatters of the fragment0 map.
+  // Half of the fragment entries lie in u_fragment_1, which the fragment stage leaves free.
+  task automatic access_tables_in_windows(input int frames);
+    int address;
+    int index;
+    int cycle;
+    int slot_requests;
+    int fragment_requests[2];
+    slot_requests = 0;
+    fragment_requests[0] = 0;
+    fragment_requests[1] = 0;
+    index = 0;
+    for (int frame = 0; frame < frames; frame++) begin
+      wait_frames(1);
+      wait_core(2);
+      if (!scatter_running || scatter_frame != frame_number - 1) begin
+        bench_problem("no scatter started for the table accesses in its windows");
+        return;
+      end
+
+      // Slot table entries, with pointer enable clear
+      while (core_edge - scatter_start < SLOT_WINDOW_FIRST) begin
+        @(negedge clk_core);
+      end
+      while (core_edge - scatter_start < SLOT_WINDOW_LAST) begin
+        address = (index % 2 ? SLOT_POINTER : SLOT_MASK) + spare_slot(8 + (index / 8) % 8, (index / 2) % 4);
+        host_write(16'(address), 16'h3C00 + 16'(index));
+        host_check(16'(address));
+        slot_requests += 2;
+        index++;
+      end
+
+      // Fragment table entries, in u_fragment_0 for even spare words
+      while (core_edge - scatter_start < FRAGMENT_WINDOW_FIRST) begin
+        @(negedge clk_core);
+      end
+      while (core_edge - scatter_start < FRAGMENT_WINDOW_LAST) begin
+        address = spare_fragment(8 + index % 8, (index / 8) % 4);
+        host_write(16'(address), 16'h5A00 + 16'(index));
+        host_check(16'(address));
+        fragment_requests[(index % 8) % 2] += 2;
+        index++;
+      end
+      cycle = core_edge - scatter_start;
+      if (cycle > FRAGMENT_WINDOW_LAST + 400) begin
+        bench_problem($sformatf("the last fragment table access ended %0d cycles after the sync", cycle));
+      end
+    end
+    $display("table accesses in the scatter windows: %0d slot table requests, %0d to u_fragment_0, %0d to u_fragment_1",
+             slot_requests, fragment_requests[0], fragment_requests[1]);
+  endtask
+
+  // Wait until the running scatter reaches a window, or for the next scatter when this one is past it
+  task automatic wait_window(input int first);
+    int late;
+    late = 0;
+    forever begin
+      @(negedge clk_core);
+      if (scatter_running && core_edge - scatter_start >= first) begin
+        if (core_edge - scatter_start <= first + WINDOW_SLACK) begin
+          return;
+        end
+        if (late == 0) begin
+          windows_missed++;
+        end
+        late = 1;
+      end
+    end
+  endtask
+
+  // Start a frame of back-to-back slots at the third core edge after a core reset release, the
+  // first sample that counts, so that the next scatter comes one short frame later
+  task automatic restart_frames();
+    plan_frame(SLOTS, RESTART_FRAME, 1, -1, 0);
+    wait_core_release(2);
+    frame_length = frame_cycle;
+  endtask
+
+  // Set scatter_enable in the short frame after a reset, ahead of its end
+  task automatic enable_after_reset();
+    int frame;
+    frame = frame_number;
+    control_in_flight = 1'b1;
+    host_write(CONTROL, 16'h0001);
+    host_settle();
+    control_in_flight = 1'b0;
+    enable_now = 1'b1;
+    if (frame_number != frame || frame_length != RESTART_FRAME) begin
+      bench_problem("the scatter enable after a reset missed its short frame");
+    end
+  endtask
+
+  // A table write or read, with a core reset or both resets at every clk_core cycle of its ring
+  // transfer, while a scatter of the fragment0 map runs. Slot table requests meet the decoder's
+  // slot window and fragment table requests u_fragment_0's window, so that the reset also falls
+  // in each cycle in which the access waits, stalls its owner, is taken and is done.
+  task automatic reset_sweep(input bit both);
+    logic [15:0] data;
+    logic [15:0] value;
+    logic [7:0] status;
+    int target;
+    int after;
+    int message;
+    int offset;
+    int window;
+    bit read;
+    bit cut;
+    int refused;
+    int cut_count;
+    int carried[2];
+    int writes[2];
+    refused = 0;
+    cut_count = 0;
+    carried[0] = 0;
+    carried[1] = 0;
+    writes[0] = 0;
+    writes[1] = 0;
+    windows_missed = 0;
+    service(SERVICE_SENTINELS, 4);
+    for (int step = 0; step < 400; step++) begin
+      offset = step / 4;
+      read = step % 2 == 1;
+      window = (step / 2) % 2;
+      if (window == 0) begin
+        target = (offset % 2 ? SLOT_POINTER : SLOT_MASK) + spare_slot((offset / 2) % 4, offset % 4);
+      end else begin
+        target = spare_fragment(2 * ((offset / 2) % 2), offset % 4);
+      end
+      after = spare_fragment(1 + 2 * (offset % 2), (offset + 1) % 4);
+      value = (target >= SLOT_POINTER && target < FRAGMENT ? 16'h2000 : 16'hA000) + 16'(step);
+      wait_window(window == 0 ? SLOT_WINDOW_FIRST : FRAGMENT_WINDOW_FIRST);
+      ring_gap = 0;
+      message = next_message;
+      fork
+        host_request(read ? OP_READ : OP_WRITE, 16'(target), read ? 16'h0000 : value, shadow[target], read, 1'b1,
+                     status);
+        begin
+          wait_message_start(message);
+          repeat (offset) @(negedge clk_core);
+          #(0.7);
+          rst_core_n = 1'b0;
+          if (both) begin
+            rst_ring_n = 1'b0;
+            #(RING_RESET_NS);
+            rst_ring_n = 1'b1;
+            #(CORE_RESET_NS - RING_RESET_NS);
+            rst_core_n = 1'b1;
+            restart_frames();
+          end
+        end
+      join
+      cut = status != DONE || last_request_cut;
+      refused += int'(status == NOT_READY);
+      cut_count += int'(cut && status != NOT_READY);
+      if (!both) begin
+        #(CORE_RESET_NS);
+        release_core_reset();
+        restart_frames();
+      end
+
+      // Access the node in the first ring cycle after the release, where a done fetch carries the
+      // read data, then set the enable for the next scatter
+      ring_gap = 0;
+      if (both || read || offset % 2 == 0) begin
+        host_settle();
+      end
+      if (!both) begin
+        shadow[after] = 16'h5000 + 16'(step);
+        host_request(OP_WRITE, 16'(after), 16'h5000 + 16'(step), 16'h0000, 1'b0, 1'b0, status);
+        host_settle();
+      end
+      enable_after_reset();
+
+      // A write is done once or not at all, and not at all when the reset cut its message
+      if (!read) begin
+        host_read(16'(target), 16'h0000, 1'b0, data);
+        if (data !== shadow[target] && (data !== value || cut)) begin
+          fail($sformatf("entry %04x reads %04x after %s %0d cycles into the write, expected %04x%s", target, data,
+                         both ? "both resets" : "a core reset", offset, shadow[target],
+                         cut ? "" : $sformatf(" or %04x", value)));
+        end
+        carried[window] += int'(data == value);
+        writes[window]++;
+        shadow[target] = data;
+
+        // A second write to the same entry must stay, so the first cannot come late
+        if (both) begin
+          host_write(16'(target), value ^ 16'h0FF0);
+          host_settle();
+        end
+      end
+      host_check(16'(target));
+      if (!both) begin
+        host_check(16'(after));
+      end
+    end
+    service(SERVICE_CHECK_SENTINELS, 4);
+    for (int index = 0; index < 8; index++) begin
+      host_check(map_words[$urandom_range(1, int'(map_words[0]))][31:16]);
+    end
+    $display("%s sweep: %0d requests refused, %0d cut before their last byte, %0d of %0d writes in the slot window ",
+             both ? "both resets" : "core reset", refused, cut_count, carried[0], writes[0],
+             "and %0d of %0d in the fragment window carried out, %0d windows missed", carried[1], writes[1],
+             windows_missed);
+  endtask
+
+  // Clear the tables during a scatter of a map that carries no fragment, while a slot pointer read
+  // waits for the clear. The decoder reads the slot table in every cycle and the fragment stage
+  // idles, so the slot half of the clear ends last, and the read is taken in the cycle after it.
+  task automatic read_after_clear_in_scatter();
+    logic [7:0] status;
+    logic [15:0] data;
+    int started;
+    int address;
+    wait_frames(1);
+    wait_core(2);
+    if (!scatter_running || scatter_frame != frame_number - 1 || fragments_of_map[version_now] != 0) begin
+      bench_problem("the table clear during a scatter needs a running scatter of a map without fragments");
+      return;
+    end
+    started = core_edge;
+    host_write(CONTROL, 16'h0003);
+    host_settle();
+    for (int index = 0; index < 8192; index++) begin
+      shadow[index] = 16'h0000;
+    end
+    address = SLOT_POINTER + 2044 + $urandom_range(0, 3);
+    host_request(OP_READ, 16'(address), 16'h0000, 16'h0000, 1'b1, 1'b0, status);
+    wait_core(CLEAR_BOUND + 300 - (core_edge - started));
+    host_fetch(status, data);
+    if (status != DONE || data !== 16'h0000) begin
+      fail($sformatf("read of %04x waiting for a table clear ended with status %02x and %04x, expected done with 0000",
+                     address, status, data));
+    end
+    host_read(CONTROL, 16'h0000, 1'b0, data);
+    if (data[1:0] !== 2'b01) begin
+      fail($sformatf("CONTROL %02b after the table clear, expected 01", data[1:0]));
+    end
+    $display("table clear from %0d cycles after the sync of frame %0d, with a slot pointer read waiting for it",
+             started - scatter_start, scatter_frame);
+  endtask
+
   initial begin : services
     forever begin
       while (!service_pending) begin
@@ -1883,25 +2143,19 @@ module tsi_tb;
     finish_run(1'b1);
   end
 
-  // Core reset in mid-traffic, in every cycle of a ring transfer, and during table_clear
+  // Table accesses in the scatter windows, then a core reset in mid-traffic, in every cycle of a
+  // ring transfer during a scatter, and during table_clear
   initial begin : core_reset_run
     logic [15:0] data;
-    logic [15:0] value;
     logic [7:0] status;
-    int target;
-    int after;
-    int message;
-    int offset;
-    bit read;
-    bit cut;
-    int refused;
-    int cut_count;
-    int carried;
     int scattered;
     wait (test_id == TEST_CORE_RESET);
     start_run(POWER_UP_RING_FIRST);
     service(SERVICE_ENABLE, 1);
     run_frames(2, 1'b1);
+    $display("table accesses in the slot and fragment windows of a scatter");
+    access_tables_in_windows(3);
+    run_frames(1, 1'b1);
 
     // Reset in the middle of a scatter, then a write in the first ring cycle after it
     wait_frames(1);
@@ -1917,64 +2171,12 @@ module tsi_tb;
     // Idle output until the enable, so a stale bank write would show
     run_frames(2, 1'b0);
 
-    // A table write or read with a core reset at every clk_core cycle of its transfer
-    $display("core reset in each cycle of a ring transfer");
-    refused = 0;
-    cut_count = 0;
-    carried = 0;
-    service(SERVICE_SENTINELS, 4);
-    for (int step = 0; step < 200; step++) begin
-      offset = step / 2;
-      read = step % 2 == 1;
-      target = sentinel_address(offset % 24);
-      after = spare_fragment(2 + offset % 2, (offset + 1) % 4);
-      value = ((offset / 4) % 3 == 2 ? 16'h2000 : 16'hA000) + 16'(offset);
-      while (cycles_to_sync() < 400 || frame_cycle < 50) begin
-        @(negedge clk_core);
-      end
-      ring_idle(2);
-      ring_gap = 0;
-      message = next_message;
-      fork
-        host_request(read ? OP_READ : OP_WRITE, 16'(target), read ? 16'h0000 : value, shadow[target], read, 1'b1,
-                     status);
-        begin
-          wait_message_start(message);
-          repeat (offset) @(negedge clk_core);
-          #(0.7);
-          rst_core_n = 1'b0;
-        end
-      join
-      cut = status != DONE || last_request_cut;
-      refused += int'(status == NOT_READY);
-      cut_count += int'(status == DONE && last_request_cut);
-      #(320.0);
-      release_core_reset();
-
-      // Access the node in the first ring cycle after the release, where a done fetch carries the read data
-      ring_gap = 0;
-      if (read || offset % 2 == 0) begin
-        host_settle();
-      end
-      shadow[after] = 16'h5000 + 16'(offset);
-      host_request(OP_WRITE, 16'(after), 16'h5000 + 16'(offset), 16'h0000, 1'b0, 1'b0, status);
-      host_settle();
-
-      // A write is done once or not at all, and not at all when the reset cut its message
-      if (!read) begin
-        host_read(16'(target), 16'h0000, 1'b0, data);
-        if (data !== shadow[target] && (data !== value || cut)) begin
-          fail($sformatf("entry %04x reads %04x after a core reset %0d cycles into the write, expected %04x%s", target,
-                         data, offset, shadow[target], cut ? "" : $sformatf(" or %04x", value)));
-        end
-        carried += int'(data == value);
-        shadow[target] = data;
-      end
-      host_check(16'(after));
-    end
-    service(SERVICE_CHECK_SENTINELS, 4);
-    $display("core reset sweep: %0d requests refused, %0d cut before their last byte, %0d of 100 writes carried out",
-             refused, cut_count, carried);
+    // A table write or read with a core reset at every clk_core cycle of its transfer, each in a scatter
+    $display("core reset in each cycle of a ring transfer during a scatter");
+    service(SERVICE_ENABLE, 1);
+    run_frames(1, 1'b1);
+    reset_sweep(1'b0);
+    run_frames(2, 1'b1);
 
     // Enable the scatter in the first ring cycle after a core reset, so that the frame of the
     // first counted sync is the first one sent
@@ -2083,15 +2285,6 @@ module tsi_tb;
   initial begin : both_resets_run
     logic [7:0] status;
     logic [15:0] data;
-    logic [15:0] value;
-    int target;
-    int other;
-    int message;
-    int offset;
-    bit read;
-    bit cut;
-    int cut_count;
-    int carried;
     wait (test_id == TEST_BOTH_RESETS);
     start_ingress();
     for (int step = 0; step < 600; step++) begin
@@ -2123,63 +2316,9 @@ module tsi_tb;
     run_frames(4, 1'b1);
 
     // Both resets at once, at their minimum lengths, at every clk_core cycle of a write or a read
-    $display("both resets in each cycle of a ring transfer");
-    service(SERVICE_SENTINELS, 2);
-    cut_count = 0;
-    carried = 0;
-    for (int step = 0; step < 200; step++) begin
-      offset = step / 2;
-      read = step % 2 == 1;
-      target = spare_fragment(0, offset % 4);
-      other = spare_fragment(1, offset % 4);
-      value = 16'hC000 + 16'(offset);
-      while (cycles_to_sync() < 400 || frame_cycle < 50) begin
-        @(negedge clk_core);
-      end
-      ring_idle(2);
-      ring_gap = 0;
-      message = next_message;
-      fork
-        host_request(read ? OP_READ : OP_WRITE, 16'(read ? other : target), read ? 16'h0000 : value, shadow[other], read,
-                     1'b1, status);
-        begin
-          wait_message_start(message);
-          repeat (offset) @(negedge clk_core);
-          #(0.7);
-          rst_core_n = 1'b0;
-          rst_ring_n = 1'b0;
-          #(RING_RESET_NS);
-          rst_ring_n = 1'b1;
-          #(CORE_RESET_NS - RING_RESET_NS);
-          rst_core_n = 1'b1;
-        end
-      join
-      cut = status != DONE || last_request_cut;
-      cut_count += int'(cut);
-
-      // Fetch as soon as the node answers, then see the write done once or not at all
-      host_settle();
-      if (!read) begin
-        host_read(16'(target), 16'h0000, 1'b0, data);
-        if (data !== shadow[target] && (data !== value || cut)) begin
-          fail($sformatf("entry %04x reads %04x after both resets, expected %04x%s", target, data, shadow[target],
-                         cut ? "" : $sformatf(" or %04x", value)));
-        end
-        carried += int'(data == value);
-
-        // A second write to the same entry must stay, so the first cannot come late
-        host_write(16'(target), value ^ 16'h0FF0);
-        host_settle();
-      end
-      for (int index = 0; index < 2; index++) begin
-        host_check(16'(index == 0 ? target : other));
-      end
-    end
-    service(SERVICE_CHECK_SENTINELS, 2);
-    $display("both resets sweep: %0d requests cut before their last byte, %0d of 100 writes carried out", cut_count,
-             carried);
-    wait_frames(1);
-    service(SERVICE_ENABLE, 1);
+    // during a scatter
+    $display("both resets in each cycle of a ring transfer during a scatter");
+    reset_sweep(1'b1);
     run_frames(3, 1'b1);
     finish_run(1'b0);
   end
@@ -2288,6 +2427,13 @@ module tsi_tb;
     service(SERVICE_ENABLE, 1);
     run_frames(4, 1'b1);
     service(SERVICE_ENABLE, 0);
+    run_frames(3, 1'b1);
+
+    // Change to a map without fragments, then clear the tables during its scatter
+    $display("table clear during a scatter, with a slot table read waiting for it");
+    service(SERVICE_LOAD, 1);
+    service(SERVICE_ENABLE, 1);
+    read_after_clear_in_scatter();
     run_frames(3, 1'b1);
     finish_run(1'b1);
   end
@@ -2400,9 +2546,9 @@ module tsi_tb;
         case_name = "sameword";
         run_timing = 2;
       end
-      "core_reset": case_name = "compact";
+      "core_reset": case_name = "fragment0";
       "ring_reset": case_name = "compact";
-      "both_resets": case_name = "workload";
+      "both_resets": case_name = "fragment0";
       "ring_traffic": case_name = "dense";
       "oversized_map": case_name = "worst";
       "scatter_enable": case_name = "partial";

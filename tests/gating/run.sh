@@ -6,8 +6,9 @@ rtl=${GATING_RTL:-rtl}
 out=${GATING_OUT:-build/scripts/gating}
 liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-default_runs="+test=workload +seed=1;+test=worst_map +seed=2;+test=core_reset +seed=5;+test=frame_errors +seed=11;+test=table_access +seed=13"
+default_runs="+test=workload +seed=1;+test=worst_map +seed=2;+test=core_reset +seed=5;+test=both_resets +seed=7;+test=frame_errors +seed=11;+test=table_access +seed=13"
 runs=${GATING_RUNS:-$default_runs}
+assertions=${GATING_ASSERTIONS:-on}
 
 fail() {
     echo "gating: FAIL $*"
@@ -24,21 +25,28 @@ echo "gating: clock mux model from $(basename "$liberty")"
 yosys -q -p "read_liberty -ignore_miss_func $liberty; hierarchy -top sg13g2_mux2_2; write_verilog -noattr $out/cells.v" \
     > "$out/cells.log" 2>&1 || fail "yosys could not read $liberty (see $out/cells.log)"
 
-# Build the bench in design.json's file order, with the monitor and the kit's SRAM models
+# Build the bench in design.json's file order, with the monitors and the kit's SRAM models. Leave
+# the RTL's assertions out to see what a bad input does at the ports alone, as the mutant runs do.
+assert_option=""
+if [ "$assertions" = off ]; then
+    assert_option="--no-assert"
+    echo "gating: the RTL's assertions are left out"
+fi
 sources=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" | sed "s#rtl/#$rtl/#g")
 [ -n "$sources" ] || fail "design.json lists no RTL"
 echo "gating: building the bench"
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $assert_option \
     --x-initial unique --x-assign unique --top-module tsi_tb --Mdir "$out/obj" -o bench \
     tests/scan/sg13g2_slgcp_1.sv "$out/cells.v" \
     $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-    $sources tb/tsi_tb.sv tb/tsi_gate_monitor.sv \
+    $sources tb/tsi_tb.sv tb/tsi_gate_monitor.sv tb/tsi_table_monitor.sv \
     > "$out/build.log" 2>&1 || fail "Verilator could not build the bench (see $out/build.log)"
 
 # Run each, and read its verdict and the monitor's count. The error limit lets a run go on after
 # a gate violation, so that the monitor counts every edge outside the rules.
 failed=0
+logs=()
 IFS=';' read -ra run_list <<< "$runs"
 for plusargs in "${run_list[@]}"; do
     name=$(echo "$plusargs" | tr -d '+' | tr ' =' ',=')
@@ -46,6 +54,7 @@ for plusargs in "${run_list[@]}"; do
     timeout 300 "$out/obj/bench" +verilator+seed+1 +verilator+error+limit+1000 $plusargs +period_ns=8.6956 \
         > "$out/$name.log" 2>&1
     status=$?
+    logs+=("$out/$name.log")
     verdict=$(grep -E "^BENCH (PASS|FAIL)" "$out/$name.log" | tail -n 1)
     summary=$(grep "^gate monitor: run of" "$out/$name.log" | sed 's/^gate monitor: //')
     if [ $status -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q "%Error" "$out/$name.log" \
@@ -57,6 +66,7 @@ for plusargs in "${run_list[@]}"; do
     else
         echo "gating: $name passed with no gate violation, $summary"
     fi
+    grep "^table monitor: [act0-9]" "$out/$name.log" | sed 's/^table monitor: /gating: table port, /'
 done
 [ $failed -eq 0 ] || fail "$failed runs failed"
 
@@ -71,6 +81,6 @@ awk '{ printf "gating: %-15s closed %5.1f%% of %d core cycles\n", $2, 100 * $8, 
 # Write the figures as a document for doc/
 commit=$(git rev-parse --short HEAD)
 git diff --quiet HEAD -- rtl tb tests/gating design.json || commit="$commit with local changes"
-python3 tests/gating/write_doc.py "$out/shares.txt" "$workload" "$commit" > "$out/gating.rst" \
+python3 tests/gating/write_doc.py "$out/shares.txt" "$workload" "$commit" "${logs[@]}" > "$out/gating.rst" \
     || fail "could not write $out/gating.rst"
 echo "gating: PASS, figures in $out/gating.rst"
