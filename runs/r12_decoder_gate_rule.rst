@@ -80,6 +80,51 @@ step that runs it fail, and the miss stands in ``signoff/pending``.
 
 ``make gating-bad`` now also holds the decoder gate open and expects the
 monitor's complaint about an edge with no slot left to scatter, which none of
-the runs above gives on the unchanged RTL. Whether the monitor passes an RTL
-that follows the rule was not run, because no such RTL exists yet. The counts
-above show that the table accesses are its only complaint here.
+the runs above gives on the unchanged RTL.
+
+Result on the table port's own access path
+------------------------------------------
+
+Commit 83e8b82 serves table accesses and the table clear from the table
+port's own registers through a port mux at each table SRAM, and
+``decoder_gate_enable`` is ``scatter_running || flush``. ``make gating`` ran at
+commit 253b27e on that RTL, with ``both_resets`` added to its runs, and every
+run passes with no decoder region edge outside a scatter::
+
+    gating: test=core_reset,seed=5 passed with no gate violation, run of 2021285
+      cycles judged, 0 bank violations, 0 decoder violations, 0 decoder edges
+      outside a scatter (0 in table_clear, 0 for ring table accesses, 0 slot and
+      0 fragment, 0 in a flush, 0 idle), 0 of them with scatter_enable set
+    gating: PASS, figures in build/scripts/gating/gating.rst
+
+.. list-table:: Decoder region edges outside a scatter, commit 253b27e
+   :header-rows: 1
+
+   * - Run
+     - Cycles judged
+     - Edges outside a scatter
+   * - ``workload`` seed 1
+     - 157,545
+     - 0
+   * - ``worst_map`` seed 2
+     - 158,633
+     - 0
+   * - ``core_reset`` seed 5
+     - 2,021,285
+     - 0
+   * - ``both_resets`` seed 7
+     - 1,762,465
+     - 0
+   * - ``frame_errors`` seed 11
+     - 467,666
+     - 0
+   * - ``table_access`` seed 13
+     - 115,072
+     - 0
+
+The ``core_reset`` and ``both_resets`` runs now sweep their resets across 400
+ring requests each, sent while the decoder or the fragment stage reads its
+table in every cycle. The closed share of ``u_gate_decoder`` over the workload
+window stays at 86.1%.
+The miss is removed from ``signoff/pending``, and "Lebrija-TSI clock gating"
+is written again from this run.
