@@ -2041,6 +2041,7 @@ module tsi_tb;
   task automatic read_after_clear_in_scatter();
     logic [7:0] status;
     logic [15:0] data;
+    logic [15:0] control;
     int started;
     int address;
     wait_frames(1);
@@ -2063,12 +2064,12 @@ module tsi_tb;
       fail($sformatf("read of %04x waiting for a table clear ended with status %02x and %04x, expected done with 0000",
                      address, status, data));
     end
-    host_read(CONTROL, 16'h0000, 1'b0, data);
-    if (data[1:0] !== 2'b01) begin
-      fail($sformatf("CONTROL %02b after the table clear, expected 01", data[1:0]));
+    host_read(CONTROL, 16'h0000, 1'b0, control);
+    if (control[1:0] !== 2'b01) begin
+      fail($sformatf("CONTROL %02b after the table clear, expected 01", control[1:0]));
     end
-    $display("table clear from %0d cycles after the sync of frame %0d, with a slot pointer read waiting for it",
-             started - scatter_start, scatter_frame);
+    $display("table clear sent %0d core cycles after the sync of frame %0d, read of %04x waiting for it answered %04x",
+             started - scatter_start, scatter_frame, address, data);
   endtask
 
   initial begin : services
