@@ -39,6 +39,7 @@ module tsi_table_monitor (
     bit running;
     int phase_now[2];
     int waited_now[2];
+    string side_name[2] = '{"slot", "fragment"};
 
     function automatic string phase_name(input int phase);
         case (phase)
@@ -126,7 +127,7 @@ module tsi_table_monitor (
                  "longest wait slot %0d, u_fragment_0 %0d, u_fragment_1 %0d cycles", longest[0], longest[1], longest[2]);
         for (int side = 0; side < 2; side++) begin
             $display("table monitor: core resets in a %s table access: waiting %0d (after 0 to 8 cycles: %0d %0d %0d %0d %0d %0d %0d %0d %0d), ",
-                     side == 0 ? "slot" : "fragment", resets_in[side][WAITING], resets_waited[side][0],
+                     side_name[side], resets_in[side][WAITING], resets_waited[side][0],
                      resets_waited[side][1], resets_waited[side][2], resets_waited[side][3], resets_waited[side][4],
                      resets_waited[side][5], resets_waited[side][6], resets_waited[side][7], resets_waited[side][8],
                      "stalling %0d, taken %0d, access %0d, done %0d", resets_in[side][STALLING], resets_in[side][TAKEN],

@@ -1940,6 +1940,8 @@ module tsi_tb;
     int cut_count;
     int carried[2];
     int writes[2];
+    string kind;
+    kind = both ? "both resets" : "a core reset";
     refused = 0;
     cut_count = 0;
     carried[0] = 0;
@@ -2007,8 +2009,7 @@ module tsi_tb;
         host_read(16'(target), 16'h0000, 1'b0, data);
         if (data !== shadow[target] && (data !== value || cut)) begin
           fail($sformatf("entry %04x reads %04x after %s %0d cycles into the write, expected %04x%s", target, data,
-                         both ? "both resets" : "a core reset", offset, shadow[target],
-                         cut ? "" : $sformatf(" or %04x", value)));
+                         kind, offset, shadow[target], cut ? "" : $sformatf(" or %04x", value)));
         end
         carried[window] += int'(data == value);
         writes[window]++;
@@ -2029,10 +2030,11 @@ module tsi_tb;
     for (int index = 0; index < 8; index++) begin
       host_check(map_words[$urandom_range(1, int'(map_words[0]))][31:16]);
     end
+    kind = both ? "both resets" : "core reset";
     $display("%s sweep: %0d requests refused, %0d cut before their last byte, %0d of %0d writes in the slot window ",
-             both ? "both resets" : "core reset", refused, cut_count, carried[0], writes[0],
-             "and %0d of %0d in the fragment window carried out, %0d windows missed", carried[1], writes[1],
-             windows_missed);
+             kind, refused, cut_count, carried[0], writes[0],
+             "and %0d of %0d in the fragment window carried out; steps that waited for a later scatter: %0d",
+             carried[1], writes[1], windows_missed);
   endtask
 
   // Clear the tables during a scatter of a map that carries no fragment, while a slot pointer read
