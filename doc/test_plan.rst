@@ -9,7 +9,10 @@ requests go through one host process that knows which answers the interface
 allows at each ring edge. Sign-off runs the testbench on the RTL and on both
 netlists, twelve runs selected by ``+test=NAME +seed=N``. A thirteenth run,
 ``table_access``, runs only under ``make gating``, because sign-off's bench
-holds twelve runs at most.
+holds twelve runs at most. The twelve runs simulate for about 19 s together
+(sign-off's ``rtl_simulation_s`` at commit e84a6f6), against sign-off's limit
+of 40 s, and the runs ``core_reset`` and ``both_resets`` take about 12 s of
+it.
 
 Runs
 ----
@@ -34,15 +37,18 @@ Runs
      - sameword
      - Back-to-back bit writes to one bank word, then a map change
    * - ``core_reset``
-     - compact
-     - Core reset in a scatter, in each cycle of a ring transfer and during
-       ``table_clear``, each reset alone at power-up
+     - fragment0
+     - Ring writes and reads in the slot and fragment windows of three
+       scatters, then a core reset in a scatter, in each cycle of a ring
+       transfer during a scatter and during ``table_clear``, each reset alone
+       at power-up
    * - ``ring_reset``
      - compact
      - Ring reset in each cycle of a ring transfer, each reset alone at power-up
    * - ``both_resets``
-     - workload
+     - fragment0
      - Both resets at once from power-up and in each cycle of a ring transfer
+       during a scatter
    * - ``ring_traffic``
      - dense
      - Requests during scatter, messages for other nodes, requests during a
@@ -53,7 +59,8 @@ Runs
        fragments are dropped
    * - ``scatter_enable``
      - partial
-     - Idle output before the enable and after it is cleared
+     - Idle output before the enable and after it is cleared, then a table
+       clear during a scatter with a slot table read waiting for it
    * - ``frame_errors``
      - dense
      - Early sync, late slots, a sync without valid, two overruns
@@ -65,6 +72,113 @@ Runs
      - Ring reads and writes of both tables before the scatter enable is set
        and in the quiet part of three frames between scatters, with the
        spare entries read back at the end (``make gating`` only)
+
+Table port
+----------
+
+A ring access to a table waits for a cycle in which the slot decoder or the
+fragment stage leaves that SRAM free. After 8 cycles of waiting the owner
+skips one read, so the access ends within 10 cycles and the request within 30
+``clk_ring`` cycles. Most maps leave the table SRAMs free in most cycles, and
+the dense and worst maps switch between ``u_fragment_0`` and ``u_fragment_1``
+every 4 entries, so before case fragment0 no run made a fragment table access
+wait long enough to stall the fragment stage.
+
+Case fragment0 is the map of review finding R11. Its first 1,536 slots carry
+no fragment, so the decoder reads the slot table in every cycle up to about
+scatter cycle 1,540 (the slot window). Its other 512 slots carry two 4-bit
+fragments each, all from entries in ``u_fragment_0``, so the fragment stage
+reads that SRAM in every cycle from about scatter cycle 1,560 to 2,600 (the
+fragment window). In ``core_reset`` three scatters of it get ring writes,
+each read back, of spare slot mask and pointer entries between scatter cycles
+200 and 1,300, and of spare entries of both fragment SRAMs between 1,750 and
+2,350. The output of each frame is checked octet by octet, and a fetch that
+answers busy more than 30 ``clk_ring`` cycles after a request was taken fails
+the run. The reset sweeps of ``core_reset`` and ``both_resets`` use the same
+windows (see Resets).
+
+The run ``scatter_enable`` loads the second partial map, whose only entries
+are slot pointers with ``enable`` clear in the last slot word, sets
+``scatter_enable``, and sets ``table_clear`` right after the next frame sync,
+while that map is scattered. The output
+stays idle whatever the clear reaches first. The decoder reads the slot table
+in every cycle while the fragment stage idles, so the slot half of the clear
+ends last. A read of a slot pointer entry in the last slot word, sent right
+after the clear, waits for it and must return 16'h0000. The testbench fetches
+its outcome once, 10,600 core cycles after the clear was sent, past the
+interface's bound of about 10,300.
+
+The table port monitor of ``make gating`` (``tb/tsi_table_monitor.sv``)
+counted the accesses of ring requests at commit 253b27e. It checks no rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Run
+     - Accesses (slot, fragment 0, fragment 1)
+     - Owner stalls (slot, fragment 0)
+     - Longest wait in cycles (slot, fragment 0)
+   * - ``core_reset`` seed 5
+     - 2,609, 713, 833
+     - 180, 141
+     - 8, 8
+   * - ``both_resets`` seed 7
+     - 1,635, 678, 18
+     - 145, 130
+     - 8, 8
+   * - ``workload`` seed 1
+     - 405, 403, 401
+     - 0, 0
+     - 0, 0
+   * - ``worst_map`` seed 2
+     - 1,035, 257, 258
+     - 0, 0
+     - 0, 0
+   * - ``frame_errors`` seed 11
+     - 779, 99, 96
+     - 0, 0
+     - 0, 0
+   * - ``table_access`` seed 13
+     - 187, 111, 106
+     - 13, 0
+     - 8, 2
+
+No access to ``u_fragment_1`` waited in any run. The slot stalls of
+``table_access`` come from the final read-back of its spare entries, which
+meets a scatter.
+
+Each of these changes makes a table access wait far past its bound, or
+return the wrong word, and the testbench fails at the ports, with the RTL's
+own assertions left out as sign-off's mutant runs leave them out. The first
+and the last are run by ``make table-port-bad``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Change (``tests/cases``)
+     - Run
+     - Outcome
+   * - The fragment stage is never stalled (``fragment_stall_removed``)
+     - ``core_reset`` seed 5
+     - An access to ``u_fragment_0`` in the fragment window waits for the
+       window's end: "busy 31 ring cycles after the last request was taken"
+   * - Mutant 99, a ``u_fragment_1`` read announced with every lookup
+       (``mutant_99_fragment_1_read_announced``)
+     - ``core_reset`` seed 5
+     - As above, for an access to ``u_fragment_1``
+   * - Mutant 106, the stall sent to the other fragment SRAM
+       (``mutant_106_fragment_stall_swapped``)
+     - ``core_reset`` seed 5
+     - As above, for an access to ``u_fragment_0``
+   * - Mutant 27, a slot table access still pending in its done cycle
+       (``mutant_27_slot_pending_without_done``)
+     - ``scatter_enable`` seed 10
+     - The clear runs at two cycles a word and ends with an extra access,
+       whose done completes the waiting read a cycle before its own SRAM
+       read, so the read returns the pointer SRAM's previous output:
+       "fetch data 6ced, expected 0000"
 
 Resets
 ------
@@ -100,10 +214,11 @@ reset's release at the third ring edge after it.
        resets; ``ring_out`` idle during each
    * - Core reset, ingress in the first cycle after it
      - ``core_reset`` and ``ring_reset`` power-up, ``core_reset`` after the
-       sweep
+       sweep, every step of the core reset and both-reset sweeps
      - The sync sampled at the third edge starts frame 0: ``FRAME_COUNT``
        counts it, and after the sweep that frame's octets are sent two frames
-       later
+       later. In the sweeps the next step waits for that frame's scatter,
+       which starts only if the sync counted.
    * - Core reset, egress in the first cycles after it
      - every run
      - Strobes low and ``egr_data`` 8'hFF during the reset; strobes follow the
@@ -132,10 +247,11 @@ reset's release at the third ring edge after it.
        together; a fetch, a table clear, a map load and four checked frames
    * - Core reset alone in each cycle of a ring transfer
      - ``core_reset``, sweep
-     - At each of 100 ``clk_core`` offsets from a write's or a read's marker:
-       refused or withdrawn requests change nothing, a write is done once or
-       not at all, a read returns the entry, spare entries are untouched, and
-       a write sent right after the release is done
+     - At each of 100 ``clk_core`` offsets from a write's or a read's marker,
+       once in each window of a scatter: refused or withdrawn requests change
+       nothing, a write is done once or not at all, a read returns the entry,
+       spare and live entries are untouched, a write sent right after the
+       release is done, and the output stays idle
    * - Ring reset alone in each cycle of a ring transfer
      - ``ring_reset``, sweep
      - At each of 100 offsets: a fetch after the release answers 16'h0000, a
@@ -143,9 +259,10 @@ reset's release at the third ring edge after it.
        entry stays), spare entries are untouched
    * - Both resets in each cycle of a ring transfer
      - ``both_resets``, sweep
-     - At each of 100 offsets, both asserted at once: each side starts idle, a
-       write is done once or not at all and never late, a read returns the
-       entry, spare entries are untouched, then three checked frames
+     - At each of 100 offsets, once in each window of a scatter, both asserted
+       at once: each side starts idle, a write is done once or not at all and
+       never late, a read returns the entry, spare and live entries are
+       untouched, then three checked frames
    * - Core reset during ``table_clear``
      - ``core_reset``, last phase
      - The clear stops and ``CONTROL`` reads 0
@@ -162,11 +279,23 @@ the request's marker is sent. A trace of the bridge's request and acknowledge
 in run ``core_reset`` (seed 5, RTL of commit d56da0a) shows a write's
 four-phase handshake back at idle about 62 core cycles after the marker. Its
 shortest phase, from the fall of the request to the fall of the acknowledge,
-lasts about two core cycles, so the sweeps meet every phase at least once.
+lasts about two core cycles, so the sweeps meet every phase at least once. A
+table access that waits for its SRAM adds up to 10 cycles, which the 100
+offsets still hold.
 
-The three sweeps below ran in sign-off's bench check at commit 071bb3a, on
-the RTL of release 1.0. Each printed its own summary and ended with
-``BENCH PASS``.
+The core reset and both-reset sweeps run with the scatter on. Each offset is
+swept four times, a write and a read of a slot table entry in the slot window
+and of a ``u_fragment_0`` entry in the fragment window, 400 requests in all.
+The reset stops the scatter and clears ``scatter_enable``. After each release
+the testbench starts a frame of 2,048 back-to-back slots at the first core
+edge that counts, sets ``scatter_enable`` in it, checks the entries, and sends
+the next request when the scatter of that frame reaches its window. A step
+that finds the scatter more than 300 cycles past the window's start waits for
+the next scatter. The ring reset sweep leaves ``scatter_enable`` set, and its
+resets leave the core running.
+
+The three sweeps below ran in sign-off's bench check at commit e84a6f6. Each
+printed its own summary and ended with ``BENCH PASS``.
 
 .. list-table::
    :header-rows: 1
@@ -176,15 +305,43 @@ the RTL of release 1.0. Each printed its own summary and ended with
      - Summary printed by the run
      - Result
    * - Core reset, ``core_reset`` seed 5
-     - 16 requests refused, 36 cut before their last byte, 65 of 100 writes
-       carried out
+     - 32 requests refused, 72 cut before their last byte, 56 of 100 writes
+       in the slot window and 57 of 100 in the fragment window carried out;
+       steps that waited for a later scatter: 1
      - passed
    * - Ring reset, ``ring_reset`` seed 6
-     - 32 requests cut before their last byte, 78 of 100 writes carried out
+     - 31 requests cut before their last byte, 79 of 100 writes carried out
      - passed
    * - Both resets, ``both_resets`` seed 7
-     - 48 requests cut before their last byte, 67 of 100 writes carried out
+     - 30 requests refused, 64 cut before their last byte, 58 of 100 writes
+       in the slot window and 60 of 100 in the fragment window carried out;
+       steps that waited for a later scatter: 1
      - passed
+
+The table port monitor of ``make gating`` records the phase of each side's
+access in the cycle in which the core reset falls. At commit 253b27e both
+sweeps gave the same counts, for the slot table in the slot window and for
+``u_fragment_0`` in the fragment window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Phase of the access when the core reset falls
+     - Slot table
+     - ``u_fragment_0``
+   * - Waiting, after 0 to 7 cycles
+     - 16 (2, 2, 2, 2, 3, 2, 2, 1)
+     - 16 (2, 3, 1, 3, 1, 3, 2, 1)
+   * - Stalling the owner, the cycle in which it is taken
+     - 3
+     - 2
+   * - SRAM access
+     - 1
+     - 3
+   * - Done
+     - 3
+     - 2
 
 Clock gates
 -----------
@@ -192,21 +349,20 @@ Clock gates
 The specification's gating rules are checked by a monitor bound inside the
 block, which the testbench itself may not reach. You run it with
 ``make gating``, which CI runs as well, on the runs ``workload``,
-``worst_map``, ``core_reset``, ``frame_errors`` and ``table_access``.
-Sign-off's coverage and mutant checks run the workload again with a smaller
-check bound into the gate cells. "Lebrija-TSI clock gating" gives the rules,
-the checks and the closed share of each gate.
+``worst_map``, ``core_reset``, ``both_resets``, ``frame_errors`` and
+``table_access``. Sign-off's coverage and mutant checks run the workload
+again with a smaller check bound into the gate cells. "Lebrija-TSI clock
+gating" gives the rules, the checks, each run's result and the closed share of
+each gate.
 
 The monitor fails on every decoder region edge outside a scatter, including
 an edge that only serves a slot or fragment table access or the table clear.
 It counts those edges by cause and prints the counts at the end of each run.
-On the RTL of release 1.0 every run of ``make gating`` fails on such edges
-and on nothing else (run r12, from 4,221 edges in ``table_access`` to 11,081
-in ``core_reset``), because the decoder and the fragment stage serve the
-table port's accesses. The miss stands in ``signoff/pending`` until the table
-port reaches the table SRAMs through its own registers. Note that
-"Lebrija-TSI clock gating" is written by ``make gating-doc`` from a passing
-run, so it still describes the monitor of commit 83a32a1 until then.
+On the RTL of release 1.0 every run failed on such edges (run r12). Since
+commit 83e8b82 the table port reaches the table SRAMs through its own
+registers, and at commit 253b27e every run passes with no decoder region edge
+outside a scatter, the reset sweeps' 800 requests during scatters and the
+table clears included.
 
 ``make gating-bad`` holds a bank gate open and then the decoder gate open,
 and expects the monitor's complaint for each.
@@ -216,13 +372,19 @@ Mutants
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 more in
 control logic, and runs both benches (the twelve runs and the workload with
-the gate cell check) on each. Six mutants survive it, the same six at release
-1.0 and at commit 071bb3a. Five of them cannot be caught by a test, because
-none changes an output under the clocks, the functional mode and the reset
-rules of the specification. Each of the five is shown equivalent instead by a
-proof in ``tests/formal``, which you run with ``make mutant-proofs``. Every proof is run on a copy of the RTL with the
-mutant applied by a sed script from ``tests/cases``, and starts from a state
-of zeros.
+the gate cell check) on each. At commit e84a6f6 it catches 28 of 30 and 17 of
+20, and five mutants survive it. The table port change of commit 83e8b82
+removed mutant 97 with the decoder's own table access path and brought three
+new survivors, which the table port tests above now catch: mutant 27 in
+``scatter_enable``, 99 in ``core_reset`` and 106 in ``both_resets``, each at
+the ports.
+
+The five survivors cannot be caught by a test, because none changes an output
+under the clocks, the functional mode and the reset rules of the
+specification. Each is shown equivalent instead by a proof in
+``tests/formal``, which you run with ``make mutant-proofs``. Every proof is
+run on a copy of the RTL with the mutant applied by a sed script from
+``tests/cases``, and starts from a state of zeros.
 
 .. list-table::
    :header-rows: 1
@@ -243,17 +405,12 @@ of zeros.
    * - 90
      - ``u_dispatch.idle`` ignores ``push_valid``
      - equivalent
-     - ``dispatch_idle``, with lemmas ``bank_busy`` and ``table_port_hold``
+     - ``dispatch_idle``, with lemma ``bank_busy``
    * - 93
      - ``u_frame_control.flush`` is never reset
      - equivalent
      - ``frame_control`` miter, with lemmas ``region_flush`` and
        ``bank_flush``
-   * - 97
-     - ``u_decoder.table_read`` ignores ``!slot_write``
-     - not answered
-     - The table accesses are leaving the decoder, which removes or moves
-       ``u_decoder.table_read``, so this mutant is left until that change
    * - 108
      - ``u_ring.settled`` stays 1 while the core is ready
      - equivalent
@@ -261,7 +418,9 @@ of zeros.
 
 The ``bridge`` miter holds the ring node, the table port and both reset
 synchronizers twice, original and mutant, and compares ``ring_out`` and every
-output of the table port in every step. One step is half a ``clk_core``
+output of the table port in every step: its requests, stalls, SRAM access
+flags, words, write data and lanes. The read announcements of the decoder and
+the fragment stage are free inputs. One step is half a ``clk_core``
 period, and a ``clk_ring`` edge falls on a ``clk_core`` falling edge at least
 two ``clk_core`` periods after the previous one, which every 25 MHz edge does
 against a 115 MHz clock. Mutant 0 needs that relation, because the ring node
@@ -281,8 +440,8 @@ that every output stays equal. Its invariants state the one cycle in which
 ``scatter_running`` may differ and allow a data register of the region to
 differ only while its valid bit is low. ``LAST_SCATTER`` stays equal because
 the banks never all report idle between a push and the next bank write, which
-lemma ``bank_busy`` proves on the bank. A table request stays up until its
-done has been seen, which lemma ``table_port_hold`` proves on the table port.
+lemma ``bank_busy`` proves on the bank. The table port's stalls are free
+inputs, the same for both copies.
 
 Mutant 93 keeps ``flush`` high from the start of a core reset until the next
 ``clk_core`` edge. The ``frame_control`` miter proves that ``flush`` is the
@@ -297,29 +456,37 @@ with a counterexample from reset except ``dispatch_idle``, which fails in its
 induction step, because a trace from reset to the end of a scatter would take
 2,048 slot reads.
 
+The proofs ran at commit 363fdbc, three at a time beside testbench runs, and
+their bad inputs after them. Each bad input failed within 4 s.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Proof
-     - Result at commit 071bb3a
+     - Result at commit 363fdbc
    * - ``bridge``, mutant 0
-     - proved by pdr in 550 s
+     - proved by pdr in 2,096 s
    * - ``bridge``, mutant 11
-     - proved by pdr in 495 s
+     - proved by pdr in 1,112 s
    * - ``bridge``, mutant 108
-     - proved by pdr in 440 s
+     - proved by pdr in 835 s
    * - ``dispatch_idle``, mutant 90
-     - proved by induction in 10 s
+     - proved by induction in 5 s
    * - ``frame_control``, mutant 93
-     - proved by pdr in 1 s
-   * - Lemmas ``bank_busy``, ``table_port_hold``, ``region_flush``,
-       ``bank_flush``
-     - proved by induction, 11 s at most
+     - proved by pdr in 0 s
+   * - Lemmas ``bank_busy``, ``region_flush``, ``bank_flush``
+     - proved by induction, 10 s at most
+
+The ``bridge`` proofs took two to four times as long as at commit 071bb3a.
+The table port now holds its own wait counters and SRAM access flags, and the
+proofs ran beside testbench runs. Lemma ``table_port_hold`` is
+gone, because the decoder region no longer sees the table port's requests.
 
 The proofs assume the functional mode (``test_mode`` and ``scan_en`` low),
-which the mutant check's own proof does not. The decoder slices copy the decoder gate enable of
-``tsi`` and must follow it when it changes. Lemma ``bank_busy`` assumes the
+which the mutant check's own proof does not. The decoder region harnesses copy
+the decoder gate enable of ``tsi`` (``scatter_running || flush``) and must
+follow it when it changes. Lemma ``bank_busy`` assumes the
 bank's own assertion that no push meets a full queue, which the testbench
 checks in every run but no proof covers. Neither the proofs nor the bad
 inputs run in CI or in sign-off.
@@ -338,4 +505,6 @@ Not covered
   bytes and line traffic leave. Sign-off's gate-level runs start the netlists
   from random contents and from all ones.
 - Scan shift, which ``tests/scan`` covers on the final netlist.
-- Mutant 97, which waits for the table port change (see Mutants).
+- A reset in the cycle in which a waiting table access is taken without a
+  stall. In both windows the owner reads in every cycle, so every access
+  that waits is taken in its stall cycle.

@@ -71,7 +71,7 @@ IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make handoff-compare` | Times each Liberty view against the block at its corner and mode, and writes `doc/handoff_timing.rst` |
 | `make check-place` | Holds the placed database to the floorplan and scan targets |
 | `make early` | `signoff run --early` on the placed database |
-| `make gating` | The gate monitor on five testbench runs, with each gate's closed share (`make gating-doc` copies them into `doc/gating.rst`) |
+| `make gating` | The gate monitor and the table port monitor on six testbench runs, with each gate's closed share (`make gating-doc` copies them into `doc/gating.rst`) |
 | `make mutant-proofs` | The proofs that the surviving mutants change no output (`doc/test_plan.rst`), outside CI |
 | `python3 model/gen_cases.py` | Regenerates the test cases under `tests/cases/` from the reference model |
 
@@ -90,7 +90,7 @@ from synthesis.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for the chip integrator.
 - `doc/trunk_plan.rst`: the clock trunk's planned and measured latencies at the root, the tap and each gate, with the clock targets, written by `make trunk-plan` (run r11h).
-- `doc/test_plan.rst`: the testbench's runs, the run that covers each reset case, and the proofs of the surviving mutants.
+- `doc/test_plan.rst`: the testbench's runs, the table port cases, the run that covers each reset case, and the proofs of the surviving mutants.
 - `doc/gating.rst`: the regional gates' rules, their checks and each gate's closed share, written by `make gating-doc`.
 - `doc/handoff_timing.rst`: the timing models against the block's own timing, written by `make handoff-compare` (run r11h).
 - `doc/pins.rst`, `doc/clock_latency.rst`, `doc/scan_chains.rst`, `doc/supply_drop.rst`: the integration notes' tables, written by `make integration-tables` (run r11h).
@@ -104,10 +104,12 @@ pointer one-hot after r06. Later RTL changes need a reason from a report, a
 review or a failing test. The outline is fixed at RTL freeze
 (`flow/floorplan.tcl`, derived in `doc/plan.rst`).
 
-Closed: full RTL, reference model, testbench (12 runs, coverage 98.6% of
-lines and 98.7% of branches, mutants 28 of 30 and 16 of 20 in control logic,
-in r11h), the reset cases of the specification (`doc/test_plan.rst`), the
-bank gates' enable rules (`make gating`, `doc/gating.rst`), constraints for modes
+Closed: full RTL, reference model, testbench (12 runs, coverage 98.8% of
+lines and 99.0% of branches, mutants 28 of 30 and 17 of 20 in control logic,
+in the function check of commit e84a6f6, with the five survivors proved
+equivalent by `make mutant-proofs`), the reset cases of the specification
+(`doc/test_plan.rst`), the bank and decoder gates' enable rules (`make gating`,
+`doc/gating.rst`), constraints for modes
 func and shift, the flow to GDS with the planned clock trunk and gates, scan
 chains stitched region by region with fixed ends, the ECO stage, the
 hand-off views, and the project's own checks (clock tree, clock slew, scan
@@ -115,13 +117,7 @@ shift, four-state reset, gate monitor, TopMetal2, utilization), each seen to
 fail on a bad input (`make signoff-scripts-bad`). Sign-off of r11h passes
 every check (`SIGNOFF PASS`), hold at every corner and mode included.
 
-Open (all in `signoff/pending`, runs in `runs/r11_clock_first.rst` and
-`runs/r12_decoder_gate_rule.rst`):
-
-- The decoder gate's rule. The decoder region also clocks for every table
-  access and for the table clear outside a scatter, because the slot decoder
-  and the fragment stage drive the table SRAMs for the table port, so every
-  run of `make gating` fails (r12).
+Open (all in `signoff/pending`, runs in `runs/r11_clock_first.rst`):
 
 - The gates' clock pin spread, 165 ps against 150 ps (268 ps in r09).
   Global routing still takes `u_gate_bank2`'s branch 250 um round the deck
