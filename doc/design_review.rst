@@ -122,8 +122,9 @@ random memory and flop contents.
      - minor
      - The unit that owns the macro stalls for one cycle after 8 cycles of
        waiting, so an access ends within 10 cycles.
-     - RTL assertion (access done within 10 cycles), exercised by
-       ``ring_traffic`` with a dense map
+     - RTL assertion (access done within 10 cycles), and ``core_reset`` on
+       map ``fragment0`` with ring accesses to ``u_fragment_0`` in the
+       fragment window (141 fragment stalls), see R21
    * - R12
      - The reset is released mid-frame and 700 slots arrive before the first
        ``ing_sync``, which then looks early and sets a framing error.
@@ -253,8 +254,8 @@ R23).
      - checked, no fault
      - None needed: the ring node withdraws an outstanding request when the
        core reset starts and answers the next fetch with aborted.
-     - Core reset sweeps across each cycle of a ring transfer, which must also
-       meet the table port's arbitration wait (see R22)
+     - ``core_reset`` and ``both_resets``, whose sweeps across each cycle of a
+       ring transfer also meet the table port's arbitration wait (see R22)
    * - R20
      - The control unit bench still connected the table port's removed
        request and done ports, so it no longer built and the unit step of CI
@@ -272,14 +273,18 @@ R23).
      - The R11 map (512 slots of two 4-bit fragments, all entries in
        ``u_fragment_0``) with ring accesses to ``u_fragment_0`` in its fragment
        window.
-     - (set at merge)
+     - ``core_reset`` on map ``fragment0`` (141 stalls of the fragment
+       stage), and ``make table-port-bad``, in which a fragment stage that is
+       never stalled fails the run
    * - R22
      - The core reset sweeps ran with the scatter off, so no reset fell while
        a table access waited or in its stall cycle.
      - minor
      - The sweeps set the scatter enable again after each reset and place the
        reset in each cycle of a waiting, stalled, taken and done access.
-     - (set at merge)
+     - ``core_reset`` and ``both_resets``: the reset meets a waiting access 16
+       times in each window, the stall cycle, the SRAM access and the done
+       cycle, and every access completes once or not at all
    * - R23
      - The plan gave a gated share of about 94% and a table port of 260
        flops. The synthesized netlist has 6,607 of 7,256 ``clk_core`` flops
