@@ -305,8 +305,9 @@ foreach iterm $ungated {
   lassign [$iterm getAvgXY] found x y
   dict lappend free_groups free_[channel_of [um $x] [um $y]] $iterm
 }
-# Halve each group whose pins spread over a limit (um), at the median along
-# whichever axis leaves the halves more compact, until none does
+# Halve the widest group whose pins spread over a limit (um), at the median
+# along whichever axis leaves the halves more compact, until none does or
+# there are as many groups as a buffer may drive
 proc scatter {points} {
   set count [llength $points]
   set mean_x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / double($count)}]
@@ -317,39 +318,48 @@ proc scatter {points} {
   }
   return $total
 }
-proc compact_groups {groups limit} {
-  set halving 1
-  while {$halving} {
-    set halving 0
-    foreach group [dict keys $groups] {
-      set iterms [dict get $groups $group]
-      set points [lmap iterm $iterms { lassign [$iterm getAvgXY] found x y; list [um $x] [um $y] $iterm }]
-      set xs [lmap point $points { lindex $point 0 }]
-      set ys [lmap point $points { lindex $point 1 }]
-      if {[llength $points] < 2 || max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) <= $limit} {
+proc extent {iterms} {
+  set points [lmap iterm $iterms { lassign [$iterm getAvgXY] found x y; list [um $x] [um $y] }]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  return [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+}
+proc compact_groups {groups limit {most 8}} {
+  while {[dict size $groups] < $most} {
+    set widest ""
+    dict for {group iterms} $groups {
+      if {[llength $iterms] < 2} {
         continue
       }
-      set half [expr {[llength $points] / 2}]
-      set best ""
-      foreach axis {0 1} {
-        set sorted [lsort -real -index $axis $points]
-        set first [lrange $sorted 0 [expr {$half - 1}]]
-        set second [lrange $sorted $half end]
-        set total [expr {[scatter $first] + [scatter $second]}]
-        if {$best eq "" || $total < $best} {
-          set best $total
-          set halves [list $first $second]
-        }
+      set size [extent $iterms]
+      if {$size > $limit && ($widest eq "" || $size > $widest_size)} {
+        set widest $group
+        set widest_size $size
       }
-      set groups [dict remove $groups $group]
-      dict set groups ${group}_0 [lmap point [lindex $halves 0] { lindex $point 2 }]
-      dict set groups ${group}_1 [lmap point [lindex $halves 1] { lindex $point 2 }]
-      set halving 1
     }
+    if {$widest eq ""} {
+      break
+    }
+    set points [lmap iterm [dict get $groups $widest] { lassign [$iterm getAvgXY] found x y; list [um $x] [um $y] $iterm }]
+    set half [expr {[llength $points] / 2}]
+    set best ""
+    foreach axis {0 1} {
+      set sorted [lsort -real -index $axis $points]
+      set first [lrange $sorted 0 [expr {$half - 1}]]
+      set second [lrange $sorted $half end]
+      set total [expr {[scatter $first] + [scatter $second]}]
+      if {$best eq "" || $total < $best} {
+        set best $total
+        set halves [list $first $second]
+      }
+    }
+    set groups [dict remove $groups $widest]
+    dict set groups ${widest}_0 [lmap point [lindex $halves 0] { lindex $point 2 }]
+    dict set groups ${widest}_1 [lmap point [lindex $halves 1] { lindex $point 2 }]
   }
   return $groups
 }
-set free_groups [compact_groups $free_groups 900.0]
+set free_groups [compact_groups $free_groups 900.0 14]
 dict for {group iterms} $free_groups {
   dict set targets $group [centroid $iterms]
   dict set group_sinks $group $iterms
@@ -478,10 +488,11 @@ dict for {group side} $spine_sides {
   set group_sinks [dict remove $group_sinks $group]
   set group_nets [dict remove $group_nets $group]
 
-  # Halve a channel's share where it runs along the deck channel or the east
-  # strip, which span the core's height. The decoder's registers in the deck
-  # channel reach from D0 to D2, and one tree over them came 0.1 ns later
-  # than the rest of the region in r12b.
+  # Halve a channel's share where it spreads over 500 um, such as the
+  # decoder's registers in the deck channel, which reach from D0 to D2 and
+  # came 0.1 ns later than the rest of the region under one tree in r12b.
+  # The region's driver feeds at most eight leaf trees, since nine in r12d
+  # broke the library's fanout limit at sign-off.
   set by_channel [compact_groups $by_channel 500.0]
   dict for {channel iterms} $by_channel {
     lassign [centroid $iterms] x y

@@ -24,9 +24,11 @@ report_tap_site
 
 # Repair slew and capacitance on the global routes. Nets between the west
 # deck's channels detour around the SRAM column, and detailed routing makes
-# some nets longer still, so the margins are wide. Every SRAM pin with a far
-# driver or load first gets a buffer beside it, since the SRAMs' own limits
-# (0.6 ns of input slew, 64 fF of output load) are tighter than the cells'.
+# some nets longer still, so the margins are wide. Every SRAM pin with a
+# driver or load over 100 um away first gets a buffer beside it, since the
+# SRAMs' own limits (0.6 ns of input slew, 64 fF of output load) are tighter
+# than the cells'. At 200 um, two table data pins 180 um apart shared one
+# net that the repair later drove from 1 mm away (0.70 ns of slew, r12e).
 # All repair is done here, because an incremental detailed route after
 # routing also re-routes the clock trunk's neighbours and left trunk nets
 # open (r06, r08).
@@ -105,7 +107,7 @@ foreach inst [$block getInsts] {
         }
       }
     }
-    if {$farthest < 200 * $dbu || [llength $others] == 0 || [llength [$net getBTerms]] > 0} {
+    if {$farthest < 100 * $dbu || [llength $others] == 0 || [llength [$net getBTerms]] > 0} {
       continue
     }
     set location [free_point $iterm $others]
