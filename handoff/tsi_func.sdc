@@ -10,9 +10,9 @@ if {![info exists tsi_corner] || $tsi_corner ni {slow typical fast}} {
 # edge at its pin. Each port budget counts from this arrival, which a
 # virtual clock of the port registers carries as its source latency.
 set tsi_clock_arrival [dict get {
-  slow     {clk_core 2.1890 clk_ring 0.6731}
-  typical  {clk_core 1.4348 clk_ring 0.4440}
-  fast     {clk_core 1.0006 clk_ring 0.3104}
+  slow     {clk_core 2.3181 clk_ring 0.6292}
+  typical  {clk_core 1.5014 clk_ring 0.4079}
+  fast     {clk_core 1.0370 clk_ring 0.2812}
 } $tsi_corner]
 
 # clk_core
