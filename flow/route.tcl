@@ -27,8 +27,8 @@ report_tap_site
 # some nets longer still, so the margins are wide. Every SRAM pin with a
 # driver or load over 100 um away first gets a buffer beside it, since the
 # SRAMs' own limits (0.6 ns of input slew, 64 fF of output load) are tighter
-# than the cells'. At 200 um, two table data pins 180 um apart shared one
-# net that the repair later drove from 1 mm away (0.70 ns of slew, r12e).
+# than the cells'. Two table data pins 180 um apart shared one net that the
+# repair later drove from 1 mm away (0.70 ns of slew, r12e).
 # All repair is done here, because an incremental detailed route after
 # routing also re-routes the clock trunk's neighbours and left trunk nets
 # open (r06, r08).
@@ -75,6 +75,17 @@ proc free_point {iterm others} {
     }
     if {$clear} {
       return [list [expr {$point_x / $dbu}] [expr {$point_y / $dbu}]]
+    }
+  }
+
+  # Step straight out of the SRAM edge that holds the pin where the way to
+  # the other pins crosses the SRAM. Two table data pins of u_slot_pointer
+  # found no clear point toward their driver and kept 0.66 ns of slew (r12f).
+  foreach box $macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      set point_y [expr {$y - $y1 < $y2 - $y ? $y1 - $margin - 2 * $dbu : $y2 + $margin + 2 * $dbu}]
+      return [list [expr {$x / $dbu}] [expr {$point_y / $dbu}]]
     }
   }
   return ""
