@@ -71,7 +71,7 @@ proc record_planned {} {
     error "planning database $database is missing"
   }
   set parasitics [open_timing $database slow constraints/func.sdc]
-  if {$parasitics ne "estimated"} {
+  if {![string match estimated* $parasitics]} {
     error "planning database $database holds detailed routing, so its parasitics are $parasitics"
   }
   sta::worst_slack_cmd max

@@ -93,8 +93,9 @@ proc open_timing {database corner sdc} {
     read_spef [scaled_spef $spef $corner]
     return "extracted (capacitance x[dict get $::corner_capacitance $corner], as sign-off scales it)"
   }
-  # Estimate clock wires on Metal4 and Metal5, as the clock stage does
-  set_wire_rc -clock -layers {Metal4 Metal5}
+  # Estimate clock wires as the clock stage does, from release 1.0's
+  # extracted tree with the corner's capacitance scaling
+  set_wire_rc -clock -resistance 0.8e-3 -capacitance [expr {1.6e-4 * [dict get $::corner_capacitance $corner]}]
   estimate_parasitics -placement
-  return estimated
+  return "estimated (clock wires 0.8e-3 kohm/um and 1.6e-4 pF/um x[dict get $::corner_capacitance $corner])"
 }
