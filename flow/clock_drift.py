@@ -69,6 +69,46 @@ def write_rst(stages, regions, run):
         print("   * - " + "\n     - ".join(cells))
 
 
+# The specification's clock limits at the slow corner: insertion and skew in
+# ns, gate clock pin spread in ps
+INSERTION_LIMIT = 2.7
+SKEW_LIMIT = 0.6
+SPREAD_LIMIT = 150.0
+GATED = ["bank0", "bank1", "bank2", "bank3", "decoder", "egress"]
+
+
+def stage_figures(levels):
+    latest = {region: max(row[0] for row in rows) for region, rows in levels.items()}
+    earliest = {region: min(row[0] for row in rows) for region, rows in levels.items()}
+    gates = [levels[region][0][1] + levels[region][0][2] for region in GATED if region in levels]
+    spread = 1000.0 * (max(gates) - min(gates)) if gates else 0.0
+    return latest, earliest, spread
+
+
+def write_targets(stages):
+    last_latest, last_earliest, last_spread = stage_figures(stages[-1][1])
+    print()
+    print(f"Each earlier stage's clock targets carry the drift to {stages[-1][0]} measured above: the "
+          "insertion target leaves room for the largest rise of a region's latest sink, the skew target "
+          "for that rise plus the largest fall of a region's earliest sink, and the gate spread target "
+          "for the rise of the spread.")
+    print()
+    print(".. list-table:: Clock targets by stage")
+    print("   :header-rows: 1")
+    print()
+    print("   * - Stage\n     - Insertion (ns)\n     - Target\n     - Skew (ns)\n     - Target\n"
+          "     - Gate spread (ps)\n     - Target")
+    for name, levels in stages:
+        latest, earliest, spread = stage_figures(levels)
+        rise = max(0.0, max(last_latest[region] - latest[region] for region in latest))
+        fall = max(0.0, max(earliest[region] - last_earliest[region] for region in earliest))
+        spread_rise = max(0.0, last_spread - spread)
+        cells = [name, f"{max(latest.values()):.3f}", f"{INSERTION_LIMIT - rise:.3f}",
+                 f"{max(latest.values()) - min(earliest.values()):.3f}", f"{SKEW_LIMIT - rise - fall:.3f}",
+                 f"{spread:.0f}", f"{SPREAD_LIMIT - spread_rise:.0f}"]
+        print("   * - " + "\n     - ".join(cells))
+
+
 def main():
     arguments = sys.argv[1:]
     rst = "--rst" in arguments
@@ -89,6 +129,7 @@ def main():
             fail(f"stage {name} has no sinks in {', '.join(missing)}")
     if rst:
         write_rst(stages, regions, run)
+        write_targets(stages)
         return
 
     print("Mean delay of each level (ns), and each region's earliest and latest sink")
