@@ -8,9 +8,9 @@ and carries the straps that feed the block. The ports and registers are
 specified in "Lebrija-TSI interface", and the floorplan, clocking and budgets
 in "Lebrija-TSI plan".
 
-The figures below are from run r11h (flow of commit 91d1cab), the release
-run of release 1.0, which is not signed off. Its misses are listed under "Open items and
-estimates". The tables that are read from the layout or from the sign-off
+The figures below are from run r12g (flow of commit ca55eb3), the release
+run of release 1.1, which passed sign-off and the project's scripts. What was
+not run is listed under "Open items and estimates". The tables that are read from the layout or from the sign-off
 report are written by ``make integration-tables`` and are regenerated for every
 released database. Each of them names the run it was read from.
 
@@ -308,8 +308,8 @@ the pin.
 
 The specification limits the ``clk_core`` insertion delay to 2.7 ns and its
 skew to 0.6 ns at the slow corner. The project's clock script, which reads
-the extracted capacitance scaled by 1.12 as sign-off does, gave 2.660 ns and
-0.619 ns in run r11h, so the skew is missed by 19 ps. "Clock trunk
+the extracted capacitance scaled by 1.12 as sign-off does, gave 2.598 ns and
+0.442 ns in run r12g, and the gates' clock pins within 101 ps. "Clock trunk
 latencies" gives the planned and measured latency at the root, the tap, each
 of the six regional gates and the SRAM clock pins.
 
@@ -512,14 +512,9 @@ What you must not do
 Open items and estimates
 ------------------------
 
-Run r11h meets setup and hold at every corner in both modes. The project's
-clock script missed two targets: the skew of ``clk_core`` (0.619 ns against
-0.6 ns, between an SRAM clock pin of the west deck and four decoder
-registers) and the spread of the regional gates' clock pins (165 ps against
-150 ps, because global routing takes the branch to ``u_gate_bank2`` round the
-deck channel at the tap). Neither shows in the block's timing, which sign-off
-checks with the real arrivals. Sign-off's DRC did not check
-metal density, and it treats the SRAMs as black boxes.
+Run r12g meets setup and hold at every corner in both modes, and the
+project's clock script meets every clock target. Sign-off's DRC did not
+check metal density, and it treats the SRAMs as black boxes.
 
 These were not run or are estimates:
 

@@ -179,6 +179,36 @@ gates beside the tap (over 60 ps at global route) carried release 1.0's 48 ps
 of drift. With the measured 22 ps, r12d's 87 ps gives about 109 ps at
 extraction, inside the 150 ps limit, so the gates stay at their regions.
 
+Release runs
+------------
+
+r12e was ``make signoff`` in a clean clone of commit 47aeb76 (the flow of
+r12d), with ``build/`` an empty link, at 8 threads, in 74 minutes. It
+reproduced r12d's clock figures to the picosecond, and every project script
+passed (``signoff-scripts: 7 passed, 0 failed``). The sign-off command failed
+three checks::
+
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst u_slot_pointer.u_macro/A_DIN[2] 0.7033 ns (at most 0.5952), u_slot_pointer.u_macro/A_DIN[18] 0.6984 ns (at most 0.5952)
+    fail fanout/func/slow_1p08V_125C: 1 pins over; worst clock_decoder_driver/X 9 (at most 8)
+    SIGNOFF FAIL tsi (not signed off): 27 passed; failed: electrical, rebuilt, record; not applicable: lock, frozen, levels, faults
+
+The rebuilt and record checks failed because the committed hand-off views
+and the recorded figures were release 1.0's. The decoder's driver fed nine
+leaf trees once its channel shares were halved, so commit 7fa825f caps a
+driver at eight, halving the widest share first. The two SRAM data pins sit
+180 um apart on one net, below the route stage's 200 um rule for a buffer
+beside the pin, and repair then drove the net from 1 mm away. Commit 7fa825f
+lowered the rule to 100 um.
+
+r12f was ``make signoff`` of 7fa825f in a second clean clone, whose
+``build/`` started from r12e's synthesis and placement (the stage keys match,
+so the flow rebuilt from the clock stage). The fanout was met. The clock
+script passed with insertion 2.593 ns, skew 0.443 ns and a gate spread of
+101 ps, but the two data pins still failed at 0.657 ns: their buffer search
+stepped from the pin toward the driver, into the SRAM, and found no clear
+point. Commit ca55eb3 steps straight out of the SRAM edge instead, and r12g,
+``make signoff`` of ca55eb3 in the same clone from the route stage, is the
+release run (``runs/release_1.1.rst``).
+
 What was not run: no ECO, final stage or sign-off on r12a to r12c, and no
-sign-off run on r12d, whose flow the release run repeats from a clean
-checkout (``runs/release_1.1.rst``).
+sign-off run on r12d, whose flow r12e repeats from a clean checkout.

@@ -252,3 +252,30 @@ estimated from placement.
      - 0
      - 0
      - 891,160 cells (60.3%)
+   * - r12e release flow from a clean checkout
+     - 47aeb76, make signoff
+     - full sign-off run: failed electrical (fanout, two SRAM data pins' slew), rebuilt, record
+     - 0.569
+     - 0.000
+     - 0.048
+     - 0
+     - 0
+     - 891,160 cells (60.3%)
+   * - r12f fanout cap per spine driver, SRAM pin buffers at 100 um
+     - 7fa825f, make signoff from the clock stage
+     - sign-off stopped once the two pins' slew failed again
+     - 0.462
+     - 0.000
+     - 0.053
+     - 0
+     - 0
+     - 
+   * - r12g SRAM pin buffers stepped out of the SRAM edge (release 1.1)
+     - ca55eb3, make signoff from the route stage, recorded at 95ec63e
+     - full sign-off run, recorded (SIGNOFF PASS)
+     - 0.448
+     - 0.000
+     - 0.057
+     - 0
+     - 0
+     - 895,460 cells (60.4%)

@@ -10,15 +10,24 @@ clock trunk and six regional clock gates.
 
 ![Routed layout](runs/layout.png)
 
-This is release 1.0 of the block. It is **not signed off**. The sign-off
-command gave `SIGNOFF PASS` on the release run (r11h, the flow of commit
-91d1cab, recorded in `runs/signoff.csv`), with all 30 checks passed in both
-modes at the slow, typical and fast corners, but the block is signed off only
-when the project's own scripts pass as well, and its clock script misses two
-targets: the clk_core skew (0.619 ns against 0.6 ns) and the gates' clock
-pin spread (165 ps against 150 ps). Both stand in `signoff/pending` with
-their causes, and the Status section below describes them. Because they are
-open, `signoff run --release` was not run.
+This is release 1.1 of the block, run r12g (the flow of commit ca55eb3). It is
+**signed off**: the project's seven scripts pass on the database that
+`make signoff` built, and the sign-off command gave `SIGNOFF PASS` on it both
+in its recorded run (`runs/signoff.csv`) and with the release bars
+(`signoff run --release`: 31 checks passed), in both modes at the slow,
+typical and fast corners. `signoff/pending` is empty. The sign-off step of
+that `make signoff` itself failed the rebuilt check, because the committed
+hand-off views were the previous run's, and passed once `make handoff-update`
+had copied the new ones (`runs/release_1.1.rst`).
+
+Release 1.1 closes release 1.0's clock misses at their common cause, a full
+channel between the SRAM decks: the channel is 220 um wide, the central tap
+sits between the mouths of D0 and D1, and the regions that SRAMs split are fed
+along spines with a leaf tree per channel (`runs/r12_clock_structure.rst`).
+The table port now serves ring table accesses from its own registers, so the
+decoder region clocks only while unscattered slots remain
+(`runs/r12_decoder_gate_rule.rst`). `runs/release_1.1.rst` compares the two
+releases.
 
 The hand-off views are GDS, an abstract LEF, Liberty timing models at three
 corners for each mode, netlists with and without supplies, SPEF at each
@@ -30,25 +39,26 @@ integrator's guide, and `doc/trunk_plan.rst` the trunk plan.
 ## Targets and results
 
 Figures at the slow corner (1.08 V, 125 C) with 5% OCV on the extracted final
-database, from `signoff run` and the project's own checks in run r11h (flow of
-commit 91d1cab) unless the row says otherwise. The clock script reads the
+database, from `signoff run` and the project's own checks in run r12g (flow of
+commit ca55eb3, recorded at commit 95ec63e) unless the row says otherwise. The clock script reads the
 extracted parasitics with sign-off's slow-corner capacitance (x1.12).
 
 | Target (specification) | Limit | Measured | Run, commit |
 |---|---|---|---|
-| clk_core setup | 115 MHz (8.6956 ns) | +0.173 ns | r11h, 91d1cab |
-| Hold, every corner and mode | 0 ns | +0.051 ns (shift, fast corner) | r11h, 91d1cab |
-| clk_core insertion delay | 2.7 ns | 2.660 ns | r11h, 91d1cab, clock script |
-| clk_core skew | 0.6 ns | 0.619 ns (missed) | r11h, 91d1cab, clock script |
-| Regional gate clock pin spread | 150 ps | 165 ps (missed, `u_gate_bank2` at 1.174 ns) | r11h, 91d1cab, clock script |
-| clk_core flops behind the six gates | at least 85% | 91.3% (6,676 of 7,311) | r11h, 91d1cab, clock script |
-| Static IR drop per rail | 3% | 0.147% (1.76 mV) | r11h, 91d1cab |
-| Any map's scatter time | 10,000 cycles | 5,884 cycles (front-loaded bursts, worst map) | r11h, 91d1cab, testbench |
-| Latency beyond two frames | 8 cycles | 6 cycles | r11h, 91d1cab, testbench |
-| Cells | about 30,000 | 29,489 logic cells at synthesis, without buffers and ties (sign-off's `logic_cells`); 32,565 with them (`synth_cells`); 49,071 placed, with scan, tree, repair and tap cells | r11h, 91d1cab |
-| Starting utilization | 52% | 51.95% of the fixed core | r11h, 91d1cab, utilization script |
-| Aspect ratio | 1.5:1 | 2,245.44 x 1,496.88 um core, fixed at RTL freeze | r11h, 91d1cab |
-| DRC, LVS | no marker | clean | r11h, 91d1cab |
+| clk_core setup | 115 MHz (8.6956 ns) | +0.448 ns (func, slow corner) | r12g, ca55eb3 |
+| Hold, every corner and mode | 0 ns | +0.057 ns (func and shift, fast corner) | r12g, ca55eb3 |
+| clk_core insertion delay | 2.7 ns | 2.598 ns | r12g, ca55eb3, clock script |
+| clk_core skew | 0.6 ns | 0.442 ns (2.156 to 2.598 ns) | r12g, ca55eb3, clock script |
+| Regional gate clock pin spread | 150 ps | 101 ps | r12g, ca55eb3, clock script |
+| clk_core flops behind the six gates | at least 85% | 91.1% (6,607 of 7,256) | r12g, ca55eb3, clock script |
+| Bank regions clock only with queue work, the decoder region only while unscattered slots remain | always | 0 decoder edges outside a scatter, table accesses included, in six runs | `make gating`, commit 253b27e and r12g, ca55eb3 |
+| Static IR drop per rail | 3% | 0.089% (1.07 mV) | r12g, ca55eb3 |
+| Any map's scatter time | 10,000 cycles | 5,884 cycles (front-loaded bursts, worst map) | r12g, ca55eb3, testbench |
+| Latency beyond two frames | 8 cycles | 6 cycles | r12g, ca55eb3, testbench |
+| Cells | about 30,000 | 29,529 logic cells at synthesis with the nine SRAMs, without buffers and ties; 32,591 with them (sign-off's `synth_cells`) | r12g, ca55eb3 |
+| Starting utilization | 52% | 51.86% of the fixed core | r12g, ca55eb3, utilization script |
+| Aspect ratio | 1.5:1 | 2,245.44 x 1,496.88 um core, fixed at RTL freeze | r12g, ca55eb3 |
+| DRC, LVS | no marker | clean | r12g, ca55eb3 |
 
 ## Using it
 
@@ -89,48 +99,51 @@ from synthesis.
 - `doc/plan.rst`: the plan, with floorplan, clocking, budgets and their derivation.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for the chip integrator.
-- `doc/trunk_plan.rst`: the clock trunk's planned and measured latencies at the root, the tap and each gate, with the clock targets, written by `make trunk-plan` (run r11h).
+- `doc/trunk_plan.rst`: the clock trunk's planned and measured latencies at the root, the tap and each gate, with the clock targets and the drift by tree level between the clock stage, global route and extraction, written by `make trunk-plan` (run r12f).
 - `doc/test_plan.rst`: the testbench's runs, the table port cases, the run that covers each reset case, and the proofs of the surviving mutants.
 - `doc/gating.rst`: the regional gates' rules, their checks and each gate's closed share, written by `make gating-doc`.
-- `doc/handoff_timing.rst`: the timing models against the block's own timing, written by `make handoff-compare` (run r11h).
-- `doc/pins.rst`, `doc/clock_latency.rst`, `doc/scan_chains.rst`, `doc/supply_drop.rst`: the integration notes' tables, written by `make integration-tables` (run r11h).
-- `runs/clock_tree.png`: the routed clock trunk, branches and gates of r11h, drawn by `make clock-picture`.
+- `doc/handoff_timing.rst`: the timing models against the block's own timing, written by `make handoff-compare` (run r12f).
+- `doc/pins.rst`, `doc/clock_latency.rst`, `doc/scan_chains.rst`, `doc/supply_drop.rst`: the integration notes' tables, written by `make integration-tables` (run r12f).
+- `runs/clock_tree.png`: the routed clock trunk, branches and gates of r12f, drawn by `make clock-picture`.
 - `runs/runs.rst`: the table of runs, with a record of each run that decided something.
 
 ## Status
 
-RTL freeze is declared at commit d56da0a, which made the bank queue's read
-pointer one-hot after r06. Later RTL changes need a reason from a report, a
-review or a failing test. The outline is fixed at RTL freeze
-(`flow/floorplan.tcl`, derived in `doc/plan.rst`).
+RTL freeze was declared at commit d56da0a. Release 1.1 changed the RTL once
+more, with a reason from a review finding: the table port now serves ring
+table accesses from its own ungated registers through a port mux at each
+table SRAM, because the decoder region clocked for them against the
+specification's rule (`runs/r12_decoder_gate_rule.rst`). The outline is fixed
+at RTL freeze (`flow/floorplan.tcl`, derived in `doc/plan.rst`), and the new
+netlist starts at 51.86% of it.
 
 Closed: full RTL, reference model, testbench (12 runs, coverage 98.8% of
 lines and 99.0% of branches, mutants 28 of 30 and 17 of 20 in control logic,
 in the function check of commit e84a6f6, with the five survivors proved
 equivalent by `make mutant-proofs`), the reset cases of the specification
 (`doc/test_plan.rst`), the bank and decoder gates' enable rules (`make gating`,
-`doc/gating.rst`), constraints for modes
-func and shift, the flow to GDS with the planned clock trunk and gates, scan
-chains stitched region by region with fixed ends, the ECO stage, the
-hand-off views, and the project's own checks (clock tree, clock slew, scan
-shift, four-state reset, gate monitor, TopMetal2, utilization), each seen to
-fail on a bad input (`make signoff-scripts-bad`). Sign-off of r11h passes
-every check (`SIGNOFF PASS`), hold at every corner and mode included.
+`doc/gating.rst`), constraints for modes func and shift, the flow to GDS with
+the planned clock trunk, deck-channel spines and gates, scan chains stitched
+region by region with fixed ends, the ECO stage, the hand-off views, and the
+project's own checks (clock tree, clock slew, scan shift, four-state reset,
+gate monitor, TopMetal2, utilization), each seen to fail on a bad input
+(`make signoff-scripts-bad`). Sign-off of r12g passes every check
+(`SIGNOFF PASS`, recorded, and again with `--release`), hold at every corner
+and mode included, and the project's clock script meets every clock target
+(`doc/trunk_plan.rst`).
 
-Open (all in `signoff/pending`, runs in `runs/r11_clock_first.rst`):
+Open: nothing is listed in `signoff/pending`. Noticed and left open:
 
-- The gates' clock pin spread, 165 ps against 150 ps (268 ps in r09).
-  Global routing still takes `u_gate_bank2`'s branch 250 um round the deck
-  channel at the central tap, which is full. Branch paths that cross the east
-  deck on Metal5 are kept. Routing the planned clock nets ahead of the signal
-  nets put the gates within 88 ps at global route, but detailed routing then
-  found no access point on 77 pins. Guides along the planned path did not
-  converge in detailed routing.
-- The clk_core skew, 0.619 ns against 0.6 ns, from an SRAM clock pin of the
-  west deck at 2.041 ns to four decoder registers at 2.660 ns. Since the
-  chains are stitched region by region, the decoder region's registers lie in
-  three bands between the west deck's SRAMs. One tree per band was tried and
-  made it worse.
+- The plan gives each regional tree 0.2 ns of the skew budget. On r12g the
+  ungated flops span 0.210 ns, because one register (`u_egress.egr_data[1]`,
+  beside its output pin at the east edge) lies over 200 um from any leaf
+  buffer with room and has a buffer of its own. Without it they span
+  0.185 ns. Every other region is within 0.2 ns, and the specification's
+  skew limit holds with 0.158 ns to spare.
+- A `make signoff` whose layout changes the Liberty models fails sign-off's
+  rebuilt check until `make handoff-update` copies the new views, so the
+  release was recorded by a second sign-off run on the same database
+  (`runs/release_1.1.rst`).
 
 The ECO stage (`flow/eco.tcl`) repairs setup and hold on the extracted
 routes only where a check fails, and then routes every net again from its
