@@ -99,12 +99,12 @@ from synthesis.
 - `doc/plan.rst`: the plan, with floorplan, clocking, budgets and their derivation.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for the chip integrator.
-- `doc/trunk_plan.rst`: the clock trunk's planned and measured latencies at the root, the tap and each gate, with the clock targets and the drift by tree level between the clock stage, global route and extraction, written by `make trunk-plan` (run r12f).
+- `doc/trunk_plan.rst`: the clock trunk's planned and measured latencies at the root, the tap and each gate, with the clock targets and the drift by tree level between the clock stage, global route and extraction, written by `make trunk-plan` (run r12g).
 - `doc/test_plan.rst`: the testbench's runs, the table port cases, the run that covers each reset case, and the proofs of the surviving mutants.
 - `doc/gating.rst`: the regional gates' rules, their checks and each gate's closed share, written by `make gating-doc`.
-- `doc/handoff_timing.rst`: the timing models against the block's own timing, written by `make handoff-compare` (run r12f).
-- `doc/pins.rst`, `doc/clock_latency.rst`, `doc/scan_chains.rst`, `doc/supply_drop.rst`: the integration notes' tables, written by `make integration-tables` (run r12f).
-- `runs/clock_tree.png`: the routed clock trunk, branches and gates of r12f, drawn by `make clock-picture`.
+- `doc/handoff_timing.rst`: the timing models against the block's own timing, written by `make handoff-compare` (run r12g).
+- `doc/pins.rst`, `doc/clock_latency.rst`, `doc/scan_chains.rst`, `doc/supply_drop.rst`: the integration notes' tables, written by `make integration-tables` (run r12g).
+- `runs/clock_tree.png`: the routed clock trunk, branches and gates of r12g, drawn by `make clock-picture`.
 - `runs/runs.rst`: the table of runs, with a record of each run that decided something.
 
 ## Status
