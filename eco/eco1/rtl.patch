@@ -119,12 +119,18 @@ diff -ruN a/rtl/tsi_egress.sv b/rtl/tsi_egress.sv
      // Drive the output
      always_ff @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
-@@ -100,7 +112,7 @@
+@@ -100,7 +112,13 @@
              egr_valid <= 1'b0;
              egr_sync <= 1'b0;
          end else begin
 -            egr_data <= counted_stage[5] && send_stage[5] ? octet : 8'hFF;
-+            egr_data <= counted_stage[5] && send_stage[5] ? octet : frame_idle_code;
++            if (counted_stage[5] && send_stage[5]) begin
++                egr_data <= octet;
++            end else if (valid_stage[5]) begin
++                egr_data <= frame_idle_code;
++            end else begin
++                egr_data <= 8'hFF;
++            end
              egr_valid <= valid_stage[5];
              egr_sync <= sync_stage[5];
          end
