@@ -9,7 +9,10 @@ later, in the same slot timing. The maps live in two tables that you load over
 the configuration ring on the north edge.
 
 This document is what you see at the ports and registers. It is written so that
-a testbench can be built from it without the RTL.
+a testbench can be built from it without the RTL. It covers releases 1.1 and
+1.2, which differ only in the idle octet. Release 1.1 always sends 8'hFF where
+it has no input bits to send, and release 1.2 sends a code that you program
+(see Idle octet).
 
 Ports
 -----
@@ -53,7 +56,7 @@ Ports
    * - ``egr_data[7:0]``
      - out
      - clk_core
-     - Output octet, 8'hFF when ``egr_valid`` is low
+     - Output octet, the idle octet when ``egr_valid`` is low
    * - ``egr_valid``
      - out
      - clk_core
@@ -127,8 +130,9 @@ of frame m+2 is output octet n of input frame m. Because slot n arrives at the
 same cycle offset in frames m and m+2, the latency of every octet is exactly two
 frames plus 6 cycles.
 
-``egr_data`` is 8'hFF in every cycle in which ``egr_valid`` is low, and for every
-slot of a frame whose source frame was not scattered (see below).
+``egr_data`` carries the idle octet in every cycle in which ``egr_valid`` is
+low, and in every slot of a frame whose source frame was not scattered (see
+below).
 
 Scatter
 -------
@@ -147,9 +151,10 @@ A fragment whose entry has ``valid`` clear is dropped. Otherwise fragment bit j
 ``offset + j`` of output slot ``destination``, and bits with ``offset + j > 7``
 are dropped.
 
-Output bits that no fragment of the frame writes are 1. When several fragments
-write one output bit, the last one in decode order wins: the later input slot,
-and within one slot the higher fragment.
+Output bits that no fragment of the frame writes are 1 in release 1.1. In
+release 1.2 they carry the idle code's bit at that position (see Idle octet).
+When several fragments write one output bit, the last one in decode order wins:
+the later input slot, and within one slot the higher fragment.
 
 At most 4,096 fragments of a frame are written. The fragments after the
 4,096th (counting valid and invalid entries) are dropped, and ``fragment_limit``
@@ -165,11 +170,11 @@ Scatter enable
 
 ``CONTROL.scatter_enable`` is cleared by the core reset. It is sampled at the
 ``ing_sync`` that would start a scatter. If it is clear there, or a table clear
-is running, the page is not scattered and its output frame is sent as 8'hFF. The tables keep their contents
-through a core reset and hold random bits at power-up, so clear them with
-``table_clear`` (it takes 3,072 cycles when no scatter runs, and up to about
-10,300 while one does) and load them before you set the
-bit. A core reset stops a running clear.
+is running, the page is not scattered and its output frame carries the idle
+octet in every slot. The tables keep their contents through a core reset and
+hold random bits at power-up, so clear them with ``table_clear`` (it takes
+3,072 cycles when no scatter runs, and up to about 10,300 while one does) and
+load them before you set the bit. A core reset stops a running clear.
 
 Frame errors and overrun
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -188,12 +193,97 @@ An input frame is good when it holds exactly 2,048 slots between two syncs.
 * A scatter still running at the next ``ing_sync`` sets ``overrun`` and adds
   one to ``OVERRUN_COUNT``. The scatter stops and its page is not sent.
 
-An output frame whose source frame was not good, not scattered or overrun is
-sent as 8'hFF for all its slots. The egress reads and clears to all ones every
-word of its output page in every frame, whether the page is sent or not. A page
-is scattered only from a good input frame, whose own output frame has cleared
-that page, so stale bits never reach a later frame, after a reset too. Output slots beyond 2,047 in a
-long frame are sent as 8'hFF.
+An output frame whose source frame was not good, not scattered or overrun
+carries the idle octet in all its slots. The egress reads and clears every word
+of its output page in every frame, whether the page is sent or not, to all ones
+in release 1.1 and to the frame's idle code in release 1.2. A page is scattered
+only from a good input frame, whose own output frame has cleared that page, so
+stale bits never reach a later frame, after a reset too. Output slots beyond
+2,047 in a long frame carry the idle octet.
+
+Idle octet
+----------
+
+The idle octet is what ``egr_data`` carries where the block has no input bits
+to send. In release 1.1 it is always 8'hFF. Release 1.2 adds the register
+``IDLE_CODE`` (see Address map), so that you can set it to the octet that your
+packetizer and the far end expect. The core reset sets the code to 8'hFF, so
+release 1.2 behaves exactly as release 1.1 until you write it. A table clear
+leaves the code unchanged.
+
+One code serves every slot of the block. A code for each line is not provided,
+so lines that expect different idle octets cannot each be given their own.
+
+The egress does not send ``IDLE_CODE`` directly. It copies the register at the
+start of every output frame, at the ``clk_core`` edge before the one that
+raises ``egr_sync``, and uses that frame copy until the next copy is taken. The
+sync slot already carries the new copy, so one frame never carries two codes.
+Note that a copy is taken at every ``egr_sync``, including one with
+``egr_valid`` low, which follows an ``ing_sync`` that the slot counter ignored.
+
+.. list-table:: Idle octet in each release
+   :header-rows: 1
+   :widths: 52 12 36
+
+   * - Octet
+     - Release 1.1
+     - Release 1.2
+   * - Every slot of an unsent frame (source frame not good, not scattered or
+       overrun, scatter disabled, table clear running)
+     - 8'hFF
+     - The frame copy
+   * - Output slots beyond 2,047 of a long frame
+     - 8'hFF
+     - The frame copy
+   * - Cycles in which ``egr_valid`` is low, from the first output frame on
+     - 8'hFF
+     - The frame copy
+   * - Bits that no fragment writes in a sent frame
+     - 1
+     - The code's bit at that position, from the clear of that page
+   * - From a core reset until the first output frame after it
+     - 8'hFF
+     - 8'hFF
+
+The unwritten bits of a sent frame are left from the clear of its page. While
+the egress sends an output frame, it clears every octet of the page that it
+reads to the frame copy. The page is scattered during the next frame and sent
+during the one after, so the unwritten bits of a sent frame carry the code of
+the frame two frames earlier. A written code therefore reaches unsent frames at
+the next output frame, its first slot included, and the unwritten bits of sent
+frames two frames later. For a write that reaches ``IDLE_CODE`` during output
+frame m:
+
+.. list-table:: Octets after a write of ``IDLE_CODE`` in output frame m
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Output frame
+     - Unsent slots, slots beyond 2,047 and cycles with ``egr_valid`` low
+     - Unwritten bits of a sent frame
+   * - m, after the write
+     - Old code
+     - Old code
+   * - m+1, from its first slot
+     - New code
+     - Old code
+   * - m+2
+     - New code
+     - Old code
+   * - m+3 and later
+     - New code
+     - New code
+
+A partly written octet of a sent frame is a mix, with the fragments' bits where
+they were written and the code's bits elsewhere.
+
+The core reset sets both ``IDLE_CODE`` and the frame copy to 8'hFF. From the
+reset until the first ``egr_sync`` after it, ``egr_data`` is 8'hFF in every
+cycle, as in release 1.1, even if you have already written another code. That
+code is copied at the first ``egr_sync``. The tables keep their contents
+through a core reset but ``IDLE_CODE`` does not, so write it again after every
+core reset. If you write it before the first ``ing_sync`` after the reset,
+every output frame carries it. The ring reset leaves it unchanged.
 
 Configuration ring
 ------------------
@@ -328,6 +418,10 @@ Address map
      - ``LAST_SCATTER``
      - cycles from the sync that started the last finished scatter to its last
        bank write
+   * - 16'h2006
+     - ``IDLE_CODE``
+     - bits 7:0 the idle code (read and write, 8'hFF after a core reset), bits
+       15:8 read as 0 and ignore writes. Release 1.2 only
 
 Each ``STATUS`` bit is set once per event: ``framing_error`` at each early sync
 and at each late slot, ``overrun`` at each overrun, and ``fragment_limit`` once
@@ -337,7 +431,10 @@ the same frame leaves the bit clear. A bit set in the cycle of the write that
 clears it stays set.
 
 Table entries are stored with all 16 bits, reserved bits included, and read back
-as written. ``CONTROL``, ``STATUS`` and the counters reset to 0 with the core.
+as written. ``CONTROL``, ``STATUS`` and the counters reset to 0 with the core,
+and ``IDLE_CODE`` resets to 8'hFF. A table clear leaves ``IDLE_CODE``
+unchanged. In release 1.1, 16'h2006 is outside the map, so a write there has no
+effect and a read returns 16'h0000.
 
 Requests that meet
 ------------------
@@ -364,6 +461,9 @@ Requests that meet
        from any slot of that frame on; it is seen by every later frame
    * - Egress read or clear against an engine read or write on a bank port
      - Egress wins; the engine waits and loses no write
+   * - ``IDLE_CODE`` write at the edge at which the egress copies it
+     - The copy takes the old code, and the new code is copied at the next
+       ``egr_sync``
    * - Ring request during a core reset
      - Answered not ready, nothing done
    * - Ring request outstanding when a core reset starts
@@ -385,7 +485,8 @@ clock (asserted at once, released after two edges).
      - Clears
    * - ``rst_core_n``
      - 320 ns (8 ``clk_ring`` cycles)
-     - core state, ``CONTROL``, ``STATUS``, counters, queues
+     - core state, ``CONTROL``, ``STATUS``, counters, queues, and in release
+       1.2 ``IDLE_CODE`` and its frame copy (to 8'hFF)
    * - ``rst_ring_n``
      - 160 ns (4 ``clk_ring`` cycles)
      - ring node state and its half of the bridge
