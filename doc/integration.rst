@@ -12,7 +12,9 @@ The figures below are from run r12g (flow of commit ca55eb3), the release
 run of release 1.1, which passed sign-off and the project's scripts. What was
 not run is listed under "Open items and estimates". The tables that are read from the layout or from the sign-off
 report are written by ``make integration-tables`` and are regenerated for every
-released database. Each of them names the run it was read from.
+released database. Each of them names the run it was read from. Release 1.2
+keeps release 1.1's pins and changes only the idle octet, as described under
+"Release 1.2" at the end of these notes.
 
 Outline and pins
 ----------------
@@ -527,3 +529,32 @@ These were not run or are estimates:
 * Capture cycles in test mode are not timed, and the SRAMs have no test
   access from the ports.
 * TM2.bR over the block can only be checked on the assembled layout.
+
+Release 1.2
+-----------
+
+Release 1.2 makes the idle octet programmable. It adds one register,
+``IDLE_CODE`` at ring address 16'h2006, whose bits 7:0 set the octet that
+``egr_data`` carries where the block has no input bits to send. The core reset
+sets it to 8'hFF, release 1.1's idle octet, so the block behaves as release 1.1
+until software writes it. "Lebrija-TSI interface", section Idle octet, gives
+the octets of each release and when a written code reaches them. From the first
+output frame after a core reset on, the octets that the bring-up above gives as
+8'hFF carry the code instead. Because the core reset returns the code to 8'hFF
+while the tables keep their contents, write ``IDLE_CODE`` in step 4 of the
+bring-up and again after every core reset.
+
+Release 1.2 is built as a functional ECO on release 1.1's routed database.
+Nothing changes at the pins. The ports, the shape, layer and place of every
+pin, the outline and the pins of every view are those of release 1.1, so the
+pin table, the supply pins and the places of the straps above apply to both
+releases.
+
+The LEF, Liberty and SDC views of release 1.2 are kept in ``handoff/eco1/``,
+beside release 1.1's in ``handoff/``, and sign-off compares them with each new
+build of the ECO database. Use each release's views only with its own GDS and
+netlist, because the cells behind the pins differ.
+
+The figures and included tables of these notes are release 1.1's, from run
+r12g. Release 1.2's timing, clock, drop and power figures are not given here
+yet, so do not read release 1.1's figures as release 1.2's.
