@@ -6,6 +6,7 @@ include flow/docs.mk
 include flow/picture.mk
 include flow/handoff.mk
 include flow/eco1.mk
+include flow/eco1_checks.mk
 
 SIGNOFF_CONFIG = signoff/tsi.toml
 CI_DIR         = build/ci
