@@ -290,6 +290,33 @@ def check_model():
     untouched = [slot for slot in range(model.SLOTS) if slot not in expected and result.octets[slot] != model.IDLE]
     if untouched:
         raise SystemExit(f"model check: output slot {untouched[0]} was written")
+
+    # Same map on a page cleared with 8'hD5, so the unwritten bits carry the code
+    coded = model.scatter(table, frame, 0xD5)
+    written = model.written_bits(coded)
+    expected = {20: (octet_10, 0xFF), 5: (0x05 | (octet_700 & 0x0F) << 4, 0xF0), 2040: (0xD0 | octet_700 >> 4, 0x0F),
+                6: (0x14 | (octet_1999 >> 2 & 3) | (octet_1999 & 3) << 6, 0xC3),
+                1500: (0xC5 | (octet_1999 >> 4 & 3) << 3, 0x18), 2047: (0x15 | (octet_1999 >> 6) << 6, 0xC0), 7: (0xD5, 0)}
+    for slot, (octet, bits) in expected.items():
+        if coded.octets[slot] != octet or written[slot] != bits:
+            raise SystemExit(f"model check: output slot {slot} is {coded.octets[slot]:02x} with bits {written[slot]:02x} "
+                             f"written, expected {octet:02x} and {bits:02x}")
+
+    # Octet table: a write in mid-frame reaches the next frame's copy, a core reset brings back 8'hFF
+    register = model.IdleCode()
+    egress = model.Egress()
+    octets = [egress.octet(0)]
+    egress.start_frame(register)
+    register.write(0xA5D5)
+    octets += [egress.octet(0), register.read()]
+    egress.start_frame(register)
+    octets += [egress.octet(0), egress.octet(model.SLOTS), egress.octet(6, True, coded.octets)]
+    register.reset()
+    egress.reset()
+    register.write(0x3C)
+    octets += [egress.octet(0)]
+    if octets != [0xFF, 0xFF, 0xD5, 0xD5, 0xD5, coded.octets[6], 0xFF]:
+        raise SystemExit(f"model check: octet table gave {octets}")
     print("model check passed")
 
 
@@ -411,6 +438,15 @@ def write_case(case, root):
     print(f"{case.name}: {len(loads)} load writes, {len(case.update)} update writes")
 
 
+def write_written_bits(case, root):
+    """Bits that each map of a case writes, for checks with another idle code."""
+    folder = root / "idle"
+    folder.mkdir(parents=True, exist_ok=True)
+    written = [model.written_bits(model.scatter(table, [0] * model.SLOTS)) for table in case.versions]
+    write_lines(folder / f"{case.name}.hex", f"bits that the fragments of case {case.name} write, {len(written)} maps",
+                [f"{bits:02x}" for version in written for bits in version])
+
+
 def same_word_distances(case):
     """Counts of bank-0 writes that hit the word written 1, 2 and 3 writes earlier."""
     result = model.scatter(case.versions[0], [0] * model.SLOTS)
@@ -430,6 +466,7 @@ def main():
     for build in builders:
         case = build()
         write_case(case, root)
+        write_written_bits(case, root)
         if case.name == "sameword":
             print(f"sameword: bank-0 writes to the same word at distance 1, 2, 3: {same_word_distances(case)}")
     size = sum(path.stat().st_size for path in root.rglob("*.hex"))

@@ -8,6 +8,7 @@ IDLE = 0xFF
 SLOT_MASK_BASE = 0x0000
 SLOT_POINTER_BASE = 0x0800
 FRAGMENT_BASE = 0x1000
+IDLE_CODE = 0x2006
 
 
 def mask_word(mask, reserved=0):
@@ -108,9 +109,9 @@ class Scatter:
         self.last_write_slot = last_write_slot
 
 
-def scatter(table, frame):
-    """Output octets of one input frame (2,048 octets) under a map."""
-    output = [IDLE] * SLOTS
+def scatter(table, frame, cleared=IDLE):
+    """Output octets of one input frame (2,048 octets) under a map, on a page cleared with a code."""
+    output = [cleared] * SLOTS
     count = 0
     limit_reached = False
     bank_writes = []
@@ -141,3 +142,62 @@ def scatter(table, frame):
                 last_write_slot = slot
     return Scatter(output, count, limit_reached, bank_writes, last_write_slot)
 
+
+
+def written_bits(result):
+    """Bits of each output slot that the fragments of a scatter write."""
+    written = [0] * SLOTS
+    for _, destination, target in result.bank_writes:
+        written[destination] |= 1 << target
+    return written
+
+
+class IdleCode:
+    """IDLE_CODE register: the code in bits 7:0, bits 15:8 read as 0, set to 8'hFF by the core reset.
+
+    A table clear leaves it as it is.
+    """
+
+    def __init__(self):
+        self.code = IDLE
+
+    def reset(self):
+        self.code = IDLE
+
+    def write(self, data):
+        self.code = data & 0xFF
+
+    def read(self):
+        return self.code
+
+
+class Egress:
+    """Output octets of release 1.2, with the frame copy of IDLE_CODE.
+
+    The copy is taken at the start of each output frame and holds 8'hFF from the core reset until
+    the first one. A page is cleared with the copy of the frame that sends it, and scattered and
+    sent two frames later, so the bits that no fragment writes carry the copy of that earlier frame.
+    """
+
+    def __init__(self):
+        self.copy = IDLE
+        self.started = False
+
+    def reset(self):
+        self.copy = IDLE
+        self.started = False
+
+    def start_frame(self, register):
+        self.copy = register.read()
+        self.started = True
+        return self.copy
+
+    def octet(self, slot, sent=False, page=None):
+        """Octet of one output slot. page holds the sent page's octets, from scatter() with the copy
+        that cleared it. sent is False for a frame whose source frame was not good, not scattered or
+        overrun, with scatter disabled or with a table clear running."""
+        if not self.started:
+            return IDLE
+        if not sent or slot >= SLOTS:
+            return self.copy
+        return page[slot]
