@@ -240,7 +240,15 @@
      finish_bench();
    endtask
  
-@@ -1632,6 +1700,23 @@
+@@ -1540,6 +1608,7 @@
+   localparam int SERVICE_CLEAR_STATUS = 5;
+   localparam int SERVICE_SENTINELS = 6;
+   localparam int SERVICE_CHECK_SENTINELS = 7;
++  localparam int SERVICE_FIRST_CYCLE = 8;
+ 
+   // Power-up with both resets, or with each alone at its minimum length from a state that no
+   // reset has set, while stray ring bytes and line traffic run
+@@ -1632,6 +1701,23 @@
      end
    endtask
  
@@ -264,7 +272,7 @@
    task automatic enable_scatter(input bit enable);
      wait_quiet();
      control_in_flight = 1'b1;
-@@ -1649,6 +1734,7 @@
+@@ -1649,6 +1735,7 @@
        2: return OVERRUN_COUNT;
        3: return LAST_FRAGMENTS;
        4: return LAST_SCATTER;
@@ -272,7 +280,7 @@
        default: return CONTROL;
      endcase
    endfunction
-@@ -1657,7 +1743,7 @@
+@@ -1657,7 +1744,7 @@
    task automatic check_registers(input bit print_scatter);
      logic [15:0] data;
      wait_quiet();
@@ -281,7 +289,7 @@
        host_read(register_address(index), 16'h0000, 1'b0, data);
        case (index)
          0: begin
-@@ -1697,6 +1783,11 @@
+@@ -1697,6 +1784,11 @@
              worst_scatter = int'(data);
            end
          end
@@ -293,7 +301,15 @@
          default: begin
            if (data[1:0] !== {1'b0, enable_now}) begin
              fail($sformatf("CONTROL %02b, expected %02b", data[1:0], {1'b0, enable_now}));
-@@ -2152,6 +2243,7 @@
+@@ -2092,6 +2184,7 @@
+         end
+         SERVICE_CLEAR_STATUS: clear_status(3'(service_argument));
+         SERVICE_SENTINELS: write_sentinels(service_argument);
++        SERVICE_FIRST_CYCLE: core_reset_first_cycle(service_argument);
+         default: check_sentinels(service_argument);
+       endcase
+       service_pending = 1'b0;
+@@ -2152,6 +2245,7 @@
      logic [15:0] data;
      logic [7:0] status;
      int scattered;
@@ -301,7 +317,7 @@
      wait (test_id == TEST_CORE_RESET);
      start_run(POWER_UP_RING_FIRST);
      service(SERVICE_ENABLE, 1);
-@@ -2161,6 +2253,7 @@
+@@ -2161,6 +2255,7 @@
      run_frames(1, 1'b1);
  
      // Reset in the middle of a scatter, then a write in the first ring cycle after it
@@ -309,7 +325,7 @@
      wait_frames(1);
      wait_core(400);
      $display("core reset during a scatter");
-@@ -2171,8 +2264,24 @@
+@@ -2171,8 +2266,24 @@
      host_settle();
      host_check(16'(spare_fragment(5, 0)));
  
@@ -334,20 +350,7 @@
  
      // A table write or read with a core reset at every clk_core cycle of its transfer, each in a scatter
      $display("core reset in each cycle of a ring transfer during a scatter");
-@@ -2191,6 +2300,12 @@
-       fail("no octet was sent from the frame that started in the first cycle after the core reset");
-     end
- 
-+    // Write IDLE_CODE in the first ring cycle after a core reset. The first frame has taken its
-+    // copy by then, so it stays 8'hFF and the next one carries the code.
-+    wait_frames(1);
-+    core_reset_first_cycle(FIRST_CODE);
-+    run_frames(2, 1'b0);
-+
-     // A core reset stops a running table_clear
-     $display("core reset during table_clear");
-     wait_quiet();
-@@ -2348,13 +2463,18 @@
+@@ -2348,13 +2459,18 @@
          default: address = SLOT_MASK + spare_slot($urandom_range(0, 15), $urandom_range(0, 3));
        endcase
  
@@ -368,7 +371,20 @@
        end
  
        // Reserved op, and messages that the node must pass on unchanged
-@@ -2422,13 +2542,29 @@
+@@ -2395,6 +2511,12 @@
+     for (int lane = 0; lane < 4; lane++) begin
+       host_check(16'(spare_fragment(6, lane)));
+     end
++
++    // Write IDLE_CODE in the first ring cycle after a core reset. The first frame has taken its
++    // copy by then, so it stays 8'hFF and the next one carries the code.
++    wait_frames(1);
++    service(SERVICE_FIRST_CYCLE, FIRST_CODE);
++    run_frames(2, 1'b0);
+     wait_frames(1);
+     service(SERVICE_ENABLE, 1);
+     run_frames(3, 1'b1);
+@@ -2422,13 +2544,29 @@
  
    // Idle output before the enable, the loaded connections after it, idle again once it is cleared
    initial begin : scatter_enable_run
@@ -398,7 +414,7 @@
      service(SERVICE_ENABLE, 0);
      run_frames(3, 1'b1);
  
-@@ -2448,6 +2584,9 @@
+@@ -2448,6 +2586,9 @@
      service(SERVICE_ENABLE, 1);
      run_frames(3, 1'b1);
  
@@ -408,7 +424,7 @@
      // Send an early sync after 1,500 slots, in a frame that still outlasts the scatter bound
      $display("early frame sync");
      plan_frame(1500, slot_offset(0, 1500), 0, -1, 0);
-@@ -2502,6 +2641,9 @@
+@@ -2502,6 +2643,9 @@
      rst_core_n = 1'b0;
      #(CORE_RESET_NS);
      release_core_reset();
