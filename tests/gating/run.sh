@@ -3,6 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 rtl=${GATING_RTL:-rtl}
+tb=${GATING_TB:-tb}
 out=${GATING_OUT:-build/scripts/gating}
 liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -15,8 +16,9 @@ fail() {
     exit 1
 }
 
-echo "gating: RTL from $rtl/, runs: $runs"
+echo "gating: RTL from $rtl/, testbench from $tb/, runs: $runs"
 ls "$rtl"/*.sv > /dev/null 2>&1 || fail "no RTL in $rtl/"
+ls "$tb"/tsi_tb.sv "$tb"/tsi_gate_monitor.sv "$tb"/tsi_table_monitor.sv > /dev/null 2>&1 || fail "no testbench in $tb/"
 mkdir -p "$out"
 
 # Take the root clock mux from Liberty. The clock gate's model comes from
@@ -40,7 +42,7 @@ verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
     tests/scan/sg13g2_slgcp_1.sv "$out/cells.v" \
     $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-    $sources tb/tsi_tb.sv tb/tsi_gate_monitor.sv tb/tsi_table_monitor.sv \
+    $sources "$tb"/tsi_tb.sv "$tb"/tsi_gate_monitor.sv "$tb"/tsi_table_monitor.sv \
     > "$out/build.log" 2>&1 || fail "Verilator could not build the bench (see $out/build.log)"
 
 # Run each, and read its verdict and the monitor's count. The error limit lets a run go on after

@@ -3,6 +3,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 rtl=${XCHECK_RTL:-rtl}
+tb=${XCHECK_TB:-tests/xcheck}
 out=${XCHECK_OUT:-build/scripts/xcheck}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -12,14 +13,15 @@ fail() {
     exit 1
 }
 
-echo "xcheck: RTL from $rtl/"
+echo "xcheck: RTL from $rtl/, testbench from $tb/"
 ls "$rtl"/*.sv > /dev/null 2>&1 || fail "no RTL in $rtl/"
+[ -f "$tb"/tsi_xcheck_tb.sv ] || fail "no testbench in $tb/"
 mkdir -p "$out"
 
 # Compile the RTL with the kit's cell and SRAM models. The SRAM models start
 # with every word unknown, as the tables do at power-up.
 echo "xcheck: compiling with Icarus"
-iverilog -g2012 -DFUNCTIONAL -s tsi_xcheck_tb -o "$out/xcheck.vvp" tests/xcheck/tsi_xcheck_tb.sv "$rtl"/*.sv \
+iverilog -g2012 -DFUNCTIONAL -s tsi_xcheck_tb -o "$out/xcheck.vvp" "$tb"/tsi_xcheck_tb.sv "$rtl"/*.sv \
     $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v \
     $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
