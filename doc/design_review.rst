@@ -294,3 +294,72 @@ R23).
      - The plan states about 91% and 360 flops, with the synthesis that
        gives them.
      - "Lebrija-TSI plan", Clock tree and Units
+
+Review of ECO 1, the programmable idle code
+-------------------------------------------
+
+Release 1.2 makes the idle octet programmable, as a functional ECO on release
+1.1's routed database. One reviewer with only the specification and the plan
+worked cases through the change (R24 to R28). The runs named below are those
+of the testbench as ``eco/eco1/tb.patch`` changes it, described in the test
+plan's section on release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R24
+     - With the scatter off, 8'hD5 is written in mid-frame m. If the frame
+       copy is loaded at the edge at which ``egr_data`` takes the sync slot,
+       slot 0 of frame m+1 still sends 8'hFF while slots 1 to 2,047 send
+       8'hD5.
+     - serious
+     - The copy is loaded early enough that the slot with ``egr_sync`` already
+       uses it.
+     - ``scatter_enable`` (a write with the scatter off, every slot of the
+       next frame checked, slot 0 included) and ``frame_errors``; a copy
+       loaded one cycle late fails at slot 0 in ``make eco1-bad-rtl``
+   * - R25
+     - The 16 new flops join existing leaf clock nets, which gain pins and
+       wiring, so a target of no rerouted clock net fails by construction.
+     - serious
+     - The target excepts the leaf nets that gain the new clock pins, and
+       the clock script measures latency, skew and slew on the ECO database.
+     - The ECO record's rerouted clock nets and the clock script on the ECO
+       database
+   * - R26
+     - With IDLE_CODE at 8'hD5 and no fragment aimed at output slot 40, slot
+       40 of every sent frame reads the banks' cleared state, 8'hFF, so the
+       network never sees the code in normal operation.
+     - serious
+     - The code is the starting content of every output octet. The egress
+       clears bank k with bits 2k+1 and 2k of the frame copy, so a new code
+       reaches the unwritten bits of sent frames two frames after unsent
+       frames.
+     - ``scatter_enable`` on the partial map (unassigned slots, and slots 5,
+       6, 1,500, 2,040 and 2,047 partly written), checked in each of the
+       three frames after a write with the scatter on; ``frame_errors`` on
+       the dense map; the all-ones clear of ``make eco1-bad-rtl``
+   * - R27
+     - After a core reset, 8'hD5 is written and slots arrive with no
+       ``ing_sync``. The copy keeps its reset value until the first
+       ``egr_sync``, so those octets are 8'hFF, against a plan that promised
+       the code.
+     - minor
+     - The plan states that the copy is 8'hFF from the core reset until the
+       first output frame starts.
+     - ``core_reset``: a code written after the reset during a scatter and
+       before the first frame sync, every octet up to that sync checked as
+       8'hFF and every slot of the next unsent frames as the code
+   * - R28
+     - Lines 0 to 31 on E1 and 32 to 63 on T1 each want their own idle
+       octet, and one code serves all 2,048 slots.
+     - minor
+     - None in the design. A code for each line would need 64 select bits
+       and is left out.
+     - doc/interface.rst states that one code serves every slot

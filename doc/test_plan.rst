@@ -508,3 +508,154 @@ Not covered
 - A reset in the cycle in which a waiting table access is taken without a
   stall. In both windows the owner reads in every cycle, so every access
   that waits is taken in its stall cycle.
+
+Release 1.2: programmable idle code
+-----------------------------------
+
+Release 1.2 adds ``IDLE_CODE`` (16'h2006), whose bits 7:0 are the starting
+content of every output octet. Release 1.1's testbench stays as it is, and
+``eco/eco1/tb.patch`` adds the idle code checks to a copy of it, which
+``make eco1-source`` builds under ``build/eco1/src`` together with the
+patched RTL. The bench still has twelve runs, so the checks go into existing
+runs, and ``make eco1-function`` runs sign-off's bench, coverage and mutant
+checks on that copy.
+
+The testbench follows the code as the ring last wrote it and keeps a frame
+copy for each frame that it tracks, taken when the frame's sync is sampled.
+Every code write is placed in the quiet part of a frame, far from any sync, so
+the copy that the egress takes one edge ahead of the sync slot is the same.
+The model (``model/gen_cases.py``) writes the bits that each case's maps
+write into ``tests/cases/idle/CASE.hex``, one mask per output slot and map,
+and the testbench builds each expected octet from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Output
+     - Expected ``egr_data``
+   * - A cycle with ``egr_valid`` low, and every octet before the first
+       frame sync after a core reset
+     - 8'hFF
+   * - Every slot of an unsent frame, and every slot past 2,047
+     - The frame's copy
+   * - A slot of a sent frame
+     - The model's bit where a fragment writes it, else the bit of the copy
+       of the frame two syncs earlier, whose egress cleared the page
+
+The register check of every run reads ``IDLE_CODE`` once a frame with the
+other registers and expects 8'h00 in bits 15:8 and the code in bits 7:0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - Check
+     - Run and phase
+     - Outcome checked
+   * - Reset value on an unsent frame
+     - ``scatter_enable``, frames before the enable; ``frame_errors``, after
+       the core reset at its end
+     - Every slot 8'hFF and ``IDLE_CODE`` 16'h00FF, in ``frame_errors``
+       after a code of 8'h69
+   * - Written code on every slot of an unsent frame (R24)
+     - ``scatter_enable``, 16'hA55A written with the scatter off
+     - The rest of the frame keeps 8'hFF, the next frame carries 8'h5A from
+       slot 0 on, and the register reads 16'h005A
+   * - Every unsent reason
+     - ``frame_errors`` with 8'h69 (short frame, late slot, overrun);
+       ``scatter_enable`` with 8'hC3 (scatter off, table clear running)
+     - Every slot of the output frame carries the frame's copy
+   * - Slots past 2,047
+     - ``frame_errors``, the long frames of 2,049 and 2,050 slots
+     - Slots 2,048 and 2,049 carry 8'h69
+   * - Unassigned and partly written slots of sent frames (R26)
+     - ``scatter_enable``, partial map, 8'hC3 written with the scatter on
+     - The two sent frames after the write keep 8'h5A in their unwritten
+       bits and the third carries 8'hC3, in the unassigned slots and in
+       slots 5, 6, 1,500, 2,040 and 2,047
+   * - Sent frames with a code, under a busy map
+     - ``frame_errors``, dense map, 8'h69
+     - Every octet of every sent frame
+   * - Core reset in mid-frame (R27)
+     - ``core_reset``, 8'h96 written, a core reset during a scatter, then
+       8'hD5 written before the first frame sync
+     - ``IDLE_CODE`` reads 16'h00FF after the reset, every octet up to the
+       first sync is 8'hFF, the unsent frames after it carry 8'hD5, and the
+       sent frames after the enable carry it in their unwritten bits
+   * - Ring access to 16'h2006 in the first cycle after a core reset
+     - ``ring_traffic``, after the requests during a long core reset
+     - A write of 16'hE781 whose status byte meets the first ring edge that
+       sees the release is accepted. The first frame took its copy before
+       the write arrived and stays 8'hFF, the next ones carry 8'h81.
+   * - Ring traffic to the register addresses
+     - ``ring_traffic``
+     - A write of 16'hFFFF to 16'h2006 keeps the reset value, and the read
+       returns 16'h00FF
+
+Bad RTL inputs
+^^^^^^^^^^^^^^
+
+``make eco1-bad-rtl`` (``flow/eco1_tests.mk``) copies the patched sources to a
+folder of their own for each of two patches in ``tests/cases``, applies the
+patch and runs ``scatter_enable`` through the gating script, with the RTL's
+assertions left out. It passes only when the run fails with the message named
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change (``tests/cases``)
+     - Outcome
+   * - Frame copy loaded one cycle late, at the edge at which ``egr_data``
+       takes the sync slot (``eco1_copy_late.patch``)
+     - Caught: "frame 3 slot 0: egr_data ff, expected 5a (unsent frame,
+       frame copy 5a)"
+   * - Banks cleared with all ones (``eco1_clear_ones.patch``)
+     - Not shown. The run stops on the egress fault below before its first
+       sent frame with a code. With that check taken out of a local copy of
+       the testbench, the run fails with "frame 6 slot 0: egr_data ff,
+       expected 5a (sent frame, unwritten bits from the page's clear code
+       5a)".
+
+Results and open faults
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The patched RTL drives the frame copy on ``egr_data`` in every cycle in which
+``egr_valid`` is low, where "Lebrija-TSI interface" requires 8'hFF. The ECO
+plan changes only the octets that slots carry. Every run that writes a code
+fails on it from the next frame on, with "egr_data 5a while egr_valid is low"
+and the like, and stops at its tenth error. The checks that follow a run's
+first code write therefore did not run on the patched RTL beyond the first
+slots of the next frame. A local copy of the testbench without the
+check of cycles with ``egr_valid`` low ran all twelve runs to ``BENCH PASS``,
+but that copy is not the bench and its result is no sign-off figure. The RTL
+patch is left as it is and the fault stays listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check (``make eco1-function``, commit c6792a0)
+     - Result
+   * - bench
+     - 8 of 12 runs pass. ``core_reset``, ``ring_traffic``,
+       ``scatter_enable`` and ``frame_errors`` fail on ``egr_data`` while
+       ``egr_valid`` is low. ``rtl_simulation_s`` is 16.8 s, with the four
+       runs stopped early.
+   * - coverage
+     - Not measured, because a run fails
+   * - mutants
+     - Not drawn, because a run fails with no mutant on
+
+With release 1.1's testbench on the patched RTL (commit 757432e), sign-off's
+bench passed in 24.5 s (``rtl_simulation_s``), coverage reached 98.4% of lines
+and of branches, and the mutant check caught 28 of 30 and 17 of 20, with the
+five survivors of release 1.1 (0, 11, 90, 93 and 108), which
+``make mutant-proofs`` covers. That testbench writes no code, so none of
+these figures says anything about the idle code.
+
+``make eco1-xcheck`` passes on the patched RTL. ``make eco1-gating`` fails
+``core_reset`` and ``frame_errors`` on the same egress fault, with no gate
+violation in any run.

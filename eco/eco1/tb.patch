@@ -371,20 +371,22 @@
        end
  
        // Reserved op, and messages that the node must pass on unchanged
-@@ -2395,6 +2511,12 @@
+@@ -2395,6 +2511,14 @@
      for (int lane = 0; lane < 4; lane++) begin
        host_check(16'(spare_fragment(6, lane)));
      end
 +
 +    // Write IDLE_CODE in the first ring cycle after a core reset. The first frame has taken its
-+    // copy by then, so it stays 8'hFF and the next one carries the code.
++    // copy by then, so it stays 8'hFF and the next one carries the code. The reset runs in the
++    // service process, because in a run's own process Verilator's line coverage build splits the
++    // fork's declaration from its join and does not compile.
 +    wait_frames(1);
 +    service(SERVICE_FIRST_CYCLE, FIRST_CODE);
 +    run_frames(2, 1'b0);
      wait_frames(1);
      service(SERVICE_ENABLE, 1);
      run_frames(3, 1'b1);
-@@ -2422,13 +2544,29 @@
+@@ -2422,13 +2546,29 @@
  
    // Idle output before the enable, the loaded connections after it, idle again once it is cleared
    initial begin : scatter_enable_run
@@ -414,7 +416,7 @@
      service(SERVICE_ENABLE, 0);
      run_frames(3, 1'b1);
  
-@@ -2448,6 +2586,9 @@
+@@ -2448,6 +2588,9 @@
      service(SERVICE_ENABLE, 1);
      run_frames(3, 1'b1);
  
@@ -424,7 +426,7 @@
      // Send an early sync after 1,500 slots, in a frame that still outlasts the scatter bound
      $display("early frame sync");
      plan_frame(1500, slot_offset(0, 1500), 0, -1, 0);
-@@ -2502,6 +2643,9 @@
+@@ -2502,6 +2645,9 @@
      rst_core_n = 1'b0;
      #(CORE_RESET_NS);
      release_core_reset();
