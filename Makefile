@@ -7,6 +7,7 @@ include flow/picture.mk
 include flow/handoff.mk
 include flow/eco1.mk
 include flow/eco1_checks.mk
+include flow/eco1_tests.mk
 
 SIGNOFF_CONFIG = signoff/tsi.toml
 CI_DIR         = build/ci

@@ -56,7 +56,7 @@ Ports
    * - ``egr_data[7:0]``
      - out
      - clk_core
-     - Output octet, the idle octet when ``egr_valid`` is low
+     - Output octet, 8'hFF when ``egr_valid`` is low
    * - ``egr_valid``
      - out
      - clk_core
@@ -130,9 +130,9 @@ of frame m+2 is output octet n of input frame m. Because slot n arrives at the
 same cycle offset in frames m and m+2, the latency of every octet is exactly two
 frames plus 6 cycles.
 
-``egr_data`` carries the idle octet in every cycle in which ``egr_valid`` is
-low, and in every slot of a frame whose source frame was not scattered (see
-below).
+``egr_data`` is 8'hFF in every cycle in which ``egr_valid`` is low, in both
+releases. It carries the idle octet in every slot of a frame whose source frame
+was not scattered (see below).
 
 Scatter
 -------
@@ -204,8 +204,9 @@ stale bits never reach a later frame, after a reset too. Output slots beyond
 Idle octet
 ----------
 
-The idle octet is what ``egr_data`` carries where the block has no input bits
-to send. In release 1.1 it is always 8'hFF. Release 1.2 adds the register
+The idle octet is what ``egr_data`` carries in a slot, or in the bits of a
+slot, for which the block has no input bits to send. Cycles with ``egr_valid``
+low carry 8'hFF in both releases. In release 1.1 it is always 8'hFF. Release 1.2 adds the register
 ``IDLE_CODE`` (see Address map), so that you can set it to the octet that your
 packetizer and the far end expect. The core reset sets the code to 8'hFF, so
 release 1.2 behaves exactly as release 1.1 until you write it. A table clear
@@ -235,9 +236,6 @@ Note that a copy is taken at every ``egr_sync``, including one with
    * - Output slots beyond 2,047 of a long frame
      - 8'hFF
      - The frame copy
-   * - Cycles in which ``egr_valid`` is low, from the first output frame on
-     - 8'hFF
-     - The frame copy
    * - Bits that no fragment writes in a sent frame
      - 1
      - The code's bit at that position, from the clear of that page
@@ -259,7 +257,7 @@ frame m:
    :widths: 28 36 36
 
    * - Output frame
-     - Unsent slots, slots beyond 2,047 and cycles with ``egr_valid`` low
+     - Unsent slots and slots beyond 2,047
      - Unwritten bits of a sent frame
    * - m, after the write
      - Old code
