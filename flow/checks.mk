@@ -7,6 +7,7 @@ FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 CTS_DB        ?= $(FLOW_DIR)/4_cts.odb
 CHECK_PLAN_DB ?= $(CTS_DB)
 SCAN_REPORT   ?= $(FLOW_DIR)/reports/scan_chains.txt
+START_DB      ?= $(FLOW_DIR)/2_1_floorplan.odb
 PYTHON_EXE    ?= python3
 CHECK_OPENROAD = openroad -exit -no_init -threads 4
 CASES_DIR      = $(SCRIPTS_DIR)/cases
@@ -89,7 +90,7 @@ topmetal2: $(FINAL_GDS)
 	$(PYTHON_EXE) flow/checks/topmetal2.py $<
 
 # Starting utilization and outline
-utilization: $(FLOW_DIR)/2_1_floorplan.odb
+utilization: $(START_DB)
 	CHECK_START_DB=$< $(CHECK_OPENROAD) flow/checks/utilization.tcl
 
 # Run a check on a bad input. It passes only where the check fails and its

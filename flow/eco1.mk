@@ -12,7 +12,8 @@ ECO1_RTL     = $(sort $(wildcard rtl/*.sv))
 LIBERTY_TYP  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_TYP     = $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lib/$(name)_typ_1p20V_25C.lib)
 
-.PHONY: eco1-source eco1-function eco1-synth eco1 eco1-final
+.PHONY: eco1-source eco1-function eco1-synth eco1 eco1-final eco1-start eco1-signoff-command eco1-signoff-scripts \
+        eco1-handoff eco1-handoff-update eco1-frozen
 
 eco1-source: $(ECO1_SRC)/applied
 
@@ -72,7 +73,7 @@ $(ECO1_FLOW)/edits.txt: $(ECO1_FLOW)/1_synth.v $(FLOW_DIR)/1_synth.v $(FLOW_DIR)
 	cp $(ECO1_CONES)/edits.txt $@
 
 # Edits, repair and routing on release 1.1's final database
-$(ECO1_KEYS)/6_1_edit.odb.key: $(ECO1_KEYS)/edits.key flow/eco1_edit.tcl flow/open.tcl
+$(ECO1_KEYS)/6_1_edit.odb.key: $(ECO1_KEYS)/edits.key flow/eco1_edit.tcl flow/eco1_common.tcl flow/open.tcl
 	+@flow/stage_key.sh $@ $^ -- $(foreach name,$(KEY_VARIABLES),'$(name)=$($(name))')
 $(ECO1_FLOW)/6_1_edit.odb: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/scan_chains.txt $(ECO1_FLOW)/edits.txt \
     $(ECO1_KEYS)/6_1_edit.odb.key
@@ -80,17 +81,28 @@ $(ECO1_FLOW)/6_1_edit.odb: $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/reports/scan_chai
 
 $(ECO1_FLOW)/reports/scan_chains.txt $(ECO1_FLOW)/reports/eco_nets.txt: $(ECO1_FLOW)/6_1_edit.odb
 
-$(ECO1_KEYS)/6_2_repair.odb.key: $(ECO1_KEYS)/6_1_edit.odb.key flow/eco1_repair.tcl flow/report.tcl flow/open.tcl \
+$(ECO1_KEYS)/6_2_repair.odb.key: $(ECO1_KEYS)/6_1_edit.odb.key flow/eco1_repair.tcl flow/eco1_common.tcl flow/report.tcl \
+    flow/open.tcl \
     $(CONSTRAINTS)
 	+@flow/stage_key.sh $@ $^ -- $(foreach name,$(KEY_VARIABLES),'$(name)=$($(name))')
 $(ECO1_FLOW)/6_2_repair.odb: $(ECO1_FLOW)/6_1_edit.odb $(ECO1_KEYS)/6_2_repair.odb.key
 	$(call eco1_stage,repair)
 
-$(ECO1_KEYS)/6_3_route.odb.key: $(ECO1_KEYS)/6_2_repair.odb.key flow/eco1_route.tcl flow/report.tcl flow/open.tcl \
-    $(CONSTRAINTS)
+# Route the changed nets in a scratch database with the others held, then
+# splice their wiring into the design's DEF
+$(ECO1_KEYS)/6_3_route.odb.key: $(ECO1_KEYS)/6_2_repair.odb.key flow/eco1_route.tcl flow/eco1_common.tcl \
+    flow/eco1_splice.py flow/open.tcl
 	+@flow/stage_key.sh $@ $^ -- $(foreach name,$(KEY_VARIABLES),'$(name)=$($(name))')
 $(ECO1_FLOW)/6_3_route.odb: $(ECO1_FLOW)/6_2_repair.odb $(ECO1_KEYS)/6_3_route.odb.key
-	$(call eco1_stage,route)
+	@mkdir -p $(ECO1_FLOW)/logs
+	set -o pipefail; for step in input scratch; do \
+	    echo "eco1: route, $$step"; \
+	    ECO1_ROUTE_STEP=$$step /usr/bin/time -f "eco1: route $$step took %e s, %M kB" \
+	      $(OPENROAD) flow/eco1_route.tcl 2>&1 | tee $(ECO1_FLOW)/logs/route_$$step.log || exit 1; \
+	done
+	python3 flow/eco1_splice.py $(ECO1_FLOW)/6_2_repair.def $(ECO1_FLOW)/6_3_scratch.def $(ECO1_FLOW)/route_nets.txt \
+	  $(ECO1_FLOW)/6_3_route.def
+	set -o pipefail; ECO1_ROUTE_STEP=routed $(OPENROAD) flow/eco1_route.tcl 2>&1 | tee $(ECO1_FLOW)/logs/route_routed.log
 
 # Fill and the final views
 $(ECO1_KEYS)/6_final.odb.key: $(ECO1_KEYS)/6_3_route.odb.key flow/eco1_final.tcl flow/open.tcl
@@ -122,3 +134,48 @@ $(ECO1_FLOW)/6_final.gds: $(ECO1_FLOW)/6_final.def $(ECO1_KEYS)/6_final.gds.key
 	  -rd out_file=$(ECO1_FLOW)/6_final_stream.gds -rd tech_file=$(ECO1_FLOW)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO1_FLOW)/logs/gds.log
 	mv $(ECO1_FLOW)/6_final_stream.gds $@
+
+# The patched netlist in the fixed outline, for its starting utilization
+$(ECO1_KEYS)/2_1_start.odb.key: $(ECO1_KEYS)/1_synth.key flow/eco1_start.tcl flow/open.tcl
+	+@flow/stage_key.sh $@ $^ -- $(foreach name,$(KEY_VARIABLES),'$(name)=$($(name))')
+$(ECO1_FLOW)/2_1_start.odb: $(ECO1_FLOW)/1_synth.v $(ECO1_KEYS)/2_1_start.odb.key
+	$(call eco1_stage,start)
+
+eco1-start: $(ECO1_FLOW)/2_1_start.odb
+
+# The [frozen] table and goals of the sign-off configuration, from the edit records
+eco1-frozen: $(ECO1_FLOW)/6_1_edit.odb
+	python3 flow/eco1_frozen.py --cells $(ECO1_FLOW)/reports/eco_cells.txt --nets $(ECO1_FLOW)/reports/eco_nets.txt \
+	  --config $(ECO1_CONFIG)
+
+# The sign-off command on the ECO level (SIGNOFF_ARGS=--record records it)
+eco1-signoff-command:
+	signoff run $(ECO1_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/tsi_eco1
+
+# The project's checks on the ECO database and the patched RTL, with the
+# change record against release 1.1's database
+ECO1_SCRIPT_SETTINGS = FINAL_DB=$(ECO1_FLOW)/6_final.odb FINAL_GDS=$(ECO1_FLOW)/6_final.gds \
+                       FINAL_NETLIST=$(ECO1_FLOW)/6_final.v SCAN_REPORT=$(ECO1_FLOW)/reports/scan_chains.txt \
+                       START_DB=$(ECO1_FLOW)/2_1_start.odb SCRIPTS_DIR=$(ECO1_DIR)/scripts
+eco1-signoff-scripts: $(ECO1_FLOW)/6_final.gds $(ECO1_FLOW)/6_final.v $(ECO1_FLOW)/2_1_start.odb
+	@passed=0; failed=0; \
+	for check in signoff-scripts eco1-changes; do \
+	    if CHECK_PARASITICS=$(ECO1_DIR)/scripts/parasitics XCHECK_RTL=$(ECO1_SRC)/rtl GATING_RTL=$(ECO1_SRC)/rtl \
+	        GATING_TB=$(ECO1_SRC)/tb $(MAKE) --no-print-directory $$check $(ECO1_SCRIPT_SETTINGS); then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); echo "eco1-signoff-scripts: $$check FAILED"; \
+	    fi; \
+	done; \
+	echo "eco1-signoff-scripts: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Hand-off views of the ECO database, and their committed copies
+ECO1_HANDOFF_SETTINGS = HANDOFF_DB=$(ECO1_FLOW)/6_final.odb HANDOFF_GDS=$(ECO1_FLOW)/6_final.gds \
+                        HANDOFF_DIR=$(ECO1_DIR)/handoff
+eco1-handoff: $(ECO1_FLOW)/6_final.gds $(ECO1_FLOW)/6_final.spef
+	$(MAKE) --no-print-directory handoff $(ECO1_HANDOFF_SETTINGS)
+
+eco1-handoff-update: eco1-handoff
+	@mkdir -p handoff/eco1
+	cp $(HANDOFF_COMMITTED:%=$(ECO1_DIR)/handoff/%) handoff/eco1/

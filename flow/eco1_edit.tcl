@@ -1,6 +1,7 @@
 # ECO 1 netlist edits
 
 source flow/open.tcl
+source flow/eco1_common.tcl
 open_design build/flow/6_final.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -471,7 +472,8 @@ while 1 {
 }
 puts "eco1: [llength $removed] cells swept"
 
-# Legalize the new cells around the others, which stay where they are
+# Legalize the new cells around the others, which stay where they are, and
+# off the rows under the clock wires that stay too
 set locked {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $new_insts $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
@@ -479,7 +481,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set blockages [block_clock_wires $block $clock_leaves]
+puts "eco1: [llength $blockages] blockages over clock wires"
 detailed_placement
+remove_blockages $blockages
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

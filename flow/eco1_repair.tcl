@@ -2,6 +2,7 @@
 
 source flow/open.tcl
 source flow/report.tcl
+source flow/eco1_common.tcl
 open_design build/eco1/flow/6_1_edit.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -30,8 +31,12 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 set open_nets {}
+set clock_leaves {}
 set channel [open $reports/eco_nets.txt]
 foreach line [split [read $channel] \n] {
+  if {[regexp {^clock_leaf (\S+)$} $line -> name]} {
+    dict set clock_leaves $name 1
+  }
   if {[regexp {^changed (\S+)$} $line -> name]} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -109,16 +114,40 @@ repair_design -slew_margin 20 -cap_margin 30
 repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 
-# Legalize the new cells around the others, which stay where they are
-set moved {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst isDoNotTouch]} {
-    $inst setPlacementStatus LOCKED
-    lappend moved $inst
+# Give every start cell that the repair resized its own master back, since a
+# wider cell would overlap its neighbours where it stands, and its pins would
+# move under the wires of every net it meets
+set start_cells {}
+set channel [open $reports/start_cells.txt]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^(\S+) (\S+)$} $line -> name master]} {
+    dict set start_cells $name $master
   }
 }
+close $channel
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_cells $name] && [dict get $start_cells $name] ne [[$inst getMaster] getName]} {
+    $inst swapMaster [[ord::get_db] findMaster [dict get $start_cells $name]]
+    incr restored
+  }
+}
+puts "eco1: $restored resized start cells given their own masters back"
+
+# Legalize the new cells around the start cells, which stay where they are,
+# and off the rows under the clock wires that stay too
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_cells [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set blockages [block_clock_wires $block $clock_leaves]
 detailed_placement
-foreach inst $moved {
+remove_blockages $blockages
+foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_route -end_incremental

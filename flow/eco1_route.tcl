@@ -10,6 +10,7 @@
 # made in a database read from the .odb.
 
 source flow/open.tcl
+source flow/eco1_common.tcl
 set out build/eco1/flow
 set reports $out/reports
 set stage [expr {[info exists ::env(ECO1_ROUTE_STEP)] ? $::env(ECO1_ROUTE_STEP) : "scratch"}]
@@ -45,6 +46,92 @@ proc write_scratch_input {} {
     }
   }
   puts "eco1: $resized start cells resized"
+
+  # Route the leaf clock nets that gained new clock pins afresh
+  set channel [open $reports/eco_nets.txt]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^clock_leaf (\S+)$} $line -> name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco1: no clock leaf net $name"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  close $channel
+
+  # Route again the signal nets whose Metal1 or Metal2 wires pass within
+  # 0.2 um of a pin of a new or resized cell, since they can close the pin
+  # to the router
+  set footprints {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_master $name] && [dict get $start_master $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set bin_x [expr {[$box xMin] / 20000}]
+      set bin_y [expr {[$box yMin] / 20000}]
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          dict lappend footprints [expr {$bin_x + $dx}],[expr {$bin_y + $dy}] \
+            [list [expr {[$box xMin] - 200}] [expr {[$box yMin] - 200}] [expr {[$box xMax] + 200}] [expr {[$box yMax] + 200}]]
+        }
+      }
+    }
+  }
+  set crossing 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set hit 0
+    foreach box [wire_boxes $net] {
+      lassign $box layer x1 y1 x2 y2
+      if {$layer ni {Metal1 Via1 Metal2}} {
+        continue
+      }
+      set key [expr {$x1 / 20000}],[expr {$y1 / 20000}]
+      if {![dict exists $footprints $key]} {
+        continue
+      }
+      foreach cell [dict get $footprints $key] {
+        lassign $cell cx1 cy1 cx2 cy2
+        if {$x1 < $cx2 && $x2 > $cx1 && $y1 < $cy2 && $y2 > $cy1} {
+          set hit 1
+          break
+        }
+      }
+      if {$hit} {
+        break
+      }
+    }
+    if {$hit} {
+      odb::dbWire_destroy [$net getWire]
+      incr crossing
+    }
+  }
+  puts "eco1: $crossing nets pass over a pin of a new or resized cell on Metal1 or Metal2"
+
+  # Route again the held nets that a first scratch route met in its markers
+  if {[file exists $out/route_conflicts.txt]} {
+    set channel [open $out/route_conflicts.txt]
+    set conflicts [split [string trim [read $channel]] \n]
+    close $channel
+    foreach name $conflicts {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco1: [llength $conflicts] held nets that the first scratch route met, routed again"
+  }
 
   # Route every net that has pins but no wire
   set channel [open $out/route_nets.txt w]
@@ -125,7 +212,37 @@ proc route_scratch {} {
   set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-Metal5 0.15
   global_route -congestion_iterations 100 -congestion_report_file $reports/eco_route_congestion.rpt
-  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
+  set iterations [expr {[info exists ::env(ECO1_ROUTE_ITERATIONS)] ? $::env(ECO1_ROUTE_ITERATIONS) : 64}]
+  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 -droute_end_iter $iterations
+
+  # Note the held nets in the markers that are left, which only routing them
+  # again can clear, clock nets aside
+  set channel [open $reports/eco_route_drc.rpt]
+  set report [read $channel]
+  close $channel
+  set conflicts {}
+  set clock_conflicts {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set clock_conflicts $name 1
+    } else {
+      dict set conflicts $name 1
+    }
+  }
+  set markers [regexp -all -line {^violation type:} $report]
+  puts "eco1: $markers markers, with [dict size $conflicts] held nets and [dict size $clock_conflicts] held clock nets"
+  if {[info exists ::env(ECO1_ROUTE_CONFLICTS)]} {
+    set channel [open $::env(ECO1_ROUTE_CONFLICTS) w]
+    foreach name [dict keys $conflicts] {
+      puts $channel $name
+    }
+    close $channel
+    exit
+  }
   set rounds 0
   while {[check_antennas -report_file $reports/eco_antennas.rpt] && $rounds < 3} {
     repair_antennas sg13g2_antennanp
