@@ -89,17 +89,23 @@ $(ECO1_FLOW)/6_2_repair.odb: $(ECO1_FLOW)/6_1_edit.odb $(ECO1_KEYS)/6_2_repair.o
 	$(call eco1_stage,repair)
 
 # Route the changed nets in a scratch database with the others held, then
-# splice their wiring into the design's DEF
+# splice their wiring into the design's DEF. Each round that ends with a
+# marker on a held net routes that net too in the next round.
 $(ECO1_KEYS)/6_3_route.odb.key: $(ECO1_KEYS)/6_2_repair.odb.key flow/eco1_route.tcl flow/eco1_common.tcl \
     flow/eco1_splice.py flow/open.tcl
 	+@flow/stage_key.sh $@ $^ -- $(foreach name,$(KEY_VARIABLES),'$(name)=$($(name))')
 $(ECO1_FLOW)/6_3_route.odb: $(ECO1_FLOW)/6_2_repair.odb $(ECO1_KEYS)/6_3_route.odb.key
 	@mkdir -p $(ECO1_FLOW)/logs
-	set -o pipefail; for step in input scratch; do \
-	    echo "eco1: route, $$step"; \
-	    ECO1_ROUTE_STEP=$$step /usr/bin/time -f "eco1: route $$step took %e s, %M kB" \
-	      $(OPENROAD) flow/eco1_route.tcl 2>&1 | tee $(ECO1_FLOW)/logs/route_$$step.log || exit 1; \
-	done
+	rm -f $(ECO1_FLOW)/route_conflicts.txt $(ECO1_FLOW)/route_done
+	set -o pipefail; for round in 1 2 3 4; do \
+	    echo "eco1: route, round $$round"; \
+	    ECO1_ROUTE_STEP=input $(OPENROAD) flow/eco1_route.tcl 2>&1 | tee $(ECO1_FLOW)/logs/route_input_$$round.log || exit 1; \
+	    ECO1_ROUTE_STEP=scratch ECO1_ROUTE_ITERATIONS=8 ECO1_ROUTE_CONFLICTS=$(ECO1_FLOW)/route_conflicts.txt \
+	      /usr/bin/time -f "eco1: route round $$round took %e s, %M kB" \
+	      $(OPENROAD) flow/eco1_route.tcl 2>&1 | tee $(ECO1_FLOW)/logs/route_scratch_$$round.log || exit 1; \
+	    test -f $(ECO1_FLOW)/route_done && break; \
+	done; \
+	test -f $(ECO1_FLOW)/route_done || { echo "eco1: FAIL the held nets still close pins after 4 rounds"; exit 1; }
 	python3 flow/eco1_splice.py $(ECO1_FLOW)/6_2_repair.def $(ECO1_FLOW)/6_3_scratch.def $(ECO1_FLOW)/route_nets.txt \
 	  $(ECO1_FLOW)/6_3_route.def
 	set -o pipefail; ECO1_ROUTE_STEP=routed $(OPENROAD) flow/eco1_route.tcl 2>&1 | tee $(ECO1_FLOW)/logs/route_routed.log

@@ -111,7 +111,7 @@ report_checks -corner fast -path_delay min -through [new_pins] -group_path_count
 # stage's margins
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 30
-repair_timing -setup -setup_margin 0.3
+repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
 
 # Give every start cell that the repair resized its own master back, since a

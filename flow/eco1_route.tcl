@@ -235,13 +235,16 @@ proc route_scratch {} {
   }
   set markers [regexp -all -line {^violation type:} $report]
   puts "eco1: $markers markers, with [dict size $conflicts] held nets and [dict size $clock_conflicts] held clock nets"
-  if {[info exists ::env(ECO1_ROUTE_CONFLICTS)]} {
-    set channel [open $::env(ECO1_ROUTE_CONFLICTS) w]
+  if {[dict size $conflicts] > 0 && [info exists ::env(ECO1_ROUTE_CONFLICTS)]} {
+    set channel [open $::env(ECO1_ROUTE_CONFLICTS) a]
     foreach name [dict keys $conflicts] {
       puts $channel $name
     }
     close $channel
     exit
+  }
+  if {$markers > 0} {
+    detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
   }
   set rounds 0
   while {[check_antennas -report_file $reports/eco_antennas.rpt] && $rounds < 3} {
@@ -250,6 +253,9 @@ proc route_scratch {} {
     incr rounds
   }
   write_def $out/6_3_scratch.def
+  if {[info exists ::env(ECO1_ROUTE_CONFLICTS)]} {
+    close [open $out/route_done w]
+  }
 }
 
 # Read the spliced DEF and write the routed database

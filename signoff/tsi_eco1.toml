@@ -258,3 +258,336 @@ built = "build/eco1/handoff/*.lib"
 [[rebuilt]]
 committed = "handoff/eco1/*.sdc"
 built = "build/eco1/handoff/*.sdc"
+
+# Frozen start, written by flow/eco1_frozen.py from the ECO's edit records
+[frozen]
+start = "build/flow/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "_24754_",
+  "_24755_",
+  "_24756_",
+  "_24757_",
+  "_24758_",
+  "_24759_",
+  "_24760_",
+  "_24761_",
+  "_24762_",
+  "_24763_",
+  "_24764_",
+  "_24765_",
+  "_24766_",
+  "_24767_",
+  "_24768_",
+  "_24769_",
+  "_26744_",
+  "_26764_",
+  "_26774_",
+  "_26787_",
+  "_26797_",
+  "_26812_",
+  "_26822_",
+  "_26837_",
+  "_26846_",
+  "_26856_",
+  "_26865_",
+  "_26875_",
+  "_26884_",
+  "_26893_",
+  "_26902_",
+  "_26916_",
+  "_26926_",
+  "_26936_",
+  "_26945_",
+  "_26955_",
+  "_26964_",
+  "_26973_",
+  "_26982_",
+  "_26995_",
+  "_27006_",
+  "_27016_",
+  "_27027_",
+  "_27037_",
+  "_27047_",
+  "_27056_",
+  "_27065_",
+  "_28985_",
+  "_29001_",
+  "_29008_",
+  "_29018_",
+  "_29025_",
+  "_29038_",
+  "_29046_",
+  "_29057_",
+  "_29064_",
+  "_29072_",
+  "_29080_",
+  "_29090_",
+  "_29097_",
+  "_29105_",
+  "_29113_",
+  "_29125_",
+  "_29132_",
+  "_29140_",
+  "_29147_",
+  "_29155_",
+  "_29163_",
+  "_29172_",
+  "_29180_",
+  "_29191_",
+  "_29200_",
+  "_29209_",
+  "_29217_",
+  "_29225_",
+  "_29233_",
+  "_29241_",
+  "_29249_",
+  "_31070_",
+  "_31086_",
+  "_31096_",
+  "_31108_",
+  "_31118_",
+  "_31130_",
+  "_31139_",
+  "_31152_",
+  "_31161_",
+  "_31171_",
+  "_31181_",
+  "_31190_",
+  "_31198_",
+  "_31207_",
+  "_31217_",
+  "_31230_",
+  "_31239_",
+  "_31247_",
+  "_31255_",
+  "_31264_",
+  "_31273_",
+  "_31283_",
+  "_31292_",
+  "_31302_",
+  "_31311_",
+  "_31319_",
+  "_31327_",
+  "_31335_",
+  "_31343_",
+  "_31352_",
+  "_31361_",
+  "_33123_",
+  "_33146_",
+  "_33155_",
+  "_33168_",
+  "_33177_",
+  "_33189_",
+  "_33198_",
+  "_33211_",
+  "_33221_",
+  "_33230_",
+  "_33239_",
+  "_33249_",
+  "_33257_",
+  "_33267_",
+  "_33276_",
+  "_33289_",
+  "_33298_",
+  "_33306_",
+  "_33315_",
+  "_33323_",
+  "_33331_",
+  "_33342_",
+  "_33351_",
+  "_33362_",
+  "_33370_",
+  "_33378_",
+  "_33386_",
+  "_33394_",
+  "_33402_",
+  "_33411_",
+  "_33420_",
+  "_33960_",
+  "_34075_",
+  "_34192_",
+  "_34301_",
+  "_47387_",
+  "_47389_",
+  "_47390_",
+  "_47391_",
+  "_47392_",
+  "_47419_",
+  "_47446_",
+  "_47447_",
+  "_47448_",
+  "_47449_",
+  "_47450_",
+  "_47451_",
+  "_47452_",
+  "_47484_",
+  "_47485_",
+  "_47486_",
+  "_47487_",
+  "_47488_",
+  "_47489_",
+  "_47516_",
+  "_47517_",
+  "_47518_",
+  "_47519_",
+  "_47520_",
+  "_47521_",
+  "_47522_",
+  "_47547_",
+  "_47573_",
+  "_47574_",
+  "_47575_",
+  "_47576_",
+  "_47577_",
+  "_47578_",
+  "_47638_",
+  "_47639_",
+  "_47640_",
+  "_47641_",
+  "_47642_",
+  "_47643_",
+  "fanout13472",
+  "fanout13473",
+  "fanout13474",
+  "fanout13475",
+  "fanout13476",
+  "fanout13477",
+  "fanout13478",
+  "fanout13479",
+  "fanout13480",
+  "fanout13481",
+  "fanout13484",
+  "fanout13485",
+  "fanout13486",
+  "fanout13487",
+  "fanout13488",
+  "fanout13489",
+  "hold17014",
+  "hold17018",
+  "hold17023",
+  "hold17026",
+  "hold17029",
+  "hold17032",
+  "hold17035",
+  "hold17037",
+  "hold17040",
+  "hold17043",
+  "hold17046",
+  "hold17049",
+  "hold17052",
+  "hold17057",
+  "hold17060",
+  "hold17064",
+  "hold17067",
+  "hold17070",
+  "hold17073",
+  "hold17077",
+  "hold17080",
+  "hold17084",
+  "hold17087",
+  "hold17090",
+  "hold17092",
+  "hold17094",
+  "hold17096",
+  "hold17099",
+  "hold17102",
+  "hold17106",
+  "hold17110",
+  "hold17113",
+  "hold17116",
+  "hold17118",
+  "hold17121",
+  "hold17124",
+  "hold17127",
+  "hold17130",
+  "hold17133",
+  "hold17136",
+  "hold17139",
+  "hold17145",
+  "hold17153",
+  "hold17157",
+  "hold17159",
+  "hold17165",
+  "hold17170",
+  "hold17182",
+  "hold17186",
+  "hold17189",
+  "hold17192",
+  "hold17195",
+  "hold17198",
+  "hold17201",
+  "hold17205",
+  "hold17209",
+  "hold17212",
+  "hold17219",
+  "hold17224",
+  "hold17229",
+  "hold17232",
+  "hold17235",
+  "hold17238",
+  "hold17241",
+  "hold17243",
+  "hold17246",
+  "hold17252",
+  "hold17259",
+  "hold17262",
+  "hold17264",
+  "hold17269",
+  "hold17273",
+  "hold17281",
+  "hold17290",
+  "hold17294",
+  "hold17299",
+  "hold17308",
+  "hold17315",
+  "hold17318",
+  "hold17321",
+  "hold17326",
+  "hold17329",
+  "hold17334",
+  "hold17344",
+  "hold17347",
+  "hold17356",
+  "hold17360",
+  "hold17367",
+  "hold17373",
+  "hold17381",
+  "hold17401",
+  "hold17409",
+  "hold18160",
+  "hold18166",
+  "u_egress.frame_idle_code\\[0\\]$_DFFE_PN1P_",
+  "u_egress.frame_idle_code\\[1\\]$_DFFE_PN1P_",
+  "u_egress.frame_idle_code\\[2\\]$_DFFE_PN1P_",
+  "u_egress.frame_idle_code\\[3\\]$_DFFE_PN1P_",
+  "u_egress.frame_idle_code\\[4\\]$_DFFE_PN1P_",
+  "u_egress.frame_idle_code\\[5\\]$_DFFE_PN1P_",
+  "u_egress.frame_idle_code\\[6\\]$_DFFE_PN1P_",
+  "u_egress.frame_idle_code\\[7\\]$_DFFE_PN1P_",
+  "u_table_port.idle_code\\[0\\]$_DFFE_PN1P_",
+  "u_table_port.idle_code\\[1\\]$_DFFE_PN1P_",
+  "u_table_port.idle_code\\[2\\]$_DFFE_PN1P_",
+  "u_table_port.idle_code\\[3\\]$_DFFE_PN1P_",
+  "u_table_port.idle_code\\[4\\]$_DFFE_PN1P_",
+  "u_table_port.idle_code\\[5\\]$_DFFE_PN1P_",
+  "u_table_port.idle_code\\[6\\]$_DFFE_PN1P_",
+  "u_table_port.idle_code\\[7\\]$_DFFE_PN1P_",
+  "wire13493",
+  "wire15044",
+  "wire9574",
+  "wire9575",
+  "wire9576",
+]
+reason = "the ECO adds 16 registers, IDLE_CODE and its frame copy, whose clock pins join existing leaf nets (clock_tree), and removes the 298 cells of the changed cones that nothing reads any more, with their diodes (placement)"
+
+# No start cell moves
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Nets rerouted at most twice the 769 nets whose pins the patch changed
+[[goal]]
+figure = "nets_rerouted"
+max = 1538
+# End of the frozen start
