@@ -97,7 +97,7 @@ $(ECO1_KEYS)/6_3_route.odb.key: $(ECO1_KEYS)/6_2_repair.odb.key flow/eco1_route.
 $(ECO1_FLOW)/6_3_route.odb: $(ECO1_FLOW)/6_2_repair.odb $(ECO1_KEYS)/6_3_route.odb.key
 	@mkdir -p $(ECO1_FLOW)/logs
 	rm -f $(ECO1_FLOW)/route_conflicts.txt $(ECO1_FLOW)/route_done
-	set -o pipefail; for round in 1 2 3 4; do \
+	set -o pipefail; for round in 1 2 3 4 5; do \
 	    echo "eco1: route, round $$round"; \
 	    ECO1_ROUTE_STEP=input $(OPENROAD) flow/eco1_route.tcl 2>&1 | tee $(ECO1_FLOW)/logs/route_input_$$round.log || exit 1; \
 	    ECO1_ROUTE_STEP=scratch ECO1_ROUTE_ITERATIONS=8 ECO1_ROUTE_CONFLICTS=$(ECO1_FLOW)/route_conflicts.txt \
@@ -105,7 +105,7 @@ $(ECO1_FLOW)/6_3_route.odb: $(ECO1_FLOW)/6_2_repair.odb $(ECO1_KEYS)/6_3_route.o
 	      $(OPENROAD) flow/eco1_route.tcl 2>&1 | tee $(ECO1_FLOW)/logs/route_scratch_$$round.log || exit 1; \
 	    test -f $(ECO1_FLOW)/route_done && break; \
 	done; \
-	test -f $(ECO1_FLOW)/route_done || { echo "eco1: FAIL the held nets still close pins after 4 rounds"; exit 1; }
+	test -f $(ECO1_FLOW)/route_done || { echo "eco1: FAIL the held nets still close pins after 5 rounds"; exit 1; }
 	python3 flow/eco1_splice.py $(ECO1_FLOW)/6_2_repair.def $(ECO1_FLOW)/6_3_scratch.def $(ECO1_FLOW)/route_nets.txt \
 	  $(ECO1_FLOW)/6_3_route.def
 	set -o pipefail; ECO1_ROUTE_STEP=routed $(OPENROAD) flow/eco1_route.tcl 2>&1 | tee $(ECO1_FLOW)/logs/route_routed.log

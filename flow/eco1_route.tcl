@@ -162,6 +162,85 @@ proc read_design_def {def} {
   read_def $def
 }
 
+# Return the markers of the last detailed route, and the held nets in them
+# or beside the markers of a routed net alone, which only routing them again
+# can clear: {markers nets clock_nets}
+proc marker_conflicts {block report_file} {
+  # Note the held nets in the markers that are left, which only routing them
+  # again can clear, clock nets aside
+  set channel [open $report_file]
+  set report [read $channel]
+  close $channel
+  set conflicts {}
+  set clock_conflicts {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set clock_conflicts $name 1
+    } else {
+      dict set conflicts $name 1
+    }
+  }
+  # A marker between a routed net and a cell or SRAM, with no held net in it,
+  # means that the pin has no clean way in: route the held nets within
+  # 1.5 um of it too
+  set lone_boxes {}
+  foreach {entry sources x1 y1 x2 y2} [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
+    set held_here 0
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        set held_here 1
+      }
+    }
+    if {!$held_here && [string match *inst:* $sources]} {
+      set dbu [$block getDbUnitsPerMicron]
+      lappend lone_boxes [list [expr {round(($x1 - 1.5) * $dbu)}] [expr {round(($y1 - 1.5) * $dbu)}] \
+        [expr {round(($x2 + 1.5) * $dbu)}] [expr {round(($y2 + 1.5) * $dbu)}]]
+    }
+  }
+  if {[llength $lone_boxes]} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          foreach box $lone_boxes {
+            lassign $box bx1 by1 bx2 by2
+            if {[$sbox xMin] < $bx2 && [$sbox xMax] > $bx1 && [$sbox yMin] < $by2 && [$sbox yMax] > $by1} {
+              if {[$net getSigType] eq "CLOCK"} {
+                dict set clock_conflicts [$net getName] 1
+              } else {
+                dict set conflicts [$net getName] 1
+              }
+            }
+          }
+        }
+      }
+    }
+  }
+  set markers [regexp -all -line {^violation type:} $report]
+  puts "eco1: $markers markers, with [dict size $conflicts] held nets and [dict size $clock_conflicts] held clock nets"
+
+  return [list $markers [dict keys $conflicts] [dict keys $clock_conflicts]]
+}
+
+# End this round with the held nets to route in the next, if there are any
+proc next_round {conflicts} {
+  if {[llength $conflicts] > 0 && [info exists ::env(ECO1_ROUTE_CONFLICTS)]} {
+    set channel [open $::env(ECO1_ROUTE_CONFLICTS) a]
+    foreach name $conflicts {
+      puts $channel $name
+    }
+    close $channel
+    exit
+  }
+}
+
 # Route the listed nets with every other routed net held as a special net
 proc route_scratch {} {
   global out reports
@@ -215,34 +294,10 @@ proc route_scratch {} {
   set iterations [expr {[info exists ::env(ECO1_ROUTE_ITERATIONS)] ? $::env(ECO1_ROUTE_ITERATIONS) : 64}]
   detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1 -droute_end_iter $iterations
 
-  # Note the held nets in the markers that are left, which only routing them
-  # again can clear, clock nets aside
-  set channel [open $reports/eco_route_drc.rpt]
-  set report [read $channel]
-  close $channel
-  set conflicts {}
-  set clock_conflicts {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || ![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    if {[$net getSigType] eq "CLOCK"} {
-      dict set clock_conflicts $name 1
-    } else {
-      dict set conflicts $name 1
-    }
-  }
-  set markers [regexp -all -line {^violation type:} $report]
-  puts "eco1: $markers markers, with [dict size $conflicts] held nets and [dict size $clock_conflicts] held clock nets"
-  if {[dict size $conflicts] > 0 && [info exists ::env(ECO1_ROUTE_CONFLICTS)]} {
-    set channel [open $::env(ECO1_ROUTE_CONFLICTS) a]
-    foreach name [dict keys $conflicts] {
-      puts $channel $name
-    }
-    close $channel
-    exit
-  }
+  # Stop for another round while a marker needs a held net routed again, and
+  # route on when the markers left touch routed nets alone
+  lassign [marker_conflicts $block $reports/eco_route_drc.rpt] markers conflicts clock_conflicts
+  next_round $conflicts
   if {$markers > 0} {
     detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
   }
@@ -252,6 +307,8 @@ proc route_scratch {} {
     detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
     incr rounds
   }
+  lassign [marker_conflicts $block $reports/eco_route_drc.rpt] markers conflicts clock_conflicts
+  next_round $conflicts
   write_def $out/6_3_scratch.def
   if {[info exists ::env(ECO1_ROUTE_CONFLICTS)]} {
     close [open $out/route_done w]
