@@ -402,6 +402,9 @@ foreach inst $new_registers {
   dict set changed_nets [[[$inst findITerm SCE] getNet] getName] 1
   set index [lsearch -exact $links $best]
   set links [lreplace $links $index $index [list $launch $inst] [list $inst $capture]]
+  if {[dict exists $insert_after [$launch getName]]} {
+    dict set insert_after [$inst getName] [dict get $insert_after [$launch getName]]
+  }
   dict set insert_after [$launch getName] [$inst getName]
   puts [format "eco1: %s stitched between %s and %s, %.1f um longer" [$inst getName] [$launch getName] \
     [$capture getName] [expr {double($best_cost) / $dbu}]]

@@ -163,8 +163,14 @@ def write_core(netlist, module_name, path, all_inputs, common_outputs, extra_out
                 wires.update(bit for bit in bits if isinstance(bit, int) and bit not in driven_by_input)
         for bit in sorted(wires):
             handle.write(f"  wire {module_name}_n{bit};\n")
-        for label, bit in outputs.items():
-            handle.write(f"  assign {escape(label)} = {net(bit)};\n")
+        # Drive each output through two inverters of its own, so that no
+        # other logic reads the output wire. equiv_make joins the two
+        # designs' reads of a matched wire, which would make each proof
+        # assume every other output's.
+        for index, (label, bit) in enumerate(outputs.items()):
+            handle.write(f"  wire {module_name}_o{index};\n")
+            handle.write(f"  sg13g2_inv_1 {module_name}_oa{index} (.A({net(bit)}), .Y({module_name}_o{index}));\n")
+            handle.write(f"  sg13g2_inv_1 {module_name}_ob{index} (.A({module_name}_o{index}), .Y({escape(label)}));\n")
         for index, (name, cell) in enumerate(netlist.cells.items()):
             if netlist.sequential(name):
                 continue
