@@ -253,7 +253,23 @@ proc route_scratch {} {
   }
   close $channel
 
-  # Turn each held net's wires and vias into special shapes
+  # Read each net's patches from the DEF, which the path iterator below
+  # leaves out
+  set patches {}
+  set channel [open $out/6_2_repair.def]
+  set name ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^    - (\S+)} $line -> entry]} {
+      set name $entry
+    }
+    if {[regexp {(\S+) \( (\d+) (\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x1 y1 x2 y2]} {
+      dict lappend patches $name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+  close $channel
+  set tech [[ord::get_db] getTech]
+
+  # Turn each held net's wires, vias and patches into special shapes
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
@@ -278,6 +294,12 @@ proc route_scratch {} {
         } else {
           odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
         }
+      }
+    }
+    if {[dict exists $patches [$net getName]]} {
+      foreach patch [dict get $patches [$net getName]] {
+        lassign $patch layer x1 y1 x2 y2
+        odb::dbSBox_create $special [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
       }
     }
     odb::dbWire_destroy $wire
