@@ -13,12 +13,15 @@ STYLES = [
     ("die", "#000000", None, 2),
     ("sram", "#7f8fa6", "#e4eaf2", 1),
     ("leaf", "#c9c9c9", None, 1),
+    ("added_net", "#c000c0", None, 2),
     ("branch", "#1f5fbf", None, 2),
     ("trunk", "#c0221b", None, 4),
     ("halo", "#ffffff", "#ffffff", 1),
     ("root", "#000000", "#000000", 1),
     ("tap", "#e07b00", "#e07b00", 1),
     ("gate", "#1b8a3a", "#1b8a3a", 1),
+    ("added_cell", "#c000c0", "#c000c0", 1),
+    ("added_flop", "#000000", "#c000c0", 1),
     ("label", "#000000", "#000000", 1),
     ("sram_label", "#7f8fa6", "#7f8fa6", 1),
 ]
@@ -31,7 +34,8 @@ def say(message):
 def read_shapes(path):
     if not os.path.isfile(path):
         raise RuntimeError(f"{path} is missing")
-    shapes = {"die": None, "sram": [], "marker": [], "wire": {"trunk": [], "branch": [], "leaf": []}}
+    shapes = {"die": None, "sram": [], "marker": [], "added": [], "added_nets": set(), "net_wires": {},
+              "wire": {"trunk": [], "branch": [], "leaf": []}}
     nets = {"trunk": set(), "branch": set(), "leaf": set()}
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
@@ -45,10 +49,16 @@ def read_shapes(path):
                 shapes["die"] = db.Box(*map(int, words[1:]))
             elif kind == "sram" and len(words) == 6:
                 shapes["sram"].append((words[1], db.Box(*map(int, words[2:]))))
+            elif kind == "marker" and len(words) == 5 and words[1] in ("added_cell", "added_flop"):
+                shapes["added"].append((words[1], db.Point(int(words[3]), int(words[4]))))
             elif kind == "marker" and len(words) == 5:
                 shapes["marker"].append((words[1], words[2], db.Point(int(words[3]), int(words[4]))))
+            elif kind == "added_net" and len(words) == 2:
+                shapes["added_nets"].add(words[1])
             elif kind == "wire" and len(words) == 8 and words[1] in nets:
-                shapes["wire"][words[1]].append(db.Box(*map(int, words[4:])))
+                box = db.Box(*map(int, words[4:]))
+                shapes["wire"][words[1]].append(box)
+                shapes["net_wires"].setdefault(words[2], []).append(box)
                 nets[words[1]].add(words[2])
             else:
                 raise RuntimeError(f"{path}:{number}: unparsed line: {line.strip()}")
@@ -62,6 +72,9 @@ def read_shapes(path):
     for name, wires in shapes["wire"].items():
         if not wires:
             raise RuntimeError(f"{path} has no {name} wire")
+    unrouted = sorted(shapes["added_nets"] - set(shapes["net_wires"]))
+    if unrouted:
+        raise RuntimeError(f"{path} gives no wire for the clock nets of added flops: {', '.join(unrouted)}")
     shapes["nets"] = {name: len(found) for name, found in nets.items()}
     return shapes
 
@@ -103,6 +116,14 @@ def draw(shapes, title):
     for name, wires in shapes["wire"].items():
         for box in wires:
             top.shapes(layers[name]).insert(box)
+    for net in shapes["added_nets"]:
+        for box in shapes["net_wires"][net]:
+            top.shapes(layers["added_net"]).insert(box)
+
+    # Cells that an ECO added, under the tree's own markers
+    for kind, centre in shapes["added"]:
+        half = (7 if kind == "added_flop" else 3) * micron
+        top.shapes(layers[kind]).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
 
     # Markers, then each label on the side that hides the fewest planned wires
     size = 30 * micron
@@ -162,6 +183,27 @@ def draw(shapes, title):
         top.shapes(layers["label"]).insert(shape)
         x = shape.bbox().right + 2 * size
 
+    # Second legend row for an ECO's cells
+    if shapes["added"]:
+        flops = sum(1 for kind, _ in shapes["added"] if kind == "added_flop")
+        entries = [
+            ("added_flop", f"added flop ({flops})"),
+            ("added_cell", f"added logic cell ({len(shapes['added']) - flops})"),
+            ("added_net", f"leaf net of an added flop ({len(shapes['added_nets'])})"),
+        ]
+        x = die.left
+        y -= 2 * label_height
+        for kind, caption in entries:
+            if kind == "added_net":
+                top.shapes(layers[kind]).insert(db.Box(x, y + label_height // 2, x + 2 * size, y + label_height // 2))
+            else:
+                half = (7 if kind == "added_flop" else 3) * micron
+                centre = db.Point(x + size, y + label_height // 2)
+                top.shapes(layers[kind]).insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+            shape = text(caption, db.Point(x + 3 * size, y), label_height, units)
+            top.shapes(layers["label"]).insert(shape)
+            x = shape.bbox().right + 2 * size
+
     # Render
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -196,6 +238,8 @@ def main():
     shapes = read_shapes(shapes_path)
     for name, count in shapes["nets"].items():
         say(f"{name}: {count} nets, {len(shapes['wire'][name])} segments")
+    if shapes["added"]:
+        say(f"added: {len(shapes['added'])} cells, {len(shapes['added_nets'])} clock nets of added flops")
     view, height = draw(shapes, title)
     view.save_image(image_path, WIDTH, height)
     if not os.path.isfile(image_path):

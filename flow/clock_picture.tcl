@@ -17,6 +17,7 @@ set shapes_file [setting PICTURE_SHAPES build/flow/reports/clock_tree_shapes.txt
 set trunk_patterns [setting PICTURE_TRUNK {clock_trunk_*_net clock_tap_net}]
 set branch_patterns [setting PICTURE_BRANCH {clock_*_net}]
 set leaf_patterns [setting PICTURE_LEAF {clknet_*}]
+set added_file [setting PICTURE_ADDED ""]
 
 if {![file exists $database]} {
   error "$database is missing"
@@ -139,6 +140,49 @@ foreach net [$block getNets] {
   }
   dict incr net_count $class
   dict incr segment_count $class [write_wire $output $class $net]
+}
+
+# Mark the cells that an ECO added, and the clock nets of its new flops
+if {$added_file ne ""} {
+  if {![file exists $added_file]} {
+    error "$added_file is missing"
+  }
+  set channel [open $added_file]
+  set added_lines [split [read $channel] \n]
+  close $channel
+  set added_count 0
+  set added_flops 0
+  foreach line $added_lines {
+    set fields [regexp -all -inline {\S+} $line]
+    if {![llength $fields] || ([lindex $fields 0] eq "removed" && [llength $fields] == 3)} {
+      continue
+    }
+    if {[llength $fields] != 5 || [lindex $fields 0] ne "added"} {
+      error "unparsed line in $added_file: $line"
+    }
+    set name [lindex $fields 1]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "$added_file names $name, which $database does not hold"
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+      write_marker $output added_cell $name $inst
+    } else {
+      write_marker $output added_flop $name $inst
+      set clock_net [$clock_pin getNet]
+      if {$clock_net eq "NULL"} {
+        error "the clock pin of $name is not connected"
+      }
+      puts $output "added_net [$clock_net getName]"
+      incr added_flops
+    }
+    incr added_count
+  }
+  if {$added_count == 0} {
+    error "$added_file lists no added cell"
+  }
+  say "marked $added_count added cells, $added_flops of them flops"
 }
 close $output
 

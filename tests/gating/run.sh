@@ -83,6 +83,7 @@ awk '{ printf "gating: %-15s closed %5.1f%% of %d core cycles\n", $2, 100 * $8, 
 # Write the figures as a document for doc/
 commit=$(git rev-parse --short HEAD)
 git diff --quiet HEAD -- rtl tb tests/gating design.json || commit="$commit with local changes"
-python3 tests/gating/write_doc.py "$out/shares.txt" "$workload" "$commit" "${logs[@]}" > "$out/gating.rst" \
+python3 tests/gating/write_doc.py --source "${GATING_DOC_SOURCE:-at commit $commit}" --target "${GATING_DOC_TARGET:-gating}" \
+    --title "${GATING_DOC_TITLE:-Lebrija-TSI clock gating}" "$out/shares.txt" "$workload" "${logs[@]}" > "$out/gating.rst" \
     || fail "could not write $out/gating.rst"
 echo "gating: PASS, figures in $out/gating.rst"
