@@ -53,7 +53,7 @@ eco1-trunk-plan:
 	rm -f $(ECO1_DOC_SCRIPTS)/clock_tree/trunk_plan.rst
 	@mkdir -p $(ECO1_DOC_WORK)
 	-CHECK_DB=$(ECO1_DB) CHECK_PLAN_DB=$(ECO1_PLAN_DB) CHECK_RUN='$(ECO1_RUN)' CHECK_PLAN_RUN='$(ECO1_START_RUN)' \
-	  CHECK_TITLE='Clock trunk latencies, release 1.2' CHECK_GATING_DOC=doc/gating_eco1.rst \
+	  CHECK_TITLE='Clock trunk latencies, release 1.2' CHECK_GATING_DOC=doc/gating_eco1.rst CHECK_TARGET=eco1-trunk-plan \
 	  CHECK_PARASITICS=$(ECO1_PARASITICS) CHECK_OUT=$(ECO1_DOC_SCRIPTS)/clock_tree \
 	  $(ECO1_DOC_OPENROAD) flow/checks/clock_tree.tcl
 	CHECK_DB=$(ECO1_DB) CHECK_PARASITICS=$(ECO1_PARASITICS) CHECK_LEVELS=$(ECO1_DOC_SCRIPTS)/clock_levels_final.txt \

@@ -130,7 +130,7 @@ the quiet part of frames between scatters.
 
 {usage}
 
-Every run of ``make {target}`` {source} gave these counts.
+{textwrap.fill(f"Every run of ``make {target}`` {source} gave these counts.", 79)}
 
 .. list-table::
    :header-rows: 1
@@ -147,6 +147,8 @@ Every run of ``make {target}`` {source} gave these counts.
      - {cycles_judged:,}
      - {decoder_violations:,}
      - {outside:,}""")
+    window = textwrap.fill("with the scatter of the workload map in every frame. The figures come from the testbench "
+                           f"and the RTL {source}.", 79)
     print(f"""
 Closed share
 ------------
@@ -155,8 +157,7 @@ A cycle counts as closed for a gate when neither of its enables is high in the
 low phase before the rising edge, so that the region receives no edge. The
 window is that of the power figure, from ``workload_start_ns`` to
 ``workload_end_ns`` of the run ``workload`` (seed 1), {cycles:,} core cycles
-with the scatter of the workload map in every frame. The figures come from the
-testbench and the RTL {source}.
+{window}
 
 .. list-table::
    :header-rows: 1
