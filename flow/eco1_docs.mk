@@ -19,7 +19,7 @@ ECO1_COMMA         := ,
 ECO1_RUN_NAME       = $(firstword $(subst $(ECO1_COMMA), ,$(ECO1_RUN)))
 
 .PHONY: eco1-docs eco1-trunk-plan eco1-gating-doc eco1-integration-tables eco1-clock-picture eco1-layout-picture \
-        eco1-pictures eco1-paths
+        eco1-pictures eco1-paths eco1-pictures-bad
 
 # Every document and picture of the ECO database. None of these targets has
 # the database as a prerequisite, so that a missing one stops the script and
@@ -115,3 +115,16 @@ eco1-paths:
 	@test -f $(ECO1_SIGNOFF) || { echo "eco1-paths: FAIL $(ECO1_SIGNOFF) is missing"; exit 1; }
 	python3 flow/path_excerpts.py $(dir $(ECO1_SIGNOFF))timing $(ECO1_RUNS_DIR)/$(ECO1_RUN_NAME)_paths.txt \
 	  'Release 1.2 (run $(ECO1_RUN)), ECO level sign-off run'
+
+# The ECO's cell list on release 1.1's database, which holds none of the
+# added cells
+ECO1_BAD_DB ?= build/flow/6_final.odb
+eco1-pictures-bad: CASES_DIR = $(ECO1_DOC_WORK)/cases
+eco1-pictures-bad:
+	$(call expect_failure,PICTURE_DB=$(ECO1_BAD_DB) PICTURE_SHAPES=$(ECO1_DOC_WORK)/cases/unknown_shapes.txt \
+	    PICTURE_ADDED=tests/cases/eco1_cells_unknown.txt $(ECO1_DOC_OPENROAD) flow/clock_picture.tcl,\
+	    eco1-clock-picture-unknown,which $(ECO1_BAD_DB) does not hold)
+	$(call expect_failure,LAYOUT_DB=$(ECO1_BAD_DB) LAYOUT_CELLS=tests/cases/eco1_cells_unknown.txt \
+	    LAYOUT_IMAGE=$(ECO1_DOC_WORK)/cases/unknown.png LAYOUT_MARKS=$(ECO1_DOC_WORK)/cases/unknown.mvg \
+	    LAYOUT_CAPTION=$(ECO1_DOC_WORK)/cases/unknown.txt $(ECO1_DOC_OPENROAD) flow/eco1_picture.tcl,\
+	    eco1-layout-picture-unknown,which $(ECO1_BAD_DB) does not hold)

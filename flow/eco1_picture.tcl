@@ -31,24 +31,17 @@ proc draw {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
-  # Draw the die with the margin that the release picture gets by default,
-  # 5 % of the shorter side, at 1 um a pixel, so that a cell's pixel follows
-  # from its place
+  # Frame the die with the margin that the release picture gets by default,
+  # 5 % of the shorter side. At 1 um a pixel, a cell's pixel then follows
+  # from its place.
   set die [$block getDieArea]
   set margin [expr {0.05 * min([$die dx], [$die dy])}]
   set left [expr {([$die xMin] - $margin) / $dbu}]
   set bottom [expr {([$die yMin] - $margin) / $dbu}]
   set right [expr {([$die xMax] + $margin) / $dbu}]
   set top [expr {([$die yMax] + $margin) / $dbu}]
-  file mkdir [file dirname $image] [file dirname $marks_file]
-  save_image -resolution 1.0 -area [list $left $bottom $right $top] \
-    -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
-  if {![file exists $image]} {
-    error "$image was not written"
-  }
-  say "wrote $image"
 
-  # Ring each added cell, flops larger
+  # Find each added cell
   set channel [open $cells_file]
   set lines [split [read $channel] \n]
   close $channel
@@ -79,6 +72,17 @@ proc draw {} {
   if {![llength $flops] && ![llength $logic]} {
     error "$cells_file lists no added cell"
   }
+
+  # Draw as the release picture is drawn
+  file mkdir [file dirname $image] [file dirname $marks_file]
+  save_image -resolution 1.0 -area [list $left $bottom $right $top] \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
+  if {![file exists $image]} {
+    error "$image was not written"
+  }
+  say "wrote $image"
+
+  # Ring each added cell, flops larger
   set channel [open $marks_file w]
   puts $channel "fill none\nstroke #ffffff\nstroke-width 3"
   foreach point $logic {
