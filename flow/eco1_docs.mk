@@ -94,7 +94,7 @@ eco1-clock-picture:
 	PICTURE_DB=$(ECO1_DB) PICTURE_SHAPES=$(ECO1_DOC_WORK)/clock_tree_shapes.txt PICTURE_ADDED=$(ECO1_CELLS) \
 	  $(ECO1_DOC_OPENROAD) flow/clock_picture.tcl
 	python3 flow/clock_picture.py $(ECO1_DOC_WORK)/clock_tree_shapes.txt $(ECO1_RUNS_DIR)/clock_tree_eco1.png \
-	  'clk_core clock tree, release 1.2, $(ECO1_RUN)'
+	  'clk_core clock tree, release 1.2, run $(ECO1_RUN)'
 
 # Layout as release 1.1's picture is drawn and scaled, with the added cells
 # ringed and a caption
@@ -109,10 +109,13 @@ eco1-layout-picture:
 	  -colors 128 PNG8:$(ECO1_RUNS_DIR)/layout_eco1.png
 	@echo "eco1-layout-picture: wrote $(ECO1_RUNS_DIR)/layout_eco1.png"
 
-# Worst path of each timing report of the ECO level's sign-off
+# Worst path of each timing report of the ECO level's sign-off, which must
+# have read the ECO database
 eco1-paths:
 	$(eco1_need_run)
 	@test -f $(ECO1_SIGNOFF) || { echo "eco1-paths: FAIL $(ECO1_SIGNOFF) is missing"; exit 1; }
+	@grep -q "$$(sha256sum < $(ECO1_DB) | cut -d ' ' -f 1)" $(ECO1_SIGNOFF) || \
+	    { echo "eco1-paths: FAIL $(ECO1_SIGNOFF) was not run on $(ECO1_DB)"; exit 1; }
 	python3 flow/path_excerpts.py $(dir $(ECO1_SIGNOFF))timing $(ECO1_RUNS_DIR)/$(ECO1_RUN_NAME)_paths.txt \
 	  'Release 1.2 (run $(ECO1_RUN)), ECO level sign-off run'
 
