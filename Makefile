@@ -8,6 +8,7 @@ include flow/handoff.mk
 include flow/eco1.mk
 include flow/eco1_checks.mk
 include flow/eco1_tests.mk
+include flow/eco1_docs.mk
 
 SIGNOFF_CONFIG = signoff/tsi.toml
 CI_DIR         = build/ci
