@@ -262,7 +262,7 @@ proc route_scratch {} {
     if {[regexp {^    - (\S+)} $line -> entry]} {
       set name $entry
     }
-    if {[regexp {(\S+) \( (\d+) (\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x1 y1 x2 y2]} {
+    if {[regexp {(\S+) (?:TAPER )?\( (\d+) (\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y x1 y1 x2 y2]} {
       dict lappend patches $name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
     }
   }
@@ -299,7 +299,11 @@ proc route_scratch {} {
     if {[dict exists $patches [$net getName]]} {
       foreach patch [dict get $patches [$net getName]] {
         lassign $patch layer x1 y1 x2 y2
-        odb::dbSBox_create $special [$tech findLayer $layer] $x1 $y1 $x2 $y2 NONE
+        set tech_layer [$tech findLayer $layer]
+        if {$tech_layer eq "NULL"} {
+          error "eco1: patch of [$net getName] on unknown layer $layer"
+        }
+        odb::dbSBox_create $special $tech_layer $x1 $y1 $x2 $y2 NONE
       }
     }
     odb::dbWire_destroy $wire
