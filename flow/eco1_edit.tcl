@@ -427,6 +427,7 @@ close $channel
 
 # Sweep the cells that nothing reads any more, with their diodes and nets
 set removed {}
+set removed_nets {}
 while 1 {
   set dead {}
   foreach inst [$block getInsts] {
@@ -467,7 +468,7 @@ while 1 {
           lappend removed [list [[$iterm getInst] getName] sg13g2_antennanp]
           odb::dbInst_destroy [$iterm getInst]
         }
-        dict unset changed_nets [$net getName]
+        dict set removed_nets [$net getName] 1
         odb::dbNet_destroy $net
       }
     }
@@ -497,10 +498,10 @@ global_connect
 # Record the edits
 set channel [open $reports/eco_nets.txt w]
 foreach name [lsort [dict keys $changed_nets]] {
-  if {[$block findNet $name] ne "NULL" && [dict exists $clock_leaves $name]} {
+  if {[dict exists $clock_leaves $name]} {
     continue
   }
-  if {[$block findNet $name] ne "NULL"} {
+  if {[$block findNet $name] ne "NULL" || [dict exists $removed_nets $name]} {
     puts $channel "changed $name"
   }
 }
@@ -518,7 +519,7 @@ foreach entry $removed {
   puts $channel "removed [join $entry { }]"
 }
 close $channel
-puts "eco1: [dict size $changed_nets] nets changed, [dict size $clock_leaves] clock leaf nets joined"
+puts "eco1: [dict size $changed_nets] nets changed, [dict size $removed_nets] of them removed, [dict size $clock_leaves] clock leaf nets joined"
 
 write_db $out/6_1_edit.odb
 puts "eco1: wrote $out/6_1_edit.odb"

@@ -24,10 +24,10 @@ foreach {corner factor} {slow 1.12 fast 0.88} {
   if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $factor PF" scaled]} {
     error "flow: no *C_UNIT 1 PF line in build/eco1/flow/$stage.spef"
   }
-  set channel [open build/flow/${stage}_$corner.spef w]
+  set channel [open build/eco1/flow/${stage}_$corner.spef w]
   puts -nonewline $channel $scaled
   close $channel
-  read_spef -corner $corner build/flow/${stage}_$corner.spef
+  read_spef -corner $corner build/eco1/flow/${stage}_$corner.spef
 }
 
 # Report timing at both corners and the clock tree

@@ -108,8 +108,9 @@ report_checks -corner fast -path_delay min -through [new_pins] -group_path_count
   -digits 3 > $reports/repair_hold_before.rpt
 
 # Repair slew, capacitance and fanout, then setup and hold, with the route
-# stage's margins
-global_route -start_incremental
+# stage's margins. The repair runs outside an incremental global route,
+# which would take the wires off every net of a cell that it resizes, start
+# cells whose masters are given back below included.
 repair_design -slew_margin 20 -cap_margin 30
 repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1 -allow_setup_violations
@@ -150,7 +151,7 @@ remove_blockages $blockages
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-global_route -end_incremental
+global_route -congestion_iterations 100
 estimate_parasitics -global_routing
 report_corners "ECO repaired on global routes"
 report_checks -corner slow -path_delay max -through [new_pins] -group_path_count 10 -endpoint_path_count 1 \

@@ -421,6 +421,13 @@ except = [
   "_47450_",
   "_47451_",
   "_47452_",
+  "_47453_",
+  "_47454_",
+  "_47455_",
+  "_47456_",
+  "_47457_",
+  "_47458_",
+  "_47483_",
   "_47484_",
   "_47485_",
   "_47486_",
@@ -441,6 +448,12 @@ except = [
   "_47576_",
   "_47577_",
   "_47578_",
+  "_47579_",
+  "_47580_",
+  "_47581_",
+  "_47582_",
+  "_47583_",
+  "_47611_",
   "_47638_",
   "_47639_",
   "_47640_",
@@ -575,19 +588,21 @@ except = [
   "u_table_port.idle_code\\[7\\]$_DFFE_PN1P_",
   "wire13493",
   "wire15044",
+  "wire8763",
+  "wire8764",
   "wire9574",
   "wire9575",
   "wire9576",
 ]
-reason = "the ECO adds 16 registers, IDLE_CODE and its frame copy, whose clock pins join existing leaf nets (clock_tree), and removes the 298 cells of the changed cones that nothing reads any more, with their diodes (placement)"
+reason = "the ECO adds 16 registers, IDLE_CODE and its frame copy, whose clock pins join existing leaf nets (clock_tree), and removes the 313 cells of the changed cones that nothing reads any more, with their diodes (placement)"
 
 # No start cell moves
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# Nets rerouted at most twice the 769 nets whose pins the patch changed
+# Nets rerouted at most twice the 1108 nets whose pins the patch changed
 [[goal]]
 figure = "nets_rerouted"
-max = 1538
+max = 2216
 # End of the frozen start
