@@ -31,6 +31,7 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 set open_nets {}
+set removed_nets 0
 set clock_leaves {}
 set channel [open $reports/eco_nets.txt]
 foreach line [split [read $channel] \n] {
@@ -40,13 +41,14 @@ foreach line [split [read $channel] \n] {
   if {[regexp {^changed (\S+)$} $line -> name]} {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
-      error "eco1: no net $name"
+      incr removed_nets
+      continue
     }
     dict set open_nets [$net getName] $net
   }
 }
 close $channel
-puts "eco1: [llength $new_insts] new cells, [dict size $open_nets] changed nets"
+puts "eco1: [llength $new_insts] new cells, [dict size $open_nets] changed nets and $removed_nets removed ones"
 
 # Hold every other net as it is, and every cell that meets only such nets,
 # so that the repair works only on the new and changed nets: it may buffer

@@ -81,3 +81,24 @@ frozen, electrical, clocks, placement and crossings, and failed three things:
 - routing: one bank 3 data pin kept a short to its SRAM's obstruction. A
   marker between a routed net and a cell with no held net in it now routes
   the held nets within 1.5 um of it in the next round.
+
+e1c: proofs on outputs of their own, patches held
+-------------------------------------------------
+
+With both fixes, the edited database's netlist was proven equal to the new
+netlist at every endpoint but the scan and clock pins before the repair, and
+the held route ended with no marker after four rounds (1,416 nets routed).
+Two things were still wrong (``make eco1-changes``)::
+
+    Nets rerouted                           1692              1590 (twice 795 changed)
+    Clock nets rerouted, not clock_leaf     1                 0
+
+The 313 nets that the sweep removed count as rerouted, but were not counted
+among the nets whose pins the patch changed. They now are (1,108 in all).
+``clknet_5_10__leaf_clock_free_deck_0_1_net`` lost its wires in the repair
+stage, because the repair ran inside an incremental global route, which takes
+the wires off every net of a cell that it resizes, and the repair had resized
+``u_egress.egr_data[0]`` before its master was given back. The repair now
+runs outside an incremental global route. The extraction stage also wrote the
+ECO's corner SPEF files over release 1.1's in ``build/flow``, and now writes
+them beside its own database.
