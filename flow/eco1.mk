@@ -94,12 +94,14 @@ $(ECO1_FLOW)/6_2_repair.odb: $(ECO1_FLOW)/6_1_edit.odb $(ECO1_KEYS)/6_2_repair.o
 $(ECO1_KEYS)/6_3_route.odb.key: $(ECO1_KEYS)/6_2_repair.odb.key flow/eco1_route.tcl flow/eco1_common.tcl \
     flow/eco1_splice.py flow/open.tcl
 	+@flow/stage_key.sh $@ $^ -- $(foreach name,$(KEY_VARIABLES),'$(name)=$($(name))')
-$(ECO1_FLOW)/6_3_route.odb: $(ECO1_FLOW)/6_2_repair.odb $(ECO1_KEYS)/6_3_route.odb.key
+$(ECO1_FLOW)/6_3_route.odb: $(ECO1_FLOW)/6_2_repair.odb $(FLOW_DIR)/6_final.def $(ECO1_KEYS)/6_3_route.odb.key
 	@mkdir -p $(ECO1_FLOW)/logs
 	rm -f $(ECO1_FLOW)/route_conflicts.txt $(ECO1_FLOW)/route_done
 	set -o pipefail; for round in 1 2 3 4 5; do \
 	    echo "eco1: route, round $$round"; \
 	    ECO1_ROUTE_STEP=input $(OPENROAD) flow/eco1_route.tcl 2>&1 | tee $(ECO1_FLOW)/logs/route_input_$$round.log || exit 1; \
+	    python3 flow/eco1_splice.py --restore $(ECO1_FLOW)/6_2_repair.def $(FLOW_DIR)/6_final.def \
+	      $(ECO1_FLOW)/restore_nets.txt || exit 1; \
 	    ECO1_ROUTE_STEP=scratch ECO1_ROUTE_ITERATIONS=8 ECO1_ROUTE_CONFLICTS=$(ECO1_FLOW)/route_conflicts.txt \
 	      /usr/bin/time -f "eco1: route round $$round took %e s, %M kB" \
 	      $(OPENROAD) flow/eco1_route.tcl 2>&1 | tee $(ECO1_FLOW)/logs/route_scratch_$$round.log || exit 1; \

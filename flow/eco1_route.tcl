@@ -21,6 +21,41 @@ proc write_scratch_input {} {
   open_design $out/6_2_repair.odb
   set block [ord::get_db_block]
 
+  # Note the nets that came without wires although the patch left their
+  # pins alone. A repair that resizes a cell and gives its master back takes
+  # the wires off its other nets, so these get their start wiring back from
+  # release 1.1's DEF before the scratch route (flow/eco1_splice.py).
+  set listed {}
+  set channel [open $reports/eco_nets.txt]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {^\S+ (\S+)$} $line -> name]} {
+      dict set listed $name 1
+    }
+  }
+  close $channel
+  set start_nets {}
+  set channel [open build/flow/6_final.def]
+  set in_nets 0
+  while {[gets $channel line] >= 0} {
+    if {[string match "NETS *" $line]} {
+      set in_nets 1
+    } elseif {$in_nets && [regexp {^    - (\S+)} $line -> name]} {
+      dict set start_nets $name 1
+    }
+  }
+  close $channel
+  set restore {}
+  set channel [open $out/restore_nets.txt w]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && ![dict exists $listed [$net getName]] \
+        && [dict exists $start_nets [$net getName]] \
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+      puts $channel [$net getName]
+      dict set restore [$net getName] 1
+    }
+  }
+  close $channel
+
   # Find the start cells whose master changed, since their pins moved under
   # every net they meet
   set start_master {}
@@ -46,6 +81,7 @@ proc write_scratch_input {} {
     }
   }
   puts "eco1: $resized start cells resized"
+
 
   # Route the leaf clock nets that gained new clock pins afresh
   set channel [open $reports/eco_nets.txt]
@@ -140,14 +176,14 @@ proc write_scratch_input {} {
     if {[$net isSpecial] || [$net getWire] ne "NULL"} {
       continue
     }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2 || [dict exists $restore [$net getName]]} {
       continue
     }
     puts $channel [$net getName]
     incr count
   }
   close $channel
-  puts "eco1: $count nets to route"
+  puts "eco1: $count nets to route, [dict size $restore] to get their start wiring back"
   write_def $out/6_2_repair.def
 }
 

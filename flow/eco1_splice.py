@@ -50,7 +50,38 @@ def net_entries(lines, start, end):
     return entries, order
 
 
+def connections(entry):
+    """The pins of a net entry, as a set"""
+    return set(re.findall(r"\( (\S+) (\S+) \)", entry[0]))
+
+
+def restore(design_path, start_path, names_path):
+    """Give the listed nets of the design's DEF their wiring from the start DEF"""
+    with open(names_path) as handle:
+        names = [line.strip() for line in handle if line.strip()]
+    design, design_at = sections(design_path)
+    start, start_at = sections(start_path)
+    design_nets, design_order = net_entries(design, design_at["NETS"], design_at["END NETS"])
+    start_nets, _ = net_entries(start, start_at["NETS"], start_at["END NETS"])
+    for name in names:
+        if name not in start_nets or name not in design_nets:
+            fail(f"net {name} is missing from a DEF")
+        if connections(start_nets[name]) != connections(design_nets[name]):
+            fail(f"net {name} has other pins than at the start, so its start wiring does not fit")
+        design_nets[name] = start_nets[name]
+    output = design[:design_at["NETS"] + 1]
+    for name in design_order:
+        output += design_nets[name]
+    output += design[design_at["END NETS"]:]
+    with open(design_path, "w") as handle:
+        handle.writelines(output)
+    print(f"eco1_splice: {len(names)} nets given their start wiring back in {design_path}")
+
+
 def main():
+    if len(sys.argv) == 5 and sys.argv[1] == "--restore":
+        restore(sys.argv[2], sys.argv[3], sys.argv[4])
+        return
     parser = argparse.ArgumentParser(description="Splice the routed nets of a scratch DEF into the design's DEF")
     parser.add_argument("design", help="DEF of the design, with the nets to route unrouted")
     parser.add_argument("scratch", help="DEF of the scratch route")
