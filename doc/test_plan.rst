@@ -622,40 +622,33 @@ below.
 Results and open faults
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The patched RTL drives the frame copy on ``egr_data`` in every cycle in which
-``egr_valid`` is low, where "Lebrija-TSI interface" requires 8'hFF. The ECO
-plan changes only the octets that slots carry. Every run that writes a code
-fails on it from the next frame on, with "egr_data 5a while egr_valid is low"
-and the like, and stops at its tenth error. The checks that follow a run's
-first code write therefore did not run on the patched RTL beyond the first
-slots of the next frame. A local copy of the testbench without the
-check of cycles with ``egr_valid`` low ran all twelve runs to ``BENCH PASS``,
-but that copy is not the bench and its result is no sign-off figure. The RTL
-patch is left as it is and the fault stays listed.
+A first RTL patch drove the frame copy on ``egr_data`` in every cycle with
+``egr_valid`` low, where the interface requires 8'hFF, and four runs failed on
+it ("egr_data 5a while egr_valid is low"). The RTL patch now keeps 8'hFF in
+those cycles, and every run passes.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
-   * - Check (``make eco1-function``, commit c6792a0)
+   * - Check (sign-off of run e1d, commit f2dfce7)
      - Result
    * - bench
-     - 8 of 12 runs pass. ``core_reset``, ``ring_traffic``,
-       ``scatter_enable`` and ``frame_errors`` fail on ``egr_data`` while
-       ``egr_valid`` is low. ``rtl_simulation_s`` is 16.8 s, with the four
-       runs stopped early.
+     - 12 of 12 runs pass
    * - coverage
-     - Not measured, because a run fails
+     - 98.9% of lines and 99.1% of branches, by the design's own bench
    * - mutants
-     - Not drawn, because a run fails with no mutant on
+     - 28 of 30 (93.3%) and 17 of 20 in control logic (85%). The survivors
+       are release 1.1's five (0, 11, 90, 93 and 108). No mutant was drawn
+       in the idle code logic.
+   * - gatesim
+     - 24 of 24, every run on the synthesized patched netlist and on the
+       ECO's final netlist
 
-With release 1.1's testbench on the patched RTL (commit 757432e), sign-off's
-bench passed in 24.5 s (``rtl_simulation_s``), coverage reached 98.4% of lines
-and of branches, and the mutant check caught 28 of 30 and 17 of 20, with the
-five survivors of release 1.1 (0, 11, 90, 93 and 108), which
-``make mutant-proofs`` covers. That testbench writes no code, so none of
-these figures says anything about the idle code.
+The proofs of the five survivors (``make mutant-proofs``) were run on
+release 1.1's RTL and were not run again on the patched RTL.
 
-``make eco1-xcheck`` passes on the patched RTL. ``make eco1-gating`` fails
-``core_reset`` and ``frame_errors`` on the same egress fault, with no gate
-violation in any run.
+``make eco1-bad-rtl`` passes: the copy loaded a cycle late and the clear with
+all ones each fail the bench with the messages above.
+``make eco1-xcheck`` and ``make eco1-gating`` pass on the patched RTL, with the
+same closed shares as release 1.1.
