@@ -10,8 +10,8 @@ if {![info exists tsi_corner] || $tsi_corner ni {slow typical fast}} {
 # edge at its pin. Each port budget counts from this arrival, which a
 # virtual clock of the port registers carries as its source latency.
 set tsi_clock_arrival [dict get {
-  slow     {clk_core 2.3156 clk_ring 0.6366}
-  typical  {clk_core 1.4992 clk_ring 0.4145}
+  slow     {clk_core 2.3157 clk_ring 0.6366}
+  typical  {clk_core 1.4991 clk_ring 0.4145}
   fast     {clk_core 1.0351 clk_ring 0.2866}
 } $tsi_corner]
 
