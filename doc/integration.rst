@@ -556,5 +556,40 @@ build of the ECO database. Use each release's views only with its own GDS and
 netlist, because the cells behind the pins differ.
 
 The figures and included tables of these notes are release 1.1's, from run
-r12g. Release 1.2's timing, clock, drop and power figures are not given here
-yet, so do not read release 1.1's figures as release 1.2's.
+r12g. Release 1.2's tables, written from its database by run e1e (commit
+290e418), are ``doc/pins_eco1.rst``, ``doc/clock_latency_eco1.rst``,
+``doc/scan_chains_eco1.rst`` and ``doc/supply_drop_eco1.rst``, and its trunk
+plan is ``doc/trunk_plan_eco1.rst``. The pin table is the same in both
+releases. The main figures of run e1e, at the slow corner with 5% OCV on the
+extracted database, are:
+
+.. list-table:: Release 1.2 against release 1.1
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (r12g)
+     - Release 1.2 (e1e)
+   * - Setup slack, clk_core
+     - +0.448 ns
+     - +0.447 ns
+   * - Hold slack, every corner and mode
+     - +0.057 ns
+     - +0.057 ns
+   * - clk_core insertion delay, skew
+     - 2.598 ns, 0.442 ns
+     - 2.596 ns, 0.445 ns
+   * - Regional gate clock pin spread
+     - 101 ps
+     - 103 ps
+   * - Power on the workload
+     - 14.82 mW
+     - 14.93 mW
+   * - Static IR drop
+     - 0.089% (1.07 mV)
+     - 0.087% (1.05 mV)
+
+The scan chains keep their count, inputs, outputs and lockup latches. The 16
+new flops all join chain 0, which grows from 917 to 933 flops
+(``doc/scan_chains_eco1.rst``), so take the chain lengths for a tester from the
+release in use.

@@ -102,3 +102,52 @@ the wires off every net of a cell that it resizes, and the repair had resized
 runs outside an incremental global route. The extraction stage also wrote the
 ECO's corner SPEF files over release 1.1's in ``build/flow``, and now writes
 them beside its own database.
+
+e1d and e1e: the release runs
+-----------------------------
+
+e1d was ``make signoff SIGNOFF_ARGS=--record`` of f2dfce7 in a clean clone
+(``runs/release_1.2.rst``). Both levels passed every sign-off check but the
+ECO level's rebuilt check, which had no committed views yet, and
+``make eco1-changes`` failed once more on ``clknet_5_10``: the repair had
+resized ``u_egress.egr_data[0]`` and given its master back outside any global
+route, and still the leaf net lost its wires. The route stage now gives every
+net that came without wires, with its pins as at the start, its start wiring
+back from release 1.1's DEF (six nets in e1e), and routes the rest.
+
+e1e, the release run of 290e418, passed ``make eco1-changes``::
+
+    Cells added                             494
+    Cells removed                           313
+    Cells resized                           0
+    Start cells moved                       0                 0
+    Nets rerouted                           1678              2216 (twice 1108 changed)
+    Clock nets rerouted                     11                11 listed as clock_leaf
+    Clock nets rerouted, not clock_leaf     0                 0
+
+Of the 494 added cells, 16 are the new flops and 252 the copied logic, and
+the repair and antenna stages added the rest. Sign-off's frozen check counts
+480 added cells; the two counts were not reconciled.
+
+Placement of the new cells
+--------------------------
+
+The new cells were judged on the placed database before any routing
+(``runs/layout_eco1.png`` marks them). The frame copy's flops lie at x 887 to
+1,004 um and y 653 to 945 um, beside ``egr_data``'s flops at x 968 to
+1,034 um, and ``IDLE_CODE``'s at x 806 to 857 um and y 963 to 1,077 um, in the
+table port's register cluster. The plan places them at the east edge and in
+the north strip, but release 1.1's flow put those units' registers in the
+deck channel, so the new flops went beside them. Each bank's 32 data muxes
+lie in a row along its SRAM's pin edge. On the global routes after the repair,
+the worst path through a new cell had +3.324 ns of setup slack at the slow
+corner (``u_bank_queue_2.merge_entry[10]`` to bank 2's data pins) and
++0.103 ns of hold slack at the fast corner. The global router's congestion
+figures were not printed by these stages and were not read; detailed routing
+of the changed nets ended with no marker in every run from e1c on.
+
+The new flops joined 11 ungated leaf nets, within 2 to 120 um of a pin of the
+net. Four of the frame copy's flops lie 95 to 120 um from their leaf nets,
+because the leaf nets near the deck channel were full. On e1e the ungated
+region's latest arrival and the skew moved by under 4 ps against release 1.1
+(insertion 2.596 ns, skew 0.445 ns).

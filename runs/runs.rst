@@ -279,3 +279,39 @@ estimated from placement.
      - 0
      - 0
      - 895,460 cells (60.4%)
+   * - e1a ECO 1, routed in place
+     - b1699c4, stages run by hand
+     - routed; ``make eco1-changes`` only: 1,674 nets and 96 clock nets rerouted, 75 start cells moved
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - e1b ECO 1, other nets held as special nets
+     - 7efdca3, make eco1-final
+     - full sign-off run: failed equiv and gatesim (two ``bridge_rdata`` cones), routing, DRC and LVS (held nets' patches), goals (nets rerouted)
+     - 
+     - 
+     - 
+     - 0
+     - 100 M2.b
+     - 
+   * - e1c proofs on outputs of their own, patches held
+     - 4e30da9, make eco1-final
+     - routed; ``make eco1-changes``: one clock net without wires after the repair, removed nets not counted
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+   * - e1d repair outside an incremental global route
+     - f2dfce7, make signoff from a clean checkout, recorded
+     - full sign-off of both levels: release 1.1 SIGNOFF PASS; ECO level every check but rebuilt (no committed views yet); ``eco1-changes`` failed one clock net
+     - 0.447
+     - 0.000
+     - 0.056
+     - 0
+     - 0
+     - 
