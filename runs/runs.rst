@@ -315,3 +315,12 @@ estimated from placement.
      - 0
      - 0
      - 
+   * - e1e release 1.2
+     - 290e418, make signoff from a clean checkout; views committed at 383d7a7
+     - full sign-off of both levels: release 1.1 SIGNOFF PASS (30 passed); ECO level every check but rebuilt, then recorded and released on the same database (SIGNOFF PASS); every project script passed on both
+     - 0.447
+     - 0.000
+     - 0.057
+     - 0
+     - 0
+     - 

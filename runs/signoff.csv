@@ -20,16 +20,16 @@ tsi_eco1,bench_egress_extra_cycles,6
 tsi_eco1,bench_scatter_cycles,2104
 tsi_eco1,bench_workload_end_ns,1.37046e+06
 tsi_eco1,bench_workload_start_ns,713689
-tsi_eco1,cell_area_um2,898652
+tsi_eco1,cell_area_um2,898658
 tsi_eco1,core_area_um2,3.36115e+06
 tsi_eco1,die_area_um2,3.39257e+06
 tsi_eco1,excepted_endpoints,130
 tsi_eco1,exceptions,10
-tsi_eco1,hold_slack_ns,0.056119
+tsi_eco1,hold_slack_ns,0.05679
 tsi_eco1,max_delays_ns,13.6956
 tsi_eco1,period_ns,8.6956
-tsi_eco1,power_mw,14.9337
-tsi_eco1,setup_slack_ns,0.446867
+tsi_eco1,power_mw,14.9349
+tsi_eco1,setup_slack_ns,0.446763
 tsi_eco1,synth_cells,32652
 tsi_eco1,timed_endpoints,30972
-tsi_eco1,wire_length_um,3.5872e+06
+tsi_eco1,wire_length_um,3.58723e+06
