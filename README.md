@@ -176,8 +176,8 @@ Noticed and left open in release 1.2:
 - The plan places the frame copy at the east edge beside `egr_data`'s flops
   and `IDLE_CODE` in the north strip. Release 1.1's flow put those neighbours
   at x 968 to 1,034 um and in the table port's cluster at x 800 to 900 um, and
-  the new flops went beside them, with four of the frame copy's flops about
-  100 um from the leaf nets that clock them.
+  the new flops went beside them, with four of the frame copy's flops 95 to
+  120 um from the leaf nets that clock them.
 - The proofs of the five surviving mutants were run on release 1.1's RTL, not
   again on the patched RTL.
 - `flow/eco_cones.py` and `flow/eco1_splice.py` have no case of their own
