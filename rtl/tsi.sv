@@ -158,6 +158,8 @@ module tsi #(
     logic [7:0]       egress_read_address;
     logic             egress_clear_select;
     logic [7:0]       egress_clear_address;
+    logic [7:0]       egress_clear_data;
+    logic [7:0]       idle_code;
 
     // Chains are stitched in the flow
     assign scan_out = 8'h00;
@@ -227,6 +229,7 @@ module tsi #(
         .bridge_rdata        (bridge_rdata),
         .scatter_enable      (scatter_enable),
         .table_clearing      (table_clearing),
+        .idle_code           (idle_code),
         .frame_good          (frame_good),
         .framing_error       (framing_error),
         .overrun             (overrun),
@@ -501,6 +504,7 @@ module tsi #(
         .egress_read_address  (egress_read_address),
         .egress_clear_select  (egress_clear_select),
         .egress_clear_address (egress_clear_address),
+        .egress_clear_data    (egress_clear_data[1:0]),
         .sram_write_enable    (bank_write_enable[0]),
         .sram_write_address   (bank_write_address[0]),
         .sram_write_data      (bank_write_data[0]),
@@ -547,6 +551,7 @@ module tsi #(
         .egress_read_address  (egress_read_address),
         .egress_clear_select  (egress_clear_select),
         .egress_clear_address (egress_clear_address),
+        .egress_clear_data    (egress_clear_data[3:2]),
         .sram_write_enable    (bank_write_enable[1]),
         .sram_write_address   (bank_write_address[1]),
         .sram_write_data      (bank_write_data[1]),
@@ -593,6 +598,7 @@ module tsi #(
         .egress_read_address  (egress_read_address),
         .egress_clear_select  (egress_clear_select),
         .egress_clear_address (egress_clear_address),
+        .egress_clear_data    (egress_clear_data[5:4]),
         .sram_write_enable    (bank_write_enable[2]),
         .sram_write_address   (bank_write_address[2]),
         .sram_write_data      (bank_write_data[2]),
@@ -639,6 +645,7 @@ module tsi #(
         .egress_read_address  (egress_read_address),
         .egress_clear_select  (egress_clear_select),
         .egress_clear_address (egress_clear_address),
+        .egress_clear_data    (egress_clear_data[7:6]),
         .sram_write_enable    (bank_write_enable[3]),
         .sram_write_address   (bank_write_address[3]),
         .sram_write_data      (bank_write_data[3]),
@@ -692,11 +699,13 @@ module tsi #(
         .group_start    (group_start),
         .group_address  (group_address),
         .frame_send     (frame_send),
+        .idle_code      (idle_code),
         .announce       (egress_announce),
         .read_select    (egress_read_select),
         .read_address   (egress_read_address),
         .clear_select   (egress_clear_select),
         .clear_address  (egress_clear_address),
+        .frame_idle_code (egress_clear_data),
         .bank_read_data (bank_read_data),
         .gate_enable    (egress_gate_enable),
         .egr_data       (egr_data),

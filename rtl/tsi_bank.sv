@@ -16,6 +16,7 @@ module tsi_bank #(
     input  logic [7:0]  egress_read_address,
     input  logic        egress_clear_select,
     input  logic [7:0]  egress_clear_address,
+    input  logic [1:0]  egress_clear_data,
 
     output logic        sram_write_enable,
     output logic [7:0]  sram_write_address,
@@ -186,7 +187,7 @@ module tsi_bank #(
     // Mux the SRAM ports, egress first
     assign sram_write_enable = egress_clear_select || merge_valid;
     assign sram_write_address = egress_clear_select ? egress_clear_address : merge_entry.address;
-    assign sram_write_data = egress_clear_select ? {32{1'b1}} : merged_word;
+    assign sram_write_data = egress_clear_select ? {16{egress_clear_data}} : merged_word;
     assign sram_read_enable = egress_read_select || issue_valid;
     assign sram_read_address = egress_read_select ? egress_read_address : issue_entry.address;
 

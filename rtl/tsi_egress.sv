@@ -11,12 +11,14 @@ module tsi_egress (
     input  logic             group_start,
     input  logic [7:0]       group_address,
     input  logic             frame_send,
+    input  logic [7:0]       idle_code,
 
     output logic             announce,
     output logic             read_select,
     output logic [7:0]       read_address,
     output logic             clear_select,
     output logic [7:0]       clear_address,
+    output logic [7:0]       frame_idle_code,
     input  logic [3:0][31:0] bank_read_data,
 
     output logic             gate_enable,
@@ -93,6 +95,16 @@ module tsi_egress (
 
     assign gate_enable = group_start || announce || read_select || read_pending || clear_select || counted_stage[5];
 
+    // Take the frame's idle code one edge ahead of the sync slot, so that the whole frame
+    // carries one code, its first slot included
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            frame_idle_code <= 8'hFF;
+        end else if (sync_stage[4]) begin
+            frame_idle_code <= idle_code;
+        end
+    end
+
     // Drive the output
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -100,7 +112,13 @@ module tsi_egress (
             egr_valid <= 1'b0;
             egr_sync <= 1'b0;
         end else begin
-            egr_data <= counted_stage[5] && send_stage[5] ? octet : 8'hFF;
+            if (counted_stage[5] && send_stage[5]) begin
+                egr_data <= octet;
+            end else if (valid_stage[5]) begin
+                egr_data <= frame_idle_code;
+            end else begin
+                egr_data <= 8'hFF;
+            end
             egr_valid <= valid_stage[5];
             egr_sync <= sync_stage[5];
         end

@@ -13,6 +13,7 @@ module tsi_table_port (
 
     output logic        scatter_enable,
     output logic        table_clearing,
+    output logic [7:0]  idle_code,
     input  logic        frame_good,
     input  logic        framing_error,
     input  logic        overrun,
@@ -71,6 +72,7 @@ module tsi_table_port (
     logic        register_write;
     logic        control_write;
     logic        status_write;
+    logic        idle_code_write;
     logic        access_start;
     logic        access_done;
     logic        clear_start;
@@ -129,6 +131,7 @@ module tsi_table_port (
     assign register_write = state == CORE_EXECUTE && register_target && request_write;
     assign control_write = register_write && register_index == 3'd0;
     assign status_write = register_write && register_index == 3'd1;
+    assign idle_code_write = register_write && register_index == 3'd6;
     assign clear_start = control_write && request_wdata[1] && !table_clearing;
 
     assign access_start = state == CORE_EXECUTE && table_target && !table_clearing;
@@ -145,6 +148,7 @@ module tsi_table_port (
                 3'd3: register_rdata = overrun_count;
                 3'd4: register_rdata = {3'b000, last_fragments};
                 3'd5: register_rdata = last_scatter;
+                3'd6: register_rdata = {8'h00, idle_code};
                 default: register_rdata = 16'h0000;
             endcase
         end
@@ -223,6 +227,7 @@ module tsi_table_port (
             overrun_count <= 16'h0000;
             last_fragments <= 13'h0000;
             last_scatter <= 16'h0000;
+            idle_code <= 8'hFF;
         end else begin
             if (control_write) begin
                 scatter_enable <= request_wdata[0];
@@ -241,6 +246,9 @@ module tsi_table_port (
             if (scatter_done) begin
                 last_fragments <= scatter_fragments;
                 last_scatter <= scatter_cycles;
+            end
+            if (idle_code_write) begin
+                idle_code <= request_wdata[7:0];
             end
         end
     end
