@@ -30,15 +30,19 @@ estimate_parasitics -global_routing
 report_corners "global route, before the balance"
 set sram_offset 0.15
 set tolerance 0.04
-set pad_sizes {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd3_1}
+set pad_sizes {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set gate_pad_sizes [concat sg13g2_buf_8 $pad_sizes]
 
 # Resize a chain of delay cells above some pins until their mean arrival
 # meets a goal. Each step tries every size on every cell of the chain and
 # keeps the trial that leaves the smallest error. The sizes do not order by
 # delay: a buf_8 loads the branch above it more than a buf_4, so in r12c the
 # smaller cell made a gate's clock pin earlier.
-proc resize_chain {pins pads goal} {
-  global pad_sizes tolerance
+proc resize_chain {pins pads goal {pad_sizes ""}} {
+  global tolerance
+  if {$pad_sizes eq ""} {
+    set pad_sizes $::pad_sizes
+  }
   set error [expr {$goal - [lindex [spread $pins clk_core] 0]}]
   for {set step 0} {$step < 4 && abs($error) > $tolerance} {incr step} {
     set best ""
@@ -93,7 +97,7 @@ foreach inst [$block getInsts] {
 }
 set gate_goal [tcl::mathfunc::max {*}[arrivals [lmap entry [dict get $groups gate] { lindex $entry 0 }] clk_core]]
 dict for {pin pads} $gate_chains {
-  resize_chain [list $pin] $pads $gate_goal
+  resize_chain [list $pin] $pads $gate_goal $gate_pad_sizes
 }
 
 lassign [spread [concat {*}[dict values [dict remove $groups gate sram mux]]] clk_core] register_mean

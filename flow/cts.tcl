@@ -636,6 +636,155 @@ foreach net [$block getNets] {
 puts "flow: $moved_count registers over 200 um from their leaf buffer moved to a nearer one, $near_count buffers for the rest"
 detailed_placement
 
+# Size the clock buffers for power. The tree builder and the plan above use
+# sg13g2_buf_16 throughout, and a buf_16 that switches in every cycle costs
+# about 23 uW. Each buffer takes the smallest cell whose load limit covers
+# its net at the slow corner, leaves first, so that each parent sees its
+# children's new input pins. The trees that switch in every cycle (ungated
+# flops, SRAM pins and their branches) are sized for power, with buf_2
+# leaves. The trees behind the gates, which are closed most of the time, set
+# the insertion delay, so their leaves start at buf_4 and their inner levels
+# at buf_8. The trunk, tap and gate branches keep their buf_16.
+set size_limits {
+  leaf  {sg13g2_buf_2 0.045 sg13g2_buf_4 0.090 sg13g2_buf_8 0.180 sg13g2_buf_16 10.0}
+  inner {sg13g2_buf_4 0.060 sg13g2_buf_8 0.180 sg13g2_buf_16 10.0}
+  gated_leaf  {sg13g2_buf_4 0.090 sg13g2_buf_8 0.180 sg13g2_buf_16 10.0}
+  gated_inner {sg13g2_buf_8 0.120 sg13g2_buf_16 10.0}
+}
+set leaf_spread_limit 0.010
+array set lib_pin_caps {}
+proc lib_pin_cap {master pin} {
+  global lib_pin_caps
+  if {![info exists lib_pin_caps($master/$pin)]} {
+    set lib_pin_caps($master/$pin) 0.0
+    foreach lib_pin [get_lib_pins -of_objects [lindex [get_lib_cells $master] 0]] {
+      if {[get_full_name $lib_pin] eq $pin} {
+        set lib_pin_caps($master/$pin) [get_property $lib_pin capacitance]
+      }
+    }
+  }
+  return $lib_pin_caps($master/$pin)
+}
+proc wire_cap {net} {
+  sta::redirect_string_begin
+  report_net -digits 5 [$net getName]
+  set text [sta::redirect_string_end]
+  if {![regexp {Wire capacitance: ([0-9.]+)(-([0-9.]+))?} $text -> low range high]} {
+    error "flow: no wire capacitance for [$net getName]"
+  }
+  return [expr {$range eq "" ? $low : max($low, $high)}]
+}
+
+# Walk the clock network from the root muxes through buffers, delay cells
+# and gates, and give each buffer its height above the sinks and whether a
+# gate lies above it
+proc is_clock_cell {inst} {
+  return [regexp {^sg13g2_(buf_|dlygate|slgcp)} [[$inst getMaster] getName]]
+}
+proc walk_clock {net gated} {
+  global heights behind_gate
+  set height -1
+  foreach iterm [sinks $net] {
+    set inst [$iterm getInst]
+    if {![is_clock_cell $inst]} {
+      continue
+    }
+    set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
+    if {[$output getNet] eq "NULL"} {
+      continue
+    }
+    set below_gate [expr {$gated || [string match sg13g2_slgcp_* [[$inst getMaster] getName]]}]
+    set below [walk_clock [$output getNet] $below_gate]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      dict set heights $inst [expr {$below + 1}]
+      dict set behind_gate $inst $gated
+    }
+    set height [expr {max($height, $below + 1)}]
+  }
+  return $height
+}
+set heights {}
+set behind_gate {}
+walk_clock $core_clock 0
+walk_clock [[$ring_mux findITerm X] getNet] 0
+
+# Keep the trunk, tap and the gates' branch chains. The heads and the
+# ungated groups' branches are sized like the rest.
+set fixed_names {}
+foreach net $built_nets {
+  set name [regsub {_net$} [$net getName] {}]
+  if {[regexp {^clock_(trunk_[0-9]+|tap|(bank[0-9]|decoder|egress)_[0-9]+)$} $name]} {
+    dict set fixed_names $name 1
+  }
+}
+estimate_parasitics -placement
+set choices {}
+set leaf_loads {}
+foreach inst [lsort -command {apply {{a b} { expr {[dict get $::heights $a] - [dict get $::heights $b]} }}} [dict keys $heights]] {
+  if {[dict exists $fixed_names [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set load [wire_cap $net]
+  set leaf 0
+  foreach iterm [sinks $net] {
+    set master [[$iterm getInst] getMaster]
+    set master_name [$master getName]
+    if {[dict exists $choices [$iterm getInst]]} {
+      set master_name [dict get $choices [$iterm getInst]]
+    }
+    set load [expr {$load + [lib_pin_cap $master_name [[$iterm getMTerm] getName]]}]
+    if {![is_clock_cell [$iterm getInst]] && ![string match sg13g2_inv_* $master_name]} {
+      set leaf 1
+    }
+  }
+  set kind [expr {$leaf ? "leaf" : "inner"}]
+  if {[dict get $behind_gate $inst]} {
+    set kind gated_$kind
+  }
+  foreach {master limit} [dict get $size_limits $kind] {
+    if {$load <= $limit} {
+      break
+    }
+  }
+  dict set choices $inst $master
+  if {$kind eq "leaf"} {
+    set region other
+    foreach iterm [sinks $net] {
+      if {[dict exists $group_of [pin_name $iterm]]} {
+        set region [dict get $group_of [pin_name $iterm]]
+        break
+      }
+    }
+    dict lappend leaf_loads $region [list $inst $load]
+  }
+}
+
+# Give a buf_2 leaf whose load lies over 10 fF above its group's median a
+# buf_4, since a buf_2 moves about 2.3 ps per fF at the slow corner and
+# uneven leaves would widen the group's spread
+set uneven 0
+dict for {region entries} $leaf_loads {
+  set loads [lsort -real [lmap entry $entries { lindex $entry 1 }]]
+  set median [lindex $loads [expr {[llength $loads] / 2}]]
+  foreach entry $entries {
+    lassign $entry inst load
+    if {[dict get $choices $inst] eq "sg13g2_buf_2" && $load > $median + $leaf_spread_limit} {
+      dict set choices $inst sg13g2_buf_4
+      incr uneven
+    }
+  }
+}
+set counts {}
+dict for {inst master} $choices {
+  if {[[$inst getMaster] getName] ne $master} {
+    replace_cell [$inst getName] $master
+  }
+  dict incr counts $master
+}
+puts "flow: clock buffers sized by load: [lsort -stride 2 -index 0 $counts], $uneven uneven leaves given a buf_4"
+detailed_placement
+
 # Return the pin that drives a net
 proc driver_pin {net} {
   set iterm [$net getFirstOutput]
@@ -703,9 +852,11 @@ dict for {group pins} $group_pins {
 
 # Give every gate and group but the latest one a delay cell, even where the
 # padding added none, so that the balance stage can resize it on the global
-# routes. In r12a two bank regions without one stayed 0.12 ns early.
+# routes. In r12a two bank regions without one stayed 0.12 ns early. A
+# gate's cell is a buf_8, the fastest size that the balance stage may
+# choose, and a group's a buf_4, since a group's padding must stay small.
 set fastest_pad 0
-proc add_fastest_pad {net} {
+proc add_fastest_pad {net master} {
   if {[string match clock_pad_* [[[$net getFirstOutput] getInst] getName]]} {
     return 0
   }
@@ -717,7 +868,7 @@ proc add_fastest_pad {net} {
   lassign [centroid [sinks $net]] x y
   set name clock_pad_$::pad_count
   incr ::pad_count
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -location [list $x $y] -buffer_name $name -net_name ${name}_net
+  insert_buffer -buffer_cell $master -net [$net getName] -location [list $x $y] -buffer_name $name -net_name ${name}_net
   return 1
 }
 estimate_parasitics -placement
@@ -725,14 +876,14 @@ set times [arrivals $gate_pins clk_core]
 set latest_gate [lindex $gate_pins [lsearch -exact $times [tcl::mathfunc::max {*}$times]]]
 foreach gate [dict values $gates] {
   if {"[$gate getName]/CLK" ne $latest_gate} {
-    incr fastest_pad [add_fastest_pad [[$gate findITerm CLK] getNet]]
+    incr fastest_pad [add_fastest_pad [[$gate findITerm CLK] getNet] sg13g2_buf_8]
   }
 }
 set means [dict map {group pins} $group_pins { lindex [spread $pins clk_core] 0 }]
 set latest_mean [tcl::mathfunc::max {*}[dict values $means]]
 dict for {group mean} $means {
   if {$mean != $latest_mean} {
-    incr fastest_pad [add_fastest_pad [dict get $group_nets $group]]
+    incr fastest_pad [add_fastest_pad [dict get $group_nets $group] sg13g2_buf_4]
   }
 }
 puts "flow: $fastest_pad gates and groups given a delay cell for the balance stage"

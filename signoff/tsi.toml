@@ -258,3 +258,13 @@ built = "build/handoff/*.lib"
 [[rebuilt]]
 committed = "handoff/*.sdc"
 built = "build/handoff/*.sdc"
+
+# Power targets of release 1.3, on the workload, from the plan's power
+# recovery of the clock network
+[[goal]]
+figure = "clock_power_mw"
+max = 4.0
+
+[[goal]]
+figure = "power_mw"
+max = 11.0
