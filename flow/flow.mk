@@ -81,7 +81,7 @@ $(FLOW_DIR)/2_3_pdn.odb: $(FLOW_DIR)/2_2_scan_replace.odb $(KEY_DIR)/2_3_pdn.odb
 	$(call stage,pdn)
 
 # Placement and scan chains
-$(KEY_DIR)/3_1_global_place.odb.key: $(KEY_DIR)/2_3_pdn.odb.key flow/global_place.tcl flow/open.tcl
+$(KEY_DIR)/3_1_global_place.odb.key: $(KEY_DIR)/2_3_pdn.odb.key flow/global_place.tcl flow/spares.tcl flow/landmarks.tcl flow/open.tcl
 $(FLOW_DIR)/3_1_global_place.odb: $(FLOW_DIR)/2_3_pdn.odb $(KEY_DIR)/3_1_global_place.odb.key
 	$(call stage,global_place)
 
