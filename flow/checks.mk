@@ -15,7 +15,7 @@ CASES_DIR      = $(SCRIPTS_DIR)/cases
 .PHONY: signoff-scripts clock-tree clock-tree-cts clock-slew trunk-plan scan-shift xcheck gating gating-doc topmetal2 \
         utilization mutant-proofs signoff-scripts-bad clock-tree-bad clock-plan-bad clock-slew-bad scan-shift-bad \
         scan-end-bad xcheck-bad gating-bad reset-cases-bad table-port-bad topmetal2-bad utilization-bad \
-        mutant-proofs-bad
+        mutant-proofs-bad spares-bad
 
 # Every check on the final layout, with a closing count
 signoff-scripts: $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST)
@@ -108,7 +108,7 @@ endef
 signoff-scripts-bad:
 	@failed=0; \
 	for case in clock-tree-bad clock-plan-bad clock-slew-bad scan-shift-bad scan-end-bad xcheck-bad gating-bad \
-	        reset-cases-bad table-port-bad topmetal2-bad utilization-bad mutant-proofs-bad; do \
+	        reset-cases-bad table-port-bad topmetal2-bad utilization-bad mutant-proofs-bad spares-bad; do \
 	    $(MAKE) --no-print-directory $$case || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff-scripts-bad: $$failed cases not caught"; \
@@ -139,6 +139,22 @@ scan-shift-bad: $(FINAL_NETLIST) $(SCAN_REPORT)
 	! cmp -s $< $(CASES_DIR)/scan_swapped_inputs.v
 	$(call expect_failure,SCAN_NETLIST=$(CASES_DIR)/scan_swapped_inputs.v SCAN_CHAINS=$(SCAN_REPORT) \
 	    SCAN_OUT=$(CASES_DIR)/scan tests/scan/run.sh,scan-shift-bad,scan_out3 never repeats scan_in3)
+
+# The floorplan check on the stitched database with its spare clusters
+# broken in each way that it looks for
+define spares_case
+	CASE_DB=$< CASE_OUT=$(CASES_DIR)/$(strip $(1)).odb $(CHECK_OPENROAD) tests/cases/$(strip $(1)).tcl
+	$(call expect_failure,CHECK_DB=$(CASES_DIR)/$(strip $(1)).odb CHECK_GLOBAL=1 \
+	    $(CHECK_OPENROAD) flow/checks/check_floorplan.tcl,$(subst _,-,$(strip $(1)))-bad,$(2))
+endef
+
+spares-bad: $(FLOW_DIR)/3_2_scan_chains.odb
+	$(call spares_case,spares_cluster_missing,FAIL every grid site has a spare cluster)
+	$(call spares_case,spares_cell_missing,FAIL every spare cluster is complete)
+	$(call spares_case,spares_in_chain,FAIL no spare is in a scan chain)
+	$(call spares_case,spares_scan_flop,FAIL no spare is a scan flop)
+	$(call spares_case,spares_clock_net,FAIL no spare is on a clock net)
+	$(call spares_case,spares_tie_fanout,FAIL no tie cell drives more than 8 inputs)
 
 scan-end-bad: $(FLOW_DIR)/3_1_global_place.odb
 	CASE_DB=$< CASE_OUT=$(CASES_DIR)/scan_synchronizer_end.odb $(CHECK_OPENROAD) tests/cases/scan_synchronizer_end.tcl

@@ -315,6 +315,178 @@ set enables [lmap iterm [through_buffers [[$block findBTerm scan_en] getNet]] {
 }]
 expect {[llength $enables] == [llength $scan_flops]} "scan_en reaches all [llength $scan_flops] scan enables ([llength $enables])"
 
+# Spare clusters at the grid sites
+source flow/landmarks.tcl
+floorplan_landmarks $block
+set sites [spare_sites $block]
+set wanted_cells {sg13g2_buf_4 1 sg13g2_dfrbp_1 1 sg13g2_inv_2 2 sg13g2_mux2_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2}
+set clusters {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_(\d+)_} [$inst getName] -> column row]} {
+    dict lappend clusters "$column $row" $inst
+  }
+}
+set missing {}
+set incomplete {}
+set far {}
+foreach site $sites {
+  lassign $site column row x y
+  if {![dict exists $clusters "$column $row"]} {
+    lappend missing spare_${column}_$row
+    continue
+  }
+  set cells {}
+  set ties 0
+  foreach inst [dict get $clusters "$column $row"] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_tie* $master]} {
+      incr ties
+    } else {
+      dict incr cells $master
+    }
+    set box [$inst getBBox]
+    set offset [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $x, ([$box yMin] + [$box yMax]) / 2.0 / $dbu - $y)}]
+    if {$offset > 30.0} {
+      lappend far [format "%s %.0f um" [$inst getName] $offset]
+    }
+  }
+  set found [lsort -stride 2 -index 0 $cells]
+  if {$found ne $wanted_cells || !$ties} {
+    lappend incomplete "spare_${column}_$row ($found, $ties tie cells)"
+  }
+}
+set strays [lmap key [dict keys $clusters] {
+  expr {[lsearch -exact [lmap site $sites { lrange $site 0 1 }] $key] < 0 ? "spare_[join $key _]" : [continue]}
+}]
+set spares [concat {*}[dict values $clusters]]
+puts "check: [dict size $clusters] spare clusters of [llength $spares] cells for [llength $sites] grid sites"
+expect {![llength $missing]} "every grid site has a spare cluster ([llength $missing] missing: [lrange $missing 0 4])"
+expect {![llength $incomplete]} "every spare cluster is complete ([llength $incomplete] incomplete: [lrange $incomplete 0 2])"
+expect {![llength $strays]} "no spare cluster lies off the grid sites ([llength $strays]: [lrange $strays 0 4])"
+expect {![llength $far]} "every spare lies within 30 um of its site ([llength $far]: [lrange $far 0 4])"
+
+# Keep-outs round the SRAMs and the trunk
+set crowded {}
+foreach inst $spares {
+  set box [$inst getBBox]
+  set outline [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($dbu)}}]
+  set sram_gap [sram_distance {*}$outline]
+  set trunk_gap [trunk_distance {*}$outline]
+  if {$sram_gap < $spare_sram_margin || $trunk_gap < $spare_trunk_margin} {
+    lappend crowded [format "%s %.1f um from an SRAM, %.1f um from the trunk" [$inst getName] $sram_gap $trunk_gap]
+  }
+}
+expect {![llength $crowded]} "every spare keeps 15 um from the SRAMs and 20 um from the trunk ([llength $crowded]: [lrange $crowded 0 2])"
+
+# Tie cells, dont_touch and the flop's pins
+set untied {}
+set touchable {}
+foreach inst $spares {
+  set master [$inst getMaster]
+  set flop [expr {[$master getName] eq "sg13g2_dfrbp_1"}]
+  if {[$inst isDoNotTouch] == $flop} {
+    lappend touchable [$inst getName]
+  }
+  if {[string match sg13g2_tie* [$master getName]]} {
+    continue
+  }
+  regexp {^spare_\d+_\d+_} [$inst getName] prefix
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} || [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match ${prefix}tie* [[$driver getInst] getName]]} {
+      lappend untied "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+expect {![llength $untied]} "every spare input is tied by a tie cell of its cluster ([llength $untied]: [lrange $untied 0 4])"
+expect {![llength $touchable]} "every spare and tie cell is dont_touch but the flops ([llength $touchable]: [lrange $touchable 0 4])"
+set wide_ties {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set loads [llength [lmap load [[$iterm getNet] getITerms] { expr {[$load isInputSignal] ? $load : [continue]} }]]
+      if {$loads > 8} {
+        lappend wide_ties "[$inst getName] $loads"
+      }
+    }
+  }
+}
+expect {![llength $wide_ties]} "no tie cell drives more than 8 inputs ([llength $wide_ties]: [lrange $wide_ties 0 4])"
+
+# Spares off the scan chains and the clock nets. A scan net is one that
+# reaches a scan data or enable pin, a scan port or a chain member's output,
+# through buffers.
+proc buffered_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] &&
+        [[$inst findITerm X] getNet] ne "NULL"} {
+      lappend nets {*}[buffered_nets [[$inst findITerm X] getNet]]
+    }
+  }
+  return $nets
+}
+set scan_nets {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out|en)} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    foreach net [buffered_nets [$bterm getNet]] {
+      dict set scan_nets $net 1
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  foreach pin {SCD SCE} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict set scan_nets [$iterm getNet] 1
+    }
+  }
+}
+foreach inst [dict keys $stitched] {
+  set iterm [$inst findITerm Q]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    foreach net [buffered_nets [$iterm getNet]] {
+      dict set scan_nets $net 1
+    }
+  }
+}
+set in_chains {}
+set on_clocks {}
+set scan_spares {}
+foreach inst $spares {
+  set master [$inst getMaster]
+  if {[$master findMTerm SCD] ne "NULL" || [$master findMTerm SCE] ne "NULL"} {
+    lappend scan_spares [$inst getName]
+  }
+  if {[dict exists $stitched $inst]} {
+    lappend in_chains [$inst getName]
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $scan_nets $net]} {
+      lappend in_chains $name
+    }
+    if {[$net getSigType] eq "CLOCK" || [sta::is_clock [get_pins $name]]} {
+      lappend on_clocks $name
+    }
+  }
+}
+expect {![llength $scan_spares]} "no spare is a scan flop ([llength $scan_spares]: [lrange $scan_spares 0 4])"
+expect {![llength $in_chains]} "no spare is in a scan chain or on a scan net ([llength $in_chains]: [lrange $in_chains 0 4])"
+expect {![llength $on_clocks]} "no spare is on a clock net ([llength $on_clocks]: [lrange $on_clocks 0 4])"
+
 # Constrained endpoints
 sta::redirect_string_begin
 check_setup -unconstrained_endpoints
