@@ -7,7 +7,7 @@ DOC_WORK        = build/docs
 DOC_SIGNOFF    ?= build/signoff/tsi/report.json
 DOC_SESSIONS    = func/slow func/fast shift/slow shift/fast
 
-.PHONY: integration-tables
+.PHONY: integration-tables spares-table spares-table-update
 
 # Tables that doc/integration.rst includes, one timing session for each mode
 # and corner, then one that writes them. DOC_RUN must name the run and commit
@@ -21,3 +21,12 @@ integration-tables: $(FINAL_DB) $(basename $(FINAL_DB)).spef $(SCAN_REPORT)
 	done
 	DOC_DB=$(FINAL_DB) DOC_WORK=$(DOC_WORK) DOC_SCAN=$(SCAN_REPORT) DOC_SIGNOFF=$(DOC_SIGNOFF) DOC_RUN='$(DOC_RUN)' \
 	  $(CHECK_OPENROAD) flow/handoff/integration_tables.tcl
+
+# Spare cell table for metal-only ECOs, from the final database unless
+# SPARES_DB names another
+SPARES_DB ?= $(FINAL_DB)
+spares-table: $(SPARES_DB)
+	SPARES_DB=$< SPARES_TABLE=$(DOC_WORK)/spares.tsv $(CHECK_OPENROAD) flow/spares_table.tcl
+
+spares-table-update: spares-table
+	cp $(DOC_WORK)/spares.tsv doc/spares.tsv

@@ -117,6 +117,7 @@ IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make eco1-frozen` | The ECO level's `[frozen]` table and goals in `signoff/tsi_eco1.toml`, from the edit records |
 | `make trunk-plan`, `make clock-picture` | The trunk plan and the clock tree picture of the final database |
 | `make integration-tables` | The integration notes' tables from the final database and its sign-off report (`DOC_RUN` names the run) |
+| `make spares-table`, `make spares-table-update` | The spare cell table of the final database (cluster, cell, place) into `build/docs/`, and its committed copy `doc/spares.tsv` for metal-only ECOs |
 | `make handoff` | The hand-off views of the final database into `build/handoff/`: GDS, LEF, Liberty for each corner and mode, netlists with and without supplies, SPEF for each corner, SDC for each mode |
 | `make handoff-update` | Copies the built LEF, Liberty and SDC into `handoff/`, which sign-off compares with each new build |
 | `make handoff-check` | Reads every hand-off view back in OpenROAD, OpenSTA and Yosys, and places the block in a chip-level wrapper |
