@@ -60,7 +60,9 @@
       "tests/cases/sameword",
       "tests/cases/compact",
       "tests/cases/dense",
-      "tests/cases/partial"
+      "tests/cases/partial",
+      "tests/cases/fragment0",
+      "tests/cases/idle"
     ],
     "seconds": 12,
     "plusargs": [

@@ -15,7 +15,7 @@ CASES_DIR      = $(SCRIPTS_DIR)/cases
 .PHONY: signoff-scripts clock-tree clock-tree-cts clock-slew trunk-plan scan-shift xcheck gating gating-doc topmetal2 \
         utilization mutant-proofs signoff-scripts-bad clock-tree-bad clock-plan-bad clock-slew-bad scan-shift-bad \
         scan-end-bad xcheck-bad gating-bad reset-cases-bad table-port-bad topmetal2-bad utilization-bad \
-        mutant-proofs-bad spares-bad
+        mutant-proofs-bad spares-bad bad-rtl copy-late-bad clear-ones-bad
 
 # Every check on the final layout, with a closing count
 signoff-scripts: $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST)
@@ -226,6 +226,39 @@ mutant-proofs-bad:
 	    tests/formal/run.sh,mutant-proofs-flush-bad,bank_flush with bank_push_on_flush FAILED)
 	$(call expect_failure,FORMAL_OUT=$(CASES_DIR)/formal FORMAL_PROOFS=bank_busy:bank_idle_with_push \
 	    tests/formal/run.sh,mutant-proofs-busy-bad,bank_busy with bank_idle_with_push FAILED)
+
+BAD_DIR = build/bad
+
+# The idle code checks on two bad copies of the RTL, each in its own folder
+bad-rtl:
+	@failed=0; \
+	for case in copy-late-bad clear-ones-bad; do \
+	    $(MAKE) --no-print-directory $$case || failed=$$((failed + 1)); \
+	done; \
+	echo "bad-rtl: $$failed cases not caught"; \
+	test $$failed -eq 0
+
+copy-late-bad clear-ones-bad: CASES_DIR = $(BAD_DIR)
+
+# Copy the RTL and testbench and apply one bad patch on top
+$(BAD_DIR)/%/applied: tests/cases/idle_%.patch $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
+	rm -rf $(BAD_DIR)/$*
+	mkdir -p $(BAD_DIR)/$*
+	cp -r rtl tb $(BAD_DIR)/$*/
+	patch -p1 --no-backup-if-mismatch -d $(BAD_DIR)/$* < $<
+	touch $@
+
+# The frame copy loaded one cycle late, so the slot with egr_sync keeps the old code
+copy-late-bad: $(BAD_DIR)/copy_late/applied
+	$(call expect_failure,GATING_RTL=$(BAD_DIR)/copy_late/rtl GATING_TB=$(BAD_DIR)/copy_late/tb GATING_ASSERTIONS=off \
+	    GATING_RUNS="+test=scatter_enable +seed=10" GATING_OUT=$(BAD_DIR)/copy_late/run tests/gating/run.sh,\
+	    copy-late-bad,slot 0: egr_data ff)
+
+# The banks cleared with all ones, so unwritten bits of sent frames stay 1
+clear-ones-bad: $(BAD_DIR)/clear_ones/applied
+	$(call expect_failure,GATING_RTL=$(BAD_DIR)/clear_ones/rtl GATING_TB=$(BAD_DIR)/clear_ones/tb GATING_ASSERTIONS=off \
+	    GATING_RUNS="+test=scatter_enable +seed=10" GATING_OUT=$(BAD_DIR)/clear_ones/run tests/gating/run.sh,\
+	    clear-ones-bad,unwritten bits from the page's clear code 5a)
 
 topmetal2-bad: $(FINAL_GDS)
 	$(PYTHON_EXE) tests/cases/topmetal2_straps.py $< $(CASES_DIR)/topmetal2_straps.gds
