@@ -5,9 +5,6 @@ include flow/checks.mk
 include flow/docs.mk
 include flow/picture.mk
 include flow/handoff.mk
-include flow/eco1.mk
-include flow/eco1_checks.mk
-include flow/eco1_docs.mk
 
 SIGNOFF_CONFIG = signoff/tsi.toml
 CI_DIR         = build/ci
@@ -40,15 +37,13 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off of both levels, release 1.1 and its ECO 1: every stage to
-# GDS, the hand-off views, the sign-off command, then the project's own
-# checks. The command has a target of its own, because
+# Full sign-off: every stage to GDS, the hand-off views, the sign-off command,
+# then the project's own checks. The command has a target of its own, because
 # make -n runs every recipe line that names $(MAKE), and it would otherwise
 # run the whole sign-off.
 .PHONY: signoff signoff-command
-signoff: $(FLOW_DIR)/6_final.gds handoff $(ECO1_FLOW)/6_final.gds eco1-handoff
-	$(MAKE) --no-print-directory --keep-going -j 4 signoff-command signoff-scripts eco1-signoff-command \
-	  eco1-signoff-scripts
+signoff: $(FLOW_DIR)/6_final.gds handoff
+	$(MAKE) --no-print-directory --keep-going -j 4 signoff-command signoff-scripts
 
 # Give SIGNOFF_ARGS=--record to write runs/signoff.csv from the run
 signoff-command:
