@@ -301,8 +301,8 @@ Review of ECO 1, the programmable idle code
 Release 1.2 makes the idle octet programmable, as a functional ECO on release
 1.1's routed database. One reviewer with only the specification and the plan
 worked cases through the change (R24 to R28). The runs named below are those
-of the testbench as ``eco/eco1/tb.patch`` changes it, described in the test
-plan's section on release 1.2.
+of the testbench in ``tb/``, which now holds the idle code checks of release
+1.2, described in the test plan's section on release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -323,15 +323,20 @@ plan's section on release 1.2.
        uses it.
      - ``scatter_enable`` (a write with the scatter off, every slot of the
        next frame checked, slot 0 included) and ``frame_errors``; a copy
-       loaded one cycle late fails at slot 0 in ``make eco1-bad-rtl``
+       loaded one cycle late fails at slot 0 in ``make bad-rtl``
    * - R25
      - The 16 new flops join existing leaf clock nets, which gain pins and
        wiring, so a target of no rerouted clock net fails by construction.
      - serious
      - The target excepts the leaf nets that gain the new clock pins, and
        the clock script measures latency, skew and slew on the ECO database.
-     - The ECO record's rerouted clock nets and the clock script on the ECO
-       database
+     - In release 1.2, the ECO flow itself: its change record
+       (``eco_changes``, the 11 joined leaf nets and no other clock net
+       rerouted in run e1e) and sign-off's frozen check on the ECO level,
+       with the clock script on the ECO database. Neither ECO check runs on
+       the main level any more, which places and clocks the 16 flops from
+       synthesis on, so there only the clock script in ``make signoff``
+       covers their latency, skew and slew.
    * - R26
      - With IDLE_CODE at 8'hD5 and no fragment aimed at output slot 40, slot
        40 of every sent frame reads the banks' cleared state, 8'hFF, so the
@@ -344,7 +349,7 @@ plan's section on release 1.2.
      - ``scatter_enable`` on the partial map (unassigned slots, and slots 5,
        6, 1,500, 2,040 and 2,047 partly written), checked in each of the
        three frames after a write with the scatter on; ``frame_errors`` on
-       the dense map; the all-ones clear of ``make eco1-bad-rtl``
+       the dense map; the all-ones clear of ``make bad-rtl``
    * - R27
      - After a core reset, 8'hD5 is written and slots arrive with no
        ``ing_sync``. The copy keeps its reset value until the first

@@ -544,24 +544,25 @@ output frame after a core reset on, the octets that the bring-up above gives as
 while the tables keep their contents, write ``IDLE_CODE`` in step 4 of the
 bring-up and again after every core reset.
 
-Release 1.2 is built as a functional ECO on release 1.1's routed database.
+Release 1.2 was built as a functional ECO on release 1.1's routed database.
 Nothing changes at the pins. The ports, the shape, layer and place of every
 pin, the outline and the pins of every view are those of release 1.1, so the
 pin table, the supply pins and the places of the straps above apply to both
 releases.
 
-The LEF, Liberty and SDC views of release 1.2 are kept in ``handoff/eco1/``,
-beside release 1.1's in ``handoff/``, and sign-off compares them with each new
-build of the ECO database. Use each release's views only with its own GDS and
-netlist, because the cells behind the pins differ.
+The LEF, Liberty and SDC views of release 1.2 are those of run e1e, kept in
+``handoff/eco1/`` at commit d510323, beside release 1.1's in ``handoff/``. The
+main level no longer builds the ECO database, so take release 1.2's views from
+that commit. Use each release's views only with its own GDS and netlist,
+because the cells behind the pins differ.
 
 The figures and included tables of these notes are release 1.1's, from run
 r12g. Release 1.2's tables, written from its database by run e1e (commit
 290e418), are ``doc/pins_eco1.rst``, ``doc/clock_latency_eco1.rst``,
-``doc/scan_chains_eco1.rst`` and ``doc/supply_drop_eco1.rst``, and its trunk
-plan is ``doc/trunk_plan_eco1.rst``. The pin table is the same in both
-releases. The main figures of run e1e, at the slow corner with 5% OCV on the
-extracted database, are:
+``doc/scan_chains_eco1.rst`` and ``doc/supply_drop_eco1.rst`` at commit
+d510323, and its trunk plan is ``doc/trunk_plan_eco1.rst`` there. The pin
+table is the same in both releases. The main figures of run e1e, at the slow
+corner with 5% OCV on the extracted database, are:
 
 .. list-table:: Release 1.2 against release 1.1
    :header-rows: 1
@@ -591,5 +592,5 @@ extracted database, are:
 
 The scan chains keep their count, inputs, outputs and lockup latches. The 16
 new flops all join chain 0, which grows from 917 to 933 flops
-(``doc/scan_chains_eco1.rst``), so take the chain lengths for a tester from the
-release in use.
+(``doc/scan_chains_eco1.rst`` at commit d510323), so take the chain lengths
+for a tester from the release in use.
