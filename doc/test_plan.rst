@@ -489,7 +489,9 @@ the decoder gate enable of ``tsi`` (``scatter_running || flush``) and must
 follow it when it changes. Lemma ``bank_busy`` assumes the
 bank's own assertion that no push meets a full queue, which the testbench
 checks in every run but no proof covers. Neither the proofs nor the bad
-inputs run in CI or in sign-off.
+inputs run in CI or in sign-off. The results above are release 1.1's. The
+proofs ran again on the RTL with the idle code, where lemma ``bank_flush``
+fails on its harness (Results on the main level, below).
 
 Not covered
 -----------
@@ -513,12 +515,13 @@ Release 1.2: programmable idle code
 -----------------------------------
 
 Release 1.2 adds ``IDLE_CODE`` (16'h2006), whose bits 7:0 are the starting
-content of every output octet. Release 1.1's testbench stays as it is, and
-``eco/eco1/tb.patch`` adds the idle code checks to a copy of it, which
-``make eco1-source`` builds under ``build/eco1/src`` together with the
-patched RTL. The bench still has twelve runs, so the checks go into existing
-runs, and ``make eco1-function`` runs sign-off's bench, coverage and mutant
-checks on that copy.
+content of every output octet. In release 1.2 the idle code checks were a
+patch to a copy of release 1.1's testbench, built beside the patched RTL as
+the ECO level. ``tb/`` and ``rtl/`` now hold the patched sources, and
+``design.json`` lists the idle masks (``tests/cases/idle``) and the
+``fragment0`` case in the bench data, so ``make function`` runs sign-off's
+bench, coverage and mutant checks on them. The bench still has twelve runs,
+so the checks go into existing runs.
 
 The testbench follows the code as the ring last wrote it and keeps a frame
 copy for each frame that it tracks, taken when the frame's sync is sampled.
@@ -596,11 +599,12 @@ other registers and expects 8'h00 in bits 15:8 and the code in bits 7:0.
 Bad RTL inputs
 ^^^^^^^^^^^^^^
 
-``make eco1-bad-rtl`` (``flow/eco1_tests.mk``) copies the patched sources to a
-folder of their own for each of two patches in ``tests/cases``, applies the
-patch and runs ``scatter_enable`` through the gating script, with the RTL's
-assertions left out. It passes only when the run fails with the message named
-below.
+``make bad-rtl`` (``flow/checks.mk``) copies ``rtl/`` and ``tb/`` to a folder
+of their own under ``build/bad/`` for each of two patches in ``tests/cases``,
+applies the patch and runs ``scatter_enable`` through the gating script, with
+the RTL's assertions left out. It passes only when the run fails with the
+message named below. The patches were written against release 1.2's patched
+RTL and apply to ``rtl/`` as they are.
 
 .. list-table::
    :header-rows: 1
@@ -609,23 +613,21 @@ below.
    * - Change (``tests/cases``)
      - Outcome
    * - Frame copy loaded one cycle late, at the edge at which ``egr_data``
-       takes the sync slot (``eco1_copy_late.patch``)
+       takes the sync slot (``idle_copy_late.patch``)
      - Caught: "frame 3 slot 0: egr_data ff, expected 5a (unsent frame,
        frame copy 5a)"
-   * - Banks cleared with all ones (``eco1_clear_ones.patch``)
-     - Not shown. The run stops on the egress fault below before its first
-       sent frame with a code. With that check taken out of a local copy of
-       the testbench, the run fails with "frame 6 slot 0: egr_data ff,
-       expected 5a (sent frame, unwritten bits from the page's clear code
-       5a)".
+   * - Banks cleared with all ones (``idle_clear_ones.patch``)
+     - Caught: "frame 6 slot 0: egr_data ff, expected 5a (sent frame,
+       unwritten bits from the page's clear code 5a)"
 
 Results and open faults
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 A first RTL patch drove the frame copy on ``egr_data`` in every cycle with
 ``egr_valid`` low, where the interface requires 8'hFF, and four runs failed on
-it ("egr_data 5a while egr_valid is low"). The RTL patch now keeps 8'hFF in
-those cycles, and every run passes.
+it ("egr_data 5a while egr_valid is low"). The RTL patch of release 1.2 keeps
+8'hFF in those cycles, and every run passes. The table below is release 1.2's
+ECO level, on the patched copies of the sources.
 
 .. list-table::
    :header-rows: 1
@@ -645,10 +647,74 @@ those cycles, and every run passes.
      - 24 of 24, every run on the synthesized patched netlist and on the
        ECO's final netlist
 
-The proofs of the five survivors (``make mutant-proofs``) were run on
-release 1.1's RTL and were not run again on the patched RTL.
+In release 1.2 the four-state reset check and the gate monitor passed on the
+patched RTL with the same closed shares as release 1.1, and the proofs of the
+five survivors had been run on release 1.1's RTL only.
 
-``make eco1-bad-rtl`` passes: the copy loaded a cycle late and the clear with
-all ones each fail the bench with the messages above.
-``make eco1-xcheck`` and ``make eco1-gating`` pass on the patched RTL, with the
-same closed shares as release 1.1.
+Results on the main level
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+These ran on ``rtl/`` and ``tb/`` as they now are, at commit 07373e9, one at a
+time with at most four threads. ``make function`` was run as its
+``signoff run`` command with ``-j 4`` in place of ``-j 8``. Sign-off's lock
+check had no locked copies to compare with in this checkout and is not
+applicable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target (commit 07373e9)
+     - Result
+   * - ``make unit``
+     - Fails, "unit: 1 passed, 3 failed". The bank bench (3,651 errors,
+       "egress read of word 98: 00000000, expected ffffffff"), the egress
+       bench (700 errors, "data 00, expected idle") and the control bench
+       (2 errors, "read 2006 gave 00ff, expected 0000") fail. Only the
+       control bench's stalled owner case passes.
+   * - ``make function``
+     - ``SIGNOFF PARTIAL``, 4 passed and lock not applicable. Bench 12 of 12
+       runs, coverage 98.9% of lines and 99.1% of branches, mutants 28 of 30
+       (93.3%) and 17 of 20 in control logic (85%), with release 1.1's five
+       survivors (0, 11, 90, 93 and 108). The longest scatter is 5,884
+       cycles.
+   * - ``make gating``
+     - "gating: PASS", six runs with no gate violation and no decoder edge
+       outside a scatter. The closed shares are release 1.1's: banks 94.9%,
+       93.5%, 93.5% and 94.1%, decoder 86.1% and egress 82.2%.
+   * - ``make bad-rtl``
+     - "bad-rtl: 0 cases not caught", each patch failing with the message
+       in the table above
+   * - ``make xcheck``
+     - "xcheck: PASS", 4,033 core and 877 ring cycles with no unknown output
+   * - ``make mutant-proofs``
+     - Fails, "formal: FAIL 1 of 8 proofs did not pass". The ``bridge``
+       proofs of mutants 0, 11 and 108 passed by pdr in 1,045 s, 832 s and
+       5,883 s, ``dispatch_idle`` (mutant 90) in 8 s, ``frame_control``
+       (mutant 93) in 1 s, and lemmas ``bank_busy`` and ``region_flush`` in
+       3 s at most. Lemma ``bank_flush`` failed at step 0.
+   * - ``make mutant-proofs-bad``
+     - Every harness fails on its bad input, as it must. The ``bank_flush``
+       case proves nothing now, because that harness fails on the
+       unchanged RTL too.
+
+The unit benches were written for release 1.1's units. The bank and egress
+benches leave the new clear code and idle code inputs
+(``egress_clear_data``, ``idle_code``) unconnected, which the bench build
+does not report because it runs with lint warnings off, so the banks clear
+to zeros and the egress idles with 8'h00. The control bench expects no
+register at 16'h2006. The benches must connect the new inputs and expect
+``IDLE_CODE``, and they fail until then.
+
+Lemma ``bank_flush`` fails on the assertion that both banks write the same
+SRAM data. Its harness leaves ``egress_clear_data`` undriven in each of its
+two bank copies, so the solver gives the copies different clear codes. With
+that input shared by both copies, in a scratch copy of the harness that is
+not committed, the lemma was proved by induction in 8 s. The harness must
+share the input. Until it does, the proof of mutant 93, which rests on this
+lemma, is incomplete.
+
+The ``bridge`` proof of mutant 108 took 5,883 s here, and 1,114 s in an
+earlier run on the same RTL and harness. Its pdr search timed out on one
+output and started a new pass, so its time varies from run to run, and it
+came within 1,317 s of the proofs' time-out of 7,200 s.
