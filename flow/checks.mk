@@ -12,10 +12,10 @@ PYTHON_EXE    ?= python3
 CHECK_OPENROAD = openroad -exit -no_init -threads 4
 CASES_DIR      = $(SCRIPTS_DIR)/cases
 
-.PHONY: signoff-scripts clock-tree clock-tree-cts clock-slew trunk-plan scan-shift xcheck gating gating-doc topmetal2 \
-        utilization mutant-proofs signoff-scripts-bad clock-tree-bad clock-plan-bad clock-slew-bad scan-shift-bad \
-        scan-end-bad xcheck-bad gating-bad reset-cases-bad table-port-bad topmetal2-bad utilization-bad \
-        mutant-proofs-bad
+.PHONY: signoff-scripts clock-tree clock-tree-cts clock-slew trunk-plan clock-report clock-shares scan-shift xcheck \
+        gating gating-doc topmetal2 utilization mutant-proofs signoff-scripts-bad clock-tree-bad clock-plan-bad \
+        clock-slew-bad clock-report-bad scan-shift-bad scan-end-bad xcheck-bad gating-bad reset-cases-bad \
+        table-port-bad topmetal2-bad utilization-bad mutant-proofs-bad
 
 # Every check on the final layout, with a closing count
 signoff-scripts: $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST)
@@ -65,6 +65,28 @@ trunk-plan: $(FINAL_DB) $(CHECK_PLAN_DB)
 	  'global route' $(FLOW_DIR)/reports/clock_levels_global_route.txt \
 	  extracted $(SCRIPTS_DIR)/clock_levels_final.txt >> doc/trunk_plan.rst
 
+# Clock cells, leaves, level loads, gates, slews and power at a stage
+# (CLOCK_STAGE=cts, balance or final), with each gate's open share from the
+# testbench's workload run. To hold the estimate against sign-off's power of
+# the same final database, give its table of instances as
+# CLOCK_SIGNOFF_POWER=build/signoff/tsi/power/instances.tsv.
+CLOCK_STAGE         ?= cts
+CLOCK_DB_cts         = $(CTS_DB)
+CLOCK_DB_balance     = $(FLOW_DIR)/4_1_balance.odb
+CLOCK_DB_final       = $(FINAL_DB)
+CLOCK_DB            ?= $(CLOCK_DB_$(CLOCK_STAGE))
+CLOCK_SHARES        ?= $(SCRIPTS_DIR)/clock_shares/shares.txt
+CLOCK_SIGNOFF_POWER ?=
+CLOCK_SPEF_final     = $(FLOW_DIR)/6_final.spef
+clock-report: $(CLOCK_DB) $(CLOCK_SPEF_$(CLOCK_STAGE)) $(CLOCK_SHARES)
+	CLOCK_DB=$(CLOCK_DB) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SHARES=$(CLOCK_SHARES) CLOCK_SIGNOFF_POWER=$(CLOCK_SIGNOFF_POWER) \
+	  $(CHECK_OPENROAD) flow/clock_report.tcl
+
+# Closed cycles of each gate over the workload window
+clock-shares: $(SCRIPTS_DIR)/clock_shares/shares.txt
+$(SCRIPTS_DIR)/clock_shares/shares.txt: $(wildcard rtl/*.sv tb/*.sv) design.json tests/gating/run.sh
+	GATING_RUNS="+test=workload +seed=1" GATING_OUT=$(SCRIPTS_DIR)/clock_shares tests/gating/run.sh
+
 # Scan shift through every chain of the final netlist
 scan-shift: $(FINAL_NETLIST) $(SCAN_REPORT)
 	SCAN_NETLIST=$< SCAN_CHAINS=$(SCAN_REPORT) SCAN_OUT=$(SCRIPTS_DIR)/scan tests/scan/run.sh
@@ -107,8 +129,8 @@ endef
 # Every check on its bad input
 signoff-scripts-bad:
 	@failed=0; \
-	for case in clock-tree-bad clock-plan-bad clock-slew-bad scan-shift-bad scan-end-bad xcheck-bad gating-bad \
-	        reset-cases-bad table-port-bad topmetal2-bad utilization-bad mutant-proofs-bad; do \
+	for case in clock-tree-bad clock-plan-bad clock-slew-bad clock-report-bad scan-shift-bad scan-end-bad xcheck-bad \
+	        gating-bad reset-cases-bad table-port-bad topmetal2-bad utilization-bad mutant-proofs-bad; do \
 	    $(MAKE) --no-print-directory $$case || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff-scripts-bad: $$failed cases not caught"; \
@@ -132,6 +154,18 @@ clock-plan-bad: $(CTS_DB) $(FINAL_DB)
 clock-slew-bad: $(CTS_DB)
 	$(call expect_failure,CHECK_DB=$< CHECK_SDC=tests/cases/clock_slew_limit.sdc \
 	    $(CHECK_OPENROAD) flow/checks/clock_slew.tcl,clock-slew-bad,clock network pins over their limit)
+
+# Give the clock report a missing database, then open shares without the decoder gate
+clock-report-bad: $(CTS_DB) $(SCRIPTS_DIR)/clock_shares/shares.txt
+	@mkdir -p $(CASES_DIR)
+	rm -f $(CASES_DIR)/no_clock.odb
+	$(call expect_failure,CLOCK_DB=$(CASES_DIR)/no_clock.odb CLOCK_OUT=$(CASES_DIR)/clock_network_missing.txt \
+	    $(CHECK_OPENROAD) flow/clock_report.tcl,clock-report-missing,FAIL database $(CASES_DIR)/no_clock.odb is missing)
+	sed -f tests/cases/clock_shares_no_decoder.sed $(SCRIPTS_DIR)/clock_shares/shares.txt > $(CASES_DIR)/clock_shares_no_decoder.txt
+	! cmp -s $(SCRIPTS_DIR)/clock_shares/shares.txt $(CASES_DIR)/clock_shares_no_decoder.txt
+	$(call expect_failure,CLOCK_DB=$< CLOCK_SHARES=$(CASES_DIR)/clock_shares_no_decoder.txt \
+	    CLOCK_OUT=$(CASES_DIR)/clock_network_shares.txt $(CHECK_OPENROAD) flow/clock_report.tcl,clock-report-bad,\
+	    FAIL no open share for u_gate_decoder)
 
 scan-shift-bad: $(FINAL_NETLIST) $(SCAN_REPORT)
 	@mkdir -p $(CASES_DIR)
