@@ -438,14 +438,22 @@ proc report {} {
   # Set the parasitics for the stage
   source $platform_dir/setRC.tcl
   scale_wire_capacitance
-  set block [ord::get_db_block]
-  if {$stage eq "cts"} {
+  set spef [setting CLOCK_SPEF [expr {$stage eq "final" ? "[file rootname $database].spef" : ""}]]
+  if {$spef ne ""} {
+    if {![file exists $spef]} {
+      error "SPEF $spef is missing (set CLOCK_SPEF)"
+    }
+    puts "clock_report: reading $spef"
+    read_spef -corner slow [scaled_spef $spef slow]
+    read_spef -corner typical $spef
+    set parasitics "extracted, read from $spef (capacitance x1.12 slow, x1.0 typical)"
+  } elseif {$stage eq "cts"} {
     foreach {corner factor} {slow 1.12 fast 0.88 typical 1.0} {
       set_wire_rc -clock -resistance 0.8e-3 -capacitance [expr {1.6e-4 * $factor}] -corner $corner
     }
     estimate_parasitics -placement
     set parasitics "estimated from placement, clock wires 0.8e-3 kohm/um and 1.6e-4 pF/um (x1.12 slow, x1.0 typical)"
-  } elseif {$stage eq "balance"} {
+  } else {
     set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
     if {[guides_reach_pins]} {
       set parasitics "estimated from the database's global routes"
@@ -461,22 +469,9 @@ proc report {} {
     }
     estimate_parasitics -global_routing
     append parasitics " (platform layer RC, capacitance x1.12 slow, x1.0 typical)"
-  } else {
-    set spef [setting CLOCK_SPEF [file rootname $database].spef]
-    if {![file exists $spef]} {
-      error "SPEF $spef is missing (set CLOCK_SPEF)"
-    }
-    puts "clock_report: reading $spef"
-    read_spef -corner slow [scaled_spef $spef slow]
-    read_spef -corner typical $spef
-    set parasitics "extracted, read from $spef (capacitance x1.12 slow, x1.0 typical)"
   }
   puts "clock_report: parasitics $parasitics"
   sta::worst_slack_cmd max
-
-  # Header and summary come first, once every section is read
-  set body $lines
-  set lines {}
 
   # 1. Clock cells by master and region
   puts "clock_report: cells by master"
@@ -503,7 +498,7 @@ proc report {} {
   }
   set others [concat {*}[lmap {name entry} $nets { dict get $entry others }]]
   if {[llength $others]} {
-    add "Clock nets also reach %d pins of other cells, which are left out: %s" [llength $others] [lrange $others 0 4]
+    add "Left out: %d clock net loads on other cells (%s)" [llength $others] [join [lrange $others 0 4] ", "]
     add ""
   }
   add "%s %7s %7s" $header cells dummies
@@ -852,11 +847,12 @@ proc report {} {
       set earliest $arrival
     }
   }
-  set flop_count [lookup $flops {all count} 0]
+  set core_flops [expr {[lookup $flops {all count} 0] - [lookup $flops {{ring tree} count} 0]}]
   set gated_flops [tcl::mathop::+ {*}[lmap region $regions { lookup $flops [list $region count] 0 }]]
 
-  set body_sections $lines
-  set lines $body
+  # Put the header and summary above the sections
+  set sections $lines
+  set lines {}
   add "Clock network report, stage %s" $stage
   add ""
   add "Database    %s" $database
@@ -875,13 +871,13 @@ proc report {} {
     [llength $core_sinks] $skew_limit
   add "Gate spread      %.0f ps over %d gates (limit %.0f ps)" [expr {1000 * $gate_spread}] [llength $gates] \
     [expr {1000 * $gate_spread_limit}]
-  add "Gated flops      %.1f%% (%d of %d clk_core flops)" [expr {100.0 * $gated_flops / max(1, $flop_count - [llength [lookup $sinks "ring tree" {}]])}] \
-    $gated_flops [expr {$flop_count - [llength [lookup $sinks "ring tree" {}]]}]
+  add "Gated flops      %.1f%% (%d of %d clk_core flops)" [expr {100.0 * $gated_flops / max(1, $core_flops)}] \
+    $gated_flops $core_flops
   add "Leaves           %d, %d of them with 7 or 8 sinks" $leaf_total $full_total
   add "Clock pin slew   %.0f ps at the typical corner (limit %.0f ps), %.0f ps at the slow corner" \
     [expr {1000 * [dict get $worst_slews typical]}] [expr {1000 * $slew_limit}] [expr {1000 * [dict get $worst_slews slow]}]
   add ""
-  set lines [concat $lines $body_sections]
+  set lines [concat $lines $sections]
 
   file mkdir [file dirname $report_file]
   set channel [open $report_file w]
