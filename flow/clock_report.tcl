@@ -498,7 +498,7 @@ proc report {} {
   }
   set others [concat {*}[lmap {name entry} $nets { dict get $entry others }]]
   if {[llength $others]} {
-    add "Left out: %d clock net loads on other cells (%s)" [llength $others] [join [lrange $others 0 4] ", "]
+    add "Loads on other cells, left out (%d): %s" [llength $others] [join [lrange $others 0 4] ", "]
     add ""
   }
   add "%s %7s %7s" $header cells dummies
