@@ -92,6 +92,8 @@ set spare_rows {
 set spare_pitch 200.0
 set spare_sram_margin 15.0
 set spare_trunk_margin 20.0
+set spare_share 0.2
+set spare_strip {30.0 60.0}
 
 # Return a cluster's width and height in microns
 proc spare_cluster_size {block} {
@@ -103,14 +105,79 @@ proc spare_cluster_size {block} {
   return [list [expr {[tcl::mathfunc::max {*}$widths] / $dbu}] [expr {[llength $::spare_rows] * $height / $dbu}]]
 }
 
+# Return the free area in square microns of a box outside a list of
+# keep-outs, and whether it holds a free strip of the given width and length
+proc free_area {x1 y1 x2 y2 keepouts width length} {
+  set xs [list $x1 $x2]
+  set ys [list $y1 $y2]
+  foreach box $keepouts {
+    lassign $box u1 v1 u2 v2
+    foreach x [list $u1 $u2] {
+      if {$x > $x1 && $x < $x2} {
+        lappend xs $x
+      }
+    }
+    foreach y [list $v1 $v2] {
+      if {$y > $y1 && $y < $y2} {
+        lappend ys $y
+      }
+    }
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+
+  # Mark each piece between the edges free or covered
+  set free {}
+  set area 0.0
+  foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+    set column {}
+    foreach bottom [lrange $ys 0 end-1] top [lrange $ys 1 end] {
+      set x [expr {($left + $right) / 2}]
+      set y [expr {($bottom + $top) / 2}]
+      set open 1
+      foreach box $keepouts {
+        lassign $box u1 v1 u2 v2
+        if {$x > $u1 && $x < $u2 && $y > $v1 && $y < $v2} {
+          set open 0
+          break
+        }
+      }
+      lappend column $open
+      if {$open} {
+        set area [expr {$area + ($right - $left) * ($top - $bottom)}]
+      }
+    }
+    lappend free $column
+  }
+
+  # Look for a free rectangle of the strip's size either way round
+  set count [llength $free]
+  for {set first 0} {$first < $count} {incr first} {
+    set rows [lindex $free $first]
+    for {set last $first} {$last < $count} {incr last} {
+      set rows [lmap open $rows other [lindex $free $last] { expr {$open && $other} }]
+      set span [expr {[lindex $xs [expr {$last + 1}]] - [lindex $xs $first]}]
+      set run 0.0
+      foreach open $rows bottom [lrange $ys 0 end-1] top [lrange $ys 1 end] {
+        set run [expr {$open ? $run + $top - $bottom : 0.0}]
+        if {min($span, $run) >= $width && max($span, $run) >= $length} {
+          return [list $area 1]
+        }
+      }
+    }
+  }
+  return [list $area 0]
+}
+
 # Spare cluster sites. A grid of 200 um pitch starts at the core's lower
-# left corner, and each grid cell whose centre lies in the core and at least
-# 15 um from every SRAM gets a cluster. The cluster sits at the point nearest
-# the centre, within its grid cell, where it keeps 15 um from every SRAM and
-# 20 um from the trunk, and lies inside the core. Each side of the cluster
-# has 3 um more, for the snap to the nearest row and site.
+# left corner. Every grid cell gets a cluster whose part of the core, outside
+# the SRAMs grown by 15 um and the trunk path grown by 20 um, covers at least
+# 20% of 200 x 200 um or holds a strip of 30 x 60 um. The cluster sits at the
+# free point nearest the grid cell's centre, within the grid cell and the
+# core, where it keeps those margins with 3 um more on each side for the snap
+# to the nearest row and site.
 proc spare_sites {block} {
-  global spare_pitch spare_sram_margin spare_trunk_margin
+  global spare_pitch spare_sram_margin spare_trunk_margin spare_share spare_strip
   lassign [spare_cluster_size $block] width height
   set half_x [expr {$width / 2 + 3.0}]
   set half_y [expr {$height / 2 + 3.0}]
@@ -119,22 +186,26 @@ proc spare_sites {block} {
   lassign [list [expr {[$core xMin] / $dbu}] [expr {[$core yMin] / $dbu}] \
     [expr {[$core xMax] / $dbu}] [expr {[$core yMax] / $dbu}]] core_x1 core_y1 core_x2 core_y2
 
-  # Collect the edges of every keep-out, grown by the box's half size. The
-  # nearest free point to the centre takes its x and y from the centre, an
-  # edge or the grid cell's bounds.
-  set keepouts {}
+  # Collect the keep-outs, once as they are for the free area and once
+  # grown by the cluster's half size for its centre. The nearest free point
+  # to the centre takes its x and y from the centre, an edge or the grid
+  # cell's bounds.
+  set margins {}
   foreach outline $::srams {
     lassign $outline u1 v1 u2 v2
-    set grow_x [expr {$spare_sram_margin + $half_x}]
-    set grow_y [expr {$spare_sram_margin + $half_y}]
-    lappend keepouts [list [expr {$u1 - $grow_x}] [expr {$v1 - $grow_y}] [expr {$u2 + $grow_x}] [expr {$v2 + $grow_y}]]
+    lappend margins [list $u1 $v1 $u2 $v2 $spare_sram_margin]
   }
   foreach first [lrange $::trunk_path 0 end-1] second [lrange $::trunk_path 1 end] {
     lassign [concat $first $second] u1 v1 u2 v2
-    set grow_x [expr {$spare_trunk_margin + $half_x}]
-    set grow_y [expr {$spare_trunk_margin + $half_y}]
-    lappend keepouts [list [expr {min($u1, $u2) - $grow_x}] [expr {min($v1, $v2) - $grow_y}] \
-      [expr {max($u1, $u2) + $grow_x}] [expr {max($v1, $v2) + $grow_y}]]
+    lappend margins [list [expr {min($u1, $u2)}] [expr {min($v1, $v2)}] [expr {max($u1, $u2)}] [expr {max($v1, $v2)}] $spare_trunk_margin]
+  }
+  set areas {}
+  set keepouts {}
+  foreach entry $margins {
+    lassign $entry u1 v1 u2 v2 margin
+    lappend areas [list [expr {$u1 - $margin}] [expr {$v1 - $margin}] [expr {$u2 + $margin}] [expr {$v2 + $margin}]]
+    lappend keepouts [list [expr {$u1 - $margin - $half_x}] [expr {$v1 - $margin - $half_y}] \
+      [expr {$u2 + $margin + $half_x}] [expr {$v2 + $margin + $half_y}]]
   }
   set edges_x [concat {*}[lmap box $keepouts { list [lindex $box 0] [lindex $box 2] }]]
   set edges_y [concat {*}[lmap box $keepouts { list [lindex $box 1] [lindex $box 3] }]]
@@ -146,14 +217,16 @@ proc spare_sites {block} {
     for {set row 0} {$row < $rows} {incr row} {
       set centre_x [expr {$core_x1 + ($column + 0.5) * $spare_pitch}]
       set centre_y [expr {$core_y1 + ($row + 0.5) * $spare_pitch}]
-      if {$centre_x >= $core_x2 || $centre_y >= $core_y2} {
-        continue
-      }
-      if {[sram_distance $centre_x $centre_y $centre_x $centre_y] < $spare_sram_margin} {
+
+      # Measure the grid cell's free area in the core
+      lassign [free_area [expr {$centre_x - $spare_pitch / 2}] [expr {$centre_y - $spare_pitch / 2}] \
+        [expr {min($core_x2, $centre_x + $spare_pitch / 2)}] [expr {min($core_y2, $centre_y + $spare_pitch / 2)}] \
+        $areas {*}$spare_strip] area strip
+      if {$area < $spare_share * $spare_pitch * $spare_pitch && !$strip} {
         continue
       }
 
-      # Keep the box inside the core and the grid cell's centre inside the cell
+      # Keep the box inside the core and its centre inside the grid cell
       set low_x [expr {max($core_x1 + $half_x, $centre_x - $spare_pitch / 2)}]
       set high_x [expr {min($core_x2 - $half_x, $centre_x + $spare_pitch / 2)}]
       set low_y [expr {max($core_y1 + $half_y, $centre_y - $spare_pitch / 2)}]
@@ -185,9 +258,11 @@ proc spare_sites {block} {
           }
         }
       }
+
+      # Stop on a grid cell that needs a cluster and has no room for one
       if {$best eq ""} {
-        puts [format "flow: grid cell %d %d at %.1f %.1f um has no free place for spares" $column $row $centre_x $centre_y]
-        continue
+        error [format "flow: grid cell %d %d at %.1f %.1f um holds %.0f um2 of free area and no place for a spare cluster" \
+          $column $row $centre_x $centre_y $area]
       }
       lappend sites $site
     }

@@ -318,7 +318,10 @@ expect {[llength $enables] == [llength $scan_flops]} "scan_en reaches all [lleng
 # Spare clusters at the grid sites
 source flow/landmarks.tcl
 floorplan_landmarks $block
-set sites [spare_sites $block]
+if {[catch {spare_sites $block} sites]} {
+  fail "spare grid sites: $sites"
+  set sites {}
+}
 set wanted_cells {sg13g2_buf_4 1 sg13g2_dfrbp_1 1 sg13g2_inv_2 2 sg13g2_mux2_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 2}
 set clusters {}
 foreach inst [$block getInsts] {
