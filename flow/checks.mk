@@ -150,6 +150,7 @@ endef
 
 spares-bad: $(FLOW_DIR)/3_2_scan_chains.odb
 	$(call spares_case,spares_cluster_missing,FAIL every grid site has a spare cluster)
+	$(call spares_case,spares_channel_missing,FAIL every grid site has a spare cluster (1 missing: spare_1_5))
 	$(call spares_case,spares_cell_missing,FAIL every spare cluster is complete)
 	$(call spares_case,spares_in_chain,FAIL no spare is in a scan chain)
 	$(call spares_case,spares_scan_flop,FAIL no spare is a scan flop)
