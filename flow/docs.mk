@@ -7,7 +7,7 @@ DOC_WORK        = build/docs
 DOC_SIGNOFF    ?= build/signoff/tsi/report.json
 DOC_SESSIONS    = func/slow func/fast shift/slow shift/fast
 
-.PHONY: integration-tables spares-table spares-table-update
+.PHONY: integration-tables spares-table spares-table-update power-split power-split-doc power-split-bad
 
 # Tables that doc/integration.rst includes, one timing session for each mode
 # and corner, then one that writes them. DOC_RUN must name the run and commit
@@ -30,3 +30,39 @@ spares-table: $(SPARES_DB)
 
 spares-table-update: spares-table
 	cp $(DOC_WORK)/spares.tsv doc/spares.tsv
+
+# Power of sign-off's workload by clock region, from sign-off's per-instance
+# power and the netlist of the same database. The files are read as they
+# stand, with no prerequisite, so that make never rebuilds an earlier run's
+# database to split its power. POWER_RUN names the run and commit
+# (POWER_RUN='e1e, commit 290e418'), since the table carries it.
+POWER_TSV     ?= build/signoff/tsi/power/instances.tsv
+POWER_NETLIST ?= $(FINAL_NETLIST)
+POWER_TITLE   ?= Power on sign-off's workload by clock region, run $(POWER_RUN)
+POWER_DOC     ?= doc/power_split.rst
+power-split:
+	@test -n "$(POWER_RUN)" || { echo "power-split: FAIL POWER_RUN must name the run behind $(POWER_TSV)"; exit 1; }
+	@mkdir -p $(DOC_WORK)
+	$(PYTHON_EXE) flow/power_split.py --netlist $(POWER_NETLIST) --power $(POWER_TSV) --run '$(POWER_RUN)' \
+	  --title "$(POWER_TITLE)" --out $(DOC_WORK)/power_split.rst
+
+power-split-doc: power-split
+	cp $(DOC_WORK)/power_split.rst $(POWER_DOC)
+
+# Give the split a power row that the netlist lacks, with power and then
+# without, and a netlist cell without a power row
+power-split-bad:
+	@mkdir -p $(CASES_DIR)
+	cat $(POWER_TSV) tests/cases/power_split_unknown_instance.tsv > $(CASES_DIR)/power_unknown_instance.tsv
+	$(call expect_failure,$(PYTHON_EXE) flow/power_split.py --netlist $(POWER_NETLIST) \
+	    --power $(CASES_DIR)/power_unknown_instance.tsv --run case --title case --out $(CASES_DIR)/power_split.rst,\
+	    power-split-unknown-bad,FAIL the groups add up to)
+	cat $(POWER_TSV) tests/cases/power_split_unknown_unpowered.tsv > $(CASES_DIR)/power_unknown_unpowered.tsv
+	$(call expect_failure,$(PYTHON_EXE) flow/power_split.py --netlist $(POWER_NETLIST) \
+	    --power $(CASES_DIR)/power_unknown_unpowered.tsv --run case --title case --out $(CASES_DIR)/power_split.rst,\
+	    power-split-unpowered-bad,clock_spare_1 (sg13g2_buf_16) first)
+	sed -f tests/cases/power_split_missing_tap.sed $(POWER_TSV) > $(CASES_DIR)/power_missing_tap.tsv
+	! cmp -s $(POWER_TSV) $(CASES_DIR)/power_missing_tap.tsv
+	$(call expect_failure,$(PYTHON_EXE) flow/power_split.py --netlist $(POWER_NETLIST) \
+	    --power $(CASES_DIR)/power_missing_tap.tsv --run case --title case --out $(CASES_DIR)/power_split.rst,\
+	    power-split-missing-bad,netlist instances have no power row)

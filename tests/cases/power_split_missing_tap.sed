@@ -1,0 +1,2 @@
+# Drop the central tap's power row
+/^clock_tap\t/d
