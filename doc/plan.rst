@@ -512,6 +512,207 @@ and one launched in another region loses another 10% of its branch. The enable
 logic has about 8.43 - 1.10 = 7.3 ns, less the gate's setup, and is computed
 from queue and page state in registers.
 
+Sizing for power (release 1.3)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3 builds the tree as release 1.1 did and then sizes each clock
+buffer for its load. The trunk path, tap, branches, spines and gates stay
+where release 1.1 put them, so a change in the result comes from the cell
+sizes. In release 1.2 almost every clock buffer is an ``sg13g2_buf_16``. One
+that switches in every cycle costs about 25 uW, most of it the cell's own
+internal power, while the net that it drives costs about 5 uW.
+
+Two rules of sign-off bound the tree. The Liberty fanout limit of 8 holds on
+clock nets too, so a buffer drives at most eight loads, and the number of
+leaves is fixed by the number of sinks. Sign-off also limits the slew at every
+register clock pin to 150 ps at the typical corner. The kit's Liberty gives
+these figures for the buffers, read at an input slew of 0.1 ns, with the
+energy at a 30 fF load:
+
+.. list-table:: Clock buffers
+   :header-rows: 1
+   :widths: 20 14 18 16 16 16
+
+   * - Cell
+     - Input pin (fF, typical)
+     - Internal energy per rising output (pJ, typical)
+     - Load for a 150 ps output slew, typical (fF)
+     - Load for a 150 ps output slew, slow (fF)
+     - Delay per fF, slow (ps)
+   * - ``sg13g2_buf_2``
+     - 2.6
+     - 0.010
+     - 69
+     - 43
+     - 2.3
+   * - ``sg13g2_buf_4``
+     - 3.7
+     - 0.018
+     - 136
+     - 83
+     - 1.3
+   * - ``sg13g2_buf_8``
+     - 8.6
+     - 0.037
+     - 277
+     - 171
+     - 0.6
+   * - ``sg13g2_buf_16``
+     - 17.0
+     - 0.073
+     - 549
+     - 340
+     - 0.3
+
+A leaf of eight flops has 8 x 2.9 = 24 fF of clock pins
+(``sg13g2_sdfrbpq_1``), and 60 um of clock wire adds about 10 fF at the
+clock stage's 1.6e-4 pF/um. A ``buf_2`` drives that 34 fF well inside the
+typical corner's limit. Leaves should therefore hold seven or eight sinks
+within about 60 um, driven by a ``buf_2``, or by a ``buf_4`` where the load is
+higher. The saving comes from the size of each cell and from full leaves, not
+from larger clusters. An inner level drives at most eight buffers and their
+wire, which a ``buf_4`` or a ``buf_8`` covers. A ``buf_16`` stays only where a
+stage's slew or delay needs it, on the trunk, the tap and the branch chains to
+the gates, whose stages carry up to 800 um of double-width wire.
+
+The clock stage sizes every buffer by its load at the slow corner, leaves
+first, so that each parent sees its children's new input pins. Each buffer
+takes the first cell whose limit covers its load:
+
+.. list-table:: Sizing by load (slow corner)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Tree
+     - Leaves
+     - Inner levels
+   * - Ungated flops, SRAM clock pins, their heads and branch chains, and the
+       ring tree
+     - ``buf_2`` up to 45 fF, ``buf_4`` up to 90 fF, ``buf_8`` up to 180 fF,
+       then ``buf_16``
+     - ``buf_4`` up to 60 fF, ``buf_8`` up to 180 fF, then ``buf_16``
+   * - Behind the gates
+     - ``buf_4`` up to 90 fF, ``buf_8`` up to 180 fF, then ``buf_16``
+     - ``buf_8`` up to 120 fF, then ``buf_16``
+
+The trees behind the gates are sized for delay rather than power. The far
+bank regions set the insertion delay, and on the workload window the gates
+are closed for 93.5 to 94.9% of the cycles in the bank regions, 86.1% in the
+decoder and 82.2% in the egress ("Lebrija-TSI clock gating", Closed share). In
+release 1.2 the 1,354 cells behind the gates take 2.45 mW, under 2 uW each.
+After sizing, the clock stage takes the slowest gated groups up one size at a
+time, first the leaves, then the inner levels, then the leaves again, until
+each group's mean arrival at the clock stage is at most 2.45 ns.
+
+Uneven leaves widen a region's spread, because a ``buf_2`` moves about 2.3 ps
+per fF at the slow corner. Leaves of 24 and 34 fF side by side differ by about
+23 ps. A ``buf_2`` leaf whose load lies more than 10 fF above the median of its
+group therefore gets a ``buf_4``, which keeps each regional tree within its
+0.2 ns share of the skew.
+
+Each gate drives exactly one cell beside it, as in release 1.1, and that cell
+is sized by its load. ``sg13g2_slgcp_1`` comes in one size only, and driving
+90 fF it would take about 0.55 ns at the slow corner against the 0.25 ns in
+the insertion budget. A register group is padded with delay cells and buffers
+no larger than ``buf_4``, and a gate with cells from ``buf_8`` down, never with
+extra full-size buffers.
+
+You split sign-off's per-instance power by clock region with ``make
+power-split`` (``flow/power_split.py``). It walks the clock network in the
+netlist of the same database, from the root mux and the ring mux through
+buffers, delay cells and the gates, and it fails unless both files list the
+same cells and the groups add up to the file's total within 0.01 mW. Name the
+run with ``POWER_RUN``. This is release 1.2's split, from run e1e:
+
+.. include:: power_split_release_1_2.rst
+
+The clock network's total equals sign-off's ``clock_power_mw`` of the same
+run. Release 1.1, signed off in the same run, differs only by ECO 1's 16
+ungated flops and the logic around them: 14.82 mW for the block and 8.20 mW
+for the clock network.
+
+The estimate for release 1.3 starts from that split, cell by cell. Each
+buffer's load is taken from its switching power in run e1e (C = P / V\
+:sup:`2` f a, where a is 1 for a cell that switches in every cycle and its
+gate's open share behind a gate). The buffer is then sized by the rules above,
+its internal power scaled by the energy of its new cell, and its switching
+power by its loads' new input pins. The tree keeps release 1.2's structure,
+and the step that takes slow gated groups up a size is not included.
+
+.. list-table:: Release 1.3 estimate on sign-off's workload (mW)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Group
+     - Release 1.2, run e1e
+     - Release 1.3, estimate
+   * - Root mux, trunk and tap
+     - 0.105
+     - 0.10
+   * - Heads of the ungated and SRAM branches
+     - 0.059
+     - 0.02
+   * - Branch chains
+     - 0.820
+     - 0.64
+   * - Trees of the ungated flops
+     - 4.165
+     - 1.52
+   * - Trees of the SRAM clock pins
+     - 0.354
+     - 0.11
+   * - Padding and the feed of ``clk_scan`` to the ring mux
+     - 0.165
+     - 0.16
+   * - Clock network behind the gates
+     - 2.449
+     - 1.23
+   * - Ring tree
+     - 0.101
+     - 0.03
+   * - **Clock network**
+     - **8.218**
+     - **3.80**
+   * - Flops
+     - 5.521
+     - 5.52
+   * - SRAMs and other logic
+     - 1.197
+     - 1.20
+   * - **Block**
+     - **14.935**
+     - **10.52**
+
+The trees of the ungated flops keep the largest share. In run e1e they have
+145 leaves of 4.6 sinks on average (the bank leaves hold 7.8), because those
+flops lie sparsely and the tree builder's clusters span at most 60 um.
+About 1.0 mW of their 1.52 mW is the switching of their nets (flop clock pins
+and wire), which does not fall with the cell size. A gated region whose
+tree is taken up a size adds about 0.05 to 0.10 mW at its leaves and 0.02 to
+0.06 mW at its inner levels, so two to four such steps use up the margin under
+the clock network's goal. The flops keep their 5.52 mW, because
+``sg13g2_sdfrbpq_1`` draws the same internal energy per clock edge, within 4%,
+for clock slews from 0.02 to 0.33 ns.
+
+The release 1.3 goals stand in ``signoff/tsi.toml`` beside the locked limits.
+Sign-off's power check measures them on the workload window (run
+``workload``, typical corner, mode func), where ``clock_power_mw`` is the
+clock network's total in the tables above and ``power_mw`` the block's.
+
+.. list-table:: Power goals of release 1.3
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``clock_power_mw``
+     - ``power_mw``
+   * - Goal
+     - 4.0 mW or less
+     - 11.0 mW or less
+   * - Release 1.3, measured
+     - not yet measured, from the release run
+     - not yet measured, from the release run
+
 Shift mode
 ^^^^^^^^^^
 
