@@ -363,3 +363,84 @@ plan's section on release 1.2.
      - None in the design. A code for each line would need 64 select bits
        and is left out.
      - doc/interface.rst states that one code serves every slot
+
+Review of release 1.3, the clock network sized for power
+--------------------------------------------------------
+
+Release 1.3 implements release 1.2's function again, with the clock buffers
+sized for power and spare cells placed for later metal-only ECOs. One reviewer
+with only the specification and the plan worked cases through the change
+(R29 to R32), and the plan was changed for each. Release 1.3's own figures
+for the checks named below will come from its release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R29
+     - About 50 spare ``sg13g2_sdfrbpq_1`` with tied pins. Created before
+       stitching, they are taken for scan flops by the stitcher, which stops
+       on a flop clocked by a tie net. Created after stitching, they fail the
+       scan check as about 50 scan flops in no chain, with scan enables that
+       ``scan_en`` does not reach.
+     - serious
+     - The spare flop is an ``sg13g2_dfrbp_1``, which has no scan pins, and
+       enough tie cells are added that none drives more than eight inputs.
+     - ``make ci-place``: the floorplan and scan check counts the spare
+       clusters and fails on a spare that is a scan flop, in a chain, on a
+       scan net or on a clock net, on a tie cell over eight inputs, and on a
+       scan flop left out of the chains. ``make spares-bad`` breaks the
+       stitched database in six ways and sees each fail. The check prints
+       each chain's length but does not compare it with a build without
+       spares.
+   * - R30
+     - ``sg13g2_slgcp_1`` is the kit's only gate with a test enable and has
+       one size. Driving eight ``buf_8`` inputs and 150 um of wire (about
+       91 fF), it takes about 0.55 ns at the slow corner with a 0.58 ns edge,
+       against 0.25 ns in the budget. With the derate and the slower next
+       stage about 0.4 ns is added, and release 1.1's latest sink (2.598 ns)
+       moves to about 3.0 ns, over the 2.7 ns limit.
+     - serious
+     - Each gate drives exactly one cell beside it (about 20 fF), as in
+       release 1.1, and that cell is sized by its load.
+     - The clock script's insertion delay on the routed database
+       (``make clock-tree``, and ``make trunk-plan`` into
+       ``doc/trunk_plan.rst``). The trunk plan does not yet list each gate's
+       output load, delay and edge at the slow corner, which are still to be
+       added for the release run.
+   * - R31
+     - The clock tree plan moved the six gates beside the tap if their clock
+       pins spread over 60 ps at global route. Release 1.1 read 85 ps there,
+       and release 1.3 resizes buffers that set the spread while it keeps the
+       gates in place, so two rules apply to one figure. Moving the gates
+       would cost each enable path about 1.9 ns instead of 1.1 ns.
+     - minor
+     - The gates stay where release 1.1 placed them, and their clock pins are
+       held within 134 ps of each other at global route and 150 ps on the
+       extracted database.
+     - The clock script's spread of the gate clock pins on the extracted
+       database, at most 150 ps, in the trunk plan's targets. The global
+       route stage reports the spread in
+       ``build/flow/reports/route_global_clock.txt``, but no check holds it
+       to 134 ps.
+   * - R32
+     - A ``buf_2`` moves about 2.3 ps per fF at the slow corner, a ``buf_16``
+       about 0.3 ps. Leaves of seven sinks on 20 um (24 fF) beside leaves of
+       eight on 60 um (34 fF) differ by about 23 ps, and ``buf_4`` inner
+       nets of 38 to 74 fF by about 47 ps, so a region spreads about 70 ps
+       more, while release 1.1's regional spreads were already 0.158 to
+       0.210 ns against a share of 0.2 ns.
+     - minor
+     - At each level of a regional tree the loads stay within about 10 fF of
+       each other, or a ``buf_4`` replaces the ``buf_2``. The clock stage
+       applies the rule to the ``buf_2`` leaves, each against the median of
+       its register group.
+     - The drift table of ``doc/trunk_plan.rst`` (``make trunk-plan``,
+       ``flow/clock_drift.py``) gives each region's spread at the clock
+       stage, at global route and extracted, and the clock script's 0.6 ns
+       skew limit bounds them together.
