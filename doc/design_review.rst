@@ -391,7 +391,7 @@ for the checks named below will come from its release run.
      - serious
      - The spare flop is an ``sg13g2_dfrbp_1``, which has no scan pins, and
        enough tie cells are added that none drives more than eight inputs.
-     - ``make ci-place``: the floorplan and scan check counts the spare
+     - The floorplan and scan check of ``make ci-place`` counts the spare
        clusters and fails on a spare that is a scan flop, in a chain, on a
        scan net or on a clock net, on a tie cell over eight inputs, and on a
        scan flop left out of the chains. ``make spares-bad`` breaks the

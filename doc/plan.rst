@@ -628,8 +628,8 @@ run with ``POWER_RUN``. This is release 1.2's split, from run e1e:
 
 The clock network's total equals sign-off's ``clock_power_mw`` of the same
 run. Release 1.1, signed off in the same run, differs only by ECO 1's 16
-ungated flops and the logic around them: 14.82 mW for the block and 8.20 mW
-for the clock network.
+ungated flops and the logic around them, and draws 14.82 mW, of which the
+clock network takes 8.20 mW.
 
 The estimate for release 1.3 starts from that split, cell by cell. Each
 buffer's load is taken from its switching power in run e1e (C = P / V\
