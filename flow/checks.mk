@@ -6,6 +6,7 @@ FINAL_GDS     ?= $(FLOW_DIR)/6_final.gds
 FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 CTS_DB        ?= $(FLOW_DIR)/4_cts.odb
 CHECK_PLAN_DB ?= $(CTS_DB)
+ROUTE_CLOCK_REPORT ?= $(FLOW_DIR)/reports/route_global_clock.txt
 SCAN_REPORT   ?= $(FLOW_DIR)/reports/scan_chains.txt
 START_DB      ?= $(FLOW_DIR)/2_1_floorplan.odb
 PYTHON_EXE    ?= python3
@@ -15,7 +16,7 @@ CASES_DIR      = $(SCRIPTS_DIR)/cases
 .PHONY: signoff-scripts clock-tree clock-tree-cts clock-slew trunk-plan clock-report clock-shares scan-shift xcheck \
         gating gating-doc topmetal2 utilization mutant-proofs signoff-scripts-bad clock-tree-bad clock-plan-bad \
         clock-slew-bad clock-report-bad scan-shift-bad scan-end-bad xcheck-bad gating-bad reset-cases-bad \
-        table-port-bad topmetal2-bad utilization-bad mutant-proofs-bad spares-bad
+        table-port-bad topmetal2-bad utilization-bad mutant-proofs-bad spares-bad trunk-plan-bad
 
 # Every check on the final layout, with a closing count
 signoff-scripts: $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST)
@@ -56,8 +57,8 @@ clock-slew: $(FINAL_DB)
 # behind the databases with CHECK_RUN (CHECK_RUN='r11h, commit abc1234').
 trunk-plan: $(FINAL_DB) $(CHECK_PLAN_DB)
 	rm -f $(SCRIPTS_DIR)/clock_tree/trunk_plan.rst
-	-CHECK_DB=$< CHECK_PLAN_DB=$(CHECK_PLAN_DB) CHECK_RUN='$(CHECK_RUN)' CHECK_OUT=$(SCRIPTS_DIR)/clock_tree \
-	  $(CHECK_OPENROAD) flow/checks/clock_tree.tcl
+	-CHECK_DB=$< CHECK_PLAN_DB=$(CHECK_PLAN_DB) CHECK_ROUTE_CLOCK=$(ROUTE_CLOCK_REPORT) CHECK_RUN='$(CHECK_RUN)' \
+	  CHECK_OUT=$(SCRIPTS_DIR)/clock_tree $(CHECK_OPENROAD) flow/checks/clock_tree.tcl
 	CHECK_DB=$< CHECK_LEVELS=$(SCRIPTS_DIR)/clock_levels_final.txt $(CHECK_OPENROAD) flow/clock_levels.tcl
 	cp $(SCRIPTS_DIR)/clock_tree/trunk_plan.rst doc/trunk_plan.rst
 	echo >> doc/trunk_plan.rst
@@ -129,8 +130,8 @@ endef
 # Every check on its bad input
 signoff-scripts-bad:
 	@failed=0; \
-	for case in clock-tree-bad clock-plan-bad clock-slew-bad clock-report-bad scan-shift-bad scan-end-bad xcheck-bad \
-	        gating-bad reset-cases-bad table-port-bad topmetal2-bad utilization-bad mutant-proofs-bad spares-bad \
+	for case in clock-tree-bad clock-plan-bad trunk-plan-bad clock-slew-bad clock-report-bad scan-shift-bad scan-end-bad \
+	        xcheck-bad gating-bad reset-cases-bad table-port-bad topmetal2-bad utilization-bad mutant-proofs-bad spares-bad \
 	        power-split-bad; do \
 	    $(MAKE) --no-print-directory $$case || failed=$$((failed + 1)); \
 	done; \
@@ -151,6 +152,27 @@ clock-plan-bad: $(CTS_DB) $(FINAL_DB)
 	    $(CHECK_OPENROAD) flow/checks/clock_tree.tcl,clock-plan-missing,planning database $(CASES_DIR)/no_plan.odb is missing)
 	$(call expect_failure,CHECK_DB=$(CTS_DB) CHECK_PLAN_DB=$(FINAL_DB) CHECK_OUT=$(CASES_DIR)/clock_plan \
 	    $(CHECK_OPENROAD) flow/checks/clock_tree.tcl,clock-plan-routed,holds detailed routing)
+
+# Give the trunk plan a global route clock report without its gates section,
+# one without a gate's line, and one with a gate late
+trunk-plan-bad: $(CTS_DB) $(CHECK_PLAN_DB) $(ROUTE_CLOCK_REPORT)
+	@mkdir -p $(CASES_DIR)
+	sed -f tests/cases/route_clock_no_gates.sed $(ROUTE_CLOCK_REPORT) > $(CASES_DIR)/route_clock_no_gates.txt
+	! cmp -s $(ROUTE_CLOCK_REPORT) $(CASES_DIR)/route_clock_no_gates.txt
+	$(call expect_failure,CHECK_DB=$(CTS_DB) CHECK_PLAN_DB=$(CHECK_PLAN_DB) \
+	    CHECK_ROUTE_CLOCK=$(CASES_DIR)/route_clock_no_gates.txt CHECK_OUT=$(CASES_DIR)/trunk_plan \
+	    $(CHECK_OPENROAD) flow/checks/clock_tree.tcl,trunk-plan-bad,FAIL no gates line in)
+	sed -f tests/cases/route_clock_no_bank3.sed $(ROUTE_CLOCK_REPORT) > $(CASES_DIR)/route_clock_no_bank3.txt
+	! cmp -s $(ROUTE_CLOCK_REPORT) $(CASES_DIR)/route_clock_no_bank3.txt
+	$(call expect_failure,CHECK_DB=$(CTS_DB) CHECK_PLAN_DB=$(CHECK_PLAN_DB) \
+	    CHECK_ROUTE_CLOCK=$(CASES_DIR)/route_clock_no_bank3.txt CHECK_OUT=$(CASES_DIR)/trunk_plan \
+	    $(CHECK_OPENROAD) flow/checks/clock_tree.tcl,trunk-plan-gate-bad,gives no clock pin arrival for u_gate_bank3)
+	sed -f tests/cases/route_clock_late_bank3.sed $(ROUTE_CLOCK_REPORT) > $(CASES_DIR)/route_clock_late_bank3.txt
+	! cmp -s $(ROUTE_CLOCK_REPORT) $(CASES_DIR)/route_clock_late_bank3.txt
+	$(call expect_failure,CHECK_DB=$(CTS_DB) CHECK_PLAN_DB=$(CHECK_PLAN_DB) \
+	    CHECK_ROUTE_CLOCK=$(CASES_DIR)/route_clock_late_bank3.txt CHECK_OUT=$(CASES_DIR)/trunk_plan \
+	    $(CHECK_OPENROAD) flow/checks/clock_tree.tcl,trunk-plan-spread-bad,\
+	    FAIL regional gate clock pins within [0-9]* ps of each other at global route)
 
 clock-slew-bad: $(CTS_DB)
 	$(call expect_failure,CHECK_DB=$< CHECK_SDC=tests/cases/clock_slew_limit.sdc \

@@ -4,12 +4,14 @@ source flow/checks/timing_session.tcl
 set database [setting CHECK_DB build/flow/6_final.odb]
 set work_dir [setting CHECK_OUT build/scripts/clock_tree]
 set plan_database [setting CHECK_PLAN_DB build/flow/4_cts.odb]
+set route_report [setting CHECK_ROUTE_CLOCK ""]
 set figures_file [setting CHECK_FIGURES ""]
 set run [setting CHECK_RUN ""]
 set plan_run [setting CHECK_PLAN_RUN $run]
 set title [setting CHECK_TITLE "Clock trunk latencies"]
 set gating_doc [setting CHECK_GATING_DOC doc/gating.rst]
 set target [setting CHECK_TARGET trunk-plan]
+set gate_wrappers {u_gate_bank0 u_gate_bank1 u_gate_bank2 u_gate_bank3 u_gate_decoder u_gate_egress}
 set script [info script]
 set failures 0
 
@@ -42,8 +44,68 @@ proc late_arrival {pin} {
   return [list [expr {[$worst arrival] * 1e9}] [lmap step [$worst pins] { get_full_name $step }]]
 }
 
+# Format one row of a list table
+proc table_row {args} {
+  return "   * - [join $args "\n     - "]"
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc spread_ps {values} {
+  return [expr {1000 * ([tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
+}
+
+# Read each gate's clock pin arrival (ns) from the gates section of a flow
+# clock report, keyed by the gate's wrapper
+proc reported_gate_arrivals {file_name wrappers} {
+  if {![file exists $file_name]} {
+    error "global route clock report $file_name is missing"
+  }
+  set channel [open $file_name]
+  set lines [split [read $channel] \n]
+  close $channel
+  set start [lsearch -regexp $lines {^gates\s+from }]
+  if {$start < 0} {
+    error "no gates line in $file_name"
+  }
+  if {![regexp {^gates\s+from [0-9.]+ to [0-9.]+ ns, spread [0-9]+ ps$} [lindex $lines $start]]} {
+    error "unparsed line in $file_name: [lindex $lines $start]"
+  }
+  set arrivals [dict create]
+  foreach line [lrange $lines [expr {$start + 1}] end] {
+    if {![regexp {^\s+(u_gate_[^.\s]+)\.\S+/CLK\s+([0-9.]+) ns at } $line -> wrapper arrival]} {
+      break
+    }
+    if {[dict exists $arrivals $wrapper]} {
+      error "$file_name gives $wrapper twice"
+    }
+    dict set arrivals $wrapper $arrival
+  }
+  foreach wrapper $wrappers {
+    if {![dict exists $arrivals $wrapper]} {
+      error "$file_name gives no clock pin arrival for $wrapper"
+    }
+  }
+  if {[dict size $arrivals] != [llength $wrappers]} {
+    error "$file_name gives [dict size $arrivals] gates, not [llength $wrappers]"
+  }
+  return $arrivals
+}
+
+# Return the slower of the rising and falling slews (ns) at a pin
+proc slew_at {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set worst 0.0
+  foreach edge {rise fall} {
+    set slew [$vertex slew_scenes_string $edge [list [sta::cmd_scene]] max 0 4]
+    if {![string is double -strict $slew]} {
+      error "unparsed slew '$slew' at [get_full_name $pin]"
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  return $worst
 }
 
 # Find the one cell whose name matches a pattern and whose master has a pin
@@ -60,7 +122,7 @@ proc find_cell {pattern mterm} {
 # List the root mux, the central tap and the six gates, each with the pin timed
 proc branches {} {
   set rows [list "root mux" [find_cell u_clock_mux_core.* X] X "central tap" [find_cell clock_tap X] X]
-  foreach wrapper {u_gate_bank0 u_gate_bank1 u_gate_bank2 u_gate_bank3 u_gate_decoder u_gate_egress} {
+  foreach wrapper $::gate_wrappers {
     lappend rows $wrapper [find_cell $wrapper.* GCLK] CLK
   }
   return $rows
@@ -132,10 +194,17 @@ proc planned_arrivals {} {
 }
 
 proc measure {} {
-  global database work_dir plan_database run plan_run title gating_doc target
+  global database work_dir plan_database route_report gate_wrappers run plan_run title gating_doc target
 
   if {![file exists $database]} {
     error "$database is missing"
+  }
+  set routed_gates {}
+  if {$route_report ne ""} {
+    set routed_gates [reported_gate_arrivals $route_report $gate_wrappers]
+    puts "clock_tree: gate clock pins at global route from $route_report"
+  } else {
+    puts "clock_tree: note no global route clock report given (CHECK_ROUTE_CLOCK), so the plan leaves out the gates at global route"
   }
   set planned [planned_arrivals]
 
@@ -152,9 +221,13 @@ proc measure {} {
   set gate_spread_limit 0.150
   set gated_share_limit 85.0
 
+  # Gate spread at global route, leaving 16 ps for the drift to extraction
+  set route_spread_limit 0.134
+
   # Time the root mux, the central tap and the six gates
   set rows {}
   set gates {}
+  set gate_cells {}
   set gate_outputs {}
   foreach {row inst pin} [branches] {
     set arrival [lindex [late_arrival [get_pins [$inst getName]/$pin]] 0]
@@ -170,12 +243,30 @@ proc measure {} {
     dict set rows $row [dict create x $x y $y arrival $arrival planned [dict get $planned $row]]
     if {$pin eq "CLK"} {
       dict set gates $row $arrival
+      dict set gate_cells $row $inst
       dict set gate_outputs [$inst getName]/GCLK $row
     }
     puts [format "clock_tree: %-14s at %4.0f, %4.0f um, %s %.3f ns, planned %.3f ns" \
       $row $x $y [expr {$pin eq "CLK" ? "clock pin" : "output"}] $arrival [dict get $planned $row]]
   }
   puts "clock_tree: found [dict size $gates] regional gates"
+
+  # Load, delay and edge at each gate's output
+  set gate_figures {}
+  dict for {row inst} $gate_cells {
+    set output [get_pins [$inst getName]/GCLK]
+    set net [$output net]
+    set output_arrival [lindex [late_arrival $output] 0]
+    if {$net eq "NULL" || $output_arrival eq ""} {
+      error "clk_core does not pass through $row"
+    }
+    set loads [expr {[llength [[sta::sta_to_db_net $net] getITerms]] - 1}]
+    set load [expr {[$net capacitance [sta::cmd_scene] max] * 1e15}]
+    set delay [expr {$output_arrival - [dict get $gates $row]}]
+    set edge [slew_at $output]
+    dict set gate_figures $row [list $loads $load $delay $edge]
+    puts [format "clock_tree: %-14s output %d loads, %.1f fF, delay %.3f ns, edge %.3f ns" $row $loads $load $delay $edge]
+  }
 
   # Sort the clock pins into gated flops, ungated flops and SRAMs
   set ungated {}
@@ -255,7 +346,17 @@ proc measure {} {
       $side $clock_part $uncertainty]
   }
 
-  # Regional gates
+  # Regional gates, from the clock stage to the measured database
+  set planned_spread [spread_ps [lmap row [dict keys $gates] { dict get $planned $row }]]
+  puts [format "clock_tree: note regional gate clock pins planned within %.0f ps of each other" $planned_spread]
+  if {[dict size $routed_gates]} {
+    set routed_spread [expr {round([spread_ps [dict values $routed_gates]])}]
+    set met [expect {$routed_spread <= 1000 * $route_spread_limit} [format \
+      "regional gate clock pins within %.0f ps of each other at global route, at most %.0f ps" \
+      $routed_spread [expr {1000 * $route_spread_limit}]]]
+    lappend targets [list "Spread of the gate clock pins at global route" \
+      [format "%.0f ps or less" [expr {1000 * $route_spread_limit}]] [format "%.0f ps" $routed_spread] $met]
+  }
   set gate_arrivals [dict values $gates]
   set spread [expr {[tcl::mathfunc::max {*}$gate_arrivals] - [tcl::mathfunc::min {*}$gate_arrivals]}]
   set met [expect {$spread <= $gate_spread_limit} [format "regional gate clock pins within %.0f ps of each other, at most %.0f ps" \
@@ -295,16 +396,28 @@ proc measure {} {
   } elseif {$run ne ""} {
     puts $plan "The measured database is from run $run, the planning database from run $plan_run."
   }
+  if {[dict size $routed_gates]} {
+    puts $plan "Global route figures are given for the gates only, as read from $route_report,"
+    puts $plan "which the global route stage writes after its timing repair."
+  }
   puts $plan ""
   puts $plan ".. list-table::"
   puts $plan "   :header-rows: 1"
   puts $plan ""
-  puts $plan "   * - Branch\n     - Location (um)\n     - Planned (ns)\n     - Measured (ns)\n     - Sinks\n     - Sink mean (ns)\n     - Sink latest (ns)"
+  set stages [expr {[dict size $routed_gates] ? {Planned {Global route} Measured} : {Planned Measured}}]
+  puts $plan [table_row Branch "Location (um)" {*}[lmap stage $stages { format "%s (ns)" $stage }] \
+    Sinks "Sink mean (ns)" "Sink latest (ns)"]
+  set blank [lrepeat [llength $stages] ""]
   dict for {name row} $rows {
-    set cells [format "   * - %s\n     - %.0f, %.0f\n     - %.3f\n     - %.3f" \
-      $name [dict get $row x] [dict get $row y] [dict get $row planned] [dict get $row arrival]]
+    set cells [list $name [format "%.0f, %.0f" [dict get $row x] [dict get $row y]] [format %.3f [dict get $row planned]]]
+    if {[dict exists $routed_gates $name]} {
+      lappend cells [format %.3f [dict get $routed_gates $name]]
+    } elseif {[dict size $routed_gates]} {
+      lappend cells ""
+    }
+    lappend cells [format %.3f [dict get $row arrival]]
     if {![dict exists $gates $name]} {
-      puts $plan "$cells\n     - \n     - \n     - "
+      puts $plan [table_row {*}$cells "" "" ""]
       continue
     }
     if {![dict exists $behind $name]} {
@@ -313,14 +426,32 @@ proc measure {} {
     set arrivals [dict get $behind $name]
     set sinks [list [llength $arrivals] [mean $arrivals] [tcl::mathfunc::max {*}$arrivals]]
     puts [format "clock_tree: %-14s %4d flops, mean %.3f ns, latest %.3f ns" $name {*}$sinks]
-    puts $plan [format "%s\n     - %d\n     - %.3f\n     - %.3f" $cells {*}$sinks]
+    puts $plan [table_row {*}$cells {*}[format "%d %.3f %.3f" {*}$sinks]]
   }
   if {[llength $ungated]} {
-    puts $plan [format "   * - ungated flops\n     - \n     - \n     - \n     - %d\n     - %.3f\n     - %.3f" \
-      [llength $ungated] [mean $ungated] [tcl::mathfunc::max {*}$ungated]]
+    puts $plan [table_row "ungated flops" "" {*}$blank [llength $ungated] \
+      [format %.3f [mean $ungated]] [format %.3f [tcl::mathfunc::max {*}$ungated]]]
   }
-  puts $plan [format "   * - SRAM clock pins\n     - \n     - \n     - \n     - %d\n     - %.3f\n     - %.3f" \
-    [llength $srams] [mean $sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
+  puts $plan [table_row "SRAM clock pins" "" {*}$blank [llength $srams] \
+    [format %.3f [mean $sram_arrivals]] [format %.3f [tcl::mathfunc::max {*}$sram_arrivals]]]
+
+  # Gate outputs on the measured database
+  puts $plan ""
+  puts $plan "Regional gates"
+  puts $plan "--------------"
+  puts $plan ""
+  puts $plan "Each regional gate drives the cells on its output net. The table gives, on the measured"
+  puts $plan "database at the same corner and derate, the count of those loads, the net's load (pins and"
+  puts $plan "wire), the gate's delay from its clock pin to its output, and the output edge, which is"
+  puts $plan "the slower of the rising and falling slews there."
+  puts $plan ""
+  puts $plan ".. list-table::"
+  puts $plan "   :header-rows: 1"
+  puts $plan ""
+  puts $plan [table_row Gate Loads "Load (fF)" "Delay (ns)" "Edge (ns)"]
+  dict for {row figures} $gate_figures {
+    puts $plan [table_row $row {*}[format "%d %.1f %.3f %.3f" {*}$figures]]
+  }
 
   # Targets against the measured figures
   puts $plan ""
@@ -328,16 +459,24 @@ proc measure {} {
   puts $plan "-------"
   puts $plan ""
   puts $plan "The specification's clock targets are read on the measured figures, over every clk_core"
-  puts $plan "flop and SRAM clock pin. The gates' enable rules and each gate's closed share on the"
-  puts $plan "workload are given in the clock gating notes (``$gating_doc``)."
+  puts $plan "flop and SRAM clock pin."
+  if {[dict size $routed_gates]} {
+    puts $plan [format "The spread of the gate clock pins is also held to %.0f ps at global route, which leaves %.0f ps" \
+      [expr {1000 * $route_spread_limit}] [expr {1000 * ($gate_spread_limit - $route_spread_limit)}]]
+    puts $plan "for its drift to extraction."
+  }
+  puts $plan [format "At the clock stage the gate clock pins spread over %.0f ps, before the balance stage resizes" $planned_spread]
+  puts $plan "the delay cells in front of the early gates on the global routes."
+  puts $plan "The gates' enable rules and each gate's closed share on the workload are given in the clock"
+  puts $plan "gating notes (``$gating_doc``)."
   puts $plan ""
   puts $plan ".. list-table::"
   puts $plan "   :header-rows: 1"
   puts $plan ""
-  puts $plan "   * - Target\n     - Limit\n     - Measured\n     - Result"
+  puts $plan [table_row Target Limit Measured Result]
   foreach target $targets {
     lassign $target name limit measured met
-    puts $plan [format "   * - %s\n     - %s\n     - %s\n     - %s" $name $limit $measured [expr {$met ? "pass" : "miss"}]]
+    puts $plan [table_row $name $limit $measured [expr {$met ? "pass" : "miss"}]]
   }
   close $plan
   puts "clock_tree: wrote $work_dir/trunk_plan.rst"

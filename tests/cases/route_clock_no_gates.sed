@@ -1,0 +1,3 @@
+# Drop the gates section from a flow clock report
+/^gates /d
+/^  u_gate_/d
