@@ -47,8 +47,9 @@ def write_rst(stages, regions, run, note):
     print("Drift between stages")
     print("--------------------")
     print()
-    print(f"Each region's mean delay by tree level, and its latest sink and spread, from {first_name} to "
-          f"{last_name}{' in run ' + run if run else ''}, at the slow corner with the late derate. "
+    print(f"Each region's change in mean delay by tree level from {first_name} to {last_name}, and its latest "
+          f"sink and spread (latest minus earliest sink) at each stage{' in run ' + run if run else ''}, "
+          "at the slow corner with the late derate. "
           "The trunk runs from the root to the tap's output, the branch on to the gate's clock pin "
           "(or to the top of an ungated group's tree), the gate level through the gate and its driver, "
           "the regional tree to the leaf buffer's input, and the leaf to the sink. "
