@@ -410,9 +410,10 @@ for the checks named below will come from its release run.
        release 1.1, and that cell is sized by its load.
      - The clock script's insertion delay on the routed database
        (``make clock-tree``, and ``make trunk-plan`` into
-       ``doc/trunk_plan.rst``). The trunk plan does not yet list each gate's
-       output load, delay and edge at the slow corner, which are still to be
-       added for the release run.
+       ``doc/trunk_plan.rst``), and the trunk plan's table of each gate's
+       output loads, load, delay and edge on the extracted database at the
+       slow corner with the late derate. The table gives the figures and
+       holds them to no limit.
    * - R31
      - The clock tree plan moved the six gates beside the tap if their clock
        pins spread over 60 ps at global route. Release 1.1 read 85 ps there,
@@ -423,11 +424,14 @@ for the checks named below will come from its release run.
      - The gates stay where release 1.1 placed them, and their clock pins are
        held within 134 ps of each other at global route and 150 ps on the
        extracted database.
-     - The clock script's spread of the gate clock pins on the extracted
-       database, at most 150 ps, in the trunk plan's targets. The global
-       route stage reports the spread in
-       ``build/flow/reports/route_global_clock.txt``, but no check holds it
-       to 134 ps.
+     - The trunk plan gives each gate's clock pin arrival at the clock
+       stage, at global route and extracted, and its targets hold the spread
+       to 134 ps at global route, read from
+       ``build/flow/reports/route_global_clock.txt``, and to 150 ps on the
+       extracted database. ``make trunk-plan-bad`` sees the plan fail on a
+       global route report without its gates section, without a gate, and
+       with a gate late. ``make clock-tree`` on the sign-off scripts' list
+       still reads the extracted spread alone.
    * - R32
      - A ``buf_2`` moves about 2.3 ps per fF at the slow corner, a ``buf_16``
        about 0.3 ps. Leaves of seven sinks on 20 um (24 fF) beside leaves of
