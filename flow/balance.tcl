@@ -112,9 +112,27 @@ foreach inst [$block getInsts] {
   }
   dict lappend chains [lsort [lmap entry $below { lindex $entry 0 }]] $inst
 }
+# Return whether a regional gate lies above a cell of the clock tree
+proc behind_gate {inst} {
+  while {[set input [$inst findITerm A]] ne "NULL" && [$input getNet] ne "NULL"} {
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A gated group's chain may keep a buf_8, since its gate is closed most of
+# the time. An ungated group's padding switches in every cycle.
 dict for {pins pads} $chains {
   set goal [expr {[string match *u_macro/* [lindex $pins 0]] ? $register_mean - $sram_offset : $register_mean}]
-  resize_chain $pins $pads $goal
+  set sizes [expr {[behind_gate [lindex $pads 0]] ? $gate_pad_sizes : $pad_sizes}]
+  resize_chain $pins $pads $goal $sizes
 }
 
 estimate_parasitics -global_routing

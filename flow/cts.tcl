@@ -625,16 +625,39 @@ foreach net [$block getNets] {
   if {[llength $stranded] == 0} {
     continue
   }
+  # Hang the buffer beside the leaf buffer where the net above it has room,
+  # so that the registers stay at their group's depth, or else one level
+  # higher, where the evening step below delays them. Hung below the leaf,
+  # they came about 0.2 ns late, which no later step mends.
+  set source $net
+  set parts [llength [split_loads $stranded]]
+  set above $net
+  foreach level {1 2} {
+    set input [[[$above getFirstOutput] getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      break
+    }
+    set above [$input getNet]
+    if {[llength [sinks $above]] + $parts <= 8} {
+      set source $above
+      move_pins $stranded $source
+      break
+    }
+  }
   foreach part [split_loads $stranded] {
     lassign [centroid $part] x y
     set name clock_near_$near_count
     incr near_count
-    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [lmap iterm $part { pin_name $iterm }] \
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$source getName] -load_pins [lmap iterm $part { pin_name $iterm }] \
       -location [list $x $y] -buffer_name $name -net_name ${name}_net
   }
 }
 puts "flow: $moved_count registers over 200 um from their leaf buffer moved to a nearer one, $near_count buffers for the rest"
 detailed_placement
+
+proc is_clock_cell {inst} {
+  return [regexp {^sg13g2_(buf_|dlygate|slgcp)} [[$inst getMaster] getName]]
+}
 
 # Size the clock buffers for power. The tree builder and the plan above use
 # sg13g2_buf_16 throughout, and a buf_16 that switches in every cycle costs
@@ -647,7 +670,7 @@ detailed_placement
 # at buf_8. The trunk, tap and gate branches keep their buf_16.
 set size_limits {
   leaf  {sg13g2_buf_2 0.045 sg13g2_buf_4 0.090 sg13g2_buf_8 0.180 sg13g2_buf_16 10.0}
-  inner {sg13g2_buf_4 0.060 sg13g2_buf_8 0.180 sg13g2_buf_16 10.0}
+  inner {sg13g2_buf_4 0.090 sg13g2_buf_8 0.180 sg13g2_buf_16 10.0}
   gated_leaf  {sg13g2_buf_4 0.090 sg13g2_buf_8 0.180 sg13g2_buf_16 10.0}
   gated_inner {sg13g2_buf_8 0.120 sg13g2_buf_16 10.0}
 }
@@ -678,9 +701,6 @@ proc wire_cap {net} {
 # Walk the clock network from the root muxes through buffers, delay cells
 # and gates, and give each buffer its height above the sinks and whether a
 # gate lies above it
-proc is_clock_cell {inst} {
-  return [regexp {^sg13g2_(buf_|dlygate|slgcp)} [[$inst getMaster] getName]]
-}
 proc walk_clock {net gated} {
   global heights behind_gate
   set height -1
@@ -748,7 +768,7 @@ foreach inst [lsort -command {apply {{a b} { expr {[dict get $::heights $a] - [d
     }
   }
   dict set choices $inst $master
-  if {$kind eq "leaf"} {
+  if {$kind in {leaf gated_leaf}} {
     set region other
     foreach iterm [sinks $net] {
       if {[dict exists $group_of [pin_name $iterm]]} {
@@ -760,17 +780,20 @@ foreach inst [lsort -command {apply {{a b} { expr {[dict get $::heights $a] - [d
   }
 }
 
-# Give a buf_2 leaf whose load lies over 10 fF above its group's median a
-# buf_4, since a buf_2 moves about 2.3 ps per fF at the slow corner and
-# uneven leaves would widen the group's spread
+# Give a leaf whose load lies over 10 fF above its group's median the next
+# size (a buf_2 a buf_4, behind a gate a buf_4 a buf_8), since a buf_2 moves
+# about 2.3 ps per fF at the slow corner and a buf_4 about 1.2, and uneven
+# leaves would widen the group's spread
 set uneven 0
 dict for {region entries} $leaf_loads {
   set loads [lsort -real [lmap entry $entries { lindex $entry 1 }]]
   set median [lindex $loads [expr {[llength $loads] / 2}]]
   foreach entry $entries {
     lassign $entry inst load
-    if {[dict get $choices $inst] eq "sg13g2_buf_2" && $load > $median + $leaf_spread_limit} {
-      dict set choices $inst sg13g2_buf_4
+    set master [dict get $choices $inst]
+    set steps [expr {[dict get $behind_gate $inst] ? {sg13g2_buf_4} : {sg13g2_buf_2}}]
+    if {$master in $steps && $load > $median + $leaf_spread_limit} {
+      dict set choices $inst [dict get {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8} $master]
       incr uneven
     }
   }
@@ -782,7 +805,90 @@ dict for {inst master} $choices {
   }
   dict incr counts $master
 }
-puts "flow: clock buffers sized by load: [lsort -stride 2 -index 0 $counts], $uneven uneven leaves given a buf_4"
+puts "flow: clock buffers sized by load: [lsort -stride 2 -index 0 $counts], $uneven uneven leaves taken up one size"
+
+# Remove the tree builder's dummy loads from the trees that switch in every
+# cycle. They even out the loads of its own buffer sizes, and each costs
+# about 1 uW there.
+set dummies 0
+dict for {inst gated} $behind_gate {
+  if {$gated} {
+    continue
+  }
+  foreach iterm [sinks [[$inst findITerm X] getNet]] {
+    set load [$iterm getInst]
+    if {[string match sg13g2_inv_* [[$load getMaster] getName]] && [[$load findITerm Y] getNet] eq "NULL"} {
+      odb::dbInst_destroy $load
+      incr dummies
+    }
+  }
+}
+puts "flow: $dummies dummy loads removed from the ungated trees"
+detailed_placement
+
+# Take the inner levels of the slowest gated groups up one size at a time,
+# twice at most, until each group's mean arrival meets the target. Larger
+# leaves load the levels above them and gained nothing. The far bank
+# regions set the insertion delay, and their gates are closed about 94% of
+# the time, so a larger cell there costs little.
+set group_target 2.45
+set_propagated_clock [all_clocks]
+proc group_of_buffer {inst} {
+  global group_of
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [sinks $net] {
+    if {[dict exists $group_of [pin_name $iterm]]} {
+      return [dict get $group_of [pin_name $iterm]]
+    }
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set found [group_of_buffer [$iterm getInst]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+set gated_cells {}
+dict for {inst master} $choices {
+  if {[dict get $behind_gate $inst]} {
+    set kind [expr {[dict get $heights $inst] == 0 ? "leaf" : "inner"}]
+    dict lappend gated_cells [group_of_buffer $inst] [list $inst $kind]
+  }
+}
+set upsized {}
+foreach kind {inner inner} {
+  estimate_parasitics -placement
+  set gate_times {}
+  dict for {region gate} $gates {
+    dict set gate_times $region [lindex [arrivals [list [$gate getName]/CLK] clk_core] 0]
+  }
+  set latest_gate [tcl::mathfunc::max {*}[dict values $gate_times]]
+  dict for {group entries} $gated_cells {
+    if {![dict exists $group_sinks $group] || ![regexp {^(bank[0-9]|decoder|egress)} $group region]} {
+      continue
+    }
+    # Count the padding that will bring the group's gate to the latest gate
+    set pins [lmap iterm [dict get $group_sinks $group] { pin_name $iterm }]
+    set mean [expr {[lindex [spread $pins clk_core] 0] + $latest_gate - [dict get $gate_times $region]}]
+    if {$mean <= $group_target} {
+      continue
+    }
+    foreach entry $entries {
+      lassign $entry inst entry_kind
+      set master [[$inst getMaster] getName]
+      set larger [dict get {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16} $master]
+      if {$entry_kind eq $kind && $larger ne $master} {
+        replace_cell [$inst getName] $larger
+        dict incr upsized $group
+      }
+    }
+    puts [format "flow: %-16s mean %.3f ns over %.3f, %s cells taken up one size" $group $mean $group_target $kind]
+  }
+}
 detailed_placement
 
 # Return the pin that drives a net
@@ -853,8 +959,10 @@ dict for {group pins} $group_pins {
 # Give every gate and group but the latest one a delay cell, even where the
 # padding added none, so that the balance stage can resize it on the global
 # routes. In r12a two bank regions without one stayed 0.12 ns early. A
-# gate's cell is a buf_8, the fastest size that the balance stage may
-# choose, and a group's a buf_4, since a group's padding must stay small.
+# gate's cell and a gated group's are buf_8, the fastest size that the
+# balance stage may choose, since a buf_4 there added 0.15 to 0.2 ns to the
+# regions that set the insertion delay. An ungated group's is a buf_4,
+# since its padding switches in every cycle.
 set fastest_pad 0
 proc add_fastest_pad {net master} {
   if {[string match clock_pad_* [[[$net getFirstOutput] getInst] getName]]} {
@@ -883,7 +991,8 @@ set means [dict map {group pins} $group_pins { lindex [spread $pins clk_core] 0 
 set latest_mean [tcl::mathfunc::max {*}[dict values $means]]
 dict for {group mean} $means {
   if {$mean != $latest_mean} {
-    incr fastest_pad [add_fastest_pad [dict get $group_nets $group] sg13g2_buf_4]
+    set master [expr {[regexp {^(bank|decoder|egress)} $group] ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+    incr fastest_pad [add_fastest_pad [dict get $group_nets $group] $master]
   }
 }
 puts "flow: $fastest_pad gates and groups given a delay cell for the balance stage"
@@ -897,7 +1006,8 @@ dict for {group pins} $group_pins {
 # Delay each register that its tree reaches over 60 ps before the median of
 # its group, with a buffer in front of it on its own net. The tree builder
 # hangs a few registers a level higher than the rest, and the fanout split
-# leaves some beside buffers on one net.
+# leaves some beside buffers on one net. A buf_1 in front of a whole leaf
+# made its registers 0.3 ns late, with a 400 ps edge at the slow corner.
 set evened 0
 dict for {group pins} $group_pins {
   if {[string match sram_* $group]} {
@@ -913,7 +1023,8 @@ dict for {group pins} $group_pins {
   }
   dict for {net_name loads} $early {
     lassign [centroid [lmap pin $loads { sta::sta_to_db_pin [get_pins $pin] }]] x y
-    insert_buffer -buffer_cell sg13g2_buf_1 -net $net_name -load_pins $loads -location [list $x $y] \
+    set master [expr {[llength $loads] > 3 ? "sg13g2_buf_4" : "sg13g2_buf_2"}]
+    insert_buffer -buffer_cell $master -net $net_name -load_pins $loads -location [list $x $y] \
       -buffer_name clock_even_$evened -net_name clock_even_${evened}_net
     incr evened
   }
