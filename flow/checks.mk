@@ -6,16 +6,18 @@ FINAL_GDS     ?= $(FLOW_DIR)/6_final.gds
 FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 CTS_DB        ?= $(FLOW_DIR)/4_cts.odb
 CHECK_PLAN_DB ?= $(CTS_DB)
+ROUTE_CLOCK_REPORT ?= $(FLOW_DIR)/reports/route_global_clock.txt
 SCAN_REPORT   ?= $(FLOW_DIR)/reports/scan_chains.txt
 START_DB      ?= $(FLOW_DIR)/2_1_floorplan.odb
 PYTHON_EXE    ?= python3
 CHECK_OPENROAD = openroad -exit -no_init -threads 4
 CASES_DIR      = $(SCRIPTS_DIR)/cases
 
-.PHONY: signoff-scripts clock-tree clock-tree-cts clock-slew trunk-plan scan-shift xcheck gating gating-doc topmetal2 \
-        utilization mutant-proofs signoff-scripts-bad clock-tree-bad clock-plan-bad clock-slew-bad scan-shift-bad \
-        scan-end-bad xcheck-bad gating-bad reset-cases-bad table-port-bad topmetal2-bad utilization-bad \
-        mutant-proofs-bad spares-bad bad-rtl copy-late-bad clear-ones-bad
+.PHONY: signoff-scripts clock-tree clock-tree-cts clock-slew trunk-plan clock-report clock-shares scan-shift xcheck \
+        gating gating-doc topmetal2 utilization mutant-proofs signoff-scripts-bad clock-tree-bad clock-plan-bad \
+        clock-slew-bad clock-report-bad scan-shift-bad scan-end-bad xcheck-bad gating-bad reset-cases-bad \
+        table-port-bad topmetal2-bad utilization-bad mutant-proofs-bad spares-bad trunk-plan-bad bad-rtl \
+        copy-late-bad clear-ones-bad
 
 # Every check on the final layout, with a closing count
 signoff-scripts: $(FINAL_DB) $(FINAL_GDS) $(FINAL_NETLIST)
@@ -56,14 +58,36 @@ clock-slew: $(FINAL_DB)
 # behind the databases with CHECK_RUN (CHECK_RUN='r11h, commit abc1234').
 trunk-plan: $(FINAL_DB) $(CHECK_PLAN_DB)
 	rm -f $(SCRIPTS_DIR)/clock_tree/trunk_plan.rst
-	-CHECK_DB=$< CHECK_PLAN_DB=$(CHECK_PLAN_DB) CHECK_RUN='$(CHECK_RUN)' CHECK_OUT=$(SCRIPTS_DIR)/clock_tree \
-	  $(CHECK_OPENROAD) flow/checks/clock_tree.tcl
+	-CHECK_DB=$< CHECK_PLAN_DB=$(CHECK_PLAN_DB) CHECK_ROUTE_CLOCK=$(ROUTE_CLOCK_REPORT) CHECK_RUN='$(CHECK_RUN)' \
+	  CHECK_OUT=$(SCRIPTS_DIR)/clock_tree $(CHECK_OPENROAD) flow/checks/clock_tree.tcl
 	CHECK_DB=$< CHECK_LEVELS=$(SCRIPTS_DIR)/clock_levels_final.txt $(CHECK_OPENROAD) flow/clock_levels.tcl
 	cp $(SCRIPTS_DIR)/clock_tree/trunk_plan.rst doc/trunk_plan.rst
 	echo >> doc/trunk_plan.rst
 	python3 flow/clock_drift.py --rst --run '$(CHECK_RUN)' 'clock stage' $(FLOW_DIR)/reports/clock_levels_cts.txt \
 	  'global route' $(FLOW_DIR)/reports/clock_levels_global_route.txt \
 	  extracted $(SCRIPTS_DIR)/clock_levels_final.txt >> doc/trunk_plan.rst
+
+# Clock cells, leaves, level loads, gates, slews and power at a stage
+# (CLOCK_STAGE=cts, balance or final), with each gate's open share from the
+# testbench's workload run. To hold the estimate against sign-off's power of
+# the same final database, give its table of instances as
+# CLOCK_SIGNOFF_POWER=build/signoff/tsi/power/instances.tsv.
+CLOCK_STAGE         ?= cts
+CLOCK_DB_cts         = $(CTS_DB)
+CLOCK_DB_balance     = $(FLOW_DIR)/4_1_balance.odb
+CLOCK_DB_final       = $(FINAL_DB)
+CLOCK_DB            ?= $(CLOCK_DB_$(CLOCK_STAGE))
+CLOCK_SHARES        ?= $(SCRIPTS_DIR)/clock_shares/shares.txt
+CLOCK_SIGNOFF_POWER ?=
+CLOCK_SPEF_final     = $(FLOW_DIR)/6_final.spef
+clock-report: $(CLOCK_DB) $(CLOCK_SPEF_$(CLOCK_STAGE)) $(CLOCK_SHARES)
+	CLOCK_DB=$(CLOCK_DB) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SHARES=$(CLOCK_SHARES) CLOCK_SIGNOFF_POWER=$(CLOCK_SIGNOFF_POWER) \
+	  $(CHECK_OPENROAD) flow/clock_report.tcl
+
+# Closed cycles of each gate over the workload window
+clock-shares: $(SCRIPTS_DIR)/clock_shares/shares.txt
+$(SCRIPTS_DIR)/clock_shares/shares.txt: $(wildcard rtl/*.sv tb/*.sv) design.json tests/gating/run.sh
+	GATING_RUNS="+test=workload +seed=1" GATING_OUT=$(SCRIPTS_DIR)/clock_shares tests/gating/run.sh
 
 # Scan shift through every chain of the final netlist
 scan-shift: $(FINAL_NETLIST) $(SCAN_REPORT)
@@ -107,8 +131,9 @@ endef
 # Every check on its bad input
 signoff-scripts-bad:
 	@failed=0; \
-	for case in clock-tree-bad clock-plan-bad clock-slew-bad scan-shift-bad scan-end-bad xcheck-bad gating-bad \
-	        reset-cases-bad table-port-bad topmetal2-bad utilization-bad mutant-proofs-bad spares-bad; do \
+	for case in clock-tree-bad clock-plan-bad trunk-plan-bad clock-slew-bad clock-report-bad scan-shift-bad scan-end-bad \
+	        xcheck-bad gating-bad reset-cases-bad table-port-bad topmetal2-bad utilization-bad mutant-proofs-bad spares-bad \
+	        power-split-bad; do \
 	    $(MAKE) --no-print-directory $$case || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff-scripts-bad: $$failed cases not caught"; \
@@ -129,9 +154,42 @@ clock-plan-bad: $(CTS_DB) $(FINAL_DB)
 	$(call expect_failure,CHECK_DB=$(CTS_DB) CHECK_PLAN_DB=$(FINAL_DB) CHECK_OUT=$(CASES_DIR)/clock_plan \
 	    $(CHECK_OPENROAD) flow/checks/clock_tree.tcl,clock-plan-routed,holds detailed routing)
 
+# Give the trunk plan a global route clock report without its gates section,
+# one without a gate's line, and one with a gate late
+trunk-plan-bad: $(CTS_DB) $(CHECK_PLAN_DB) $(ROUTE_CLOCK_REPORT)
+	@mkdir -p $(CASES_DIR)
+	sed -f tests/cases/route_clock_no_gates.sed $(ROUTE_CLOCK_REPORT) > $(CASES_DIR)/route_clock_no_gates.txt
+	! cmp -s $(ROUTE_CLOCK_REPORT) $(CASES_DIR)/route_clock_no_gates.txt
+	$(call expect_failure,CHECK_DB=$(CTS_DB) CHECK_PLAN_DB=$(CHECK_PLAN_DB) \
+	    CHECK_ROUTE_CLOCK=$(CASES_DIR)/route_clock_no_gates.txt CHECK_OUT=$(CASES_DIR)/trunk_plan \
+	    $(CHECK_OPENROAD) flow/checks/clock_tree.tcl,trunk-plan-bad,FAIL no gates line in)
+	sed -f tests/cases/route_clock_no_bank3.sed $(ROUTE_CLOCK_REPORT) > $(CASES_DIR)/route_clock_no_bank3.txt
+	! cmp -s $(ROUTE_CLOCK_REPORT) $(CASES_DIR)/route_clock_no_bank3.txt
+	$(call expect_failure,CHECK_DB=$(CTS_DB) CHECK_PLAN_DB=$(CHECK_PLAN_DB) \
+	    CHECK_ROUTE_CLOCK=$(CASES_DIR)/route_clock_no_bank3.txt CHECK_OUT=$(CASES_DIR)/trunk_plan \
+	    $(CHECK_OPENROAD) flow/checks/clock_tree.tcl,trunk-plan-gate-bad,gives no clock pin arrival for u_gate_bank3)
+	sed -f tests/cases/route_clock_late_bank3.sed $(ROUTE_CLOCK_REPORT) > $(CASES_DIR)/route_clock_late_bank3.txt
+	! cmp -s $(ROUTE_CLOCK_REPORT) $(CASES_DIR)/route_clock_late_bank3.txt
+	$(call expect_failure,CHECK_DB=$(CTS_DB) CHECK_PLAN_DB=$(CHECK_PLAN_DB) \
+	    CHECK_ROUTE_CLOCK=$(CASES_DIR)/route_clock_late_bank3.txt CHECK_OUT=$(CASES_DIR)/trunk_plan \
+	    $(CHECK_OPENROAD) flow/checks/clock_tree.tcl,trunk-plan-spread-bad,\
+	    FAIL regional gate clock pins within [0-9]* ps of each other at global route)
+
 clock-slew-bad: $(CTS_DB)
 	$(call expect_failure,CHECK_DB=$< CHECK_SDC=tests/cases/clock_slew_limit.sdc \
 	    $(CHECK_OPENROAD) flow/checks/clock_slew.tcl,clock-slew-bad,clock network pins over their limit)
+
+# Give the clock report a missing database, then open shares without the decoder gate
+clock-report-bad: $(CTS_DB) $(SCRIPTS_DIR)/clock_shares/shares.txt
+	@mkdir -p $(CASES_DIR)
+	rm -f $(CASES_DIR)/no_clock.odb
+	$(call expect_failure,CLOCK_DB=$(CASES_DIR)/no_clock.odb CLOCK_OUT=$(CASES_DIR)/clock_network_missing.txt \
+	    $(CHECK_OPENROAD) flow/clock_report.tcl,clock-report-missing,FAIL database $(CASES_DIR)/no_clock.odb is missing)
+	sed -f tests/cases/clock_shares_no_decoder.sed $(SCRIPTS_DIR)/clock_shares/shares.txt > $(CASES_DIR)/clock_shares_no_decoder.txt
+	! cmp -s $(SCRIPTS_DIR)/clock_shares/shares.txt $(CASES_DIR)/clock_shares_no_decoder.txt
+	$(call expect_failure,CLOCK_DB=$< CLOCK_SHARES=$(CASES_DIR)/clock_shares_no_decoder.txt \
+	    CLOCK_OUT=$(CASES_DIR)/clock_network_shares.txt $(CHECK_OPENROAD) flow/clock_report.tcl,clock-report-bad,\
+	    FAIL no open share for u_gate_decoder)
 
 scan-shift-bad: $(FINAL_NETLIST) $(SCAN_REPORT)
 	@mkdir -p $(CASES_DIR)
@@ -150,6 +208,7 @@ endef
 
 spares-bad: $(FLOW_DIR)/3_2_scan_chains.odb
 	$(call spares_case,spares_cluster_missing,FAIL every grid site has a spare cluster)
+	$(call spares_case,spares_channel_missing,FAIL every grid site has a spare cluster (1 missing: spare_1_5))
 	$(call spares_case,spares_cell_missing,FAIL every spare cluster is complete)
 	$(call spares_case,spares_in_chain,FAIL no spare is in a scan chain)
 	$(call spares_case,spares_scan_flop,FAIL no spare is a scan flop)
