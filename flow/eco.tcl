@@ -58,10 +58,42 @@ proc worst_slack {corner kind} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $kind]]
 }
 
+# Open an incremental global route for the changed nets
+global_route -start_incremental
+
+# Drive each net whose edge passes 1.5 ns at the slow corner from a buf_8
+# beside its driver. A buffer that the route stage's repair put over an SRAM
+# is legalized to the far end of the channel, and in p1j the net to it ran
+# 600 um round the west deck from an a21oi_2, with a 2.96 ns edge.
+sta::redirect_string_begin
+report_check_types -max_slew -violators -digits 3
+set violators [sta::redirect_string_end]
+set slow_nets {}
+foreach line [split $violators \n] {
+  if {[regexp {^\s*(\S+/\S+)\s+[0-9.]+\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name edge] && $edge > 1.5} {
+    set net [[sta::sta_to_db_pin [get_pins $pin_name]] getNet]
+    if {[$net getSigType] ne "CLOCK"} {
+      dict set slow_nets [$net getName] $net
+    }
+  }
+}
+set edge_count 0
+dict for {name net} $slow_nets {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [pin_name $iterm] : [continue]} }]
+  lassign [$driver getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $name -load_pins $loads -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_edge_$edge_count -net_name eco_edge_${edge_count}_net
+  incr edge_count
+}
+puts "flow: $edge_count nets over a 1.5 ns edge driven from a buffer beside their driver"
+
 # Repair only where a check fails, so that a clean design is not routed
 # again: setup by sizing alone, then hold with a margin, then mend what the
 # hold repair leaves. Buffering for setup stops with RSZ-0074 on routed nets.
-global_route -start_incremental
 if {[worst_slack slow max] < 0} {
   repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
