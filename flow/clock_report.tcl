@@ -444,7 +444,7 @@ proc report {} {
       error "SPEF $spef is missing (set CLOCK_SPEF)"
     }
     puts "clock_report: reading $spef"
-    read_spef -corner slow [scaled_spef $spef slow]
+    read_scaled_spef $spef slow -corner slow
     read_spef -corner typical $spef
     set parasitics "extracted, read from $spef (capacitance x1.12 slow, x1.0 typical)"
   } elseif {$stage eq "cts"} {

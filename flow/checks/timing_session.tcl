@@ -19,8 +19,10 @@ set corner_views {
 # Scale the extracted capacitance per corner as sign-off does
 set corner_capacitance {slow 1.12 fast 0.88}
 
-# Return a copy of a SPEF file with its capacitance unit scaled for a corner
-proc scaled_spef {spef corner} {
+# Read a SPEF file with its capacitance unit scaled for a corner. The scaled
+# copy is a temporary file, deleted once read, because the SPEF's own folder
+# can be a finished run's build that must not be written.
+proc read_scaled_spef {spef corner args} {
   set factor [dict get $::corner_capacitance $corner]
   set channel [open $spef]
   set text [read $channel]
@@ -28,11 +30,14 @@ proc scaled_spef {spef corner} {
   if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $factor PF" scaled]} {
     error "no *C_UNIT 1 PF line in $spef"
   }
-  set copy [file rootname $spef]_$corner.spef
-  set channel [open $copy w]
+  set channel [file tempfile copy [file rootname [file tail $spef]]_$corner.spef]
   puts -nonewline $channel $scaled
   close $channel
-  return $copy
+  try {
+    read_spef {*}$args $copy
+  } finally {
+    file delete $copy
+  }
 }
 
 # True where the database holds detailed routing
@@ -90,7 +95,7 @@ proc open_timing {database corner sdc} {
       extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
       write_spef $spef
     }
-    read_spef [scaled_spef $spef $corner]
+    read_scaled_spef $spef $corner
     return "extracted (capacitance x[dict get $::corner_capacitance $corner], as sign-off scales it)"
   }
   # Estimate clock wires as the clock stage does, from release 1.0's

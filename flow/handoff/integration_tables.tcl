@@ -98,13 +98,18 @@ proc measure_session {} {
   if {![file exists $database]} {
     error "$database is missing"
   }
+
+  # Check the flow's extraction first. Without it open_timing would extract
+  # again and write the SPEF beside the database.
+  set spef [file rootname $database]_$corner.spef
+  foreach name [list [file rootname $database].spef $spef] {
+    if {![file exists $name] || [file mtime $name] < [file mtime $database]} {
+      error "$name is missing or older than $database"
+    }
+  }
   say "parasitics [open_timing $database $corner constraints/$mode.sdc]"
 
   # Read the corner's scaled parasitics, as sign-off times that corner
-  set spef [file rootname $database]_$corner.spef
-  if {![file exists $spef] || [file mtime $spef] < [file mtime $database]} {
-    error "$spef is missing or older than $database"
-  }
   read_spef $spef
   sta::worst_slack_cmd max
 
