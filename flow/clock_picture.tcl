@@ -128,6 +128,14 @@ foreach net [$block getNets] {
     continue
   }
 
+  # Leave out a leaf net that reaches no input pin, since it has nothing to
+  # route. Any other net without a wire stops the picture.
+  set sinks [lmap term [$net getITerms] { expr {[$term getIoType] eq "INPUT" ? $term : [continue]} }]
+  if {$class eq "leaf" && [$net getWire] eq "NULL" && ![llength $sinks] && ![llength [$net getBTerms]]} {
+    say "note leaf net $name reaches no input pin and is not drawn"
+    continue
+  }
+
   # Planned nets must be routed with their rule
   if {[$net getWire] eq "NULL"} {
     error "$class net $name has no routed wire"
