@@ -4,10 +4,12 @@ SCRIPTS_DIR    = build/scripts
 FINAL_DB      ?= $(FLOW_DIR)/6_final.odb
 FINAL_GDS     ?= $(FLOW_DIR)/6_final.gds
 FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
+FINAL_SPEF    ?= $(basename $(FINAL_DB)).spef
 CTS_DB        ?= $(FLOW_DIR)/4_cts.odb
 CHECK_PLAN_DB ?= $(CTS_DB)
-ROUTE_CLOCK_REPORT ?= $(FLOW_DIR)/reports/route_global_clock.txt
-SCAN_REPORT   ?= $(FLOW_DIR)/reports/scan_chains.txt
+FLOW_REPORTS  ?= $(FLOW_DIR)/reports
+ROUTE_CLOCK_REPORT ?= $(FLOW_REPORTS)/route_global_clock.txt
+SCAN_REPORT   ?= $(FLOW_REPORTS)/scan_chains.txt
 START_DB      ?= $(FLOW_DIR)/2_1_floorplan.odb
 PYTHON_EXE    ?= python3
 CHECK_OPENROAD = openroad -exit -no_init -threads 4
@@ -61,11 +63,11 @@ trunk-plan: $(FINAL_DB) $(CHECK_PLAN_DB)
 	-CHECK_DB=$< CHECK_PLAN_DB=$(CHECK_PLAN_DB) CHECK_ROUTE_CLOCK=$(ROUTE_CLOCK_REPORT) CHECK_RUN='$(CHECK_RUN)' \
 	  CHECK_OUT=$(SCRIPTS_DIR)/clock_tree $(CHECK_OPENROAD) flow/checks/clock_tree.tcl
 	CHECK_DB=$< CHECK_LEVELS=$(SCRIPTS_DIR)/clock_levels_final.txt $(CHECK_OPENROAD) flow/clock_levels.tcl
-	cp $(SCRIPTS_DIR)/clock_tree/trunk_plan.rst doc/trunk_plan.rst
-	echo >> doc/trunk_plan.rst
-	python3 flow/clock_drift.py --rst --run '$(CHECK_RUN)' 'clock stage' $(FLOW_DIR)/reports/clock_levels_cts.txt \
-	  'global route' $(FLOW_DIR)/reports/clock_levels_global_route.txt \
-	  extracted $(SCRIPTS_DIR)/clock_levels_final.txt >> doc/trunk_plan.rst
+	cp $(SCRIPTS_DIR)/clock_tree/trunk_plan.rst $(DOC_DIR)/trunk_plan.rst
+	echo >> $(DOC_DIR)/trunk_plan.rst
+	python3 flow/clock_drift.py --rst --run '$(CHECK_RUN)' 'clock stage' $(FLOW_REPORTS)/clock_levels_cts.txt \
+	  'global route' $(FLOW_REPORTS)/clock_levels_global_route.txt \
+	  extracted $(SCRIPTS_DIR)/clock_levels_final.txt >> $(DOC_DIR)/trunk_plan.rst
 
 # Clock cells, leaves, level loads, gates, slews and power at a stage
 # (CLOCK_STAGE=cts, balance or final), with each gate's open share from the
@@ -79,10 +81,12 @@ CLOCK_DB_final       = $(FINAL_DB)
 CLOCK_DB            ?= $(CLOCK_DB_$(CLOCK_STAGE))
 CLOCK_SHARES        ?= $(SCRIPTS_DIR)/clock_shares/shares.txt
 CLOCK_SIGNOFF_POWER ?=
-CLOCK_SPEF_final     = $(FLOW_DIR)/6_final.spef
+CLOCK_SPEF_final     = $(FINAL_SPEF)
+CLOCK_OUT           ?= $(FLOW_DIR)/reports/clock_network_$(CLOCK_STAGE).txt
 clock-report: $(CLOCK_DB) $(CLOCK_SPEF_$(CLOCK_STAGE)) $(CLOCK_SHARES)
+	rm -f $(CLOCK_OUT)
 	CLOCK_DB=$(CLOCK_DB) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_SHARES=$(CLOCK_SHARES) CLOCK_SIGNOFF_POWER=$(CLOCK_SIGNOFF_POWER) \
-	  $(CHECK_OPENROAD) flow/clock_report.tcl
+	  CLOCK_OUT=$(CLOCK_OUT) $(CHECK_OPENROAD) flow/clock_report.tcl
 
 # Closed cycles of each gate over the workload window
 clock-shares: $(SCRIPTS_DIR)/clock_shares/shares.txt
@@ -103,7 +107,7 @@ gating:
 
 # Copy the closed shares into doc/
 gating-doc: gating
-	cp $(SCRIPTS_DIR)/gating/gating.rst doc/gating.rst
+	cp $(SCRIPTS_DIR)/gating/gating.rst $(DOC_DIR)/gating.rst
 
 # Proofs that the surviving mutants change no output, with the lemmas they rest on
 mutant-proofs:

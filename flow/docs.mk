@@ -4,7 +4,10 @@ FINAL_DB       ?= build/flow/6_final.odb
 SCAN_REPORT    ?= build/flow/reports/scan_chains.txt
 CHECK_OPENROAD ?= openroad -exit -no_init -threads 4
 DOC_WORK        = build/docs
-DOC_SIGNOFF    ?= build/signoff/tsi/report.json
+DOC_DIR        ?= doc
+RUNS_DIR       ?= runs
+SIGNOFF_DIR    ?= build/signoff/tsi
+DOC_SIGNOFF    ?= $(SIGNOFF_DIR)/report.json
 DOC_SESSIONS    = func/slow func/fast shift/slow shift/fast
 
 .PHONY: integration-tables spares-table spares-table-update power-split power-split-doc power-split-bad
@@ -20,7 +23,7 @@ integration-tables: $(FINAL_DB) $(basename $(FINAL_DB)).spef $(SCAN_REPORT)
 	      $(CHECK_OPENROAD) flow/handoff/integration_tables.tcl || exit 1; \
 	done
 	DOC_DB=$(FINAL_DB) DOC_WORK=$(DOC_WORK) DOC_SCAN=$(SCAN_REPORT) DOC_SIGNOFF=$(DOC_SIGNOFF) DOC_RUN='$(DOC_RUN)' \
-	  $(CHECK_OPENROAD) flow/handoff/integration_tables.tcl
+	  DOC_DIR=$(DOC_DIR) $(CHECK_OPENROAD) flow/handoff/integration_tables.tcl
 
 # Spare cell table for metal-only ECOs, from the final database unless
 # SPARES_DB names another
@@ -29,17 +32,17 @@ spares-table: $(SPARES_DB)
 	SPARES_DB=$< SPARES_TABLE=$(DOC_WORK)/spares.tsv $(CHECK_OPENROAD) flow/spares_table.tcl
 
 spares-table-update: spares-table
-	cp $(DOC_WORK)/spares.tsv doc/spares.tsv
+	cp $(DOC_WORK)/spares.tsv $(DOC_DIR)/spares.tsv
 
 # Power of sign-off's workload by clock region, from sign-off's per-instance
 # power and the netlist of the same database. The files are read as they
 # stand, with no prerequisite, so that make never rebuilds an earlier run's
 # database to split its power. POWER_RUN names the run and commit
 # (POWER_RUN='e1e, commit 290e418'), since the table carries it.
-POWER_TSV     ?= build/signoff/tsi/power/instances.tsv
+POWER_TSV     ?= $(SIGNOFF_DIR)/power/instances.tsv
 POWER_NETLIST ?= $(FINAL_NETLIST)
 POWER_TITLE   ?= Power on sign-off's workload by clock region, run $(POWER_RUN)
-POWER_DOC     ?= doc/power_split.rst
+POWER_DOC     ?= $(DOC_DIR)/power_split.rst
 power-split:
 	@test -n "$(POWER_RUN)" || { echo "power-split: FAIL POWER_RUN must name the run behind $(POWER_TSV)"; exit 1; }
 	@mkdir -p $(DOC_WORK)

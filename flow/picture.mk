@@ -1,6 +1,6 @@
 # Lebrija-TSI clock tree picture
 
-PICTURE_DB     ?= build/flow/6_final.odb
+PICTURE_DB     ?= $(FINAL_DB)
 PICTURE_OUT    ?= build/flow/reports/clock_tree.png
 PICTURE_SHAPES  = $(basename $(PICTURE_OUT))_shapes.txt
 PICTURE_TITLE   = clk_core clock tree, $(or $(PICTURE_RUN),$(PICTURE_DB))
