@@ -20,6 +20,7 @@ PASS_CELLS = [
     (re.compile(r"^sg13g2_slgcp_1$"), "CLK", "GCLK"),
 ]
 SINK_PINS = {"CLK", "GATE", "GATE_N", "A_CLK", "B_CLK"}
+ANTENNA_CELL = re.compile(r"^sg13g2_antennanp$")
 PHYSICAL_CELLS = re.compile(r"^sg13g2_(fill|decap)_[0-9]+$")
 
 # Role of a cell ahead of the gates, by the name that the clock stage gave it
@@ -98,6 +99,7 @@ def walk_clock(cells, nets):
     sinks = {}
     parent = {}
     loads = set()
+    antennas = set()
 
     def visit(net, current, path):
         for name, pin in nets.get(net, []):
@@ -145,6 +147,13 @@ def walk_clock(cells, nets):
                 for cell in path:
                     below[cell].add(label)
                 continue
+            # Count an antenna diode with the cell that drives its net, because
+            # the route stage adds them under names of its own
+            if ANTENNA_CELL.match(master):
+                region[name] = current
+                parent[name] = path[-1]
+                antennas.add(name)
+                continue
             fail(f"{master} {name} pin {pin} is on clock net {net} and is neither a clock cell nor a clock pin")
 
     for mux, current in ((ROOT_MUX, "ahead"), (RING_MUX, "ring")):
@@ -163,7 +172,7 @@ def walk_clock(cells, nets):
     # Give each dummy load the sinks of the net that it hangs on
     for name in loads:
         below[name] = set(below[parent[name]])
-    return region, below, sinks, loads
+    return region, below, sinks, loads, antennas, parent
 
 
 def ahead_role(name, master, kinds):
@@ -224,7 +233,7 @@ def main():
     print(f"power_split: reading {arguments.netlist}")
     cells, nets = read_netlist(arguments.netlist)
     print(f"power_split: {len(cells)} instances, walking the clock network")
-    region, below, sinks, loads = walk_clock(cells, nets)
+    region, below, sinks, loads, antennas, parent = walk_clock(cells, nets)
     print(f"power_split: {len(region)} clock cells, {len(sinks)} clocked instances")
     print(f"power_split: reading {arguments.power}")
     rows = read_power(arguments.power)
@@ -246,7 +255,8 @@ def main():
         cell, values = rows[name]
         if name in region:
             where = region[name]
-            key = "ahead_" + ahead_role(name, cell, below[name]) if where == "ahead" else where
+            owner = parent[name] if name in antennas else name
+            key = "ahead_" + ahead_role(owner, cells[owner][0], below[owner]) if where == "ahead" else where
             if name in loads:
                 dummy_loads[0] += 1
                 dummy_loads[1] += values[3] * 1e3
@@ -346,7 +356,8 @@ def main():
         f"The groups come from a walk of the clock network in the netlist, from the root mux "
         f"and the ring mux through buffers, delay cells and the six gates. Of the clock cells, "
         f"{dummy_loads[0]} are the tree builder's dummy loads, whose outputs drive nothing, and they "
-        f"take {dummy_loads[1]:.3f} mW.",
+        f"take {dummy_loads[1]:.3f} mW. The {len(antennas)} antenna diodes that the route stage added on "
+        f"clock nets are counted with the cell that drives their net.",
         "",
     ]
     try:
