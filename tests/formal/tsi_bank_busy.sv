@@ -11,6 +11,7 @@ module tsi_bank_busy (
     input  logic [7:0]  egress_read_address,
     input  logic        egress_clear_select,
     input  logic [7:0]  egress_clear_address,
+    input  logic [1:0]  egress_clear_data,
     input  logic [31:0] sram_read_data
 );
 
@@ -41,6 +42,7 @@ module tsi_bank_busy (
         .egress_read_address  (egress_read_address),
         .egress_clear_select  (egress_clear_select),
         .egress_clear_address (egress_clear_address),
+        .egress_clear_data    (egress_clear_data),
         .sram_write_enable    (sram_write_enable),
         .sram_write_address   (sram_write_address),
         .sram_write_data      (sram_write_data),

@@ -12,6 +12,7 @@ module tsi_bank_flush (
     input  logic [7:0]  egress_read_address,
     input  logic        egress_clear_select,
     input  logic [7:0]  egress_clear_address,
+    input  logic [1:0]  egress_clear_data,
     input  logic [31:0] sram_read_data
 );
 
@@ -42,6 +43,7 @@ module tsi_bank_flush (
             .egress_read_address  (egress_read_address),
             .egress_clear_select  (egress_clear_select),
             .egress_clear_address (egress_clear_address),
+            .egress_clear_data    (egress_clear_data),
             .sram_write_enable    (sram_write_enable[copy]),
             .sram_write_address   (sram_write_address[copy]),
             .sram_write_data      (sram_write_data[copy]),
