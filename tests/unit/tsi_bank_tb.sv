@@ -6,6 +6,8 @@ module tsi_bank_tb;
 
     localparam int QUEUE_DEPTH = 48;
     localparam int RANDOM_PUSHES = 6000;
+    localparam int BANK = 1;
+    localparam int CODE_PERIOD = 700;
 
     logic             clk = 1'b0;
     logic             rst_n = 1'b0;
@@ -22,6 +24,7 @@ module tsi_bank_tb;
     logic [7:0]       egress_read_address;
     logic             egress_clear_select;
     logic [7:0]       egress_clear_address;
+    logic [1:0]       egress_clear_data;
     logic             write_enable;
     logic [7:0]       write_address;
     logic [31:0]      write_data;
@@ -53,6 +56,12 @@ module tsi_bank_tb;
     logic [7:0]       announce_address;
     logic             read_pending;
     logic [7:0]       pending_address;
+    logic [31:0]      pending_word;
+    logic [7:0]       frame_copy = 8'hFF;
+    logic [7:0]       codes [6] = '{8'hFF, 8'h5A, 8'hC3, 8'h96, 8'h00, 8'h69};
+    int               code_index = 0;
+    int               code_countdown = CODE_PERIOD;
+    int               clears [4] = '{0, 0, 0, 0};
     int               errors = 0;
     int               egress_reads = 0;
     int               gated_cycles = 0;
@@ -83,6 +92,7 @@ module tsi_bank_tb;
         .egress_read_address  (egress_read_address),
         .egress_clear_select  (egress_clear_select),
         .egress_clear_address (egress_clear_address),
+        .egress_clear_data    (egress_clear_data),
         .sram_write_enable    (write_enable),
         .sram_write_address   (write_address),
         .sram_write_data      (write_data),
@@ -180,13 +190,20 @@ module tsi_bank_tb;
         egress_clear_address <= pending_address;
         if (read_pending) begin
             egress_reads <= egress_reads + 1;
-            if (read_data !== model[pending_address]) begin
-                $display("BENCH FAIL egress read of word %h: %h, expected %h", pending_address, read_data, model[pending_address]);
+            if (read_data !== pending_word) begin
+                $display("BENCH FAIL egress read of word %h: %h, expected %h", pending_address, read_data, pending_word);
                 errors <= errors + 1;
             end
         end
+
+        // Take the expected word at the read edge, since a clear of the same word at that edge
+        // lands after the read
+        if (egress_read_select) begin
+            pending_word <= model[egress_read_address];
+        end
         if (egress_clear_select) begin
-            model[egress_clear_address] = '1;
+            model[egress_clear_address] = {16{egress_clear_data}};
+            clears[egress_clear_data]++;
         end
         if (push_valid && !flush) begin
             apply(push_entry);
@@ -197,6 +214,22 @@ module tsi_bank_tb;
     end
 
     assign egress_announce = announce_q;
+
+    // Take the bank's two bits of the egress frame copy as its clear code
+    assign egress_clear_data = frame_copy[2*BANK +: 2];
+
+    // Step the frame copy through the codes while the egress runs
+    always_ff @(posedge clk) begin
+        if (egress_enable) begin
+            if (code_countdown == 0) begin
+                code_index <= (code_index + 1) % 6;
+                frame_copy <= codes[(code_index + 1) % 6];
+                code_countdown <= CODE_PERIOD;
+            end else begin
+                code_countdown <= code_countdown - 1;
+            end
+        end
+    end
 
     // Check that the gate is closed whenever the bank has no queue work
     always_ff @(posedge clk) begin
@@ -285,6 +318,11 @@ module tsi_bank_tb;
         repeat (8) @(posedge clk);
         compare_all("random traffic");
         $display("egress reads checked: %0d", egress_reads);
+        $display("clears with codes 00, 01, 10 and 11: %0d, %0d, %0d, %0d", clears[0], clears[1], clears[2], clears[3]);
+        if (clears[0] == 0 || clears[1] == 0 || clears[2] == 0 || clears[3] == 0) begin
+            $display("BENCH FAIL a clear code was never written");
+            errors++;
+        end
 
         // A write after a long idle must not forward a stale bypass word
         $display("stale bypass after idle");
