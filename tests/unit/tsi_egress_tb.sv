@@ -15,11 +15,14 @@ module tsi_egress_tb;
     logic             group_start = 1'b0;
     logic [7:0]       group_address = '0;
     logic             frame_send = 1'b0;
+    logic             sending = 1'b0;
+    logic [7:0]       idle_code = 8'hFF;
     logic             announce;
     logic             read_select;
     logic [7:0]       read_address;
     logic             clear_select;
     logic [7:0]       clear_address;
+    logic [7:0]       frame_idle_code;
     logic [3:0][31:0] bank_read_data;
     logic             gate_enable;
     logic [7:0]       egr_data;
@@ -31,7 +34,11 @@ module tsi_egress_tb;
     logic [1:0]       read_before;
     logic [1:0][7:0]  read_address_before;
     logic [9:0]       expected [$];
-    logic [9:0]       delay_line [5];
+    logic [2:0]       delay_line [5];
+    logic [7:0]       expected_copy = 8'hFF;
+    logic [7:0]       output_copy = 8'hFF;
+    logic             write_at_copy = 1'b0;
+    logic [7:0]       code_at_copy;
     int               errors = 0;
     int               octets = 0;
     int               clears = 0;
@@ -58,11 +65,13 @@ module tsi_egress_tb;
         .group_start    (group_start),
         .group_address  (group_address),
         .frame_send     (frame_send),
+        .idle_code      (idle_code),
         .announce       (announce),
         .read_select    (read_select),
         .read_address   (read_address),
         .clear_select   (clear_select),
         .clear_address  (clear_address),
+        .frame_idle_code (frame_idle_code),
         .bank_read_data (bank_read_data),
         .gate_enable    (gate_enable),
         .egr_data       (egr_data),
@@ -91,7 +100,7 @@ module tsi_egress_tb;
         if (clear_select) begin
             clears++;
             for (int bank = 0; bank < 4; bank++) begin
-                memory[bank][clear_address] = '1;
+                memory[bank][clear_address] = {16{frame_idle_code[2*bank +: 2]}};
             end
         end
         if (!gate_enable) begin
@@ -101,27 +110,41 @@ module tsi_egress_tb;
 
     // Compare the output with the strobes six cycles earlier
     always @(posedge clk) begin
-        logic [9:0] want;
+        logic [2:0] want;
         want = delay_line[4];
         for (int stage = 4; stage > 0; stage--) begin
             delay_line[stage] <= delay_line[stage - 1];
         end
-        delay_line[0] <= {slot_valid, slot_sync, 8'hFF};
-        if (slot_counted && frame_send) begin
-            delay_line[0] <= {slot_valid, slot_sync, 8'h00};
+        delay_line[0] <= {slot_valid, slot_sync, slot_counted && sending};
+
+        // Copy the code at the edge before the one that sends the sync slot
+        if (!rst_n) begin
+            expected_copy <= 8'hFF;
+        end else if (delay_line[2][1]) begin
+            expected_copy <= idle_code;
         end
+        output_copy <= expected_copy;
+        if (rst_n && frame_idle_code !== expected_copy) begin
+            $display("BENCH FAIL frame copy %h, expected %h", frame_idle_code, expected_copy);
+            errors++;
+        end
+
         if (rst_n && egr_valid) begin
             octets++;
         end
-        if (rst_n && {egr_valid, egr_sync} !== want[9:8]) begin
-            $display("BENCH FAIL strobes %b%b, expected %b", egr_valid, egr_sync, want[9:8]);
+        if (rst_n && {egr_valid, egr_sync} !== want[2:1]) begin
+            $display("BENCH FAIL strobes %b%b, expected %b", egr_valid, egr_sync, want[2:1]);
             errors++;
         end
-        if (rst_n && want[7:0] == 8'hFF && egr_data !== 8'hFF) begin
+        if (rst_n && !want[2] && egr_data !== 8'hFF) begin
             $display("BENCH FAIL data %h, expected idle", egr_data);
             errors++;
         end
-        if (rst_n && want[7:0] == 8'h00) begin
+        if (rst_n && want[2] && !want[0] && egr_data !== output_copy) begin
+            $display("BENCH FAIL data %h of an unsent slot, expected the frame copy %h", egr_data, output_copy);
+            errors++;
+        end
+        if (rst_n && want[2] && want[0]) begin
             logic [9:0] octet;
             octet = expected.pop_front();
             if (egr_data !== octet[7:0]) begin
@@ -131,8 +154,29 @@ module tsi_egress_tb;
         end
     end
 
+    // Change the code at the edge at which the egress copies it, when asked to
+    always @(posedge clk) begin
+        if (write_at_copy && delay_line[2][1]) begin
+            idle_code <= code_at_copy;
+            write_at_copy <= 1'b0;
+        end
+    end
+
+    // Check that every word of a page holds its clear code
+    task automatic check_cleared(input logic page, input logic [7:0] code);
+        for (int word = 128 * page; word < 128 * page + 128; word++) begin
+            for (int bank = 0; bank < 4; bank++) begin
+                if (memory[bank][word] !== {16{code[2*bank +: 2]}}) begin
+                    $display("BENCH FAIL word %h of page %0d not cleared to code %h", 8'(word), page, code);
+                    errors++;
+                end
+            end
+        end
+    endtask
+
     // Drive one frame of the given page with random gaps
-    task automatic frame(input logic page, input logic send, input int slots, input int longest_gap);
+    task automatic frame(input logic page, input logic send, input int slots, input int longest_gap,
+                         input int uncounted = 0);
         logic [31:0] group [4];
         int gap;
         for (int slot = 0; slot < slots; slot++) begin
@@ -154,9 +198,15 @@ module tsi_egress_tb;
             group_start = slot % 16 == 0;
             group_address = word;
             if (slot == 0) begin
-                frame_send = send;
+                sending = send;
             end
             @(negedge clk);
+
+            // Give the send flag one cycle after the sync slot, as the frame control registers it
+            // at the sync, so that a frame that follows back to back leaves the last slot's flag
+            if (slot == 0) begin
+                frame_send = send;
+            end
             gap = $urandom_range(0, longest_gap);
             if (gap > 0 || slot == slots - 1) begin
                 slot_valid = 1'b0;
@@ -165,6 +215,14 @@ module tsi_egress_tb;
                 group_start = 1'b0;
                 repeat (gap) @(negedge clk);
             end
+        end
+
+        // Slots past the counted ones carry the frame copy
+        for (int slot = 0; slot < uncounted; slot++) begin
+            slot_valid = 1'b1;
+            @(negedge clk);
+            slot_valid = 1'b0;
+            @(negedge clk);
         end
     endtask
 
@@ -176,27 +234,39 @@ module tsi_egress_tb;
             end
         end
         for (int stage = 0; stage < 5; stage++) begin
-            delay_line[stage] = {2'b00, 8'hFF};
+            delay_line[stage] = 3'b000;
         end
         read_before = '0;
         repeat (8) @(negedge clk);
         rst_n = 1'b1;
         repeat (4) @(negedge clk);
 
-        $display("back-to-back slots, page 0 sent");
+        $display("back-to-back slots, page 0 sent, code 5a");
+        idle_code = 8'h5A;
         frame(1'b0, 1'b1, 2048, 0);
-        $display("gapped slots, page 1 sent");
-        frame(1'b1, 1'b1, 2048, 12);
-        $display("short frame of page 0 after its clear, not sent");
-        frame(1'b0, 1'b0, 700, 3);
-        for (int word = 128; word < 256; word++) begin
-            if (memory[0][word] !== '1 || memory[1][word] !== '1 || memory[2][word] !== '1 || memory[3][word] !== '1) begin
-                $display("BENCH FAIL word %h of page 1 not cleared", word);
-                errors++;
+        $display("gapped slots and two uncounted ones, page 1 sent, code c3, then 96 written in the frame");
+        idle_code = 8'hC3;
+        fork
+            begin
+                repeat (3000) @(negedge clk);
+                idle_code = 8'h96;
             end
-        end
-        $display("page 1 again, now cleared to ones");
+        join_none
+        frame(1'b1, 1'b1, 2048, 12, 2);
+        $display("short frame of page 0 after its clear, not sent, code 96");
+        frame(1'b0, 1'b0, 700, 3);
+        check_cleared(1'b1, 8'hC3);
+        $display("page 1 again, now cleared to code c3, with 3c written at its copy edge");
+        code_at_copy = 8'h3C;
+        write_at_copy = 1'b1;
         frame(1'b1, 1'b1, 2048, 1);
+        if (write_at_copy || idle_code !== 8'h3C) begin
+            $display("BENCH FAIL code write at the copy edge never made");
+            errors++;
+        end
+        $display("short frame of page 0, not sent, code 3c");
+        frame(1'b0, 1'b0, 300, 2);
+        check_cleared(1'b1, 8'h96);
         repeat (12) @(posedge clk);
 
         $display("octets %0d, clears %0d, gate closed in %0d cycles", octets, clears, gated_cycles);
