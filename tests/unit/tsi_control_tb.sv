@@ -43,6 +43,7 @@ module tsi_control_tb;
 
     logic        scatter_enable;
     logic        table_clearing;
+    logic [7:0]  idle_code;
     logic        frame_good = 1'b0;
     logic        framing_error = 1'b0;
     logic        overrun = 1'b0;
@@ -126,6 +127,7 @@ module tsi_control_tb;
         .bridge_rdata        (bridge_rdata),
         .scatter_enable      (scatter_enable),
         .table_clearing      (table_clearing),
+        .idle_code           (idle_code),
         .frame_good          (frame_good),
         .framing_error       (framing_error),
         .overrun             (overrun),
@@ -545,6 +547,7 @@ module tsi_control_tb;
     logic [15:0] expected_overruns = 16'h0000;
     logic [12:0] expected_fragments = 13'h0000;
     logic [15:0] expected_scatter = 16'h0000;
+    logic [7:0]  expected_idle_code = 8'hFF;
 
     task automatic pulse_datapath(input int cycles);
         repeat (cycles) begin
@@ -576,6 +579,7 @@ module tsi_control_tb;
         expected_overruns = 16'h0000;
         expected_fragments = 13'h0000;
         expected_scatter = 16'h0000;
+        expected_idle_code = 8'hFF;
     endtask
 
     task automatic check_registers(input logic expected_enable);
@@ -585,6 +589,10 @@ module tsi_control_tb;
         expect_read(16'h2003, expected_overruns);
         expect_read(16'h2004, {3'b000, expected_fragments});
         expect_read(16'h2005, expected_scatter);
+        expect_read(16'h2006, {8'h00, expected_idle_code});
+        if (idle_code !== expected_idle_code) begin
+            fail($sformatf("idle code output %h, expected %h", idle_code, expected_idle_code));
+        end
     endtask
 
     // Pass-through of idle bytes and foreign messages
@@ -727,7 +735,8 @@ module tsi_control_tb;
         end
 
         // Check the address map edges
-        expect_read(16'h2006, 16'h0000);
+        expect_read(16'h2006, {8'h00, expected_idle_code});
+        expect_read(16'h2007, 16'h0000);
         expect_read(16'h2008, 16'h0000);
         expect_read(16'h3000, 16'h0000);
         expect_read(16'hffff, 16'h0000);
@@ -751,6 +760,47 @@ module tsi_control_tb;
         ring_write(16'h2001, 16'h0007);
         expected_status = 3'b000;
         ring_write(16'h2000, 16'h0000);
+        check_registers(1'b0);
+    endtask
+
+    // Idle code register: written bits, reset value, and what leaves it alone
+    task automatic test_idle_code();
+        $display("%t test idle code", $realtime);
+        check_registers(1'b0);
+        ring_write(16'h2006, 16'hA55A);
+        expected_idle_code = 8'h5A;
+        check_registers(1'b0);
+        ring_write(16'h2006, 16'hFF00);
+        expected_idle_code = 8'h00;
+        check_registers(1'b0);
+
+        // Write the code while a table clear runs, which neither waits for it nor changes the code
+        ring_write(16'h2000, 16'h0002);
+        ring_write(16'h2006, 16'h0069);
+        expected_idle_code = 8'h69;
+        if (!table_clearing || idle_code !== 8'h69) begin
+            fail("idle code write held behind the table clear");
+        end
+        wait (!table_clearing);
+        check_registers(1'b0);
+
+        // Reset the ring alone, which leaves the code
+        rst_ring_n = 1'b0;
+        #(RING_RESET_LENGTH);
+        rst_ring_n = 1'b1;
+        wait (ring_rst_n);
+        idle_ring(2);
+        check_registers(1'b0);
+
+        // Reset the core, which sets the code to 8'hFF
+        rst_core_n = 1'b0;
+        #(CORE_RESET_LENGTH);
+        if (idle_code !== 8'hFF) begin
+            fail($sformatf("idle code output %h in core reset", idle_code));
+        end
+        rst_core_n = 1'b1;
+        clear_expected_registers();
+        idle_ring(4);
         check_registers(1'b0);
     endtask
 
@@ -1102,6 +1152,7 @@ module tsi_control_tb;
         test_tables(40);
         set_owners(0, 12, 1, 3);
         test_registers();
+        test_idle_code();
         measure_round_trip("register", 16'h2002, 1'b0);
         measure_round_trip("table_free", 16'h0123, 1'b0);
         measure_round_trip("table_busy", 16'h1123, 1'b1);
