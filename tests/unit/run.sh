@@ -8,6 +8,9 @@ mkdir -p $out
 passed=0
 failed=0
 
+# An unconnected unit input is an error, since lint warnings are otherwise off
+warnings="-Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING -Werror-PINMISSING"
+
 # Build one bench, run it, and read its last line
 run_bench() {
     local name=$1
@@ -15,9 +18,9 @@ run_bench() {
     shift 2
     echo "unit: building $name"
     rm -f $out/$name/bench
-    if ! verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+    if ! verilator --binary --timing --assert -j 4 $warnings -DFUNCTIONAL \
             --top-module "$top" --Mdir $out/$name -o bench "$@" > $out/$name.build.log 2>&1; then
-        echo "unit: $name FAILED to build (see $out/$name.build.log)"
+        echo "unit: $name FAILED to build (see $out/$name.build.log): $(grep -m 1 "^%Error" $out/$name.build.log)"
         failed=$((failed + 1))
         return
     fi
@@ -57,11 +60,43 @@ run_rejected() {
     fi
 }
 
+# Build a bench changed by a case in tests/cases, which must fail with the given error
+reject_build() {
+    local name=$1
+    local change=$2
+    local pattern=$3
+    local top=$4
+    local bench=$5
+    shift 5
+    local changed=$out/${name}_$change.sv
+    echo "unit: building $name with $change, which must fail"
+    if ! sed -f tests/cases/$change.sed $bench > $changed || cmp -s $bench $changed; then
+        echo "unit: $name with $change FAILED, the case changes nothing"
+        failed=$((failed + 1))
+        return
+    fi
+    verilator --lint-only --timing --assert $warnings -DFUNCTIONAL --top-module "$top" $changed "$@" \
+        > $out/${name}_$change.build.log 2>&1
+    local status=$?
+    if [ $status -ne 0 ] && grep -q "$pattern" $out/${name}_$change.build.log; then
+        echo "unit: $name with $change failed as it must: $(grep -m 1 "$pattern" $out/${name}_$change.build.log)"
+        passed=$((passed + 1))
+    else
+        echo "unit: $name with $change FAILED to report \"$pattern\" (exit $status)"
+        failed=$((failed + 1))
+    fi
+}
+
 run_bench bank tsi_bank_tb tests/unit/tsi_bank_tb.sv rtl/tsi_bank.sv rtl/tsi_sram_2p.sv \
     $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 run_bench egress tsi_egress_tb tests/unit/tsi_egress_tb.sv rtl/tsi_egress.sv
 run_bench control tsi_control_tb tests/unit/tsi_control_tb.sv tests/unit/tsi_table_owner.sv \
     rtl/tsi_ring.sv rtl/tsi_table_port.sv rtl/tsi_sync_bit.sv rtl/tsi_reset_sync.sv
+
+# A bench that leaves a unit input unconnected does not build
+reject_build bank unit_clear_data_unconnected "missing pin: 'egress_clear_data'" tsi_bank_tb tests/unit/tsi_bank_tb.sv \
+    rtl/tsi_bank.sv rtl/tsi_sram_2p.sv $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+    $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # An owner that reads through its stall holds the table port off past the access bound
 run_rejected control +owner_ignores_stall "owner: no access within 10 cycles"
