@@ -13,6 +13,7 @@ module tsi_bridge (
 
     output logic        scatter_enable,
     output logic        table_clearing,
+    output logic [7:0]  idle_code,
     input  logic        frame_good,
     input  logic        framing_error,
     input  logic        overrun,
@@ -99,6 +100,7 @@ module tsi_bridge (
         .bridge_rdata        (bridge_rdata),
         .scatter_enable      (scatter_enable),
         .table_clearing      (table_clearing),
+        .idle_code           (idle_code),
         .frame_good          (frame_good),
         .framing_error       (framing_error),
         .overrun             (overrun),

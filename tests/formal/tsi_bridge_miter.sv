@@ -43,6 +43,7 @@ module tsi_bridge_miter (
     wire        gold_ring_out_marker, gate_ring_out_marker;
     wire        gold_scatter_enable, gate_scatter_enable;
     wire        gold_table_clearing, gate_table_clearing;
+    wire [7:0]  gold_idle_code, gate_idle_code;
     wire        gold_slot_request, gate_slot_request;
     wire        gold_slot_stall, gate_slot_stall;
     wire        gold_slot_mask_access, gate_slot_mask_access;
@@ -67,6 +68,7 @@ module tsi_bridge_miter (
         .ring_out_marker     (gold_ring_out_marker),
         .scatter_enable      (gold_scatter_enable),
         .table_clearing      (gold_table_clearing),
+        .idle_code           (gold_idle_code),
         .frame_good          (frame_good),
         .framing_error       (framing_error),
         .overrun             (overrun),
@@ -105,6 +107,7 @@ module tsi_bridge_miter (
         .ring_out_marker     (gate_ring_out_marker),
         .scatter_enable      (gate_scatter_enable),
         .table_clearing      (gate_table_clearing),
+        .idle_code           (gate_idle_code),
         .frame_good          (frame_good),
         .framing_error       (framing_error),
         .overrun             (overrun),
@@ -138,6 +141,7 @@ module tsi_bridge_miter (
         assert (gold_ring_out_marker == gate_ring_out_marker);
         assert (gold_scatter_enable == gate_scatter_enable);
         assert (gold_table_clearing == gate_table_clearing);
+        assert (gold_idle_code == gate_idle_code);
         assert (gold_slot_request == gate_slot_request);
         assert (gold_slot_stall == gate_slot_stall);
         assert (gold_slot_mask_access == gate_slot_mask_access);
