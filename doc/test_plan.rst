@@ -419,13 +419,14 @@ run on a copy of the RTL with the mutant applied by a sed script from
 The ``bridge`` miter holds the ring node, the table port and both reset
 synchronizers twice, original and mutant, and compares ``ring_out`` and every
 output of the table port in every step: its requests, stalls, SRAM access
-flags, words, write data and lanes. The read announcements of the decoder and
-the fragment stage are free inputs. One step is half a ``clk_core``
-period, and a ``clk_ring`` edge falls on a ``clk_core`` falling edge at least
-two ``clk_core`` periods after the previous one, which every 25 MHz edge does
-against a 115 MHz clock. Mutant 0 needs that relation, because the ring node
-raises a request no earlier than its third edge after a core reset ends, while
-the core's synchronizer has let go after two ``clk_core`` edges. Mutant 108
+flags, words, write data and lanes, and the idle code (since commit
+a6d48f5). The read announcements of the decoder and the fragment stage are
+free inputs. One step is half a ``clk_core`` period, and a ``clk_ring`` edge
+falls on a ``clk_core`` falling edge at least two ``clk_core`` periods after
+the previous one, which every 25 MHz edge does against a 115 MHz clock.
+Mutant 0 needs that relation, because the ring node raises a request no
+earlier than its third edge after a core reset ends, while the core's
+synchronizer has let go after two ``clk_core`` edges. Mutant 108
 needs it because the core drops its acknowledge within three ``clk_core``
 edges, so a ring request can never reach its pending state while the old
 acknowledge is still seen. Mutant 11 needs only the core reset synchronizer,
@@ -490,8 +491,8 @@ follow it when it changes. Lemma ``bank_busy`` assumes the
 bank's own assertion that no push meets a full queue, which the testbench
 checks in every run but no proof covers. Neither the proofs nor the bad
 inputs run in CI or in sign-off. The results above are release 1.1's. The
-proofs ran again on the RTL with the idle code, where lemma ``bank_flush``
-fails on its harness (Results on the main level, below).
+results on the RTL with the idle code are given under Unit benches and proofs
+with the idle code, below.
 
 Not covered
 -----------
@@ -695,26 +696,137 @@ applicable.
        3 s at most. Lemma ``bank_flush`` failed at step 0.
    * - ``make mutant-proofs-bad``
      - Every harness fails on its bad input, as it must. The ``bank_flush``
-       case proves nothing now, because that harness fails on the
-       unchanged RTL too.
+       case proved nothing, because that harness failed on the unchanged
+       RTL too.
 
-The unit benches were written for release 1.1's units. The bank and egress
-benches leave the new clear code and idle code inputs
-(``egress_clear_data``, ``idle_code``) unconnected, which the bench build
-does not report because it runs with lint warnings off, so the banks clear
-to zeros and the egress idles with 8'h00. The control bench expects no
-register at 16'h2006. The benches must connect the new inputs and expect
-``IDLE_CODE``, and they fail until then.
+The unit benches had been written for release 1.1's units. The bank and
+egress benches left the new clear code and idle code inputs
+(``egress_clear_data``, ``idle_code``) unconnected, which the bench build did
+not report because it ran with lint warnings off, so the banks cleared to
+zeros and the egress idled with 8'h00. The control bench expected no register
+at 16'h2006.
 
-Lemma ``bank_flush`` fails on the assertion that both banks write the same
-SRAM data. Its harness leaves ``egress_clear_data`` undriven in each of its
-two bank copies, so the solver gives the copies different clear codes. With
-that input shared by both copies, in a scratch copy of the harness that is
-not committed, the lemma was proved by induction in 8 s. The harness must
-share the input. Until it does, the proof of mutant 93, which rests on this
-lemma, is incomplete.
+Lemma ``bank_flush`` failed on the assertion that both banks write the same
+SRAM data. Its harness left ``egress_clear_data`` undriven in each of its two
+bank copies, so the solver gave the copies different clear codes, and the
+proof of mutant 93, which rests on this lemma, was incomplete.
 
 The ``bridge`` proof of mutant 108 took 5,883 s here, and 1,114 s in an
 earlier run on the same RTL and harness. Its pdr search timed out on one
 output and started a new pass, so its time varies from run to run, and it
 came within 1,317 s of the proofs' time-out of 7,200 s.
+
+Unit benches and proofs with the idle code
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The unit benches and two proof harnesses were brought up to release 1.2 in
+commits 956ef22 to a6d48f5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Bench or harness
+     - Release 1.2 content
+   * - Bank bench
+     - The bank's clear code is bits 3:2 of a frame copy that steps through
+       8'hFF, 8'h5A, 8'hC3, 8'h96, 8'h00 and 8'h69 every 700 cycles of the
+       random traffic. Every egress clear must write the bank's two bits of
+       that copy in each lane, where release 1.1 wrote all ones, and each of
+       the four clear codes must be written at least once.
+   * - Egress bench
+     - The bench writes ``idle_code`` and keeps its own frame copy, taken at
+       the edge before the one that sends the sync slot, and checks
+       ``frame_idle_code`` against it in every cycle. Unsent slots and
+       uncounted slots past the frame must carry the copy, cycles with
+       ``egr_valid`` low 8'hFF, and a page that is read out is cleared to the
+       copy. A code written in mid-frame stays out of that frame, and one
+       written at the copy edge reaches only the next frame.
+   * - Control bench
+     - Every register check reads ``IDLE_CODE`` and compares the table port's
+       ``idle_code`` output. A phase of its own writes 16'hA55A, 16'hFF00 and
+       16'h0069, writes the code while a table clear runs, and sees it kept
+       through the clear and a ring reset and set to 8'hFF by a core reset.
+   * - Bench build
+     - ``tests/unit/run.sh`` builds every bench with Verilator's PINMISSING
+       warning as an error, so a unit input that a bench leaves unconnected
+       stops the build. The three benches of release 1.1 stop on it.
+   * - ``bank_flush``, ``bank_busy``
+     - Both bank copies of ``bank_flush`` share one clear code input, and
+       ``bank_busy`` drives it as a free input.
+   * - ``bridge``
+     - The miter compares the table port's ``idle_code``. Before, the slice
+       left that output unconnected, synthesis dropped the register, and the
+       proofs of mutants 0, 11 and 108 did not cover it.
+
+Two changes are to the benches' timing rather than to a release. The egress
+bench gives ``frame_send`` one cycle after the sync slot, as the
+frame control registers it, because a frame that followed a sent frame back
+to back otherwise marked the last slot of the sent frame unsent. The bank
+bench takes the expected word of an egress read at the read edge. Its egress
+can read a word again at the edge at which the clear of the first read lands,
+and the SRAM then returns the word before the clear, which the constant clear
+of release 1.1 never showed.
+
+The results below ran at commit a6d48f5 with at most four threads, the
+proofs three at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target (commit a6d48f5)
+     - Result
+   * - ``make unit``
+     - "unit: 5 passed, 0 failed" in 30 s. The bank bench checked 3,522
+       egress reads, with 896, 458, 1,374 and 794 clears with codes 00, 01,
+       10 and 11, the egress bench 7,146 octets and 447 clears. The bank
+       bench without its clear code connection
+       (``tests/cases/unit_clear_data_unconnected.sed``) fails Verilator's
+       lint ("Instance has missing pin: 'egress_clear_data'"), and the
+       stalled owner case fails as before.
+   * - ``make mutant-proofs``
+     - "formal: PASS, 8 proofs"
+   * - ``make mutant-proofs-bad``
+     - Every harness fails on its bad input within 3 s. ``bank_flush``
+       fails on the storage comparison at step 1 from reset, and since the
+       lemma now proves on the unchanged RTL, that failure comes from the
+       change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Proof
+     - Result at commit a6d48f5
+   * - ``bridge``, mutant 0
+     - proved by pdr in 892 s
+   * - ``bridge``, mutant 11
+     - proved by pdr in 782 s
+   * - ``bridge``, mutant 108
+     - proved by pdr in 1,715 s
+   * - ``dispatch_idle``, mutant 90
+     - proved by induction in 6 s
+   * - ``frame_control``, mutant 93
+     - proved by pdr in 0 s
+   * - Lemma ``bank_busy``
+     - proved by induction in 0 s
+   * - Lemma ``region_flush``
+     - proved by induction in 3 s
+   * - Lemma ``bank_flush``
+     - proved by induction in 7 s
+
+The new ``bridge`` comparison fails on a copy whose ``IDLE_CODE`` resets to
+8'h00 (``tests/cases/bridge_idle_code_reset_zero.sed``), with a counterexample
+in 1 s on that assertion, when you run
+``FORMAL_PROOFS=bridge:bridge_idle_code_reset_zero tests/formal/run.sh``. The
+miter before commit a6d48f5 found no counterexample for it in 600 s, where
+pdr stopped at the time-out. ``make mutant-proofs-bad`` does not run this case.
+
+The changed benches were also run once by hand on copies of ``rtl/`` with a
+release 1.2 fault, and each failed. The bank bench on ``idle_clear_ones.patch``
+gave 2,826 errors ("egress read of word fd: ffffffff, expected aaaaaaaa"), the
+egress bench on ``idle_copy_late.patch`` 3,597 ("frame copy 3c, expected 96",
+and an unsent sync slot with the old copy), and the control bench with
+``IDLE_CODE`` reset to 8'h00 gave 15 ("read 2006 gave 0000, expected 00ff").
+``make unit`` does not run these.
