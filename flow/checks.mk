@@ -289,6 +289,8 @@ mutant-proofs-bad:
 	    tests/formal/run.sh,mutant-proofs-flush-bad,bank_flush with bank_push_on_flush FAILED)
 	$(call expect_failure,FORMAL_OUT=$(CASES_DIR)/formal FORMAL_PROOFS=bank_busy:bank_idle_with_push \
 	    tests/formal/run.sh,mutant-proofs-busy-bad,bank_busy with bank_idle_with_push FAILED)
+	$(call expect_failure,FORMAL_OUT=$(CASES_DIR)/formal FORMAL_PROOFS=bridge:bridge_idle_code_reset_zero \
+	    tests/formal/run.sh,mutant-proofs-idle-code-bad,bridge with bridge_idle_code_reset_zero FAILED)
 
 BAD_DIR = build/bad
 
