@@ -8,13 +8,14 @@ and carries the straps that feed the block. The ports and registers are
 specified in "Lebrija-TSI interface", and the floorplan, clocking and budgets
 in "Lebrija-TSI plan".
 
-The figures below are from run r12g (flow of commit ca55eb3), the release
-run of release 1.1, which passed sign-off and the project's scripts. What was
-not run is listed under "Open items and estimates". The tables that are read from the layout or from the sign-off
-report are written by ``make integration-tables`` and are regenerated for every
-released database. Each of them names the run it was read from. Release 1.2
-keeps release 1.1's pins and changes only the idle octet, as described under
-"Release 1.2" at the end of these notes.
+The included tables are read from the layout and the sign-off report of run
+p1k (flow of commit 5abe469), the candidate run of release 1.3, by ``make
+integration-tables``, and are regenerated for every released database. Each
+of them names the run it was read from. Figures in the text that name run r12g
+are release 1.1's. What was not run is listed under "Open items and
+estimates". Release 1.2 keeps release 1.1's pins and changes only the idle
+octet, and release 1.3 keeps both and changes the clock tree and adds spare
+cells, as described at the end of these notes.
 
 Outline and pins
 ----------------
@@ -594,3 +595,64 @@ The scan chains keep their count, inputs, outputs and lockup latches. The 16
 new flops all join chain 0, which grows from 917 to 933 flops
 (``doc/scan_chains_eco1.rst`` at commit d510323), so take the chain lengths
 for a tester from the release in use.
+
+Release 1.3
+-----------
+
+Release 1.3 has release 1.2's function and is built again from its RTL, with
+the clock network sized for power and spare cells for metal-only ECOs. Its
+release run has not been made yet. The figures below are from its candidate
+run p1k (flow of commit 5abe469), whose views are committed in ``handoff/``
+and which passed every check of sign-off once they were (see the README).
+
+Nothing changes at the pins. The ports, the shape, layer and place of every
+pin, the outline and the abstract LEF are those of release 1.1 and 1.2, so the
+pin table, the supply pins and the strap plan above apply unchanged. The
+Liberty and SDC views change where the clock tree does. The latency of the
+clock pins and the arcs that depend on it moved, and the new views must
+replace release 1.2's with the new GDS and netlist.
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.2 (e1e)
+     - Release 1.3 (p1k)
+   * - Setup slack, clk_core
+     - +0.447 ns
+     - +0.069 ns
+   * - Hold slack, every corner and mode
+     - +0.057 ns
+     - +0.055 ns
+   * - clk_core insertion delay, skew
+     - 2.596 ns, 0.445 ns
+     - 2.632 ns, 0.576 ns
+   * - Sign-off's clk_core clock arrival, slow corner
+     - 2.340 ns
+     - 2.329 ns
+   * - Regional gate clock pin spread
+     - 103 ps
+     - 124 ps
+   * - Power on the workload, of it the clock network
+     - 14.93 mW, 8.22 mW
+     - 10.24 mW, 3.61 mW
+   * - Static IR drop
+     - 0.087% (1.05 mV)
+     - 0.050% (0.60 mV)
+
+The supply current falls with the power, so the strap plan above keeps more
+margin than before. Take the clock latencies for chip-level balancing from
+"Clock trunk latencies" and the Liberty views of release 1.3.
+
+The block holds 77 spare clusters for metal-only ECOs, one in each 200 um grid
+cell of standard-cell area. Each holds two sg13g2_nand2_1, two sg13g2_nor2_1,
+two sg13g2_inv_2, one sg13g2_mux2_1, one sg13g2_buf_4 and one sg13g2_dfrbp_1,
+with every input tied low through three tie cells of the cluster. The flop's
+clock is tied low, so it is on no clock net and in no scan chain, and its reset
+is held, so its output stays low. ``doc/spares.tsv`` lists every spare with
+its cluster, master and place, written from the final database by ``make
+spares-table``. An ECO that uses a spare cuts its inputs from the tie cell and
+connects it in metal only. The spares are in no scan chain, so the chains keep
+their lengths.
+

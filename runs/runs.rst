@@ -324,3 +324,66 @@ estimated from placement.
      - 0
      - 0
      - 
+   * - p1a clock buffers sized by load alone (release 1.3)
+     - 937291a before commit, make cts
+     - clock stage: insertion 3.035 ns, clock power estimate 3.85 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - p1b trees behind the gates sized for delay
+     - 937291a, make cts
+     - clock stage: insertion 2.857 ns, skew 0.496 ns, estimate 3.96 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - p1d spare clusters placed, stranded registers beside their leaf
+     - a2f77fe with edits, make cts
+     - clock stage: insertion 2.736 ns, skew 0.483 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - p1f slowest gated groups taken up a size
+     - a2f77fe with edits, make cts
+     - clock stage: insertion 2.669 ns, skew 0.416 ns, estimate 4.14 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - p1h inner levels only taken up, buf_8 gated placeholders
+     - 54a186d with edits, make cts and the balance stage
+     - global route: insertion 2.576 ns, skew 0.429 ns, gate spread 91 ps, estimate 4.14 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - p1j dummy loads off the ungated trees (release 1.3 candidate)
+     - 77f0a53 (flow), make signoff of 04c2eb6, recorded
+     - full sign-off run: every check but electrical (one 600 um net at 2.96 ns) and rebuilt (release 1.1's views); power 10.24 mW, clock 3.61 mW
+     - 0.192
+     - 0.000
+     - 0.057
+     - 0
+     - 0
+     - 864,843 cells (59.5%)
+   * - p1k slow routed nets buffered in the ECO stage (release 1.3 candidate)
+     - 5abe469 (flow), make signoff of 0f0bb73, recorded; views committed
+     - full sign-off run: every check but rebuilt (release 1.1's views), which passed once p1k's views were committed; every project script passed; power 10.24 mW, clock 3.61 mW
+     - 0.069
+     - 0.000
+     - 0.055
+     - 0
+     - 0
+     - 864,972 cells (59.5%)

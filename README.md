@@ -8,83 +8,89 @@ pseudowire packetizer two frames plus 6 cycles later. It is one flat hard block,
 `tsi`, in IHP SG13G2 at 115 MHz, with nine SRAMs, about 30,000 cells, a planned
 clock trunk and six regional clock gates.
 
-![Routed layout of release 1.1, run r12g](runs/layout.png)
+![Routed layout of the release 1.3 candidate, run p1k, with the spare clusters ringed](runs/layout.png)
 
-Release 1.2 of the block is the signed-off release. It is release 1.1 (run
-r12g, the flow of commit ca55eb3) with ECO 1, which makes the idle octet
-programmable (register `IDLE_CODE` at 16'h2006, `doc/interface.rst`). The ECO
-was made on release 1.1's routed database with every release 1.1 cell held
-where it is, and was signed off as a second level beside release 1.1
-(`runs/e1_idle_code_eco.rst`, `runs/release_1.2.rst`).
+Release 1.2 is the signed-off release of the block. Release 1.3 builds
+release 1.2's function again as one level, with the clock tree sized for
+power and spare cells for later metal-only ECOs, and is not yet signed off:
+its candidate run p1k passes every check of the sign-off command but the
+rebuilt check, whose views it has now committed, and its release run, one
+`make signoff` of a clean checkout, has not been made yet.
 
 | Release | Built by | Verdict |
 |---|---|---|
 | 1.1 | run r12g, the flow of commit ca55eb3 | `SIGNOFF PASS` recorded and with `--release` (31 passed) |
-| 1.2 | run e1e, commit 290e418, with its hand-off views committed at 383d7a7 and its README at d510323 | release 1.1's level `SIGNOFF PASS` (30 passed); the ECO level `SIGNOFF PASS` recorded (30 passed) and with `--release` (31 passed), on e1e's database with its views committed |
+| 1.2 | run e1e, commit 290e418, views committed at 383d7a7, README at d510323 | release 1.1's level `SIGNOFF PASS` (30 passed); the ECO level `SIGNOFF PASS` recorded (30 passed) and with `--release` (31 passed), on e1e's database with its views committed |
+| 1.3 | candidate run p1k, the flow of commit 5abe469, views and record committed at de00c4b | `SIGNOFF FAIL tsi: 29 passed; failed: rebuilt`, because `handoff/` still held release 1.1's views; every project script passed. Release run not made |
 
-The next release builds release 1.2's function from scratch as the one main
-level. `rtl/` and `tb/` now hold release 1.1's sources with ECO 1's changes
-(commit 498390d), `make signoff` builds and signs off that level with
-`signoff/tsi.toml`, and the ECO level's stages, configuration and views are
-no longer in the tree. Release 1.2's documents, views and flow are those of
-commit d510323.
+Release 1.2 was release 1.1 with ECO 1, which makes the idle octet
+programmable (register `IDLE_CODE` at 16'h2006, `doc/interface.rst`), made on
+release 1.1's routed database and signed off as a second level beside it
+(`runs/e1_idle_code_eco.rst`, `runs/release_1.2.rst`). That level is no
+longer in the tree. `rtl/` and `tb/` now hold release 1.1's sources with ECO
+1's changes, and `make signoff` builds and signs off the one level with
+`signoff/tsi.toml`.
 
 ### Rebuilding release 1.2
 
-To rebuild release 1.2 from a clean checkout, with `build/` empty and the
-flow's default of 8 cores:
+Release 1.2's documents, views and flow are those of commit d510323, which
+holds the flow of 290e418 with e1e's views. To rebuild it from a clean
+checkout, with `build/` empty and the flow's default of 8 cores:
 
 ```
 git clone REPOSITORY_URL lebrija-tsi
 cd lebrija-tsi
-git checkout 290e418
+git checkout d510323
 make signoff NUM_CORES=8
 ```
 
-Run e1e is the recorded `make signoff` of a clean clone of 290e418 at 8
-threads. Its `build/` began with release 1.1's stages from an earlier clean
-build of the same flow files, whose stage keys matched. Release 1.1's level
-gave `SIGNOFF PASS` with 30 passed and r12g's figures. The ECO level failed
-only the rebuilt check (30 passed), because 290e418 holds the ECO views of
-the candidate run e1d, against which e1e's reset pin constraints moved by up
-to 3 ps. Commit d510323 has the same flow files with e1e's views, against
-which the ECO level passed (`runs/release_1.2.rst`). No run of either commit
-from an empty `build/` is recorded in `runs/`.
+A `make signoff` of d510323 in this way took 93 minutes and printed
+`SIGNOFF PASS tsi: 31 passed` and `SIGNOFF PASS tsi_eco1: 32 passed`, rebuilt
+and record included, with every project script passing on each level and
+the figures of the table below. Its logs are not kept in `runs/`. Run e1e,
+the recorded release run, was a `make signoff` of 290e418 whose `build/`
+began with release 1.1's stages (`runs/release_1.2.rst`).
 
-The hand-off views are GDS, an abstract LEF, Liberty timing models at three
-corners for each mode, netlists with and without supplies, SPEF at each
-corner and an SDC for each mode. `make handoff` builds them into
-`build/handoff/`, and the LEF, Liberty and SDC files are kept in `handoff/`,
-which sign-off compares with every new build. `handoff/` still holds release
-1.1's views of run r12g. `doc/integration.rst` is the integrator's guide, and
-`doc/trunk_plan.rst` the trunk plan.
+### Release 1.3
+
+Release 1.2's sign-off gave the clock network 8.22 mW of the block's
+14.93 mW, with 1,411 of its 1,693 clock cells sg13g2_buf_16. Release 1.3
+keeps release 1.1's floorplan, pins, power grid, constraints, trunk, tap,
+spines and gates, and sizes every other clock buffer by its load at the slow
+corner (`flow/cts.tcl`, `doc/plan.rst`): buf_2 leaves and buf_4 inner levels
+on the trees that switch in every cycle, buf_4 leaves and buf_8 inner levels
+behind the gates, which set the insertion delay, and a larger cell where a
+gated group would come late (`runs/p1_clock_power.rst`). 77 spare clusters
+of nine cells each are placed after global placement, one in every 200 um
+grid cell of standard-cell area (`doc/spares.tsv`).
 
 ## Targets and results
 
 Figures at the slow corner (1.08 V, 125 C) with 5% OCV on the extracted final
-databases, from `signoff run` and the project's own checks. Release 1.1's
-column is run r12g (flow of commit ca55eb3, recorded at 95ec63e), whose
-figures run e1e gave again to the last digit that the records give.
-Release 1.2's column is run e1e (commit 290e418) on the ECO level's database.
-The clock script reads the extracted parasitics with sign-off's slow-corner
-capacitance (x1.12).
+databases, from `signoff run` and the project's own checks. Release 1.2's
+column is run e1e (commit 290e418) on the ECO level's database, release
+1.3's the candidate run p1k (flow of commit 5abe469). The clock script reads
+the extracted parasitics with sign-off's slow-corner capacitance (x1.12).
+Power is sign-off's on its workload, at the typical corner.
 
-| Target (specification) | Limit | Release 1.1 | Release 1.2 |
+| Target (specification) | Limit | Release 1.2 (e1e) | Release 1.3 (p1k) |
 |---|---|---|---|
-| clk_core setup | 115 MHz (8.6956 ns) | +0.448 ns | +0.447 ns |
-| Hold, every corner and mode | 0 ns | +0.057 ns (fast corner) | +0.057 ns (fast corner) |
-| clk_core insertion delay | 2.7 ns | 2.598 ns | 2.596 ns |
-| clk_core skew | 0.6 ns | 0.442 ns | 0.445 ns (2.152 to 2.596 ns) |
-| Regional gate clock pin spread | 150 ps | 101 ps | 103 ps |
-| clk_core flops behind the six gates | at least 85% | 91.1% (6,607 of 7,256) | 90.9% (6,607 of 7,272) |
-| Bank regions clock only with queue work, the decoder region only while unscattered slots remain | always | 0 decoder edges outside a scatter in six runs (`make gating`) | 0 decoder edges outside a scatter in six runs (the gate monitor on the patched RTL and testbench) |
-| Static IR drop per rail | 3% | 0.089% (1.07 mV) | 0.087% (1.05 mV) |
-| Power on the workload | | 14.82 mW | 14.93 mW |
-| Any map's scatter time | 10,000 cycles | 5,884 cycles (front-loaded bursts, worst map) | the same testbench figure on the patched RTL |
+| clk_core setup | 115 MHz (8.6956 ns) | +0.447 ns | +0.069 ns |
+| Hold, every corner and mode | 0 ns | +0.057 ns (fast corner) | +0.055 ns (fast corner) |
+| clk_core insertion delay | 2.7 ns | 2.596 ns | 2.632 ns |
+| clk_core skew | 0.6 ns | 0.445 ns (2.152 to 2.596 ns) | 0.576 ns (2.056 to 2.632 ns) |
+| Regional gate clock pin spread | 150 ps | 103 ps | 124 ps (91 ps at global route, against 134 ps) |
+| clk_core flops behind the six gates | at least 85% | 90.9% (6,607 of 7,272) | 90.9% (6,607 of 7,272) |
+| Register clock pin slew | 150 ps at the typical corner | 61 ps | 99 ps |
+| Bank regions clock only with queue work, the decoder region only while unscattered slots remain | always | 0 decoder edges outside a scatter in six runs | 0 decoder edges outside a scatter in six runs (`make gating`) |
+| Static IR drop per rail | 3% | 0.087% (1.05 mV) | 0.050% (0.60 mV) |
+| Clock network power (`clock_power_mw`), release 1.3 goal | 4.0 mW | 8.22 mW | 3.61 mW |
+| Power on the workload (`power_mw`), release 1.3 goal | 11.0 mW | 14.93 mW | 10.24 mW |
+| Any map's scatter time | 10,000 cycles | 5,884 cycles (front-loaded bursts, worst map) | the same RTL and testbench |
 | Latency beyond two frames | 8 cycles | 6 cycles | 6 cycles |
-| Cells | about 30,000 | 29,529 logic cells at synthesis, without buffers and ties; 32,591 with them (`synth_cells`) | 29,562 logic cells at synthesis of the patched RTL; 32,652 with buffers and ties |
-| Starting utilization | 52% | 51.86% of the fixed core | 51.88% of the same core (patched netlist in the fixed outline) |
-| Aspect ratio | 1.5:1 | 2,245.44 x 1,496.88 um core, fixed at RTL freeze | the same outline |
+| Cells | about 30,000 | 29,562 logic cells at synthesis, 32,652 with buffers and ties | the same netlist, and 77 spare clusters of 12 cells each with their ties |
+| Starting utilization | 52% | 51.88% of the fixed core | 51.88%, and 0.35 points of spares after global placement |
+| Aspect ratio | 1.5:1 | 2,245.44 x 1,496.88 um core, fixed at RTL freeze | the same outline, pins and LEF |
 | DRC, LVS | no marker | clean | clean |
 
 ## Using it
@@ -103,6 +109,8 @@ IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make bad-rtl` | The idle code checks on two bad copies of the RTL and testbench under `build/bad/`, each of which must fail |
 | `make docs RUN='p1j, commit abc1234'` | Every release document and picture of one run, written from `build/flow/6_final.odb`, its SPEF, the flow's reports and sign-off's output in `build/signoff/tsi/`: the trunk plan, gating notes, integration tables, spare cell table, power split by clock region (`doc/power_split_release_1_3.rst`), the clock tree and layout pictures, and `runs/p1j_paths.txt` and `runs/p1j_clock_network.txt`. It stops before writing anything unless sign-off's `report.json` was run on that database |
 | `make trunk-plan`, `make clock-picture`, `make layout-picture` | The trunk plan, the clock tree picture and the layout picture with the spare clusters ringed, of the final database |
+| `make clock-report CLOCK_STAGE=cts` | The clock network at the clock stage (`balance` at global route, `final` extracted): cells by master and region, leaves' sink counts, level loads, the gates' load, delay and edge, the slowest clock pin slews at the slow and typical corners, the clock targets, and the clock power on the workload with each gated cell scaled by its gate's open share |
+| `make power-split` | Sign-off's per-instance power split by clock region, flops, SRAMs and other logic (`POWER_RUN` names the run) |
 | `make integration-tables` | The integration notes' tables from the final database and its sign-off report (`DOC_RUN` names the run) |
 | `make spares-table`, `make spares-table-update` | The spare cell table of the final database (cluster, cell, place) into `build/docs/`, and its committed copy `doc/spares.tsv` for metal-only ECOs |
 | `make handoff` | The hand-off views of the final database into `build/handoff/`: GDS, LEF, Liberty for each corner and mode, netlists with and without supplies, SPEF for each corner, SDC for each mode |
@@ -126,76 +134,79 @@ from synthesis.
 ## Documents
 
 - `doc/interface.rst`: ports, frame timing, ring messages, registers and resets.
-- `doc/plan.rst`: the plan, with floorplan, clocking, budgets and their derivation.
+- `doc/plan.rst`: the plan, with floorplan, clocking, budgets and their derivation, and the clock tree's sizing for power with the power split of releases 1.2 and 1.3.
 - `doc/design_review.rst`: the review findings and what covers each.
-- `doc/integration.rst`: notes for the chip integrator.
-- `doc/trunk_plan.rst`: the clock trunk's planned and measured latencies at the root, the tap and each gate, with the clock targets and the drift by tree level between the clock stage, global route and extraction, written by `make trunk-plan` (run r12g).
-- `doc/test_plan.rst`: the testbench's runs, the table port cases, the run that covers each reset case, and the proofs of the surviving mutants.
+- `doc/integration.rst`: notes for the chip integrator, with what release 1.3 changes.
+- `doc/trunk_plan.rst`: the clock trunk's planned and measured latencies at the root, the tap and each gate, each gate's load, delay and edge, the clock targets, and the drift by tree level between the clock stage, global route and extraction, written by `make trunk-plan` (run p1k).
+- `doc/test_plan.rst`: the testbench's runs, the table port cases, the run that covers each reset case, the unit benches and the proofs of the surviving mutants.
 - `doc/gating.rst`: the regional gates' rules, their checks and each gate's closed share, written by `make gating-doc`.
-- `doc/handoff_timing.rst`: the timing models against the block's own timing, written by `make handoff-compare` (run r12g).
-- `doc/pins.rst`, `doc/clock_latency.rst`, `doc/scan_chains.rst`, `doc/supply_drop.rst`: the integration notes' tables, written by `make integration-tables` (run r12g).
-- `runs/clock_tree.png`: the routed clock trunk, branches and gates of r12g, drawn by `make clock-picture`.
+- `doc/spares.tsv`: every spare cell with its cluster and place, written by `make spares-table-update` (run p1k).
+- `doc/power_split_release_1_2.rst`, `doc/power_split_release_1_3.rst`: sign-off's power by clock region, written by `make power-split-doc` (runs e1e and p1k).
+- `doc/handoff_timing.rst`: the timing models against the block's own timing, written by `make handoff-compare` (run r12g; not run again for release 1.3).
+- `doc/pins.rst`, `doc/clock_latency.rst`, `doc/scan_chains.rst`, `doc/supply_drop.rst`: the integration notes' tables, written by `make integration-tables` (run p1k).
+- `runs/layout.png`, `runs/clock_tree.png`: the routed layout with the spare clusters ringed, and the routed clock trunk, branches and gates, of run p1k (`make docs`).
 - `runs/runs.rst`: the table of runs, with a record of each run that decided something.
+- `runs/p1_clock_power.rst`: how the clock tree was sized for power, runs p1a to p1k, and release 1.2 against release 1.3. `runs/p1k_paths.txt` and `runs/p1k_clock_network.txt`: the candidate's worst paths and clock network report.
 - `runs/e1_idle_code_eco.rst`: how ECO 1 was made, and runs e1a to e1d. `runs/release_1.2.rst`: the release run e1e and the comparison with release 1.1.
 
 ## Status
 
-`rtl/` and `tb/` hold release 1.2's function on the main level (commit
-498390d), and the idle code's bench cases (`tests/cases/fragment0`,
-`tests/cases/idle`) are in `design.json`. `make function`, `make gating`,
-`make xcheck` and `make bad-rtl` run on those sources, and
-`doc/test_plan.rst` gives their results, with those of `make unit` and
-`make mutant-proofs`. No flow run of the main level with the idle code is
-recorded yet. Review findings R24 to R28 each have a row in
-`doc/design_review.rst`.
+Release 1.2 is the signed-off release. Release 1.3 is built and not yet
+signed off: its release run, one `make signoff` of a clean checkout of the
+release commit with `build/` empty, has not been made.
 
-Noticed and left open:
+Closed for release 1.3, each from run p1k (flow of commit 5abe469) unless
+named:
 
-- The unit benches (`make unit`) were written for release 1.1's bank,
-  egress and ring node. They leave the new clear code and idle code inputs
-  unconnected and expect no register at 16'h2006, so the bank, egress and
-  control benches fail on the present RTL (`doc/test_plan.rst`).
-- `handoff/` holds release 1.1's views, so sign-off's rebuilt check of a
-  main level with the idle code can pass only after `make handoff-update`
-  has copied that level's views.
+- The function of release 1.2 on the main level, with ECO 1's level, stages,
+  configuration, views and documents retired. `make function` (12 of 12
+  runs, 98.9% of lines, mutants 28 of 30 and 17 of 20), `make gating`,
+  `make xcheck`, `make bad-rtl` (both bad idle code inputs caught), `make
+  unit` (five benches, with the new inputs driven) and `make mutant-proofs`
+  (8 proofs) pass (`doc/test_plan.rst`).
+- The clock tree sized for power: clock power 3.61 mW against the goal of
+  4.0 mW, and 10.24 mW for the block against 11.0 mW, from 8.22 mW and
+  14.93 mW in release 1.2. Every clock target holds on the routed database:
+  insertion 2.632 ns, skew 0.576 ns, gate spread 124 ps (91 ps at global
+  route), 90.9% of flops gated, register clock pin slew 99 ps at the typical
+  corner, and the project's clock slew script in both modes at every corner.
+- 77 spare clusters (`doc/spares.tsv`), counted by the floorplan and scan
+  check in CI, with every chain's length unchanged and seven bad inputs seen
+  to fail (`make spares-bad`).
+- Sign-off of p1k passed every check but rebuilt, which compared release
+  1.1's views. p1k's views and record are committed, and the rebuilt check
+  then passed on the same database. Every project script passed
+  (`signoff-scripts: 7 passed, 0 failed`).
+
+Open:
+
+- The release run, and `signoff run --release` and `--record` after it.
+  `runs/release_1.3.rst` is not written yet.
+- The skew leaves 24 ps to the limit and setup 69 ps to the period
+  (`runs/p1_clock_power.rst`, section Left open).
+- The ungated groups' leaves hold four to five sinks, not seven or eight.
+- `doc/handoff_timing.rst` is still release 1.1's (`make handoff-compare` was
+  not run on release 1.3's views).
+- Nothing is listed in `signoff/pending`.
+
 RTL freeze was declared at commit d56da0a. Release 1.1 changed the RTL once
 more, with a reason from a review finding: the table port now serves ring
 table accesses from its own ungated registers through a port mux at each
 table SRAM, because the decoder region clocked for them against the
-specification's rule (`runs/r12_decoder_gate_rule.rst`). The outline is fixed
-at RTL freeze (`flow/floorplan.tcl`, derived in `doc/plan.rst`), and the new
-netlist starts at 51.86% of it.
+specification's rule (`runs/r12_decoder_gate_rule.rst`). Release 1.2 added
+the idle code register by ECO 1. The outline is fixed at RTL freeze
+(`flow/floorplan.tcl`, derived in `doc/plan.rst`), and the netlist of
+release 1.2's function starts at 51.88% of it.
 
-Closed: full RTL, reference model, testbench (12 runs, coverage 98.8% of
-lines and 99.0% of branches, mutants 28 of 30 and 17 of 20 in control logic,
-in the function check of commit e84a6f6, with the five survivors proved
-equivalent by `make mutant-proofs`), the reset cases of the specification
-(`doc/test_plan.rst`), the bank and decoder gates' enable rules (`make gating`,
-`doc/gating.rst`), constraints for modes func and shift, the flow to GDS with
-the planned clock trunk, deck-channel spines and gates, scan chains stitched
-region by region with fixed ends, the ECO stage, the hand-off views, and the
-project's own checks (clock tree, clock slew, scan shift, four-state reset,
-gate monitor, TopMetal2, utilization), each seen to fail on a bad input
-(`make signoff-scripts-bad`). Sign-off of r12g passes every check
-(`SIGNOFF PASS`, recorded, and again with `--release`), hold at every corner
-and mode included, and the project's clock script meets every clock target
-(`doc/trunk_plan.rst`).
+A `make signoff` whose layout changes the Liberty models fails sign-off's
+rebuilt check until `make handoff-update` copies the new views. The release
+run is therefore made from a commit whose views came from a candidate run of
+the same flow files, so that it passes the rebuilt and record checks in one
+go.
 
-Open: nothing is listed in `signoff/pending`. Noticed and left open:
-
-- The plan gives each regional tree 0.2 ns of the skew budget. On r12g the
-  ungated flops span 0.210 ns, because one register (`u_egress.egr_data[1]`,
-  beside its output pin at the east edge) lies over 200 um from any leaf
-  buffer with room and has a buffer of its own. Without it they span
-  0.185 ns. Every other region is within 0.2 ns, and the specification's
-  skew limit holds with 0.158 ns to spare.
-- A `make signoff` whose layout changes the Liberty models fails sign-off's
-  rebuilt check until `make handoff-update` copies the new views, so the
-  release was recorded by a second sign-off run on the same database
-  (`runs/release_1.1.rst`).
-
-The ECO stage (`flow/eco.tcl`) repairs setup and hold on the extracted
-routes only where a check fails, and then routes every net again from its
-guides. An incremental detailed route re-routes the neighbours of the
-changed nets, clock trunk nets with their non-default rule among them, and
-left seven of them open in r11f (as in r06 and r08).
+The ECO stage (`flow/eco.tcl`) buffers routed nets whose edge passes 1.5 ns
+at the slow corner, repairs setup and hold on the extracted routes only where
+a check fails, and then routes every net again from its guides. An
+incremental detailed route re-routes the neighbours of the changed nets,
+clock trunk nets with their non-default rule among them, and left seven of
+them open in r11f (as in r06 and r08).
