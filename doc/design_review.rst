@@ -399,8 +399,9 @@ for the checks named below will come from its release run.
      - The floorplan and scan check of ``make ci-place`` counts the spare
        clusters and fails on a spare that is a scan flop, in a chain, on a
        scan net or on a clock net, on a tie cell over eight inputs, and on a
-       scan flop left out of the chains. ``make spares-bad`` breaks the
-       stitched database in six ways and sees each fail. The check prints
+       scan flop left out of the chains, and on a grid cell without its
+       cluster. ``make spares-bad`` breaks the stitched database in seven
+       ways and sees each fail. The check prints
        each chain's length but does not compare it with a build without
        spares.
    * - R30
