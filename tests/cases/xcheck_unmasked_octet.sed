@@ -1,2 +1,2 @@
 # Drive egr_data from the assembler without the idle mask
-s/egr_data <= counted_stage\[5\] && send_stage\[5\] ? octet : 8'hFF;/egr_data <= octet;/
+s/if (counted_stage\[5\] && send_stage\[5\]) begin/if (1'b1) begin/
