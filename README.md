@@ -173,6 +173,8 @@ named:
 - 77 spare clusters (`doc/spares.tsv`), counted by the floorplan and scan
   check in CI, with every chain's length unchanged and seven bad inputs seen
   to fail (`make spares-bad`).
+- Every project check fails on its bad input (`make signoff-scripts-bad`:
+  0 cases not caught, at commit c39ba32).
 - Sign-off of p1k passed every check but rebuilt, which compared release
   1.1's views. p1k's views and record are committed, and the rebuilt check
   then passed on the same database. Every project script passed
