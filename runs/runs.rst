@@ -342,9 +342,27 @@ estimated from placement.
      - 
      - 
      - 
+   * - p1c a second tree builder call for the ungated flops at 120 um
+     - 937291a with edits, make cts
+     - failed: the tree builder stopped with CTS-0065 on its second call; dropped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - p1d spare clusters placed, stranded registers beside their leaf
      - a2f77fe with edits, make cts
      - clock stage: insertion 2.736 ns, skew 0.483 ns
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - p1e the clock stage script edited while the stage ran
+     - a2f77fe with edits, make cts
+     - failed: the stage stopped on a shifted script line; run again as p1f
      - 
      - 
      - 
@@ -360,9 +378,27 @@ estimated from placement.
      - 
      - 
      - 
+   * - p1g gated leaves buf_4 only up to 50 fF
+     - 54a186d with edits, make cts
+     - clock stage: insertion 2.762 ns, skew 0.606 ns, from buf_1 evening cells in front of whole leaves; dropped
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - p1h inner levels only taken up, buf_8 gated placeholders
      - 54a186d with edits, make cts and the balance stage
      - global route: insertion 2.576 ns, skew 0.429 ns, gate spread 91 ps, estimate 4.14 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - p1i early gates' branch chains taken down to buf_8 and buf_4
+     - 54a186d with edits, make cts
+     - clock stage: gates 0.24 ns later, insertion 2.886 ns; dropped
      - 
      - 
      - 
