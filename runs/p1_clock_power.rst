@@ -144,9 +144,11 @@ and routed every net again, and sign-off printed::
 
 with ``signoff-scripts: 7 passed, 0 failed``. p1k's views were then committed,
 and ``signoff run --only rebuilt`` on the same database passed 9 of 9 items.
-The buffer lengthened the table port's worst path: setup fell from +0.192 ns
-in p1j to +0.069 ns, on ``u_table_port.bridge_rdata[1]`` through the same
-cross-deck logic (``runs/p1k_paths.txt``).
+Setup fell from +0.192 ns in p1j to +0.069 ns, on
+``u_table_port.bridge_rdata[1]`` through the same cross-deck logic
+(``runs/p1k_paths.txt``). No ECO cell is on that path. The stage's full
+re-route gave one of its nets 17 fF of coupling to a new neighbour, which cost
+0.107 ns (``runs/p1k_margins.rst``).
 
 Release 1.2 against release 1.3
 -------------------------------
@@ -299,12 +301,17 @@ Left open
 - The skew of 0.576 ns leaves 24 ps to the limit. The ungated flops span
   0.36 ns on the extracted database, from 2.056 ns, against 0.24 ns at global
   route, and bank 0's tree came 0.14 ns later extracted than at the clock
-  stage, which made its registers the latest. Neither was traced to a cause.
+  stage, which made its registers the latest. ``runs/p1k_margins.rst``
+  traces both to the global route estimate's layer capacitance, to bank 0's
+  gate driving an 89 um net, and to two flops that the evening step leaves
+  0.13 ns early.
 - The ungated groups' leaves hold four to five sinks, not the plan's seven or
   eight: their flops lie over 60 um apart, and merging leaves within 100 um
   found no pair.
-- Setup slack fell from +0.447 ns to +0.069 ns on the table port's logic
-  across the west deck, which the clock tree does not reach.
+- Setup slack fell from +0.447 ns to +0.069 ns. The two figures belong to
+  different endpoints. The same start and end had +2.168 ns in e1e, and in
+  p1k synthesis joined the address decode with slot table flops near the
+  west deck, so the path crosses the deck twice (``runs/p1k_margins.rst``).
 - A decoder leaf buffer (``clknet_4_10__leaf_clock_spine_decoder_deck_1_net``,
   sg13g2_buf_8) drives no load after the evening step.
 - The 665 ungated flops draw 3.14 mW, more than the whole clock network. A
