@@ -1,4 +1,4 @@
-p1a to p1j: the clock tree sized for power
+p1a to p1k: the clock tree sized for power
 ==========================================
 
 Release 1.3 builds release 1.2's function again with the clock network sized
