@@ -375,8 +375,9 @@ Review of release 1.3, the clock network sized for power
 Release 1.3 implements release 1.2's function again, with the clock buffers
 sized for power and spare cells placed for later metal-only ECOs. One reviewer
 with only the specification and the plan worked cases through the change
-(R29 to R32), and the plan was changed for each. Release 1.3's own figures
-for the checks named below will come from its release run.
+(R29 to R32), and the plan was changed for each. Release 1.3's figures for
+the checks named below are those of its release run p1l (commit 0e3ec87), in
+``doc/trunk_plan.rst``.
 
 .. list-table::
    :header-rows: 1

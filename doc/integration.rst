@@ -9,7 +9,7 @@ specified in "Lebrija-TSI interface", and the floorplan, clocking and budgets
 in "Lebrija-TSI plan".
 
 The included tables are read from the layout and the sign-off report of run
-p1k (flow of commit 5abe469), the candidate run of release 1.3, by ``make
+p1l (commit 0e3ec87), the release run of release 1.3, by ``make
 integration-tables``, and are regenerated for every released database. Each
 of them names the run it was read from. Figures in the text that name run r12g
 are release 1.1's. What was not run is listed under "Open items and
@@ -600,10 +600,10 @@ Release 1.3
 -----------
 
 Release 1.3 has release 1.2's function and is built again from its RTL, with
-the clock network sized for power and spare cells for metal-only ECOs. Its
-release run has not been made yet. The figures below are from its candidate
-run p1k (flow of commit 5abe469), whose views are committed in ``handoff/``
-and which passed every check of sign-off once they were (see the README).
+the clock network sized for power and spare cells for metal-only ECOs. The
+figures below are from its release run p1l (commit 0e3ec87), which built
+the views in ``handoff/`` again byte for byte and was signed off in one go
+(see the README).
 
 Nothing changes at the pins. The ports, the shape, layer and place of every
 pin, the outline and the abstract LEF are those of release 1.1 and 1.2, so the
@@ -618,7 +618,7 @@ replace release 1.2's with the new GDS and netlist.
 
    * - Figure
      - Release 1.2 (e1e)
-     - Release 1.3 (p1k)
+     - Release 1.3 (p1l)
    * - Setup slack, clk_core
      - +0.447 ns
      - +0.069 ns

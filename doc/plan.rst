@@ -712,11 +712,11 @@ clock network's total in the tables above and ``power_mw`` the block's.
    * - Release 1.3, candidate run p1k (commit 5abe469)
      - 3.61 mW
      - 10.24 mW
-   * - Release 1.3, release run
-     - not yet made
-     - not yet made
+   * - Release 1.3, release run p1l (commit 0e3ec87)
+     - 3.61 mW
+     - 10.24 mW
 
-Sign-off's split of run p1k by the same groups follows. The trees of the
+Sign-off's split of run p1l by the same groups follows. The trees of the
 ungated flops keep 1.38 mW, with 171 cells, and the regions behind the gates
 1.25 mW. The flops draw 5.45 mW, more than the whole clock network, and 3.14 mW
 of it is the 665 ungated flops, which clock in every cycle.

@@ -423,3 +423,12 @@ estimated from placement.
      - 0
      - 0
      - 864,972 cells (59.5%)
+   * - p1l release run of release 1.3 (``runs/release_1.3.rst``)
+     - make signoff of a clean checkout of 0e3ec87, build/ empty, 8 threads
+     - full sign-off run in one go: SIGNOFF PASS, 30 passed, rebuilt and record included; every project script passed; final database bit-identical to p1k's
+     - 0.069
+     - 0.000
+     - 0.055
+     - 0
+     - 0
+     - 864,972 cells (59.5%)

@@ -8,20 +8,20 @@ pseudowire packetizer two frames plus 6 cycles later. It is one flat hard block,
 `tsi`, in IHP SG13G2 at 115 MHz, with nine SRAMs, about 30,000 cells, a planned
 clock trunk and six regional clock gates.
 
-![Routed layout of the release 1.3 candidate, run p1k, with the spare clusters ringed](runs/layout.png)
+![Routed layout of release 1.3, run p1l, with the spare clusters ringed](runs/layout.png)
 
-Release 1.2 is the signed-off release of the block. Release 1.3 builds
-release 1.2's function again as one level, with the clock tree sized for
-power and spare cells for later metal-only ECOs, and is not yet signed off:
-its candidate run p1k passes every check of the sign-off command but the
-rebuilt check, whose views it has now committed, and its release run, one
-`make signoff` of a clean checkout, has not been made yet.
+Release 1.3 is the signed-off release of the block. It builds release 1.2's
+function again as one level, with the clock tree sized for power and spare
+cells for later metal-only ECOs. Its release run p1l, one `make signoff` of a
+clean checkout of commit 0e3ec87 with `build/` empty, printed `SIGNOFF PASS
+tsi: 30 passed` with every project script passing, and `signoff run
+--release` on its database printed RELEASE_SHORT (`runs/release_1.3.rst`).
 
 | Release | Built by | Verdict |
 |---|---|---|
 | 1.1 | run r12g, the flow of commit ca55eb3 | `SIGNOFF PASS` recorded and with `--release` (31 passed) |
 | 1.2 | run e1e, commit 290e418, views committed at 383d7a7, README at d510323 | release 1.1's level `SIGNOFF PASS` (30 passed); the ECO level `SIGNOFF PASS` recorded (30 passed) and with `--release` (31 passed), on e1e's database with its views committed |
-| 1.3 | candidate run p1k, the flow of commit 5abe469, views and record committed at de00c4b | `SIGNOFF FAIL tsi: 29 passed; failed: rebuilt`, because `handoff/` still held release 1.1's views; every project script passed. Release run not made |
+| 1.3 | run p1l, a `make signoff` of a clean checkout of 0e3ec87 (candidate p1k's flow of 5abe469, with its views and record committed at de00c4b) | `SIGNOFF PASS tsi: 30 passed` in one go, rebuilt and record included, every project script passing; RELEASE_SHORT with `--release` |
 
 Release 1.2 was release 1.1 with ECO 1, which makes the idle octet
 programmable (register `IDLE_CODE` at 16'h2006, `doc/interface.rst`), made on
@@ -51,6 +51,25 @@ the figures of the table below. Its logs are not kept in `runs/`. Run e1e,
 the recorded release run, was a `make signoff` of 290e418 whose `build/`
 began with release 1.1's stages (`runs/release_1.2.rst`).
 
+### Rebuilding release 1.3
+
+Release 1.3's flow and views are those of commit 0e3ec87, and later commits
+change only documents and records. From a clean checkout, with `build/` empty:
+
+```
+git clone REPOSITORY_URL lebrija-tsi
+cd lebrija-tsi
+git checkout 0e3ec87
+make signoff NUM_CORES=8
+```
+
+Run p1l, made in this way, took 116 minutes and printed `SIGNOFF PASS tsi:
+30 passed; not applicable: lock, frozen, levels, faults` and
+`signoff-scripts: 7 passed, 0 failed`. Its final database has the same
+sha256 as candidate p1k's, so a rebuild at 8 threads is expected to repeat it
+exactly. A rebuild at another thread count gives another layout, whose views
+fail the rebuilt check.
+
 ### Release 1.3
 
 Release 1.2's sign-off gave the clock network 8.22 mW of the block's
@@ -69,11 +88,12 @@ grid cell of standard-cell area (`doc/spares.tsv`).
 Figures at the slow corner (1.08 V, 125 C) with 5% OCV on the extracted final
 databases, from `signoff run` and the project's own checks. Release 1.2's
 column is run e1e (commit 290e418) on the ECO level's database, release
-1.3's the candidate run p1k (flow of commit 5abe469). The clock script reads
+1.3's the release run p1l (commit 0e3ec87), whose database is the candidate
+p1k's bit for bit. The clock script reads
 the extracted parasitics with sign-off's slow-corner capacitance (x1.12).
 Power is sign-off's on its workload, at the typical corner.
 
-| Target (specification) | Limit | Release 1.2 (e1e) | Release 1.3 (p1k) |
+| Target (specification) | Limit | Release 1.2 (e1e) | Release 1.3 (p1l) |
 |---|---|---|---|
 | clk_core setup | 115 MHz (8.6956 ns) | +0.447 ns | +0.069 ns |
 | Hold, every corner and mode | 0 ns | +0.057 ns (fast corner) | +0.055 ns (fast corner) |
@@ -137,26 +157,27 @@ from synthesis.
 - `doc/plan.rst`: the plan, with floorplan, clocking, budgets and their derivation, and the clock tree's sizing for power with the power split of releases 1.2 and 1.3.
 - `doc/design_review.rst`: the review findings and what covers each.
 - `doc/integration.rst`: notes for the chip integrator, with what release 1.3 changes.
-- `doc/trunk_plan.rst`: the clock trunk's planned and measured latencies at the root, the tap and each gate, each gate's load, delay and edge, the clock targets, and the drift by tree level between the clock stage, global route and extraction, written by `make trunk-plan` (run p1k).
+- `doc/trunk_plan.rst`: the clock trunk's planned and measured latencies at the root, the tap and each gate, each gate's load, delay and edge, the clock targets, and the drift by tree level between the clock stage, global route and extraction, written by `make trunk-plan` (run p1l).
 - `doc/test_plan.rst`: the testbench's runs, the table port cases, the run that covers each reset case, the unit benches and the proofs of the surviving mutants.
 - `doc/gating.rst`: the regional gates' rules, their checks and each gate's closed share, written by `make gating-doc`.
-- `doc/spares.tsv`: every spare cell with its cluster and place, written by `make spares-table-update` (run p1k).
-- `doc/power_split_release_1_2.rst`, `doc/power_split_release_1_3.rst`: sign-off's power by clock region, written by `make power-split-doc` (runs e1e and p1k).
-- `doc/handoff_timing.rst`: the timing models against the block's own timing, written by `make handoff-compare` (run p1k: 108 figures agree, the largest difference 5.3 ps).
-- `doc/pins.rst`, `doc/clock_latency.rst`, `doc/scan_chains.rst`, `doc/supply_drop.rst`: the integration notes' tables, written by `make integration-tables` (run p1k).
-- `runs/layout.png`, `runs/clock_tree.png`: the routed layout with the spare clusters ringed, and the routed clock trunk, branches and gates, of run p1k (`make docs`).
+- `doc/spares.tsv`: every spare cell with its cluster and place, written by `make spares-table-update` (run p1l, the same as p1k's).
+- `doc/power_split_release_1_2.rst`, `doc/power_split_release_1_3.rst`: sign-off's power by clock region, written by `make power-split-doc` (runs e1e and p1l).
+- `doc/handoff_timing.rst`: the timing models against the block's own timing, written by `make handoff-compare` (run p1k: 108 figures agree, the largest difference 5.3 ps). p1l rebuilt the same views byte for byte, and the comparison was not run again on it.
+- `doc/pins.rst`, `doc/clock_latency.rst`, `doc/scan_chains.rst`, `doc/supply_drop.rst`: the integration notes' tables, written by `make integration-tables` (run p1l).
+- `runs/layout.png`, `runs/clock_tree.png`: the routed layout with the spare clusters ringed, and the routed clock trunk, branches and gates, of run p1l (`make docs`).
 - `runs/runs.rst`: the table of runs, with a record of each run that decided something.
-- `runs/p1_clock_power.rst`: how the clock tree was sized for power, runs p1a to p1k, and release 1.2 against release 1.3. `runs/p1k_paths.txt` and `runs/p1k_clock_network.txt`: the candidate's worst paths and clock network report.
+- `runs/p1_clock_power.rst`: how the clock tree was sized for power, runs p1a to p1k, and release 1.2 against release 1.3. `runs/p1k_paths.txt` and `runs/p1k_clock_network.txt`: the candidate's worst paths and clock network report, and `runs/p1l_paths.txt` and `runs/p1l_clock_network.txt` the release run's. `runs/p1k_margins.rst`: the trace of the skew and setup margins on p1k's databases, with the read-only scripts under `flow/analysis/`.
+- `runs/release_1.3.rst`: the release run p1l, `--release` and `--record`, and release 1.2 against release 1.3.
 - `runs/e1_idle_code_eco.rst`: how ECO 1 was made, and runs e1a to e1d. `runs/release_1.2.rst`: the release run e1e and the comparison with release 1.1.
 
 ## Status
 
-Release 1.2 is the signed-off release. Release 1.3 is built and not yet
-signed off: its release run, one `make signoff` of a clean checkout of the
-release commit with `build/` empty, has not been made.
+Release 1.3 is the signed-off release: run p1l, one `make signoff` of a clean
+checkout of 0e3ec87 with `build/` empty, printed `SIGNOFF PASS tsi: 30
+passed` with every project script passing, and `--release` on its database
+printed RELEASE_SHORT (`runs/release_1.3.rst`).
 
-Closed for release 1.3, each from run p1k (flow of commit 5abe469) unless
-named:
+Closed for release 1.3, each from run p1l (commit 0e3ec87) unless named:
 
 - The function of release 1.2 on the main level, with ECO 1's level, stages,
   configuration, views and documents retired. `make function` (12 of 12
@@ -175,18 +196,18 @@ named:
   to fail (`make spares-bad`).
 - Every project check fails on its bad input (`make signoff-scripts-bad`:
   0 cases not caught, at commit c39ba32).
-- Sign-off of p1k passed every check but rebuilt, which compared release
-  1.1's views. p1k's views and record are committed, and the rebuilt check
-  then passed on the same database. Every project script passed
-  (`signoff-scripts: 7 passed, 0 failed`).
+- Sign-off in one go from a clean checkout, rebuilt and record included,
+  since p1k's views and record were committed before the release run.
 
 Open:
 
-- The release run, and `signoff run --release` and `--record` after it.
-  `runs/release_1.3.rst` is not written yet.
-- The skew leaves 24 ps to the limit and setup 69 ps to the period
-  (`runs/p1_clock_power.rst`, section Left open).
+- The skew leaves 24 ps to the limit and setup 69 ps to the period.
+  `runs/p1k_margins.rst` traces both: the global route estimate's clock wire
+  capacitance by layer, bank 0's gate driving an 89 um net, two flops that
+  the evening step leaves early, and a cross-deck select path that the ECO
+  stage's full re-route slowed by 0.12 ns. Its proposals have not been run.
 - The ungated groups' leaves hold four to five sinks, not seven or eight.
+- One decoder leaf buffer drives no load after the evening step.
 - Nothing is listed in `signoff/pending`.
 
 RTL freeze was declared at commit d56da0a. Release 1.1 changed the RTL once
