@@ -43,10 +43,17 @@ How the release was run
   LEF, Liberty and SDC equals the committed one byte for byte.
 * On p1l's database, ``signoff run signoff/tsi.toml -j 7 --release`` printed::
 
-      RELEASE_VERDICT
+      SIGNOFF PASS tsi: 30 passed; not applicable: lock, frozen, levels, faults
 
-  and ``signoff run signoff/tsi.toml -j 7 --record`` rewrote
-  ``runs/signoff.csv`` with RECORD_CHANGE.
+  and ``signoff run signoff/tsi.toml -j 7 --record`` printed
+  ``SIGNOFF PASS tsi: 29 passed; not applicable: lock, frozen, levels,
+  faults, record`` and wrote ``runs/signoff.csv`` again. Its figures equal
+  p1k's to the last digit, so the committed file did not change.
+
+The lock check was not applicable in the clone, which has no locked copy
+beside it to compare with. In the project's own checkout, ``signoff run
+signoff/tsi.toml --only lock`` at 52b8d95 passed 3 of 3 items, and CI runs it
+with the function checks.
 
 So release 1.3 was signed off by one ``make signoff`` of a clean checkout in
 one go, which neither release 1.1 nor release 1.2 was.
@@ -54,6 +61,21 @@ one go, which neither release 1.1 nor release 1.2 was.
 The documents were written from p1l by ``make docs RUN='p1l, commit
 0e3ec87'`` (0 of 9 targets failed). Since the database is p1k's, their
 figures did not move, and only the run and commit in their tables changed.
+
+What sign-off did not check
+---------------------------
+
+The ``--release`` run printed these notes, which the release stands with:
+
+* DRC: the SRAMs are black boxes (the kit's), the kit's extra rules were
+  not run at over 10,000 cells, and density was not checked.
+* Routing: nets with a non-default rule, the clock trunk's among them, were
+  held to the LEF's spacing, not to their rule's.
+* Gate-level simulation did not compare the scan outputs, and the power
+  check's activity comes from a run without cell delays, so glitch power is
+  left out.
+* A crossing listed with a reason (``other/u_ring.*``) is not verified, and
+  mode shift was searched only for its chains.
 
 Release 1.2 against release 1.3
 -------------------------------

@@ -15,13 +15,13 @@ function again as one level, with the clock tree sized for power and spare
 cells for later metal-only ECOs. Its release run p1l, one `make signoff` of a
 clean checkout of commit 0e3ec87 with `build/` empty, printed `SIGNOFF PASS
 tsi: 30 passed` with every project script passing, and `signoff run
---release` on its database printed RELEASE_SHORT (`runs/release_1.3.rst`).
+--release` on its database printed `SIGNOFF PASS tsi: 30 passed` (`runs/release_1.3.rst`).
 
 | Release | Built by | Verdict |
 |---|---|---|
 | 1.1 | run r12g, the flow of commit ca55eb3 | `SIGNOFF PASS` recorded and with `--release` (31 passed) |
 | 1.2 | run e1e, commit 290e418, views committed at 383d7a7, README at d510323 | release 1.1's level `SIGNOFF PASS` (30 passed); the ECO level `SIGNOFF PASS` recorded (30 passed) and with `--release` (31 passed), on e1e's database with its views committed |
-| 1.3 | run p1l, a `make signoff` of a clean checkout of 0e3ec87 (candidate p1k's flow of 5abe469, with its views and record committed at de00c4b) | `SIGNOFF PASS tsi: 30 passed` in one go, rebuilt and record included, every project script passing; RELEASE_SHORT with `--release` |
+| 1.3 | run p1l, a `make signoff` of a clean checkout of 0e3ec87 (candidate p1k's flow of 5abe469, with its views and record committed at de00c4b) | `SIGNOFF PASS tsi: 30 passed` in one go, rebuilt and record included, every project script passing; `SIGNOFF PASS tsi: 30 passed` with `--release` |
 
 Release 1.2 was release 1.1 with ECO 1, which makes the idle octet
 programmable (register `IDLE_CODE` at 16'h2006, `doc/interface.rst`), made on
@@ -67,8 +67,8 @@ Run p1l, made in this way, took 116 minutes and printed `SIGNOFF PASS tsi:
 30 passed; not applicable: lock, frozen, levels, faults` and
 `signoff-scripts: 7 passed, 0 failed`. Its final database has the same
 sha256 as candidate p1k's, so a rebuild at 8 threads is expected to repeat it
-exactly. A rebuild at another thread count gives another layout, whose views
-fail the rebuilt check.
+exactly. A rebuild at another thread count was not tried. It can give
+another layout, whose views would then fail the rebuilt check.
 
 ### Release 1.3
 
@@ -175,7 +175,7 @@ from synthesis.
 Release 1.3 is the signed-off release: run p1l, one `make signoff` of a clean
 checkout of 0e3ec87 with `build/` empty, printed `SIGNOFF PASS tsi: 30
 passed` with every project script passing, and `--release` on its database
-printed RELEASE_SHORT (`runs/release_1.3.rst`).
+printed `SIGNOFF PASS tsi: 30 passed` (`runs/release_1.3.rst`).
 
 Closed for release 1.3, each from run p1l (commit 0e3ec87) unless named:
 
