@@ -52,8 +52,9 @@ How the release was run
 
 The lock check was not applicable in the clone, which has no locked copy
 beside it to compare with. In the project's own checkout, ``signoff run
-signoff/tsi.toml --only lock`` at 52b8d95 passed 3 of 3 items, and CI runs it
-with the function checks.
+signoff/tsi.toml --only lock`` at 52b8d95 passed 3 of 3 items. ``make ci``
+runs it with the function checks, and in a clean clone it is not applicable
+there either.
 
 So release 1.3 was signed off by one ``make signoff`` of a clean checkout in
 one go, which neither release 1.1 nor release 1.2 was.
