@@ -1,6 +1,6 @@
 # ECO 2 connections from the spares
 
-source flow/eco2_common.tcl
+source flow/eco2_plan.tcl
 set start_db [expr {[info exists ::env(ECO2_START_DB)] ? $::env(ECO2_START_DB) : "build/flow/6_final.odb"}]
 set flow_dir [expr {[info exists ::env(ECO2_FLOW)] ? $::env(ECO2_FLOW) : "build/eco2/flow"}]
 file mkdir $flow_dir/reports

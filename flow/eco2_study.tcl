@@ -1,7 +1,7 @@
 # ECO 2 feasibility study
 
 source flow/checks/timing_session.tcl
-source flow/eco2_common.tcl
+source flow/eco2_plan.tcl
 set database [setting STUDY_DB build/flow/6_final.odb]
 set out [setting STUDY_OUT build/eco2/study]
 file mkdir $out

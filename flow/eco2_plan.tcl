@@ -1,4 +1,4 @@
-# ECO 2 queries shared by the study and the edit
+# ECO 2 plan and queries shared by the study and the edit
 
 # Pin name as OpenSTA writes it
 proc iterm_name {iterm} {
