@@ -9,10 +9,11 @@ later, in the same slot timing. The maps live in two tables that you load over
 the configuration ring on the north edge.
 
 This document is what you see at the ports and registers. It is written so that
-a testbench can be built from it without the RTL. It covers releases 1.1 and
-1.2, which differ only in the idle octet. Release 1.1 always sends 8'hFF where
-it has no input bits to send, and release 1.2 sends a code that you program
-(see Idle octet).
+a testbench can be built from it without the RTL. It covers releases 1.1 to
+1.4. Release 1.1 always sends 8'hFF where it has no input bits to send, and
+release 1.2 sends a code that you program (see Idle octet). Release 1.3 has the
+function of release 1.2. Release 1.4 can also send the code in the cycles
+between slots (see Gaps between slots).
 
 Ports
 -----
@@ -206,7 +207,8 @@ Idle octet
 
 The idle octet is what ``egr_data`` carries in a slot, or in the bits of a
 slot, for which the block has no input bits to send. Cycles with ``egr_valid``
-low carry 8'hFF in both releases. In release 1.1 it is always 8'hFF. Release 1.2 adds the register
+low carry 8'hFF in releases 1.1 to 1.3, and in release 1.4 while ``gap_fill``
+is clear (see Gaps between slots). In release 1.1 the idle octet is always 8'hFF. Release 1.2 adds the register
 ``IDLE_CODE`` (see Address map), so that you can set it to the octet that your
 packetizer and the far end expect. The core reset sets the code to 8'hFF, so
 release 1.2 behaves exactly as release 1.1 until you write it. A table clear
@@ -282,6 +284,49 @@ code is copied at the first ``egr_sync``. The tables keep their contents
 through a core reset but ``IDLE_CODE`` does not, so write it again after every
 core reset. If you write it before the first ``ing_sync`` after the reset,
 every output frame carries it. The ring reset leaves it unchanged.
+
+Gaps between slots
+------------------
+
+Release 1.4 adds bit 8 of ``IDLE_CODE``, ``gap_fill``. While it is set,
+``egr_data`` carries the frame copy of the idle code in every cycle with
+``egr_valid`` low, so that a line monitor that samples ``egr_data`` in every
+cycle sees the idle octet between slots as well. Slots themselves are sent
+exactly as in release 1.3.
+
+.. list-table:: ``egr_data`` in each cycle, release 1.4
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Cycle
+     - ``gap_fill`` 0 (as release 1.3)
+     - ``gap_fill`` 1
+   * - ``egr_valid`` high
+     - As release 1.3
+     - As release 1.3
+   * - ``egr_valid`` low, core running
+     - 8'hFF
+     - The frame copy of the idle code
+   * - Core reset, and until the first ``egr_sync`` after it
+     - 8'hFF
+     - 8'hFF (the frame copy resets to 8'hFF)
+
+The core reset clears ``gap_fill``. The ring reset and a table clear leave it.
+Release 1.4 therefore behaves exactly as release 1.3 for software that writes 0
+in bits 15:8 of ``IDLE_CODE``, until that software sets the bit. Bits 15:9
+read as 0 and ignore writes, and you must write them as 0. Note that software
+written for release 1.2 or 1.3 that wrote ones in bits 15:8 sets ``gap_fill``
+on release 1.4, and its gaps then carry the idle code.
+
+``egr_data`` reads ``gap_fill`` directly in every cycle. The bit is not copied
+at the frame start, because gaps carry no data, so a change in mid-frame only
+changes which octet the following gaps carry. A write of ``IDLE_CODE`` takes
+effect at the ``clk_core`` edge at which the core half of the bridge raises its
+acknowledge (``bridge_ack``) for it. ``egr_data`` follows the new ``gap_fill``
+from the next ``clk_core`` edge, so the first cycle that shows it is the
+second cycle after the acknowledge edge. The idle code written in the same
+access still follows the frame copy rule of Idle octet, so the gaps of the
+running frame carry the old code until the next ``egr_sync``.
 
 Configuration ring
 ------------------
@@ -418,8 +463,10 @@ Address map
        bank write
    * - 16'h2006
      - ``IDLE_CODE``
-     - bits 7:0 the idle code (read and write, 8'hFF after a core reset), bits
-       15:8 read as 0 and ignore writes. Release 1.2 only
+     - bits 7:0 the idle code (read and write, 8'hFF after a core reset),
+       bit 8 ``gap_fill`` (read and write, 0 after a core reset, release 1.4
+       only), bits 15:9 read as 0, ignore writes and must be written as 0.
+       Releases 1.2 to 1.4. In releases 1.2 and 1.3 bits 15:8 read as 0
 
 Each ``STATUS`` bit is set once per event: ``framing_error`` at each early sync
 and at each late slot, ``overrun`` at each overrun, and ``fragment_limit`` once
@@ -430,8 +477,8 @@ clears it stays set.
 
 Table entries are stored with all 16 bits, reserved bits included, and read back
 as written. ``CONTROL``, ``STATUS`` and the counters reset to 0 with the core,
-and ``IDLE_CODE`` resets to 8'hFF. A table clear leaves ``IDLE_CODE``
-unchanged. In release 1.1, 16'h2006 is outside the map, so a write there has no
+and ``IDLE_CODE`` resets to 16'h00FF (``gap_fill`` clear). A table clear and
+the ring reset leave ``IDLE_CODE`` unchanged. In release 1.1, 16'h2006 is outside the map, so a write there has no
 effect and a read returns 16'h0000.
 
 Requests that meet
@@ -461,7 +508,8 @@ Requests that meet
      - Egress wins; the engine waits and loses no write
    * - ``IDLE_CODE`` write at the edge at which the egress copies it
      - The copy takes the old code, and the new code is copied at the next
-       ``egr_sync``
+       ``egr_sync``. In release 1.4 a new ``gap_fill`` applies from the next
+       edge all the same, so the gaps of that frame carry the old code
    * - Ring request during a core reset
      - Answered not ready, nothing done
    * - Ring request outstanding when a core reset starts
@@ -483,8 +531,9 @@ clock (asserted at once, released after two edges).
      - Clears
    * - ``rst_core_n``
      - 320 ns (8 ``clk_ring`` cycles)
-     - core state, ``CONTROL``, ``STATUS``, counters, queues, and in release
-       1.2 ``IDLE_CODE`` and its frame copy (to 8'hFF)
+     - core state, ``CONTROL``, ``STATUS``, counters, queues, and from
+       release 1.2 ``IDLE_CODE`` and its frame copy (to 8'hFF), in release
+       1.4 with ``gap_fill`` (to 0)
    * - ``rst_ring_n``
      - 160 ns (4 ``clk_ring`` cycles)
      - ring node state and its half of the bridge
