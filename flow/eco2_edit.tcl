@@ -4,7 +4,11 @@ source flow/eco2_plan.tcl
 set start_db [expr {[info exists ::env(ECO2_START_DB)] ? $::env(ECO2_START_DB) : "build/flow/6_final.odb"}]
 set flow_dir [expr {[info exists ::env(ECO2_FLOW)] ? $::env(ECO2_FLOW) : "build/eco2/flow"}]
 file mkdir $flow_dir/reports
-read_db $start_db
+
+# A judging session reads the database itself and writes none
+if {![info exists ::eco2_judging]} {
+  read_db $start_db
+}
 set block [ord::get_db_block]
 set plan [eco2_plan $block]
 
@@ -128,5 +132,7 @@ foreach name $changed {
   }
 }
 
-write_db $flow_dir/6_1_edit.odb
-puts "eco2: wrote $flow_dir/6_1_edit.odb"
+if {![info exists ::eco2_judging]} {
+  write_db $flow_dir/6_1_edit.odb
+  puts "eco2: wrote $flow_dir/6_1_edit.odb"
+}
