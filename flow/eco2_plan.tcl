@@ -264,12 +264,12 @@ proc eco2_plan {block} {
   # Spares and their functions
   dict set plan spares [list \
     "gap_fill register" $flop \
-    "gap_fill next state" ${table_cluster}_mux2_0 \
-    "read term" ${table_cluster}_nor2_0 \
-    "register terms, inverted" ${table_cluster}_inv_0 \
-    "register terms with read term" ${table_cluster}_nor2_1 \
-    "stage nor gap_fill" ${egress_cluster}_nor2_0 \
-    "stage or gap_fill" ${egress_cluster}_inv_0]
+    "gap_fill hold mux" ${table_cluster}_mux2_0 \
+    "bit 8 read term" ${table_cluster}_nor2_0 \
+    "bit 8 register terms, inverted" ${table_cluster}_inv_0 \
+    "bit 8 register terms with read term" ${table_cluster}_nor2_1 \
+    "valid stage NOR gap_fill" ${egress_cluster}_nor2_0 \
+    "valid stage OR gap_fill" ${egress_cluster}_inv_0]
 
   # Existing nets that gain or lose pins, with the change in their loads
   set tapped [list \
