@@ -5,6 +5,7 @@ include flow/checks.mk
 include flow/docs.mk
 include flow/picture.mk
 include flow/handoff.mk
+include flow/eco2.mk
 
 SIGNOFF_CONFIG = signoff/tsi.toml
 CI_DIR         = build/ci
