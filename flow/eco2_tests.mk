@@ -1,9 +1,19 @@
 # Lebrija-TSI ECO 2 project checks on the patched RTL, testbench and model
 
+ECO2_SCRIPTS = $(ECO2_DIR)/scripts
 ECO2_BAD     = $(ECO2_DIR)/bad
 comma       := ,
 
-.PHONY: eco2-cases eco2-cases-bad
+.PHONY: eco2-gating eco2-xcheck eco2-cases eco2-cases-bad eco2-bad-rtl eco2-reset-one-bad eco2-gap-from-register-bad \
+        eco2-unread-bad eco2-late-bad
+
+# Gate rules and closed shares with the patched testbench
+eco2-gating: $(ECO2_SRC)/applied
+	GATING_RTL=$(ECO2_SRC)/rtl GATING_TB=$(ECO2_SRC)/tb GATING_OUT=$(ECO2_SCRIPTS)/gating tests/gating/run.sh
+
+# Four-state reset check of the patched RTL
+eco2-xcheck: $(ECO2_SRC)/applied
+	XCHECK_RTL=$(ECO2_SRC)/rtl XCHECK_OUT=$(ECO2_SCRIPTS)/xcheck tests/xcheck/run.sh
 
 # Release 1.3's cases from the patched model, which must equal the committed ones byte for byte
 ECO2_CASES_MODEL     ?= $(ECO2_SRC)/model
@@ -42,3 +52,47 @@ eco2-cases-bad: $(ECO2_SRC)/applied
 	! cmp -s tests/cases/partial/expect.hex $(ECO2_BAD)/cases_reference/partial/expect.hex
 	$(call expect_failure,$(MAKE) --no-print-directory eco2-cases ECO2_CASES_REFERENCE=$(ECO2_BAD)/cases_reference \
 	    ECO2_CASES_OUT=$(ECO2_BAD)/cases_compare,eco2-cases-compare-bad,partial/expect.hex differs)
+
+# The gap_fill checks on four bad copies of the patched RTL, each in its own folder
+eco2-bad-rtl:
+	@failed=0; \
+	for case in eco2-reset-one-bad eco2-gap-from-register-bad eco2-unread-bad eco2-late-bad; do \
+	    $(MAKE) --no-print-directory $$case || failed=$$((failed + 1)); \
+	done; \
+	echo "eco2-bad-rtl: $$failed cases not caught"; \
+	test $$failed -eq 0
+
+eco2-reset-one-bad eco2-gap-from-register-bad eco2-unread-bad eco2-late-bad: CASES_DIR = $(ECO2_BAD)
+
+# Copy the patched sources and apply one bad patch on top
+$(ECO2_BAD)/%/applied: tests/cases/eco2_%.patch $(ECO2_SRC)/applied
+	rm -rf $(ECO2_BAD)/$*
+	mkdir -p $(ECO2_BAD)/$*
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_BAD)/$*/
+	patch -p1 --no-backup-if-mismatch -d $(ECO2_BAD)/$* < $<
+	touch $@
+
+# gap_fill set by the core reset, which only the read-back can show, because every code write
+# also writes gap_fill and the frame copy is 8'hFF until the first egr_sync
+eco2-reset-one-bad: $(ECO2_BAD)/gap_fill_reset_one/applied
+	$(call expect_failure,GATING_RTL=$(ECO2_BAD)/gap_fill_reset_one/rtl GATING_TB=$(ECO2_BAD)/gap_fill_reset_one/tb \
+	    GATING_ASSERTIONS=off GATING_RUNS="+test=core_reset +seed=5" GATING_OUT=$(ECO2_BAD)/gap_fill_reset_one/run \
+	    tests/gating/run.sh,eco2-reset-one-bad,IDLE_CODE reads 01ff after a core reset$(comma) expected 00ff)
+
+# Gaps filled from IDLE_CODE itself, so a new code reaches them before the frame start
+eco2-gap-from-register-bad: $(ECO2_BAD)/gap_from_register/applied
+	$(call expect_failure,GATING_RTL=$(ECO2_BAD)/gap_from_register/rtl GATING_TB=$(ECO2_BAD)/gap_from_register/tb \
+	    GATING_ASSERTIONS=off GATING_RUNS="+test=scatter_enable +seed=10" GATING_OUT=$(ECO2_BAD)/gap_from_register/run \
+	    tests/gating/run.sh,eco2-gap-from-register-bad,egr_data 5a in a gap with gap_fill set$(comma) expected the frame copy ff)
+
+# IDLE_CODE read without bit 8
+eco2-unread-bad: $(ECO2_BAD)/gap_fill_unread/applied
+	$(call expect_failure,GATING_RTL=$(ECO2_BAD)/gap_fill_unread/rtl GATING_TB=$(ECO2_BAD)/gap_fill_unread/tb \
+	    GATING_ASSERTIONS=off GATING_RUNS="+test=scatter_enable +seed=10" GATING_OUT=$(ECO2_BAD)/gap_fill_unread/run \
+	    tests/gating/run.sh,eco2-unread-bad,IDLE_CODE reads 005a after a write of ff5a$(comma) expected 015a)
+
+# gap_fill reaching egr_data one edge late, which only the writes near a frame start can show
+eco2-late-bad: $(ECO2_BAD)/gap_fill_late/applied
+	$(call expect_failure,GATING_RTL=$(ECO2_BAD)/gap_fill_late/rtl GATING_TB=$(ECO2_BAD)/gap_fill_late/tb \
+	    GATING_ASSERTIONS=off GATING_RUNS="+test=scatter_enable +seed=10" GATING_OUT=$(ECO2_BAD)/gap_fill_late/run \
+	    tests/gating/run.sh,eco2-late-bad,but the sync slot carries the new code)
