@@ -5,7 +5,7 @@ ECO2_BAD     = $(ECO2_DIR)/bad
 comma       := ,
 
 .PHONY: eco2-gating eco2-xcheck eco2-cases eco2-cases-bad eco2-bad-rtl eco2-reset-one-bad eco2-gap-from-register-bad \
-        eco2-unread-bad eco2-late-bad
+        eco2-unread-bad eco2-late-bad eco2-always-filled-bad eco2-cleared-bad
 
 # Gate rules and closed shares with the patched testbench
 eco2-gating: $(ECO2_SRC)/applied
@@ -53,16 +53,18 @@ eco2-cases-bad: $(ECO2_SRC)/applied
 	$(call expect_failure,$(MAKE) --no-print-directory eco2-cases ECO2_CASES_REFERENCE=$(ECO2_BAD)/cases_reference \
 	    ECO2_CASES_OUT=$(ECO2_BAD)/cases_compare,eco2-cases-compare-bad,partial/expect.hex differs)
 
-# The gap_fill checks on four bad copies of the patched RTL, each in its own folder
+# The gap_fill checks on six bad copies of the patched RTL, each in its own folder
+ECO2_BAD_CASES = eco2-reset-one-bad eco2-gap-from-register-bad eco2-unread-bad eco2-late-bad eco2-always-filled-bad \
+                 eco2-cleared-bad
 eco2-bad-rtl:
 	@failed=0; \
-	for case in eco2-reset-one-bad eco2-gap-from-register-bad eco2-unread-bad eco2-late-bad; do \
+	for case in $(ECO2_BAD_CASES); do \
 	    $(MAKE) --no-print-directory $$case || failed=$$((failed + 1)); \
 	done; \
 	echo "eco2-bad-rtl: $$failed cases not caught"; \
 	test $$failed -eq 0
 
-eco2-reset-one-bad eco2-gap-from-register-bad eco2-unread-bad eco2-late-bad: CASES_DIR = $(ECO2_BAD)
+$(ECO2_BAD_CASES): CASES_DIR = $(ECO2_BAD)
 
 # Copy the patched sources and apply one bad patch on top
 $(ECO2_BAD)/%/applied: tests/cases/eco2_%.patch $(ECO2_SRC)/applied
@@ -96,3 +98,15 @@ eco2-late-bad: $(ECO2_BAD)/gap_fill_late/applied
 	$(call expect_failure,GATING_RTL=$(ECO2_BAD)/gap_fill_late/rtl GATING_TB=$(ECO2_BAD)/gap_fill_late/tb \
 	    GATING_ASSERTIONS=off GATING_RUNS="+test=scatter_enable +seed=10" GATING_OUT=$(ECO2_BAD)/gap_fill_late/run \
 	    tests/gating/run.sh,eco2-late-bad,but the sync slot carries the new code)
+
+# Gaps filled whatever gap_fill holds
+eco2-always-filled-bad: $(ECO2_BAD)/gap_always_filled/applied
+	$(call expect_failure,GATING_RTL=$(ECO2_BAD)/gap_always_filled/rtl GATING_TB=$(ECO2_BAD)/gap_always_filled/tb \
+	    GATING_ASSERTIONS=off GATING_RUNS="+test=core_reset +seed=5" GATING_OUT=$(ECO2_BAD)/gap_always_filled/run \
+	    tests/gating/run.sh,eco2-always-filled-bad,egr_data 3c in a gap with gap_fill clear$(comma) expected ff)
+
+# gap_fill cleared by a table clear, which empties the gaps of the one run that clears with it set
+eco2-cleared-bad: $(ECO2_BAD)/gap_fill_cleared/applied
+	$(call expect_failure,GATING_RTL=$(ECO2_BAD)/gap_fill_cleared/rtl GATING_TB=$(ECO2_BAD)/gap_fill_cleared/tb \
+	    GATING_ASSERTIONS=off GATING_RUNS="+test=scatter_enable +seed=10" GATING_OUT=$(ECO2_BAD)/gap_fill_cleared/run \
+	    tests/gating/run.sh,eco2-cleared-bad,egr_data ff in a gap with gap_fill set)
