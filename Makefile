@@ -5,6 +5,8 @@ include flow/checks.mk
 include flow/docs.mk
 include flow/picture.mk
 include flow/handoff.mk
+include flow/eco2.mk
+include flow/eco2_tests.mk
 
 SIGNOFF_CONFIG = signoff/tsi.toml
 CI_DIR         = build/ci
@@ -26,7 +28,7 @@ early-ci: $(FLOW_DIR)/3_2_scan_chains.odb
 # Every CI step in turn, with a closing count
 ci:
 	@passed=0; failed=0; \
-	for step in unit function gating bad-rtl ci-place early-ci; do \
+	for step in unit function gating bad-rtl eco2-function eco2-cases eco2-bad-rtl ci-place early-ci; do \
 	    echo "ci: step $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "ci: step $$step passed"; \
