@@ -830,3 +830,212 @@ egress bench on ``idle_copy_late.patch`` 3,597 ("frame copy 3c, expected 96",
 and an unsent sync slot with the old copy), and the control bench with
 ``IDLE_CODE`` reset to 8'h00 gave 15 ("read 2006 gave 0000, expected 00ff").
 ``make unit`` does not run these.
+
+Release 1.4: idle code in the gaps
+----------------------------------
+
+Release 1.4 adds ``gap_fill``, bit 8 of ``IDLE_CODE`` (16'h2006). While it is
+set, ``egr_data`` carries the frame copy of the idle code in every cycle with
+``egr_valid`` low, where release 1.3 sends 8'hFF. The change is a metal-only
+ECO on release 1.3's database, so ``rtl/``, ``tb/`` and ``model/`` stay as
+release 1.3 left them. The ECO's RTL, testbench and model changes are the
+patches ``eco/eco2/rtl.patch``, ``tb.patch`` and ``model.patch``, which
+``make eco2-source`` applies to a copy under ``build/eco2/src/``. You run
+sign-off's lock, design, bench, coverage and mutant checks on that copy with
+``make eco2-function``, through ``signoff/tsi_eco2.toml`` and
+``eco/eco2/design.json``. The bench keeps its twelve runs with their names and
+plusargs, so the gap checks go into existing runs. No case file is added,
+because a gap carries either 8'hFF or the frame copy, which the testbench
+already follows.
+
+Gaps in the testbench
+^^^^^^^^^^^^^^^^^^^^^
+
+The testbench keeps the value of ``gap_fill`` as the ring last wrote it, and a
+frame copy for every egress cycle, taken at each sync that the egress repeats,
+a sync without ``ing_valid`` included. Every cycle with ``egr_valid`` low is
+checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Cycle with ``egr_valid`` low
+     - Expected ``egr_data``
+   * - ``gap_fill`` clear
+     - 8'hFF
+   * - ``gap_fill`` set
+     - The frame copy, which changes at the ``egr_sync`` cycle
+   * - ``gap_fill`` set, from a core reset to the first ``egr_sync``
+     - 8'hFF, the reset value of the frame copy
+   * - A write that changes ``gap_fill`` is in flight
+     - The old or the new value. Once the new value has shown, the old one
+       must not come back, and once a fetch has seen the write done, only the
+       new one is allowed.
+
+A ring write reaches the register at a core edge that the bridge's
+synchronizers decide, and the ports do not show that edge. The testbench
+therefore pins it against the frame copy, which the egress takes at the edge
+before the one that raises ``egr_sync``. One write sets ``gap_fill`` and a new
+code near a frame start. The scatter is off, and the running frame copy holds
+a code other than 8'hFF, so that the first filled gap shows. If the write
+lands at edge W, the first filled gap comes in the cycle after edge W+1, and
+the sync slot carries the new code exactly when W is at least two edges ahead
+of ``egr_sync``. So the sync slot must carry the new code exactly when the
+first filled gap comes at or before the cycle ahead of ``egr_sync``. Each
+frame of this sweep is two cycles longer than a normal frame, which moves its
+end by about half a ring cycle against ``clk_ring``, and the sweep goes on
+until the first filled gap has come 3, 2 and 1 cycles ahead of ``egr_sync``
+and once after it. The write has then landed at each edge around the copy. A
+sweep that cannot reach all four within 24 frames fails the run as a testbench
+problem. Run by hand through the gating script with seeds 1 to 32 of
+``scatter_enable``, it took 4 to 8 frames.
+
+Checks
+^^^^^^
+
+Each check below is in the run named, with the message of the bad input that
+it catches. The bad inputs are patches in ``tests/cases``. For each of them
+``make eco2-bad-rtl`` copies the patched sources to a folder of their own under
+``build/eco2/bad/``, applies the patch, and runs the run named through the
+gating script with the RTL's assertions left out. It passes only when every
+run fails with its message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Check
+     - Run and phase
+     - Bad input and message
+   * - Gaps at 8'hFF with ``gap_fill`` clear after a core reset, while the
+       unsent slots and unwritten bits carry a code
+     - ``core_reset``, 16'h003C written after the reset during
+       ``table_clear``, three frames with the scatter on. The run fails if no
+       such gap was checked.
+     - ``eco2_gap_always_filled.patch``: "egr_data 3c in a gap with gap_fill
+       clear, expected ff"
+   * - ``gap_fill`` set with a written code: every gap carries the frame copy,
+       which stays 8'hFF until the next frame start (R37, 16'hFF5A)
+     - ``scatter_enable``, 16'hFF5A written with the scatter off, then
+       frames with the scatter on. ``frame_errors`` (16'h0169),
+       ``octet_latency`` (16'h01E1, between slot bursts) and ``ring_reset``
+       (16'h01B4) fill their gaps too.
+     - ``eco2_gap_from_register.patch``: "egr_data 5a in a gap with gap_fill
+       set, expected the frame copy ff"
+   * - The frame copy's change at a frame start: a code written in mid-frame
+       reaches the gaps at the next ``egr_sync``
+     - ``scatter_enable``, 16'h01C3 written with the scatter on. The run fails
+       if no change of the copy between two filled gaps was seen.
+     - ``eco2_gap_from_register.patch``, the same message with the new code
+   * - A write of ``gap_fill`` in mid-frame, at its exact cycle
+     - ``scatter_enable``, the sweep near frame starts. Each sweep frame also
+       clears ``gap_fill`` in mid-frame, where the gaps must turn to 8'hFF
+       within the write's window.
+     - ``eco2_gap_fill_late.patch`` (``gap_fill`` reaches ``egr_data`` one
+       edge late): "gap_fill filled the gaps from 1 cycles off egr_sync, but
+       the sync slot carries the new code c4"
+   * - Read-back of bits 8:0 with zeros in 15:9
+     - ``scatter_enable``, 16'hFE5A read back as 16'h005A and 16'hFF5A as
+       16'h015A. Every run reads ``IDLE_CODE`` once a frame.
+     - ``eco2_gap_fill_unread.patch``: "IDLE_CODE reads 005a after a write of
+       ff5a, expected 015a"
+   * - A core reset in mid-frame with ``gap_fill`` set
+     - ``core_reset``, 16'h0196 written, a core reset during a scatter. The
+       register reads 16'h00FF after it. 16'h01D5 written before the first
+       frame sync leaves every gap and octet up to the first ``egr_sync`` at
+       8'hFF, and the frames after it carry 8'hD5 in the gaps.
+     - ``eco2_gap_fill_reset_one.patch``: "IDLE_CODE reads 01ff after a core
+       reset, expected 00ff"
+   * - A table clear leaves ``gap_fill``
+     - ``scatter_enable``, the table clear during a scatter, with
+       ``gap_fill`` set by the sweep. The gaps keep the copy and the register
+       is read back after the clear.
+     - ``eco2_gap_fill_cleared.patch``: "egr_data ff in a gap with gap_fill
+       set, expected the frame copy c4"
+   * - Ring resets leave ``gap_fill``
+     - ``ring_reset``, 16'h01B4 written before the 200 ring resets of its
+       sweep, whose gaps carry 8'hB4, and read back after it
+     - None of its own, because no core-side fault of the RTL ties
+       ``gap_fill`` to the ring reset
+   * - A ring access in the first cycle after a core reset
+     - ``ring_traffic``, 16'hE781 written in the first ring cycle that sees
+       the release (R37). The first frame took its copy before the write, so
+       its gaps stay 8'hFF, and the next frames carry 8'h81 in them.
+     - None of its own. The read-back and gap rules that it uses fail on the
+       inputs above.
+   * - Writes of 16'hFFFF to ``IDLE_CODE`` during ring traffic
+     - ``ring_traffic``. The code stays 8'hFF and ``gap_fill`` is set, so the
+       register reads 16'h01FF.
+     - None of its own
+
+The gaps of sent frames, which R33 is about, are checked against the frame
+copy in ``scatter_enable``, ``frame_errors`` and ``octet_latency``, whose
+gaps lie between sent slots with ``gap_fill`` set.
+
+``make eco2-gating`` and ``make eco2-xcheck`` run the gate monitor and the
+four-state reset check on the patched copy.
+
+Model and cases
+^^^^^^^^^^^^^^^
+
+``eco/eco2/model.patch`` teaches the reference model ``gap_fill``: bit 8 of
+``IDLE_CODE``, cleared by the core reset and read back, and the octet of a gap
+(``Egress.gap``). The generator checks a hand-worked table of gaps before it
+writes anything. ``make eco2-cases`` runs the patched generator into
+``build/eco2/cases`` and compares every file that it writes, byte for byte,
+with ``tests/cases``, and fails on any difference or on a file that one side
+lacks. ``make eco2-cases-bad`` gives it a model that sets ``gap_fill`` by
+default (``eco2_model_gap_fill_set.patch``), which the generator's own check
+stops with "model check: gap table gave", and a reference with one octet
+changed (``eco2_cases_one_octet.sed``), which fails with "partial/expect.hex
+differs".
+
+Results
+^^^^^^^
+
+These ran in this checkout one at a time, ``make eco2-function`` with
+``-j 8``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target (commit)
+     - Result
+   * - ``make eco2-function`` (a7d5f17)
+     - ``SIGNOFF PARTIAL``, 4 passed and lock not applicable, in 3 min 52 s.
+       Bench 12 of 12 runs (30 s of simulation together), coverage 98.9% of
+       lines and 99.1% of branches, mutants 28 of 30 (93.3%) and 17 of 20 in
+       control logic (85%). The survivors are release 1.1's five (0, 11, 90,
+       93 and 108). No mutant was drawn in the ``gap_fill`` logic.
+   * - ``make eco2-bad-rtl`` (fa2d1aa)
+     - "eco2-bad-rtl: 0 cases not caught", each of the six patches failing
+       with the message in the table above, in 1 min 42 s from an empty
+       ``build/eco2/bad``
+   * - ``make eco2-cases`` and ``make eco2-cases-bad`` (eafe600)
+     - "44 files compared, 0 differ", and both bad inputs fail as they must
+   * - ``make eco2-gating`` (eafe600)
+     - "gating: PASS", six runs with no gate violation, and release 1.3's
+       closed shares: banks 94.9%, 93.5%, 93.5% and 94.1%, decoder 86.1% and
+       egress 82.2%
+   * - ``make eco2-xcheck`` (eafe600)
+     - "xcheck: PASS", 4,033 core and 877 ring cycles with no unknown output
+   * - ``make eco2-synth`` (eafe600)
+     - 32,612 cells in ``synth_stat.txt`` with the nine SRAMs, 7,351 of them
+       flops
+   * - ``make ci`` (fa2d1aa)
+     - "ci: 9 passed, 0 failed" in 12 min 35 s, with the bench builds of
+       ``eco2-bad-rtl`` left from an earlier run, which save about a minute
+
+The patched testbench also failed on release 1.3's RTL, as it must: in
+``core_reset`` with "IDLE_CODE reads 0096 after a write of 0196, expected
+0196" and "egr_data ff in a gap with gap_fill set, expected the frame copy
+96", and in ``scatter_enable`` on its read-back of 16'hFF5A.
+
+Sign-off's gate-level runs and equivalence were not run on the ECO level,
+because they need the ECO's final netlist. The unit benches in ``tests/unit``
+test release 1.3's units and were not extended to ``gap_fill``. The proofs in
+``tests/formal`` were not run on the patched copy, and their ``bridge`` miter
+does not compare ``gap_fill``, so the proofs of the five survivors rest on
+the unpatched RTL.
