@@ -320,7 +320,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
 +    logic [7:0] old_code;
 +    logic [7:0] new_code;
 +    int message;
-+    int lead;
++    int delay;
 +    int launch;
 +    int offset;
 +    int attempts;
@@ -330,7 +330,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
 +      bench_problem("the gap_fill sweep needs the scatter off");
 +    end
 +
-+    // Measure the lead from a write's first ring byte to the first gap that it fills, in mid-frame
++    // Measure the delay from a write's first ring byte to the first gap that it fills, in mid-frame
 +    write_idle_code(16'h0030);
 +    wait_frames(1);
 +    message = next_message;
@@ -338,7 +338,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
 +    if (!gap_switched) begin
 +      bench_problem("gap_fill set in mid-frame filled no gap");
 +    end
-+    lead = gap_switch_edge - message_start_core[message%MESSAGES_KEPT];
++    delay = gap_switch_edge - message_start_core[message%MESSAGES_KEPT];
 +
 +    // Offset 0 is the sync slot itself, whose gap never shows
 +    seen = 5'b01000;
@@ -351,7 +351,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
 +      plan_frame(SLOTS, FRAME_CYCLES + 2, 0, -1, 0);
 +      write_idle_code({8'h00, old_code});
 +      @(negedge clk_core);
-+      launch = core_edge + cycles_to_sync() + LATENCY - lead - 3 - attempts % 2;
++      launch = core_edge + cycles_to_sync() + LATENCY - delay - 3 - attempts % 2;
 +      while (core_edge < launch) begin
 +        @(negedge clk_core);
 +      end
