@@ -1003,9 +1003,9 @@ These ran in this checkout one at a time, ``make eco2-function`` with
 
    * - Target (commit)
      - Result
-   * - ``make eco2-function`` (a7d5f17)
-     - ``SIGNOFF PARTIAL``, 4 passed and lock not applicable, in 3 min 52 s.
-       Bench 12 of 12 runs (30 s of simulation together), coverage 98.9% of
+   * - ``make eco2-function`` (3e4ecdd)
+     - ``SIGNOFF PARTIAL``, 4 passed and lock not applicable, in 4 min 7 s.
+       Bench 12 of 12 runs (33 s of simulation together), coverage 98.9% of
        lines and 99.1% of branches, mutants 28 of 30 (93.3%) and 17 of 20 in
        control logic (85%). The survivors are release 1.1's five (0, 11, 90,
        93 and 108). No mutant was drawn in the ``gap_fill`` logic.
