@@ -455,3 +455,86 @@ the checks named below are those of its release run p1l (commit 0e3ec87), in
        ``flow/clock_drift.py``) gives each region's spread at the clock
        stage, at global route and extracted, and the clock script's 0.6 ns
        skew limit bounds them together.
+
+Review of release 1.4, idle code in the gaps as a metal-only ECO
+-----------------------------------------------------------------
+
+Release 1.4 adds ``gap_fill`` (``IDLE_CODE`` bit 8) as a metal-only ECO on
+release 1.3's routed database, with every gate taken from release 1.3's spare
+clusters. Findings R33 to R37 concern the plan of that change. The feasibility
+study and the ECO's own figures are in ``runs/e2_gap_fill_eco.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R33
+     - ``IDLE_CODE`` 8'h7E and ``gap_fill`` 1 in a sent frame. A netlist of
+       the form (stage ? octet path : 8'hFF), with the octet path selecting
+       the assembler's octet throughout a sent frame, would send the last
+       slot's octet (8'h3C) in the gap once the stage term is forced high.
+     - serious as reported, not a fault of the design
+     - The RTL selects the octet only for a counted and sent slot, and a
+       counted slot is always a valid one, so in a gap only the stage term
+       decides. The ECO drives the eight loads of the valid stage and its
+       buffer inside ``egr_data``'s cones, and no other load, from
+       (stage OR ``gap_fill``). The scan input on the stage's buffer and
+       ``egr_valid``'s input keep the stage itself.
+     - The feasibility study traces every load of the stage and its buffer to
+       the registers it reaches (``flow/eco2_study.tcl``). Sign-off's equiv
+       and rtl checks compare the ECO netlist with the patched RTL, and
+       equiv fails release 1.3's unchanged netlist on ``egr_data[0]`` to
+       ``[7]`` and ``bridge_rdata[8]``. The testbench's gap checks run on
+       the patched RTL and on both netlists.
+   * - R34
+     - A tapped net that already drives eight loads gets a ninth, such as the
+       ``IDLE_CODE`` write strobe, its read select, the reset net or
+       ``request_wdata[8]``, and sign-off's electrical check fails.
+     - serious
+     - The study counts each tapped net's loads. The write select is tapped at
+       the root of its buffer tree (2 loads), the read term takes the
+       select's inverted copy (2 loads) because the select drives eight, and
+       the reset comes from the idle code registers' reset net with 4 loads.
+     - The study's table of tapped nets with loads before and after, the
+       edit's stop on any net over eight loads, and sign-off's electrical
+       check on the ECO database.
+   * - R35
+     - A changed net routed again whole on Metal1 to Metal4 loses a Metal5
+       segment, so [frozen] layers fails, and a clock leaf routed again moves
+       its other sinks.
+     - serious
+     - The read-back was first planned on the bit 8 register data net, whose
+       wiring uses Metal5. The term joins one input of the gate that forms
+       that net instead (a net on Metal1 and Metal2). Every changed net is
+       routed again whole, because the router takes a net whole, and the
+       study and the route stage refuse a changed net with Metal5 or Via4 in
+       its release 1.3 wiring. The leaf's other sinks are timed on the new
+       route.
+     - Sign-off's [frozen] layers and clock_tree checks, ``make eco2-changes``
+       (rerouted nets exactly the listed ones, on Metal1 to Metal4 only),
+       the record's list of rerouted nets with their layers, the leaf's
+       arrivals before and after, and the clock script's skew on the ECO
+       database.
+   * - R36
+     - A part that the spares cannot make, left out, breaks equivalence on
+       ``register_rdata[8]`` or ``egr_data``, and gate simulation fails.
+     - serious
+     - The study maps every part to the spares before the patch, and all of
+       them fit in two clusters (7 of 18 cells). Nothing is cut from the
+       function.
+     - The study in ``runs/e2_gap_fill_eco.rst``, sign-off's equiv, rtl and
+       [frozen] base_layers checks, and ``make eco2-changes``.
+   * - R37
+     - A driver for release 1.2 or 1.3 that writes 16'hFF7E sets
+       ``gap_fill`` on release 1.4.
+     - minor
+     - ``doc/interface.rst`` requires 0 in bits 15:9 and limits the claim of
+       release 1.3 behaviour to software that wrote 0 in bits 15:8.
+     - ``doc/interface.rst`` (Gaps between slots, Address map), the
+       integration notes' release 1.4 changes, and the testbench's write of
+       16'hFF5A in ``scatter_enable``.
