@@ -1,0 +1,104 @@
+# Lebrija-TSI ECO 2 layout
+
+ECO2_DIR      ?= build/eco2
+ECO2_SRC      ?= $(ECO2_DIR)/src
+ECO2_CONFIG   ?= signoff/tsi_eco2.toml
+ECO2_PATCHES  ?= $(sort $(wildcard eco/eco2/*.patch))
+ECO2_FLOW      = $(ECO2_DIR)/flow
+ECO2_KEYS      = $(ECO2_DIR)/keys
+ECO2_REPORTS   = $(ECO2_FLOW)/reports
+ECO2_SCRIPTS   = $(ECO2_DIR)/scripts
+ECO2_CASES     = $(ECO2_SCRIPTS)/cases
+ECO2_EDIT     ?= flow/eco2_edit.tcl
+ECO2_OPENROAD  = openroad -exit -no_init -threads 4
+
+.PHONY: eco2-edit eco2-route eco2-final
+
+eco2-edit: $(ECO2_FLOW)/6_1_edit.odb
+eco2-route: $(ECO2_FLOW)/6_2_route.odb
+eco2-final: $(ECO2_FLOW)/6_final.gds $(ECO2_FLOW)/6_final.spef
+
+# Stage keys, as for release 1.3's stages, so that a stage is done again
+# when its inputs' content changes
+$(ECO2_KEYS)/%.key: FORCE
+	+@flow/stage_key.sh $@ $(filter-out FORCE,$^) -- $(foreach name,$(KEY_VARIABLES),'$(name)=$($(name))')
+
+# Run one ECO stage script and keep its log
+define eco2_stage
+	@mkdir -p $(ECO2_FLOW)/logs $(ECO2_REPORTS)
+	@echo "eco2: $(1)"
+	@set -o pipefail; /usr/bin/time -f "eco2: $(1) took %e s, %M kB" $(ECO2_OPENROAD) $(2) 2>&1 \
+	  | tee $(ECO2_FLOW)/logs/$(1).log
+endef
+
+# Apply the patches to a copy of release 1.3's RTL and testbench, for the
+# project's scripts on the patched RTL
+ifndef ECO2_SOURCE_RULE
+$(ECO2_KEYS)/source.key: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO2_PATCHES)
+$(ECO2_SRC)/applied: $(ECO2_KEYS)/source.key
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r rtl tb $(ECO2_SRC)/
+	set -e; for patch in $(ECO2_PATCHES); do \
+	    echo "eco2: applying $$patch"; \
+	    patch -p1 --no-backup-if-mismatch -d $(ECO2_SRC) < $$patch; \
+	done
+	touch $@
+endif
+
+# Connect the spares on release 1.3's final database
+$(ECO2_KEYS)/6_1_edit.odb.key: $(KEY_DIR)/6_final.odb.key $(ECO2_EDIT) flow/open.tcl
+$(ECO2_FLOW)/6_1_edit.odb: $(FLOW_DIR)/6_final.odb $(ECO2_KEYS)/6_1_edit.odb.key
+	$(call eco2_stage,edit,$(ECO2_EDIT))
+
+$(ECO2_REPORTS)/eco_nets.txt $(ECO2_REPORTS)/eco_cells.txt: $(ECO2_FLOW)/6_1_edit.odb
+
+# Route the listed nets in a scratch database with every other net held,
+# and splice their wiring into the edited design's DEF
+$(ECO2_KEYS)/6_2_route.odb.key: $(ECO2_KEYS)/6_1_edit.odb.key flow/eco2_route.tcl flow/eco2_splice.py \
+    flow/eco2_common.tcl flow/open.tcl
+$(ECO2_FLOW)/6_2_route.odb: $(ECO2_FLOW)/6_1_edit.odb $(FLOW_DIR)/6_final.odb $(ECO2_KEYS)/6_2_route.odb.key
+	@mkdir -p $(ECO2_FLOW)/logs
+	rm -f $(ECO2_FLOW)/6_2_scratch.def $(ECO2_FLOW)/6_2_route.def
+	set -o pipefail; ECO2_ROUTE_STEP=input /usr/bin/time -f "eco2: route input took %e s, %M kB" \
+	  $(ECO2_OPENROAD) flow/eco2_route.tcl 2>&1 | tee $(ECO2_FLOW)/logs/route_input.log
+	set -o pipefail; ECO2_ROUTE_STEP=scratch /usr/bin/time -f "eco2: route scratch took %e s, %M kB" \
+	  $(ECO2_OPENROAD) flow/eco2_route.tcl 2>&1 | tee $(ECO2_FLOW)/logs/route_scratch.log
+	set -o pipefail; /usr/bin/time -f "eco2: route splice took %e s, %M kB" python3 flow/eco2_splice.py \
+	  $(ECO2_FLOW)/6_1_edit.def $(ECO2_FLOW)/6_2_scratch.def $(ECO2_FLOW)/route_nets.txt $(ECO2_FLOW)/6_2_route.def \
+	  2>&1 | tee $(ECO2_FLOW)/logs/route_splice.log
+	set -o pipefail; ECO2_ROUTE_STEP=routed /usr/bin/time -f "eco2: route routed took %e s, %M kB" \
+	  $(ECO2_OPENROAD) flow/eco2_route.tcl 2>&1 | tee $(ECO2_FLOW)/logs/route_routed.log
+
+$(ECO2_REPORTS)/eco_route_layers.txt: $(ECO2_FLOW)/6_2_route.odb
+
+# Final views, with release 1.3's scan chains traced through the ECO database
+$(ECO2_KEYS)/6_final.odb.key: $(ECO2_KEYS)/6_2_route.odb.key flow/eco2_final.tcl flow/eco2_common.tcl flow/open.tcl
+$(ECO2_FLOW)/6_final.odb: $(ECO2_FLOW)/6_2_route.odb $(FLOW_DIR)/reports/scan_chains.txt $(ECO2_KEYS)/6_final.odb.key
+	$(call eco2_stage,final,flow/eco2_final.tcl)
+
+$(ECO2_FLOW)/6_final.def $(ECO2_FLOW)/6_final.v $(ECO2_REPORTS)/scan_chains.txt: $(ECO2_FLOW)/6_final.odb
+
+# Extraction for the slow, typical and fast corners
+$(ECO2_KEYS)/6_final.spef.key: $(ECO2_KEYS)/6_final.odb.key flow/eco2_extract.tcl flow/report.tcl flow/open.tcl \
+    $(CONSTRAINTS)
+$(ECO2_FLOW)/6_final.spef: $(ECO2_FLOW)/6_final.odb $(ECO2_KEYS)/6_final.spef.key
+	$(call eco2_stage,extract,flow/eco2_extract.tcl)
+
+$(ECO2_FLOW)/6_final_slow.spef $(ECO2_FLOW)/6_final_fast.spef: $(ECO2_FLOW)/6_final.spef
+
+# Stream the GDS as release 1.3's final stage does, with the technology
+# file's copy beside the DEF, since it finds its LEFs from the DEF's folder
+$(ECO2_KEYS)/6_final.gds.key: $(ECO2_KEYS)/6_final.odb.key
+$(ECO2_KEYS)/6_final.gds.key: private KEY_VARIABLES += KLAYOUT_VERSION SRAM_NAMES GDS_ALLOW_EMPTY
+$(ECO2_FLOW)/6_final.gds: $(ECO2_FLOW)/6_final.def $(ECO2_KEYS)/6_final.gds.key
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	  --output $(ECO2_FLOW)/klayout.lyt --reference-dir $(ECO2_FLOW) --map-files $(PLATFORM_DIR)/sg13g2.map \
+	  --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/lef/$(name).lef)
+	set -o pipefail; GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' /usr/bin/time -f "eco2: gds took %e s, %M kB" \
+	  klayout -zz -rd design_name=tsi -rd in_def=$(ECO2_FLOW)/6_final.def -rd seal_file="" \
+	  -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/gds/$(name).gds)" \
+	  -rd out_file=$(ECO2_FLOW)/6_final_stream.gds -rd tech_file=$(ECO2_FLOW)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO2_FLOW)/logs/gds.log
+	mv $(ECO2_FLOW)/6_final_stream.gds $@
