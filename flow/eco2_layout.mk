@@ -12,7 +12,7 @@ ECO2_CASES     = $(ECO2_SCRIPTS)/cases
 ECO2_EDIT     ?= flow/eco2_edit.tcl
 ECO2_OPENROAD  = openroad -exit -no_init -threads 4
 
-.PHONY: eco2-edit eco2-route eco2-final
+.PHONY: eco2-edit eco2-route eco2-final eco2-changes eco2-changes-same eco2-changes-bad
 
 eco2-edit: $(ECO2_FLOW)/6_1_edit.odb
 eco2-route: $(ECO2_FLOW)/6_2_route.odb
@@ -102,3 +102,44 @@ $(ECO2_FLOW)/6_final.gds: $(ECO2_FLOW)/6_final.def $(ECO2_KEYS)/6_final.gds.key
 	  -rd out_file=$(ECO2_FLOW)/6_final_stream.gds -rd tech_file=$(ECO2_FLOW)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ECO2_FLOW)/logs/gds.log
 	mv $(ECO2_FLOW)/6_final_stream.gds $@
+
+# The ECO database against release 1.3's: no cell added, removed, moved or
+# resized, fill included; exactly the listed nets rerouted, on Metal1 to
+# Metal4; every other net's wiring the same
+ECO2_START_DB ?= $(FLOW_DIR)/6_final.odb
+ECO2_DB       ?= $(ECO2_FLOW)/6_final.odb
+ECO2_NETS     ?= $(ECO2_REPORTS)/eco_nets.txt
+eco2-changes: $(ECO2_START_DB) $(ECO2_DB) $(ECO2_NETS)
+	ECO2_START_DB=$(ECO2_START_DB) ECO2_DB=$(ECO2_DB) ECO2_NETS=$(ECO2_NETS) ECO2_OUT=$(ECO2_SCRIPTS)/eco2_changes \
+	  $(ECO2_OPENROAD) flow/eco2_changes.tcl
+
+# Release 1.3's database against itself, with no net listed, shows no change
+eco2-changes-same: $(ECO2_START_DB)
+	@mkdir -p $(ECO2_CASES)
+	: > $(ECO2_CASES)/no_nets.txt
+	ECO2_START_DB=$< ECO2_DB=$< ECO2_NETS=$(ECO2_CASES)/no_nets.txt ECO2_OUT=$(ECO2_CASES)/eco2_changes_same \
+	  $(ECO2_OPENROAD) flow/eco2_changes.tcl
+
+# The ECO database with a start cell moved by one site, then with a net
+# rerouted that the list leaves out
+eco2-changes-bad: $(ECO2_START_DB) $(ECO2_DB) $(ECO2_NETS)
+	CASE_DB=$(ECO2_DB) CASE_OUT=$(ECO2_CASES)/eco2_cell_moved.odb $(ECO2_OPENROAD) tests/cases/eco2_cell_moved.tcl
+	$(call eco2_expect_failure,ECO2_START_DB=$(ECO2_START_DB) ECO2_DB=$(ECO2_CASES)/eco2_cell_moved.odb \
+	    ECO2_NETS=$(ECO2_NETS) ECO2_OUT=$(ECO2_CASES)/eco2_cell_moved $(ECO2_OPENROAD) flow/eco2_changes.tcl,\
+	    eco2-changes-moved-bad,FAIL 1 cell moved)
+	CASE_DB=$(ECO2_DB) CASE_NETS=$(ECO2_NETS) CASE_OUT=$(ECO2_CASES)/eco2_net_unlisted.odb \
+	  $(ECO2_OPENROAD) tests/cases/eco2_net_unlisted.tcl
+	$(call eco2_expect_failure,ECO2_START_DB=$(ECO2_START_DB) ECO2_DB=$(ECO2_CASES)/eco2_net_unlisted.odb \
+	    ECO2_NETS=$(ECO2_NETS) ECO2_OUT=$(ECO2_CASES)/eco2_net_unlisted $(ECO2_OPENROAD) flow/eco2_changes.tcl,\
+	    eco2-changes-unlisted-bad,FAIL 1 net rerouted but not listed)
+
+# Run a check on a bad input. It passes only where the check fails and its
+# log holds the expected complaint.
+define eco2_expect_failure
+	@mkdir -p $(ECO2_CASES)
+	@set -o pipefail; if $(1) 2>&1 | tee $(ECO2_CASES)/$(strip $(2)).log; then \
+	    echo "$(strip $(2)): the check passed a bad input"; exit 1; fi
+	@grep -q -- "$(strip $(3))" $(ECO2_CASES)/$(strip $(2)).log || \
+	    { echo "$(strip $(2)): the check failed without '$(strip $(3))'"; exit 1; }
+	@echo "$(strip $(2)): failed as it should, with '$(strip $(3))'"
+endef
