@@ -131,6 +131,7 @@ proc main {} {
   # A cell that only took a new name, with the same master in the same
   # place, keeps the base layers: the new register that a spare becomes
   set renamed {}
+  set renamed_from {}
   set by_place {}
   dict for {name row} $removed {
     lassign $row master x y orient
@@ -142,6 +143,7 @@ proc main {} {
     if {[dict exists $by_place $place]} {
       set old [dict get $by_place $place]
       lappend renamed [format "%-48s %-48s %-24s %10s %10s" $old $name $master [microns $x] [microns $y]]
+      dict set renamed_from $name $old
       dict unset by_place $place
       dict unset removed $old
       dict unset added $name
@@ -157,6 +159,29 @@ proc main {} {
   }]
   progress "[dict size $added] added, [dict size $removed] removed, [llength $resized] resized, [llength $moved] moved,\
     [llength $renamed] renamed in place"
+
+  # Find the clock sinks that the ECO adds: registers whose clock pin moved
+  # onto a clock net. The spare flop's clock pin was on its tie net.
+  set sinks {}
+  foreach inst [$eco_block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set net [$clock_pin getNet]
+    set start_name [$inst getName]
+    if {[dict exists $renamed_from $start_name]} {
+      set start_name [dict get $renamed_from $start_name]
+    }
+    set start_net NULL
+    set start_inst [$start_block findInst $start_name]
+    if {$start_inst ne "NULL" && [$start_inst findITerm CLK] ne "NULL"} {
+      set start_net [[$start_inst findITerm CLK] getNet]
+    }
+    if {[$net getSigType] eq "CLOCK" && ($start_net eq "NULL" || [$start_net getName] ne [$net getName])} {
+      lappend sinks [format "%-48s %-24s %s" [$inst getName] [[$inst getMaster] getName] [$net getName]]
+    }
+  }
 
   # Compare the regular nets' wiring
   progress "decoding the start wiring"
@@ -247,6 +272,7 @@ proc main {} {
   write_list $out/cells_resized.txt "Cells resized: name, start master, ECO master" $resized
   write_list $out/cells_moved.txt "Cells moved: name, start x, y and orientation, ECO x, y and orientation" $moved
   write_list $out/cells_renamed.txt "Cells renamed in place: start name, ECO name, master, x and y (um)" $renamed
+  write_list $out/clock_sinks_added.txt "Clock sinks added: name, master, clock net" $sinks
   write_list $out/cells_status.txt "Cells whose placement status changed: name, start, ECO" $status
   write_list $out/nets_rerouted.txt \
     "Nets rerouted or listed: name, kind, clock or signal, listed, start layers and length (um), ECO layers and length (um)" \
@@ -286,6 +312,7 @@ proc main {} {
     [list "Cells moved" [llength $moved] 0] \
     [list "Cells renamed in place" [llength $renamed] ""] \
     [list "Cells with a new placement status" [llength $status] ""] \
+    [list "Clock sinks added" [llength $sinks] ""] \
     [list "Nets listed" [dict size $listed] ""] \
     [list "Listed nets rerouted" $rerouted_listed "[expr {[dict size $listed] - [llength $unwired]}] (listed, less unwired)"] \
     [list "Listed nets without wire" [llength $unwired] ""] \

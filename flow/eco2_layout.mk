@@ -12,7 +12,8 @@ ECO2_CASES     = $(ECO2_SCRIPTS)/cases
 ECO2_EDIT     ?= flow/eco2_edit.tcl
 ECO2_OPENROAD  = openroad -exit -no_init -threads 4
 
-.PHONY: eco2-edit eco2-route eco2-final eco2-changes eco2-changes-same eco2-changes-bad
+.PHONY: eco2-edit eco2-route eco2-final eco2-changes eco2-changes-same eco2-changes-bad eco2-signoff-command \
+        eco2-signoff-scripts eco2-handoff eco2-handoff-update eco2-frozen
 
 eco2-edit: $(ECO2_FLOW)/6_1_edit.odb
 eco2-route: $(ECO2_FLOW)/6_2_route.odb
@@ -143,3 +144,45 @@ define eco2_expect_failure
 	    { echo "$(strip $(2)): the check failed without '$(strip $(3))'"; exit 1; }
 	@echo "$(strip $(2)): failed as it should, with '$(strip $(3))'"
 endef
+
+# The edit's frozen exceptions and goals, from the change record, written
+# into the ECO level's frozen part (or ECO2_FROZEN=signoff/tsi_eco2.toml)
+ECO2_FROZEN ?= eco/eco2/frozen.toml
+eco2-frozen: eco2-changes
+	python3 flow/eco2_frozen.py --nets $(ECO2_NETS) --changes $(ECO2_SCRIPTS)/eco2_changes --config $(ECO2_FROZEN)
+
+# The sign-off command on the ECO level (SIGNOFF_ARGS=--record records it)
+eco2-signoff-command:
+	signoff run $(ECO2_CONFIG) -j 8 $(SIGNOFF_ARGS) --out build/signoff/tsi_eco2
+
+# The project's scripts on the ECO database and the patched RTL, and the
+# change record against release 1.3's database. The starting utilization is
+# release 1.3's floorplan, because the ECO adds no cell. The clock tree is
+# planned on release 1.3's clock stage, whose buffers the ECO keeps.
+ECO2_SCRIPT_SETTINGS = FINAL_DB=$(ECO2_FLOW)/6_final.odb FINAL_GDS=$(ECO2_FLOW)/6_final.gds \
+                       FINAL_NETLIST=$(ECO2_FLOW)/6_final.v SCAN_REPORT=$(ECO2_REPORTS)/scan_chains.txt \
+                       SCRIPTS_DIR=$(ECO2_SCRIPTS)
+eco2-signoff-scripts: $(ECO2_FLOW)/6_final.gds $(ECO2_FLOW)/6_final.v $(ECO2_REPORTS)/scan_chains.txt \
+    $(ECO2_SRC)/applied
+	@passed=0; failed=0; \
+	for check in signoff-scripts eco2-changes; do \
+	    echo "eco2-signoff-scripts: $$check"; \
+	    if CHECK_PARASITICS=$(ECO2_SCRIPTS)/parasitics XCHECK_RTL=$(ECO2_SRC)/rtl GATING_RTL=$(ECO2_SRC)/rtl \
+	        GATING_TB=$(ECO2_SRC)/tb $(MAKE) --no-print-directory $$check $(ECO2_SCRIPT_SETTINGS); then \
+	        passed=$$((passed + 1)); echo "eco2-signoff-scripts: $$check passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "eco2-signoff-scripts: $$check FAILED"; \
+	    fi; \
+	done; \
+	echo "eco2-signoff-scripts: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Hand-off views of the ECO database, and their committed copies
+ECO2_HANDOFF_SETTINGS = HANDOFF_DB=$(ECO2_FLOW)/6_final.odb HANDOFF_GDS=$(ECO2_FLOW)/6_final.gds \
+                        HANDOFF_DIR=$(ECO2_DIR)/handoff
+eco2-handoff: $(ECO2_FLOW)/6_final.gds $(ECO2_FLOW)/6_final.spef
+	$(MAKE) --no-print-directory handoff $(ECO2_HANDOFF_SETTINGS)
+
+eco2-handoff-update: eco2-handoff
+	@mkdir -p handoff/eco2
+	cp $(HANDOFF_COMMITTED:%=$(ECO2_DIR)/handoff/%) handoff/eco2/
