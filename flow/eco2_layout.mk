@@ -13,7 +13,7 @@ ECO2_EDIT     ?= flow/eco2_edit.tcl
 ECO2_OPENROAD  = openroad -exit -no_init -threads 4
 
 .PHONY: eco2-edit eco2-route eco2-final eco2-changes eco2-changes-same eco2-changes-bad eco2-signoff-command \
-        eco2-signoff-scripts eco2-handoff eco2-handoff-update eco2-frozen
+        eco2-signoff-scripts eco2-handoff eco2-handoff-update eco2-picture eco2-picture-bad eco2-frozen
 
 eco2-edit: $(ECO2_FLOW)/6_1_edit.odb
 eco2-route: $(ECO2_FLOW)/6_2_route.odb
@@ -186,3 +186,21 @@ eco2-handoff: $(ECO2_FLOW)/6_final.gds $(ECO2_FLOW)/6_final.spef
 eco2-handoff-update: eco2-handoff
 	@mkdir -p handoff/eco2
 	cp $(HANDOFF_COMMITTED:%=$(ECO2_DIR)/handoff/%) handoff/eco2/
+
+# Routed layout with the spares that the ECO uses ringed and its wires
+# drawn over it. RUN names the run and commit behind the database. The
+# database is no prerequisite, so that a missing one stops the script and
+# never starts the ECO flow.
+ECO2_PICTURE_OUT ?= $(ECO2_DIR)/docs/layout.png
+eco2-picture:
+	@test -n "$(RUN)" || { echo "eco2-picture: FAIL RUN must name the run and commit behind $(ECO2_DB)"; exit 1; }
+	LAYOUT_DB=$(ECO2_DB) LAYOUT_CELLS=$(ECO2_REPORTS)/eco_cells.txt LAYOUT_NETS=$(ECO2_NETS) \
+	  LAYOUT_CAPTION='Release 1.4 (ECO 2), run $(RUN)' LAYOUT_IMAGE=$(ECO2_PICTURE_OUT) \
+	  LAYOUT_WORK=$(ECO2_DIR)/docs/layout $(ECO2_OPENROAD) flow/eco2_picture.tcl
+
+# A spare list that names a cell which the database does not hold
+eco2-picture-bad:
+	$(call eco2_expect_failure,LAYOUT_DB=$(ECO2_DB) LAYOUT_CELLS=tests/cases/eco2_cells_unknown.txt \
+	    LAYOUT_NETS=$(ECO2_NETS) LAYOUT_CAPTION=case LAYOUT_IMAGE=$(ECO2_CASES)/layout_unknown.png \
+	    LAYOUT_WORK=$(ECO2_CASES)/layout $(ECO2_OPENROAD) flow/eco2_picture.tcl,eco2-picture-bad,\
+	    names spare_99_99_inv_0)
