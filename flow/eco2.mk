@@ -9,6 +9,9 @@ ECO2_FLOW    = $(ECO2_DIR)/flow
 ECO2_ORFS    = $(ECO2_DIR)/orfs
 ECO2_RTL     = $(sort $(wildcard rtl/*.sv))
 
+# The source rule below serves the layout side too
+ECO2_SOURCE_RULE = 1
+
 .PHONY: eco2-source eco2-function eco2-synth
 
 eco2-source: $(ECO2_SRC)/applied
