@@ -24,7 +24,8 @@ set new_names [dict create \
   ${table_cluster}_nor2_0/Y eco2_read_term \
   ${table_cluster}_inv_0/Y eco2_register_terms_low \
   ${table_cluster}_nor2_1/Y eco2_register_terms \
-  ${egress_cluster}_nor2_0/Y eco2_stage_nor_gap_fill \
+  ${egress_cluster}_nor2_0/Y eco2_gap_fill_outside_shift \
+  ${egress_cluster}_nor2_1/Y eco2_stage_nor_gap_fill \
   ${egress_cluster}_inv_0/Y eco2_stage_or_gap_fill]
 
 # Record the pins of every net before the change

@@ -11,9 +11,30 @@ proc say {message} {
   flush stdout
 }
 
+# The ECO's gap term passes the valid stage while scan_en is high, because
+# its gap_fill input is blocked in shift, so a chain may run through it:
+# the OR's inverter, then the NOR's stage input
+proc gap_term_cells {} {
+  global reports
+  set cells {}
+  set channel [open $reports/eco_cells.txt]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign [split $line \t] name master function
+    dict set cells $function $name
+  }
+  close $channel
+  foreach function {"valid stage OR gap_fill" "valid stage NOR gap_fill"} {
+    if {![dict exists $cells $function]} {
+      error "$reports/eco_cells.txt has no cell for $function"
+    }
+  }
+  return [list [dict get $cells "valid stage OR gap_fill"] [dict get $cells "valid stage NOR gap_fill"]]
+}
+
 # Follow a net back through buffers and delay cells to its driver, and
 # return it as an instance/pin or PIN/port name
 proc scan_source {net} {
+  lassign [gap_term_cells] gap_or gap_nor
   for {set hops 0} {$hops < 8} {incr hops} {
     if {$net eq "NULL"} {
       return "nothing"
@@ -33,6 +54,14 @@ proc scan_source {net} {
       return "nothing"
     }
     set inst [$driver getInst]
+    if {[$inst getName] eq $gap_or} {
+      set nor [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+      if {[$nor getName] ne $gap_nor} {
+        return "[$inst getName]/[[$driver getMTerm] getName]"
+      }
+      set net [[$nor findITerm A] getNet]
+      continue
+    }
     if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
       return "[$inst getName]/[[$driver getMTerm] getName]"
     }

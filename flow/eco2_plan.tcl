@@ -92,38 +92,52 @@ proc is_register {inst} {
   return [string match "sg13g2_*df*" [master_of $inst]]
 }
 
-# Registers and ports that a pin's cell reaches through logic
+# Register pins and ports that a pin reaches through logic
 proc forward_registers {iterm} {
   set ends {}
   set seen {}
-  set queue [list [$iterm getInst]]
+  set queue [list $iterm]
   while {[llength $queue]} {
-    set queue [lassign $queue inst]
+    set queue [lassign $queue load]
+    set inst [$load getInst]
+    if {[is_register $inst]} {
+      lappend ends [iterm_name $load]
+      continue
+    }
     if {[dict exists $seen [$inst getName]]} {
       continue
     }
     dict set seen [$inst getName] 1
-    if {[is_register $inst] && $inst ne [$iterm getInst]} {
-      lappend ends [$inst getName]
-      continue
-    }
-    if {[is_register $inst]} {
-      lappend ends [$inst getName]
-      continue
-    }
     foreach output [$inst getITerms] {
       if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
         continue
       }
-      foreach load [net_loads [$output getNet]] {
-        lappend queue [$load getInst]
+      foreach next [net_loads [$output getNet]] {
+        lappend queue $next
       }
       foreach bterm [[$output getNet] getBTerms] {
         lappend ends "port [$bterm getName]"
       }
     }
   }
-  return $ends
+  return [lsort -unique $ends]
+}
+
+# True where every endpoint is an egr_data input or a scan input, which the
+# shift-mode block of the gap term leaves at the stage alone
+proc inside_gap_cones {ends} {
+  if {![llength $ends]} {
+    return 0
+  }
+  set data 0
+  foreach end $ends {
+    if {[string match {u_egress.egr_data*/D} $end]} {
+      incr data
+    } elseif {![string match */SCD $end]} {
+      return 0
+    }
+  }
+  return [expr {$data > 0}]
 }
 
 # Worst setup slack of paths through a pin
@@ -232,30 +246,46 @@ proc eco2_plan {block} {
   dict set plan lane_pin [$response_gate findITerm B2]
   dict set plan readback_d [$response findITerm D]
 
-  # Valid stage and its buffers, and their loads inside egr_data's cones (R33)
+  # Valid stage loads inside egr_data's cones (R33). Its buffer also feeds a
+  # scan input, so the new term is blocked while scan_en is high and the
+  # chain still shifts the stage alone.
   set stage [pin_net [$block findInst "u_egress.valid_stage\\\[5\\\]\$_DFF_P_"] Q]
-  set stage_nets [list $stage]
-  foreach load [net_loads $stage] {
-    set inst [$load getInst]
-    if {[string match "sg13g2_buf_*" [master_of $inst]]} {
-      lappend stage_nets [pin_net $inst X]
-    }
-  }
   set stage_loads {}
   set stage_insts {}
-  foreach net $stage_nets {
-    foreach load [net_loads $net] {
-      set ends [forward_registers $load]
-      if {[llength $ends] && [llength [lsearch -all -not -glob $ends {u_egress.egr_data*}]] == 0} {
-        lappend stage_loads [iterm_name $load]
-        lappend stage_insts [$load getInst]
-      }
+  foreach load [net_loads $stage] {
+    if {[inside_gap_cones [forward_registers $load]]} {
+      lappend stage_loads [iterm_name $load]
+      lappend stage_insts [$load getInst]
     }
   }
-  dict set plan stage_nets $stage_nets
+  dict set plan stage_nets [list $stage]
   dict set plan stage_loads $stage_loads
   set egress_cluster [nearest_cluster $block {*}[centroid $stage_insts]]
   dict set plan egress_cluster $egress_cluster
+
+  # Scan enable: the leaf of its tree nearest the egress cluster with room
+  # and no Metal5 in its wiring
+  lassign [[$block findInst ${egress_cluster}_nor2_0] getLocation] cluster_x cluster_y
+  set scan_enable ""
+  set queue [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [llength [net_loads $net]] < 8} {
+      set layers [net_layers $net]
+      lassign [[$driver getInst] getLocation] x y
+      set distance [expr {abs($x - $cluster_x) + abs($y - $cluster_y)}]
+      if {![dict exists $layers Metal5] && ($scan_enable eq "" || $distance < $best)} {
+        set scan_enable $net
+        set best $distance
+      }
+    }
+    foreach load [net_loads $net] {
+      if {[string match "sg13g2_buf_*" [master_of [$load getInst]]]} {
+        lappend queue [pin_net [$load getInst] X]
+      }
+    }
+  }
 
   # Clock leaf: an ungated core leaf beside the flop, chosen by the study
   set leaf [$block findNet clknet_5_7__leaf_clock_free_deck_1_1_net]
@@ -268,7 +298,8 @@ proc eco2_plan {block} {
     "bit 8 read term" ${table_cluster}_nor2_0 \
     "bit 8 register terms, inverted" ${table_cluster}_inv_0 \
     "bit 8 register terms with read term" ${table_cluster}_nor2_1 \
-    "valid stage NOR gap_fill" ${egress_cluster}_nor2_0 \
+    "gap_fill outside shift" ${egress_cluster}_nor2_0 \
+    "valid stage NOR gap_fill" ${egress_cluster}_nor2_1 \
     "valid stage OR gap_fill" ${egress_cluster}_inv_0]
 
   # Existing nets that gain or lose pins, with the change in their loads
@@ -279,17 +310,8 @@ proc eco2_plan {block} {
     "clock leaf" $leaf 1 \
     "IDLE_CODE read select low" $select 1 \
     "register terms of bit 8" $register_term 0 \
-    "valid stage" $stage 0]
-  foreach net [lrange $stage_nets 1 end] {
-    set moved 0
-    foreach load [net_loads $net] {
-      if {[lsearch -exact $stage_loads [iterm_name $load]] >= 0} {
-        incr moved -1
-      }
-    }
-    lappend tapped "valid stage buffer" $net $moved
-  }
-
+    "valid stage" $stage [expr {1 - [llength $stage_loads]}] \
+    "scan enable leaf" $scan_enable 1]
   # Tie nets that lose the used spares' inputs
   set ties {}
   foreach {function name} [dict get $plan spares] {
@@ -318,9 +340,11 @@ proc eco2_plan {block} {
     ${table_cluster}_inv_0/Y ${table_cluster}_nor2_1/A \
     ${table_cluster}_nor2_0/Y ${table_cluster}_nor2_1/B \
     ${table_cluster}_nor2_1/Y [iterm_name [$register_or findITerm A]] \
-    [iterm_name [$stage getFirstOutput]] ${egress_cluster}_nor2_0/A \
-    $flop/Q ${egress_cluster}_nor2_0/B \
-    ${egress_cluster}_nor2_0/Y ${egress_cluster}_inv_0/A]
+    $flop/Q_N ${egress_cluster}_nor2_0/A \
+    [iterm_name [$scan_enable getFirstOutput]] ${egress_cluster}_nor2_0/B \
+    [iterm_name [$stage getFirstOutput]] ${egress_cluster}_nor2_1/A \
+    ${egress_cluster}_nor2_0/Y ${egress_cluster}_nor2_1/B \
+    ${egress_cluster}_nor2_1/Y ${egress_cluster}_inv_0/A]
   foreach load $stage_loads {
     dict lappend plan wires ${egress_cluster}_inv_0/Y $load
   }

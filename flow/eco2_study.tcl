@@ -52,15 +52,15 @@ foreach {from to} [dict get $plan wires] {
   say [format "%-44s -> %-44s %7.1f um" $from $to [pin_distance $block $from $to]]
 }
 
-# Loads of the valid stage and its buffer inside and outside egr_data's cones
+# Loads of the valid stage and the register pins that each reaches
 say ""
 say "## Gap term"
 foreach net [dict get $plan stage_nets] {
   foreach iterm [net_loads $net] {
-    set ends [lsort -unique [forward_registers $iterm]]
-    set inside [expr {[llength $ends] && [llength [lsearch -all -not -glob $ends {u_egress.egr_data*}]] == 0}]
+    set ends [forward_registers $iterm]
+    set inside [inside_gap_cones $ends]
     set moved [expr {[lsearch -exact [dict get $plan stage_loads] [iterm_name $iterm]] >= 0}]
-    say [format "%-44s %-8s %-6s %s" [iterm_name $iterm] [expr {$inside ? "inside" : "outside"}] \
+    say [format "%-34s %-8s %-6s %s" [iterm_name $iterm] [expr {$inside ? "inside" : "outside"}] \
       [expr {$moved ? "moved" : "kept"}] [join $ends " "]]
     if {$inside != $moved} {
       say "FAIL [iterm_name $iterm] is [expr {$inside ? "inside" : "outside"}] the cones but [expr {$moved ? "moved" : "kept"}]"
