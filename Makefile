@@ -8,6 +8,7 @@ include flow/handoff.mk
 include flow/eco2.mk
 include flow/eco2_tests.mk
 include flow/eco2_layout.mk
+include flow/eco2_docs.mk
 
 SIGNOFF_CONFIG = signoff/tsi.toml
 CI_DIR         = build/ci
