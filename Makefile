@@ -44,7 +44,7 @@ ci:
 # targets of their own, because make -n runs every recipe line that names
 # $(MAKE), and it would otherwise run the whole sign-off.
 .PHONY: signoff signoff-command
-signoff: $(FLOW_DIR)/6_final.gds handoff $(ECO2_FLOW)/6_final.gds eco2-handoff $(ECO2_SRC)/applied
+signoff: $(FLOW_DIR)/6_final.gds handoff $(ECO2_SIGNOFF_INPUTS)
 	@failed=0; \
 	if $(MAKE) --no-print-directory --keep-going -j 4 signoff-command signoff-scripts; then \
 	    echo "signoff: release 1.3 passed"; \

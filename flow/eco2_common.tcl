@@ -47,9 +47,12 @@ proc read_block {path} {
   return [$chip getBlock]
 }
 
-# Return a net's pins as a sorted list of instance/pin and port names
-proc net_pins {net} {
-  set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+# Return a net's pins as a sorted list of instance/pin and port names, or
+# with the instances by their database id, which a rename keeps
+proc net_pins {net {key name}} {
+  set pins [lmap iterm [$net getITerms] {
+    string cat [expr {$key eq "id" ? [[$iterm getInst] getId] : [[$iterm getInst] getName]}] / [[$iterm getMTerm] getName]
+  }]
   lappend pins {*}[lmap bterm [$net getBTerms] { string cat PIN/ [$bterm getName] }]
   return [lsort $pins]
 }

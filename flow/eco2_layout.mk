@@ -12,7 +12,7 @@ ECO2_CASES     = $(ECO2_SCRIPTS)/cases
 ECO2_EDIT     ?= flow/eco2_edit.tcl
 ECO2_OPENROAD  = openroad -exit -no_init -threads 4
 
-.PHONY: eco2-edit eco2-route eco2-final eco2-changes eco2-changes-same eco2-changes-bad eco2-signoff-command \
+.PHONY: eco2-edit eco2-route eco2-final eco2-changes eco2-changes-same eco2-changes-bad eco2-route-bad eco2-signoff-command \
         eco2-signoff-scripts eco2-handoff eco2-handoff-update eco2-picture eco2-picture-bad eco2-frozen
 
 eco2-edit: $(ECO2_FLOW)/6_1_edit.odb
@@ -121,7 +121,7 @@ eco2-changes-same: $(ECO2_START_DB)
 	ECO2_START_DB=$< ECO2_DB=$< ECO2_NETS=$(ECO2_CASES)/no_nets.txt ECO2_OUT=$(ECO2_CASES)/eco2_changes_same \
 	  $(ECO2_OPENROAD) flow/eco2_changes.tcl
 
-# The ECO database with a start cell moved by one site, then with a net
+# The ECO database with a fill cell moved by one site, then with a net
 # rerouted that the list leaves out
 eco2-changes-bad: $(ECO2_START_DB) $(ECO2_DB) $(ECO2_NETS)
 	CASE_DB=$(ECO2_DB) CASE_OUT=$(ECO2_CASES)/eco2_cell_moved.odb $(ECO2_OPENROAD) tests/cases/eco2_cell_moved.tcl
@@ -133,6 +133,19 @@ eco2-changes-bad: $(ECO2_START_DB) $(ECO2_DB) $(ECO2_NETS)
 	$(call eco2_expect_failure,ECO2_START_DB=$(ECO2_START_DB) ECO2_DB=$(ECO2_CASES)/eco2_net_unlisted.odb \
 	    ECO2_NETS=$(ECO2_NETS) ECO2_OUT=$(ECO2_CASES)/eco2_net_unlisted $(ECO2_OPENROAD) flow/eco2_changes.tcl,\
 	    eco2-changes-unlisted-bad,FAIL 1 net rerouted but not listed)
+
+# The route's checks on the edit: a list that leaves out a net whose pins
+# changed, then one that names a net with wiring on Metal5
+eco2-route-bad: $(ECO2_FLOW)/6_1_edit.odb $(ECO2_NETS)
+	@mkdir -p $(ECO2_CASES)
+	sed 1d $(ECO2_NETS) > $(ECO2_CASES)/eco2_nets_short.txt
+	$(call eco2_expect_failure,ECO2_ROUTE_STEP=input ECO2_ROUTE_NETS=$(ECO2_CASES)/eco2_nets_short.txt \
+	    ECO2_ROUTE_BEFORE=$(ECO2_CASES)/eco2_route_before.txt $(ECO2_OPENROAD) flow/eco2_route.tcl,\
+	    eco2-route-unlisted-bad,nets changed their pins but are not in eco2_nets_short.txt)
+	cat $(ECO2_NETS) tests/cases/eco2_route_frozen_net.txt > $(ECO2_CASES)/eco2_nets_frozen.txt
+	$(call eco2_expect_failure,ECO2_ROUTE_STEP=input ECO2_ROUTE_NETS=$(ECO2_CASES)/eco2_nets_frozen.txt \
+	    ECO2_ROUTE_BEFORE=$(ECO2_CASES)/eco2_route_before.txt $(ECO2_OPENROAD) flow/eco2_route.tcl,\
+	    eco2-route-frozen-bad,_00044_ (Metal5))
 
 # Run a check on a bad input. It passes only where the check fails and its
 # log holds the expected complaint.
@@ -150,6 +163,10 @@ endef
 ECO2_FROZEN ?= eco/eco2/frozen.toml
 eco2-frozen: eco2-changes
 	python3 flow/eco2_frozen.py --nets $(ECO2_NETS) --changes $(ECO2_SCRIPTS)/eco2_changes --config $(ECO2_FROZEN)
+
+# What make signoff builds for the ECO level ahead of its checks. The
+# level's other fragments add their own, such as the patched RTL's synthesis.
+ECO2_SIGNOFF_INPUTS += $(ECO2_FLOW)/6_final.gds eco2-handoff $(ECO2_SRC)/applied
 
 # The sign-off command on the ECO level (SIGNOFF_ARGS=--record records it)
 eco2-signoff-command:

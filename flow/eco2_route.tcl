@@ -5,6 +5,8 @@ source flow/eco2_common.tcl
 set out build/eco2/flow
 set reports $out/reports
 set start_db [setting ECO2_START_DB build/flow/6_final.odb]
+set nets_file [setting ECO2_ROUTE_NETS $reports/eco_nets.txt]
+set before_file [setting ECO2_ROUTE_BEFORE $reports/eco_route_before.txt]
 set step [setting ECO2_ROUTE_STEP scratch]
 
 proc say {message} {
@@ -28,20 +30,27 @@ proc read_design_def {def} {
 
 # Check the edit against release 1.3 and write the DEF to route from
 proc write_scratch_input {} {
-  global out reports start_db frozen_layers
-  set listed [read_names $reports/eco_nets.txt]
+  global out start_db nets_file before_file frozen_layers
+  set listed [read_names $nets_file]
   if {![dict size $listed]} {
-    error "$reports/eco_nets.txt lists no net"
+    error "$nets_file lists no net"
   }
   read_db $out/6_1_edit.odb
   set block [ord::get_db_block]
   set start_block [read_block $start_db]
 
-  # Find every net whose pins changed, which must be exactly the listed ones
+  # A metal-only edit keeps every cell
+  if {[llength [$block getInsts]] != [llength [$start_block getInsts]]} {
+    error "the edited database holds [llength [$block getInsts]] cells, release 1.3's [llength [$start_block getInsts]]"
+  }
+
+  # Find every net whose pins changed, which must be exactly the listed
+  # ones. The edit starts from release 1.3's database, so its cells keep
+  # their ids, and a spare that takes a register's name changes no net.
   set start_pins {}
   foreach net [$start_block getNets] {
     if {![$net isSpecial]} {
-      dict set start_pins [$net getName] [net_pins $net]
+      dict set start_pins [$net getName] [net_pins $net id]
     }
   }
   set changed {}
@@ -50,7 +59,7 @@ proc write_scratch_input {} {
       continue
     }
     set name [$net getName]
-    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
+    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net id]} {
       dict set changed $name 1
     }
   }
@@ -61,7 +70,7 @@ proc write_scratch_input {} {
   }
   set unlisted [lmap name [dict keys $changed] { expr {[dict exists $listed $name] ? [continue] : $name} }]
   if {[llength $unlisted]} {
-    error "[llength $unlisted] nets changed their pins but are not in eco_nets.txt: [join [lrange $unlisted 0 9]]"
+    error "[llength $unlisted] nets changed their pins but are not in [file tail $nets_file]: [join [lrange $unlisted 0 9]]"
   }
   set unchanged [lmap name [dict keys $listed] { expr {[dict exists $changed $name] ? [continue] : $name} }]
   say "[dict size $changed] nets changed their pins, [dict size $listed] listed"
@@ -71,7 +80,7 @@ proc write_scratch_input {} {
 
   # Refuse a listed net whose old wiring reaches a frozen layer, because
   # routing it again whole on Metal1 to Metal4 would change that layer
-  set channel [open $reports/eco_route_before.txt w]
+  set channel [open $before_file w]
   puts $channel "# Listed nets in $start_db: net, layers, wire length (um), pins"
   set frozen {}
   foreach name [lsort [dict keys $listed]] {
@@ -270,7 +279,7 @@ proc route_scratch {} {
 # Read the spliced DEF, give the cells and nets back the settings that DEF
 # does not carry, and write the routed database
 proc write_routed {} {
-  global out reports start_db eco_layers
+  global out reports start_db nets_file eco_layers
   read_design_def $out/6_2_route.def
   set block [ord::get_db_block]
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -310,7 +319,7 @@ proc write_routed {} {
   set channel [open $reports/eco_route_layers.txt w]
   puts $channel [format "%-56s %-36s %9s  %-36s %9s" "# net" "release 1.3 layers" "um" "ECO layers" "um"]
   set outside {}
-  foreach name [lsort [dict keys [read_names $reports/eco_nets.txt]]] {
+  foreach name [lsort [dict keys [read_names $nets_file]]] {
     set before [list - 0.0]
     set start_net [$start_block findNet $name]
     if {$start_net ne "NULL"} {
