@@ -45,3 +45,6 @@ $(ECO2_FLOW)/1_synth.v: $(ECO2_SRC)/applied $(ECO2_KEYS)/1_synth.key
 	  VERILOG_FILES="$(addprefix $(CURDIR)/$(ECO2_SRC)/,$(ECO2_RTL))" clean_synth synth
 	cp $(ECO2_ORFS)/results/ihp-sg13g2/tsi/base/1_2_yosys.v $@
 	cp $(ECO2_ORFS)/reports/ihp-sg13g2/tsi/base/synth_stat.txt $(ECO2_FLOW)/reports/
+
+# The patched RTL's synthesis, which sign-off's equivalence reads, ahead of make signoff's ECO level
+ECO2_SIGNOFF_INPUTS += $(ECO2_FLOW)/1_synth.v

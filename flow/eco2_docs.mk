@@ -18,7 +18,7 @@ ECO2_COMMA          := ,
 ECO2_RUN_NAME        = $(firstword $(subst $(ECO2_COMMA), ,$(ECO2_RUN)))
 
 .PHONY: eco2-docs eco2-trunk-plan eco2-gating-doc eco2-integration-tables eco2-spares-table eco2-clock-picture \
-        eco2-layout-picture eco2-paths eco2-timing eco2-docs-bad
+        eco2-layout-picture eco2-paths eco2-timing eco2-docs-bad eco2-judge
 
 # Every document and picture of the ECO database. None of these targets has
 # the database as a prerequisite, so that a missing one stops the script and
@@ -145,3 +145,11 @@ eco2-docs-bad:
 	    eco2-clock-picture-unknown,which $(ECO2_START_DB) does not hold)
 	$(call expect_failure,SPARES_DB=$(ECO2_DOC_DB) SPARES_TABLE=$(ECO2_DOC_WORK)/cases/spares.tsv \
 	    $(ECO2_DOC_OPENROAD) flow/spares_table.tcl,eco2-spares-table-unlisted,is connected but has no function listed)
+
+# The edit's connections judged at global route on release 1.3's database,
+# before any detailed routing: release 1.3's ten worst setup endpoints and
+# the register clock arrivals, with the chosen leaf's sinks
+eco2-judge:
+	@mkdir -p build/eco2/judge
+	$(ECO2_DOC_OPENROAD) flow/eco2_judge.tcl 2>&1 | tee build/eco2/judge/judge.log
+	@grep -q "^judge: ## Register clock arrivals" build/eco2/judge/judge.log || { echo "eco2-judge: FAIL no clock section"; exit 1; }

@@ -48,7 +48,7 @@ $(ECO2_SRC)/applied: $(ECO2_KEYS)/source.key
 endif
 
 # Connect the spares on release 1.3's final database
-$(ECO2_KEYS)/6_1_edit.odb.key: $(KEY_DIR)/6_final.odb.key $(ECO2_EDIT) flow/open.tcl
+$(ECO2_KEYS)/6_1_edit.odb.key: $(KEY_DIR)/6_final.odb.key $(ECO2_EDIT) flow/eco2_plan.tcl flow/open.tcl
 $(ECO2_FLOW)/6_1_edit.odb: $(FLOW_DIR)/6_final.odb $(ECO2_KEYS)/6_1_edit.odb.key
 	$(call eco2_stage,edit,$(ECO2_EDIT))
 
