@@ -889,7 +889,11 @@ until the first filled gap has come 3, 2 and 1 cycles ahead of ``egr_sync``
 and once after it. The write has then landed at each edge around the copy. A
 sweep that cannot reach all four within 24 frames fails the run as a testbench
 problem. Run by hand through the gating script with seeds 1 to 32 of
-``scatter_enable``, it took 4 to 8 frames.
+``scatter_enable``, it took 4 to 8 frames. The latency figure
+``egress_extra_cycles`` takes the two frames between an octet's arrival and
+its departure from sync slot to sync slot, so the sweep's longer frames leave
+it at 6 cycles, as in ``workload`` (``scatter_enable`` seed 10 through the
+gating script).
 
 Checks
 ^^^^^^

@@ -80,7 +80,15 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
      for (int record = 0; record < RECORDS; record++) begin
        record_care[record] = 1'b0;
      end
-@@ -734,9 +792,6 @@
+@@ -724,6 +782,7 @@
+   task automatic check_egress();
+     int record;
+     int extra;
++    int frames_between;
+     if (!core_reset_acted) begin
+       return;
+     end
+@@ -734,9 +793,6 @@
        return;
      end
      record = (core_edge - (LATENCY - 1) + RECORDS) % RECORDS;
@@ -90,7 +98,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
      if (!record_care[record]) begin
        if (egr_data !== 8'hFF) begin
          fail($sformatf("egr_data %02x before the first frame after reset", egr_data));
-@@ -746,9 +801,37 @@
+@@ -746,9 +802,37 @@
      if (egr_valid && record_frame[record] < 0 && egr_data !== 8'hFF) begin
        fail($sformatf("egr_data %02x before the first frame sync after reset, IDLE_CODE %02x", egr_data, record_code[record]));
      end
@@ -128,7 +136,19 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
      end else if (egr_valid && record_frame[record] >= 0 && egr_data !== record_data[record]) begin
        fail($sformatf("frame %0d slot %0d: egr_data %02x, expected %02x (%s)", record_frame[record], record_slot[record], egr_data,
                       record_data[record], octet_rule(record_kind[record], record_code[record])));
-@@ -780,6 +863,59 @@
+@@ -772,7 +856,10 @@
+         egress_slot++;
+       end
+       if (measure_latency && egress_frame - 2 >= latency_first_frame && egress_frame >= 0 && egress_slot < SLOTS) begin
+-        extra = core_edge - ingress_cycle[(egress_frame-2)%4][egress_slot] - 2 * FRAME_CYCLES;
++        // Take the two frames in between from sync slot to sync slot, not as 2 * FRAME_CYCLES, because
++        // the gap_fill sweep plans frames two cycles longer than nominal
++        frames_between = ingress_cycle[egress_frame%4][0] - ingress_cycle[(egress_frame-2)%4][0];
++        extra = core_edge - ingress_cycle[(egress_frame-2)%4][egress_slot] - frames_between;
+         if (extra > most_extra_cycles) begin
+           most_extra_cycles = extra;
+         end
+@@ -780,6 +867,59 @@
      end
    endtask
  
@@ -188,7 +208,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
    function automatic string octet_rule(input int kind, input logic [7:0] code);
      case (kind)
        OCTET_SCATTERED: return $sformatf("sent frame, unwritten bits from the page's clear code %02x", code);
-@@ -883,6 +1019,12 @@
+@@ -883,6 +1023,12 @@
      drive_ring();
    end
  
@@ -201,7 +221,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
    always @(negedge rst_ring_n) begin
      ring_reset_acted = 1'b1;
      ring_reset_ring_edge = ring_edge;
-@@ -1474,6 +1616,7 @@
+@@ -1474,6 +1620,7 @@
          end else if (access == FIRST_ENABLE) begin
            host_request(OP_WRITE, CONTROL, 16'h0001, 16'h0000, 1'b0, 1'b1, status);
          end else if (access == FIRST_CODE) begin
@@ -209,7 +229,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
            host_request(OP_WRITE, IDLE_CODE, 16'hE781, 16'h0000, 1'b0, 1'b1, status);
          end
        end
-@@ -1497,7 +1640,7 @@
+@@ -1497,7 +1644,7 @@
          enable_now = 1'b1;
        end
        if (access == FIRST_CODE) begin
@@ -218,7 +238,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
          if (frame_number != first_frame) begin
            bench_problem("the IDLE_CODE write after the core reset ran into the next frame");
          end
-@@ -1594,6 +1737,9 @@
+@@ -1594,6 +1741,9 @@
      $display("octets checked against an idle code other than 8'hFF: %0d before the first sync after a reset, ",
               octets_coded[OCTET_BEFORE_SYNC], "%0d of sent frames with unwritten bits, %0d of unsent frames, %0d past slot 2,047",
               octets_coded[OCTET_SCATTERED], octets_coded[OCTET_UNSENT], octets_coded[OCTET_LONG]);
@@ -228,7 +248,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
      finish_bench();
    endtask
  
-@@ -1701,21 +1847,56 @@
+@@ -1701,21 +1851,56 @@
      end
    endtask
  
@@ -289,7 +309,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
    endtask
  
    task automatic enable_scatter(input bit enable);
-@@ -1785,8 +1966,10 @@
+@@ -1785,8 +1970,10 @@
            end
          end
          6: begin
@@ -302,7 +322,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
            end
          end
          default: begin
-@@ -2166,6 +2349,100 @@
+@@ -2166,6 +2353,100 @@
               started - scatter_start, scatter_frame, address, data);
    endtask
  
@@ -403,7 +423,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
    initial begin : services
      forever begin
        while (!service_pending) begin
-@@ -2214,6 +2491,11 @@
+@@ -2214,6 +2495,11 @@
      wait (test_id == TEST_WORKLOAD || test_id == TEST_WORST_MAP || test_id == TEST_SAME_WORD ||
            test_id == TEST_OCTET_LATENCY);
      start_run(POWER_UP_TOGETHER);
@@ -415,7 +435,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
      start_latency();
      service(SERVICE_ENABLE, 1);
  
-@@ -2246,6 +2528,8 @@
+@@ -2246,6 +2532,8 @@
      logic [7:0] status;
      int scattered;
      int coded;
@@ -424,7 +444,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
      wait (test_id == TEST_CORE_RESET);
      start_run(POWER_UP_RING_FIRST);
      service(SERVICE_ENABLE, 1);
-@@ -2254,11 +2538,11 @@
+@@ -2254,11 +2542,11 @@
      access_tables_in_windows(3);
      run_frames(1, 1'b1);
  
@@ -439,7 +459,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
      core_reset(320.0);
      ring_gap = 0;
      shadow[spare_fragment(5, 0)] = 16'h7E57;
-@@ -2266,24 +2550,30 @@
+@@ -2266,24 +2554,30 @@
      host_settle();
      host_check(16'(spare_fragment(5, 0)));
  
@@ -475,7 +495,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
  
      // A table write or read with a core reset at every clk_core cycle of its transfer, each in a scatter
      $display("core reset in each cycle of a ring transfer during a scatter");
-@@ -2319,8 +2609,15 @@
+@@ -2319,8 +2613,15 @@
      end
      service(SERVICE_CLEAR, 0);
      service(SERVICE_LOAD, 0);
@@ -491,7 +511,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
      finish_run(1'b0);
    end
  
-@@ -2337,12 +2634,15 @@
+@@ -2337,12 +2638,15 @@
      bit cut;
      int cut_count;
      int carried;
@@ -508,7 +528,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
      cut_count = 0;
      carried = 0;
      for (int step = 0; step < 200; step++) begin
-@@ -2390,6 +2690,12 @@
+@@ -2390,6 +2694,12 @@
      service(SERVICE_CHECK_SENTINELS, 2);
      $display("ring reset sweep: %0d requests cut before their last byte, %0d of 100 writes carried out", cut_count,
               carried);
@@ -521,7 +541,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
      run_frames(2, 1'b1);
      finish_run(1'b0);
    end
-@@ -2441,6 +2747,7 @@
+@@ -2441,6 +2751,7 @@
    initial begin : ring_traffic_run
      logic [7:0] status;
      logic [15:0] data;
@@ -529,7 +549,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
      int last_frame;
      int kind;
      int address;
-@@ -2460,16 +2767,23 @@
+@@ -2460,16 +2771,23 @@
        endcase
  
        // Writes to spare entries, live entries with their own value, and outside the map. A write of
@@ -555,7 +575,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
                    data);
        end
  
-@@ -2512,13 +2826,18 @@
+@@ -2512,13 +2830,18 @@
        host_check(16'(spare_fragment(6, lane)));
      end
  
@@ -578,7 +598,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
      wait_frames(1);
      service(SERVICE_ENABLE, 1);
      run_frames(3, 1'b1);
-@@ -2547,37 +2866,59 @@
+@@ -2547,37 +2870,59 @@
    // Idle output before the enable, the loaded connections after it, idle again once it is cleared
    initial begin : scatter_enable_run
      int coded;
@@ -646,7 +666,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
      finish_run(1'b1);
    end
  
-@@ -2588,8 +2929,9 @@
+@@ -2588,8 +2933,9 @@
      service(SERVICE_ENABLE, 1);
      run_frames(3, 1'b1);
  
