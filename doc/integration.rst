@@ -656,3 +656,40 @@ spares-table``. An ECO that uses a spare cuts its inputs from the tie cell and
 connects it in metal only. The spares are in no scan chain, so the chains keep
 their lengths.
 
+
+Release 1.4
+-----------
+
+Release 1.4 adds ``gap_fill``, bit 8 of ``IDLE_CODE``. While you set it,
+``egr_data`` carries the frame copy of the idle code in the cycles between
+slots, where earlier releases send 8'hFF. "Lebrija-TSI interface", section
+Gaps between slots, gives the behaviour and the cycle at which a write takes
+effect. The core reset clears the bit, so release 1.4 behaves exactly as
+release 1.3 until software sets it, provided that software writes 0 in bits
+15:8 of ``IDLE_CODE``. A driver written for release 1.2 or 1.3 that writes
+ones there (16'hFF7E, say) sets ``gap_fill`` on release 1.4. Bits 15:9 must be
+written as 0.
+
+Release 1.4 is a metal-only ECO on release 1.3's routed database. Eight of
+release 1.3's spare cells, in clusters ``spare_4_4`` and ``spare_4_3``, are
+connected in metal, and no cell is added, removed, moved or resized, fill
+included. ``doc/spares.tsv`` marks each used spare with its function. Only
+the masks of Metal1 to Metal4 and Via1 to Via3 change. The base layers,
+Metal5, Via4 and TopMetal1 are those of release 1.3, and so are the ports,
+the shape, layer and place of every pin, the outline and the pin order, so
+the pin table, the supply pins and the strap plan above apply unchanged.
+
+Release 1.4's views are in ``handoff/eco2/``, beside release 1.3's in
+``handoff/``. Use each release's views only with its own GDS and netlist. The
+LEF abstract has the same pins and obstructions as release 1.3's, in another
+order, and the SDC views differ from release 1.3's by 0.1 ps in the clock
+latencies. The Liberty views are written again from the ECO database.
+
+The gap_fill register, ``spare_4_4_dfrbp_0``, has no scan pins, so it is the
+block's one ``clk_core`` flop outside the scan chains. The core reset clears
+it, and it holds its value through test mode. Its output reaches ``egr_data``
+only outside shift, because ``scan_en`` blocks it ahead of the valid stage's
+buffer, which also feeds a scan input. The eight chains keep their cells,
+order and lengths. In a capture cycle it is an uncontrolled input of the
+``egr_data`` and ``bridge_rdata[8]`` logic, so treat it as unknown in your
+patterns. The gated share of ``clk_core`` flops is 6,607 of 7,273 (90.8%).

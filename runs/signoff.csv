@@ -33,3 +33,20 @@ tsi_eco1,setup_slack_ns,0.446763
 tsi_eco1,synth_cells,32652
 tsi_eco1,timed_endpoints,30972
 tsi_eco1,wire_length_um,3.58723e+06
+tsi_eco2,bench_egress_extra_cycles,6
+tsi_eco2,bench_scatter_cycles,2104
+tsi_eco2,bench_workload_end_ns,1.37046e+06
+tsi_eco2,bench_workload_start_ns,713689
+tsi_eco2,cell_area_um2,864972
+tsi_eco2,core_area_um2,3.36115e+06
+tsi_eco2,die_area_um2,3.39257e+06
+tsi_eco2,excepted_endpoints,130
+tsi_eco2,exceptions,10
+tsi_eco2,hold_slack_ns,0.055012
+tsi_eco2,max_delays_ns,13.6956
+tsi_eco2,period_ns,8.6956
+tsi_eco2,power_mw,10.25
+tsi_eco2,setup_slack_ns,0.066319
+tsi_eco2,synth_cells,32603
+tsi_eco2,timed_endpoints,30975
+tsi_eco2,wire_length_um,3.54319e+06

@@ -8,20 +8,31 @@ pseudowire packetizer two frames plus 6 cycles later. It is one flat hard block,
 `tsi`, in IHP SG13G2 at 115 MHz, with nine SRAMs, about 30,000 cells, a planned
 clock trunk and six regional clock gates.
 
-![Routed layout of release 1.3, run p1l, with the spare clusters ringed](runs/layout.png)
+![Routed layout of release 1.4, run e2a, with the ECO's spares and wires marked](runs/layout_eco2.png)
 
-Release 1.3 is the signed-off release of the block. It builds release 1.2's
-function again as one level, with the clock tree sized for power and spare
-cells for later metal-only ECOs. Its release run p1l, one `make signoff` of a
-clean checkout of commit 0e3ec87 with `build/` empty, printed `SIGNOFF PASS
-tsi: 30 passed` with every project script passing, and `signoff run
---release` on its database printed `SIGNOFF PASS tsi: 30 passed` (`runs/release_1.3.rst`).
+Release 1.4 adds `gap_fill`, bit 8 of `IDLE_CODE`, which makes `egr_data`
+carry the frame copy of the idle code in the cycles between slots
+(`doc/interface.rst`, Gaps between slots). It is the block's first metal-only
+ECO: eight of release 1.3's spare cells are connected on release 1.3's routed
+database, 22 nets are routed on Metal1 to Metal4, and no cell is added,
+removed, moved or resized, so only the masks of Metal1 to Metal4 and Via1 to
+Via3 change (`runs/e2_gap_fill_eco.rst`). `make signoff` builds and signs off
+two levels: release 1.3 (`signoff/tsi.toml`) and, on its final database, the
+ECO level (`signoff/tsi_eco2.toml`).
+
+Release 1.3 is signed off (run p1l). Release 1.4 is not yet signed off. Its
+candidate run e2a (the flow of commit 2fe4ef2, on release 1.3's database)
+passed every layout check of the ECO level with its views committed, and
+failed one goal, a latency figure that the testbench patch's new sweep
+misread (10 cycles for 6), since fixed in the testbench patch. Its release
+run is one `make signoff` of a clean checkout of the release commit.
 
 | Release | Built by | Verdict |
 |---|---|---|
 | 1.1 | run r12g, the flow of commit ca55eb3 | `SIGNOFF PASS` recorded and with `--release` (31 passed) |
 | 1.2 | run e1e, commit 290e418, views committed at 383d7a7, README at d510323 | release 1.1's level `SIGNOFF PASS` (30 passed); the ECO level `SIGNOFF PASS` recorded (30 passed) and with `--release` (31 passed), on e1e's database with its views committed |
 | 1.3 | run p1l, a `make signoff` of a clean checkout of 0e3ec87 (candidate p1k's flow of 5abe469, with its views and record committed at de00c4b) | `SIGNOFF PASS tsi: 30 passed` in one go, rebuilt and record included, every project script passing; `SIGNOFF PASS tsi: 30 passed` with `--release` |
+| 1.4 | candidate run e2a, the flow of 2fe4ef2, views and record committed at the release commit | ECO level: 30 passed, goals failed on the testbench's latency figure (fixed in the testbench patch); release run pending |
 
 Release 1.2 was release 1.1 with ECO 1, which makes the idle octet
 programmable (register `IDLE_CODE` at 16'h2006, `doc/interface.rst`), made on
@@ -89,29 +100,30 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV on the extracted final
 databases, from `signoff run` and the project's own checks. Release 1.2's
 column is run e1e (commit 290e418) on the ECO level's database, release
 1.3's the release run p1l (commit 0e3ec87), whose database is the candidate
-p1k's bit for bit. The clock script reads
+p1k's bit for bit, and release 1.4's run e2a (the flow of commit 2fe4ef2) on
+the ECO level's database. The clock script reads
 the extracted parasitics with sign-off's slow-corner capacitance (x1.12).
 Power is sign-off's on its workload, at the typical corner.
 
-| Target (specification) | Limit | Release 1.2 (e1e) | Release 1.3 (p1l) |
-|---|---|---|---|
-| clk_core setup | 115 MHz (8.6956 ns) | +0.447 ns | +0.069 ns |
-| Hold, every corner and mode | 0 ns | +0.057 ns (fast corner) | +0.055 ns (fast corner) |
-| clk_core insertion delay | 2.7 ns | 2.596 ns | 2.632 ns |
-| clk_core skew | 0.6 ns | 0.445 ns (2.152 to 2.596 ns) | 0.576 ns (2.056 to 2.632 ns) |
-| Regional gate clock pin spread | 150 ps | 103 ps | 124 ps (91 ps at global route, against 134 ps) |
-| clk_core flops behind the six gates | at least 85% | 90.9% (6,607 of 7,272) | 90.9% (6,607 of 7,272) |
-| Register clock pin slew | 150 ps at the typical corner | 61 ps | 99 ps |
-| Bank regions clock only with queue work, the decoder region only while unscattered slots remain | always | 0 decoder edges outside a scatter in six runs | 0 decoder edges outside a scatter in six runs (`make gating`) |
-| Static IR drop per rail | 3% | 0.087% (1.05 mV) | 0.050% (0.60 mV) |
-| Clock network power (`clock_power_mw`), release 1.3 goal | 4.0 mW | 8.22 mW | 3.61 mW |
-| Power on the workload (`power_mw`), release 1.3 goal | 11.0 mW | 14.93 mW | 10.24 mW |
-| Any map's scatter time | 10,000 cycles | 5,884 cycles (front-loaded bursts, worst map) | the same RTL and testbench |
-| Latency beyond two frames | 8 cycles | 6 cycles | 6 cycles |
-| Cells | about 30,000 | 29,562 logic cells at synthesis, 32,652 with buffers and ties | the same netlist, and 77 spare clusters of 12 cells each with their ties |
-| Starting utilization | 52% | 51.88% of the fixed core | 51.88%, and 0.35 points of spares after global placement |
-| Aspect ratio | 1.5:1 | 2,245.44 x 1,496.88 um core, fixed at RTL freeze | the same outline, pins and LEF |
-| DRC, LVS | no marker | clean | clean |
+| Target (specification) | Limit | Release 1.2 (e1e) | Release 1.3 (p1l) | Release 1.4 (e2a) |
+|---|---|---|---|---|
+| clk_core setup | 115 MHz (8.6956 ns) | +0.447 ns | +0.069 ns | +0.066 ns |
+| Hold, every corner and mode | 0 ns | +0.057 ns (fast corner) | +0.055 ns (fast corner) | +0.055 ns (fast corner) |
+| clk_core insertion delay | 2.7 ns | 2.596 ns | 2.632 ns | 2.632 ns |
+| clk_core skew | 0.6 ns | 0.445 ns (2.152 to 2.596 ns) | 0.576 ns (2.056 to 2.632 ns) | 0.576 ns (2.056 to 2.632 ns) |
+| Regional gate clock pin spread | 150 ps | 103 ps | 124 ps (91 ps at global route, against 134 ps) | 124 ps |
+| clk_core flops behind the six gates | at least 85% | 90.9% (6,607 of 7,272) | 90.9% (6,607 of 7,272) | 90.8% (6,607 of 7,273) |
+| Register clock pin slew | 150 ps at the typical corner | 61 ps | 99 ps | 99 ps |
+| Bank regions clock only with queue work, the decoder region only while unscattered slots remain | always | 0 decoder edges outside a scatter in six runs | 0 decoder edges outside a scatter in six runs (`make gating`) | 0 decoder edges outside a scatter in six runs (`make eco2-gating`) |
+| Static IR drop per rail | 3% | 0.087% (1.05 mV) | 0.050% (0.60 mV) | 0.050% (0.60 mV) |
+| Clock network power (`clock_power_mw`), release 1.3 goal | 4.0 mW | 8.22 mW | 3.61 mW | 3.61 mW |
+| Power on the workload (`power_mw`), release 1.3 goal | 11.0 mW | 14.93 mW | 10.24 mW | 10.25 mW |
+| Any map's scatter time | 10,000 cycles | 5,884 cycles (front-loaded bursts, worst map) | the same RTL and testbench | 5,884 cycles (the patched testbench) |
+| Latency beyond two frames | 8 cycles | 6 cycles | 6 cycles | 6 cycles |
+| Cells | about 30,000 | 29,562 logic cells at synthesis, 32,652 with buffers and ties | the same netlist, and 77 spare clusters of 12 cells each with their ties | the same cells, 8 spares connected in metal |
+| Starting utilization | 52% | 51.88% of the fixed core | 51.88%, and 0.35 points of spares after global placement | unchanged (no cell added) |
+| Aspect ratio | 1.5:1 | 2,245.44 x 1,496.88 um core, fixed at RTL freeze | the same outline, pins and LEF | the same outline, pins and LEF pins |
+| DRC, LVS | no marker | clean | clean | clean |
 
 ## Using it
 
@@ -125,14 +137,22 @@ IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make ci` | The test command: unit benches, testbench with mutants, gate monitor, the idle code's bad RTL inputs, flow through global placement with its floorplan and scan check, early sign-off |
 | `make place` | Synthesis, floorplan, scan flops, power grid, placement and scan chains into `build/flow/` |
 | `make final` | Clock tree, clock balance on global routes, routing with all repair ahead of detailed routing, the timing ECO on the extracted routes, fill and the GDS |
-| `make signoff` | Every stage to GDS, the hand-off views, `signoff run`, then the project's own checks (`SIGNOFF_ARGS=--record` records the run) |
+| `make signoff` | Both levels: every stage of release 1.3 to GDS, its hand-off views, `signoff run` and the project's own checks, then the ECO level's edit, route, views, `signoff run` and checks, with a closing line for each level (`SIGNOFF_ARGS=--record` records the runs) |
+| `make eco2-function` | Sign-off's lock, design, bench, coverage and mutant checks on the patched RTL and testbench (`eco/eco2/`, applied under `build/eco2/src/` by `make eco2-source`) |
+| `make eco2-bad-rtl`, `make eco2-cases` | The gap checks on six bad copies of the patched RTL, each of which must fail, and release 1.3's cases regenerated by the patched model and compared byte for byte |
+| `make eco2-final` | The ECO on release 1.3's final database: the spares connected (`flow/eco2_edit.tcl`), the changed nets routed with every other net held, the final database, GDS and SPEF in `build/eco2/flow/` |
+| `make eco2-changes` | The ECO database against release 1.3's: no cell added, removed, moved or resized, the rerouted nets exactly the listed ones on Metal1 to Metal4, every other net unchanged |
+| `make eco2-signoff-command`, `make eco2-signoff-scripts` | `signoff run` on `signoff/tsi_eco2.toml`, and the project's scripts with `eco2-changes` on the ECO database |
+| `make eco2-handoff`, `make eco2-handoff-update` | Release 1.4's hand-off views into `build/eco2/handoff/`, and their LEF, Liberty and SDC into `handoff/eco2/` |
+| `make eco2-judge` | The ECO's connections judged at global route on release 1.3's database, before detailed routing |
+| `make eco2-docs ECO2_RUN='e2a, commit abc1234'` | Release 1.4's trunk plan, gating notes, integration tables (`doc/*_eco2.rst`), spare table, clock tree and layout pictures, path excerpts and the ECO's timing table (`runs/e2a_eco2_timing.txt`) |
 | `make bad-rtl` | The idle code checks on two bad copies of the RTL and testbench under `build/bad/`, each of which must fail |
 | `make docs RUN='p1j, commit abc1234'` | Every release document and picture of one run, written from `build/flow/6_final.odb`, its SPEF, the flow's reports and sign-off's output in `build/signoff/tsi/`: the trunk plan, gating notes, integration tables, spare cell table, power split by clock region (`doc/power_split_release_1_3.rst`), the clock tree and layout pictures, and `runs/p1j_paths.txt` and `runs/p1j_clock_network.txt`. It stops before writing anything unless sign-off's `report.json` was run on that database |
 | `make trunk-plan`, `make clock-picture`, `make layout-picture` | The trunk plan, the clock tree picture and the layout picture with the spare clusters ringed, of the final database |
 | `make clock-report CLOCK_STAGE=cts` | The clock network at the clock stage (`balance` at global route, `final` extracted): cells by master and region, leaves' sink counts, level loads, the gates' load, delay and edge, the slowest clock pin slews at the slow and typical corners, the clock targets, and the clock power on the workload with each gated cell scaled by its gate's open share |
 | `make power-split` | Sign-off's per-instance power split by clock region, flops, SRAMs and other logic (`POWER_RUN` names the run) |
 | `make integration-tables` | The integration notes' tables from the final database and its sign-off report (`DOC_RUN` names the run) |
-| `make spares-table`, `make spares-table-update` | The spare cell table of the final database (cluster, cell, place) into `build/docs/`, and its committed copy `doc/spares.tsv` for metal-only ECOs |
+| `make spares-table` | Release 1.3's spare cell table (cluster, cell, place, use) into `build/docs/`. The committed `doc/spares.tsv` is release 1.4's, written by `make eco2-spares-table` |
 | `make handoff` | The hand-off views of the final database into `build/handoff/`: GDS, LEF, Liberty for each corner and mode, netlists with and without supplies, SPEF for each corner, SDC for each mode |
 | `make handoff-update` | Copies the built LEF, Liberty and SDC into `handoff/`, which sign-off compares with each new build |
 | `make handoff-check` | Reads every hand-off view back in OpenROAD, OpenSTA and Yosys, and places the block in a chip-level wrapper |
@@ -156,11 +176,11 @@ from synthesis.
 - `doc/interface.rst`: ports, frame timing, ring messages, registers and resets.
 - `doc/plan.rst`: the plan, with floorplan, clocking, budgets and their derivation, and the clock tree's sizing for power with the power split of releases 1.2 and 1.3.
 - `doc/design_review.rst`: the review findings and what covers each.
-- `doc/integration.rst`: notes for the chip integrator, with what release 1.3 changes.
+- `doc/integration.rst`: notes for the chip integrator, with what releases 1.3 and 1.4 change.
 - `doc/trunk_plan.rst`: the clock trunk's planned and measured latencies at the root, the tap and each gate, each gate's load, delay and edge, the clock targets, and the drift by tree level between the clock stage, global route and extraction, written by `make trunk-plan` (run p1l).
 - `doc/test_plan.rst`: the testbench's runs, the table port cases, the run that covers each reset case, the unit benches and the proofs of the surviving mutants.
 - `doc/gating.rst`: the regional gates' rules, their checks and each gate's closed share, written by `make gating-doc`.
-- `doc/spares.tsv`: every spare cell with its cluster and place, written by `make spares-table-update` (run p1l, the same as p1k's).
+- `doc/spares.tsv`: every spare cell with its cluster, place and use, with the eight that ECO 2 connected marked by their function, written by `make eco2-spares-table`.
 - `doc/power_split_release_1_2.rst`, `doc/power_split_release_1_3.rst`: sign-off's power by clock region, written by `make power-split-doc` (runs e1e and p1l).
 - `doc/handoff_timing.rst`: the timing models against the block's own timing, written by `make handoff-compare` (run p1k: 108 figures agree, the largest difference 5.3 ps). p1l rebuilt the same views byte for byte, and the comparison was not run again on it.
 - `doc/pins.rst`, `doc/clock_latency.rst`, `doc/scan_chains.rst`, `doc/supply_drop.rst`: the integration notes' tables, written by `make integration-tables` (run p1l).
@@ -169,6 +189,8 @@ from synthesis.
 - `runs/p1_clock_power.rst`: how the clock tree was sized for power, runs p1a to p1k, and release 1.2 against release 1.3. `runs/p1k_paths.txt` and `runs/p1k_clock_network.txt`: the candidate's worst paths and clock network report, and `runs/p1l_paths.txt` and `runs/p1l_clock_network.txt` the release run's. `runs/p1k_margins.rst`: the trace of the skew and setup margins on p1k's databases, with the read-only scripts under `flow/analysis/`.
 - `runs/release_1.3.rst`: the release run p1l, `--release` and `--record`, and release 1.2 against release 1.3.
 - `runs/e1_idle_code_eco.rst`: how ECO 1 was made, and runs e1a to e1d. `runs/release_1.2.rst`: the release run e1e and the comparison with release 1.1.
+- `runs/e2_gap_fill_eco.rst`: ECO 2, release 1.4: the feasibility study (`runs/e2a_study.txt`, `flow/eco2_study.tcl`), the spares used, the nets routed with their layers, the clock leaf before and after, the worst paths (`runs/e2a_eco2_timing.txt`), the masks that changed (`runs/e2a_masks.txt`), and release 1.3 against 1.4.
+- `doc/trunk_plan_eco2.rst`, `doc/gating_eco2.rst`, `doc/pins_eco2.rst`, `doc/clock_latency_eco2.rst`, `doc/scan_chains_eco2.rst`, `doc/supply_drop_eco2.rst`, `runs/layout_eco2.png`, `runs/layout_eco2_zoom.png`, `runs/clock_tree_eco2.png`: release 1.4's documents and pictures, written by `make eco2-docs`.
 
 ## Status
 
