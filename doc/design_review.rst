@@ -481,15 +481,18 @@ study and the ECO's own figures are in ``runs/e2_gap_fill_eco.rst``.
      - serious as reported, not a fault of the design
      - The RTL selects the octet only for a counted and sent slot, and a
        counted slot is always a valid one, so in a gap only the stage term
-       decides. The ECO drives the eight loads of the valid stage and its
-       buffer inside ``egr_data``'s cones, and no other load, from
-       (stage OR ``gap_fill``). The scan input on the stage's buffer and
-       ``egr_valid``'s input keep the stage itself.
-     - The feasibility study traces every load of the stage and its buffer to
-       the registers it reaches (``flow/eco2_study.tcl``). Sign-off's equiv
-       and rtl checks compare the ECO netlist with the patched RTL, and
-       equiv fails release 1.3's unchanged netlist on ``egr_data[0]`` to
-       ``[7]`` and ``bridge_rdata[8]``. The testbench's gap checks run on
+       decides. The stage's loads inside ``egr_data``'s cones are bit 7's gate
+       and a buffer that drives the other seven bits' gates and one scan
+       input. The ECO drives both from (stage OR ``gap_fill``), with
+       ``gap_fill`` blocked while ``scan_en`` is high so that the chain still
+       shifts the stage alone, and leaves ``egr_valid``'s input on the stage.
+       The scan input sees the new term only in the functional mode, where it
+       is not used.
+     - The feasibility study traces every load of the stage to the register
+       pins it reaches (``flow/eco2_study.tcl``, ``runs/e2a_study.txt``). Sign-off's equiv
+       and rtl checks compare the ECO netlist with the patched RTL. Run once
+       by hand on release 1.3's unchanged netlist, equiv failed on
+       ``egr_data[0]`` to ``[7]`` and ``bridge_rdata[8]``. The testbench's gap checks run on
        the patched RTL and on both netlists.
    * - R34
      - A tapped net that already drives eight loads gets a ninth, such as the
@@ -525,8 +528,8 @@ study and the ECO's own figures are in ``runs/e2_gap_fill_eco.rst``.
        ``register_rdata[8]`` or ``egr_data``, and gate simulation fails.
      - serious
      - The study maps every part to the spares before the patch, and all of
-       them fit in two clusters (7 of 18 cells). Nothing is cut from the
-       function.
+       them fit in two clusters (8 of their 18 cells). Nothing is cut from
+       the function.
      - The study in ``runs/e2_gap_fill_eco.rst``, sign-off's equiv, rtl and
        [frozen] base_layers checks, and ``make eco2-changes``.
    * - R37

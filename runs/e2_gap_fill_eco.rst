@@ -278,7 +278,17 @@ release 1.3's latency measure counts against two nominal frames, so across
 them it read 6 + 2 x 2. The workload run reads 6 cycles, as before. The
 measure was corrected in the testbench patch, and the design was not changed.
 The run wrote its 17 figures into ``runs/signoff.csv``, none of which depends
-on that measure. ``make eco2-signoff-scripts`` passed every script on the
+on that measure. After the fix, ``signoff run`` with only its bench check
+gave ``bench_max_egress_extra_cycles`` 6, and ``make eco2-function`` read 6
+cycles in every run that measures it. The goal itself is judged again in the
+release run.
+
+Sign-off's equiv was also run once by hand, from a configuration kept in
+``build/`` only, on the edited database before routing (6 of 6 items passed)
+and on release 1.3's unchanged database against the same patched synthesis.
+The second failed as it should: 9 of 7,350 registers' next states differ
+(``egr_data[0]`` to ``[7]`` and ``bridge_rdata[8]``), and
+``u_table_port.gap_fill`` has no partner. ``make eco2-signoff-scripts`` passed every script on the
 same database: clock tree, clock slew, scan shift through all eight chains,
 four-state reset, gating, TopMetal2, utilization, and ``eco2-changes``.
 
