@@ -432,3 +432,12 @@ estimated from placement.
      - 0
      - 0
      - 864,972 cells (59.5%)
+   * - e2a ECO 2 candidate, release 1.4 (``runs/e2_gap_fill_eco.rst``)
+     - the flow of 2fe4ef2 on p1k's final database, 4 threads for the ECO stages
+     - metal-only ECO routed (22 nets, 8 spares) and signed off with --record: 30 passed, goals failed on the testbench's latency figure (10 for 6), fixed in the testbench patch
+     - 0.066
+     - 0.000
+     - 0.055
+     - 0
+     - 0
+     - 864,972 cells (59.5%)
