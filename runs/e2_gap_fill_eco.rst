@@ -359,3 +359,9 @@ What was not done or not checked
   removed and an added cell, and equivalence does not need the name.
 * Release 1.3's unit benches and formal proofs were not run on the patched
   RTL.
+* The study prints a FAIL line for a tapped net over eight loads or with
+  Metal5 wiring, but does not stop. On the first plan it printed two (the
+  ``IDLE_CODE`` select at nine loads, and bit 8's register data net on
+  Metal5), which led to the taps above. The edit stops on a net over eight
+  loads, and no bad input has exercised that stop. The route stage's refusal
+  of a net with Metal5 wiring is exercised by ``make eco2-route-bad``.
