@@ -8,7 +8,8 @@ other net held, and no cell is added, removed, moved or resized. The start
 database is release 1.3's final database as ``make`` rebuilds it. In this
 checkout it came from candidate p1k, whose sha256 equals that of the release
 run p1l. Run e2a is the ECO level built on it with the flow of commit
-2fe4ef2 and signed off with ``--record``.
+2fe4ef2 and signed off with ``--record``. The release run e2b rebuilt e2a's
+database bit for bit and signed off both levels (``runs/release_1.4.rst``).
 
 Feasibility study
 -----------------
@@ -179,7 +180,7 @@ net, connects the spares as the study planned, and lists every net whose
 pins changed. The route (``flow/eco2_route.tcl``) holds every other net as
 special wiring in a scratch database read from the DEF, routes the listed
 nets there, and splices their wiring back. The router takes a net whole, so
-the eight existing nets that gained or lost a pin were routed again whole.
+the 13 existing nets whose pins changed (5 of them tie nets) were routed again whole.
 None had Metal5 or Via4 before, and the leaf's other four sinks were timed on
 the new route.
 

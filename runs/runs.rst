@@ -441,3 +441,12 @@ estimated from placement.
      - 0
      - 0
      - 864,972 cells (59.5%)
+   * - e2b release run of release 1.4 (``runs/release_1.4.rst``)
+     - make signoff of a clean checkout of 06b46da, build/ empty, 8 threads
+     - both levels signed off in one go: SIGNOFF PASS tsi (30 passed) and tsi_eco2 (31 passed), rebuilt and record included; every project script passed on both; databases bit-identical to p1l's and e2a's
+     - 0.066
+     - 0.000
+     - 0.055
+     - 0
+     - 0
+     - 864,972 cells (59.5%)

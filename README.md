@@ -8,7 +8,7 @@ pseudowire packetizer two frames plus 6 cycles later. It is one flat hard block,
 `tsi`, in IHP SG13G2 at 115 MHz, with nine SRAMs, about 30,000 cells, a planned
 clock trunk and six regional clock gates.
 
-![Routed layout of release 1.4, run e2a, with the ECO's spares and wires marked](runs/layout_eco2.png)
+![Routed layout of release 1.4, run e2b, with the ECO's spares and wires marked](runs/layout_eco2.png)
 
 Release 1.4 adds `gap_fill`, bit 8 of `IDLE_CODE`, which makes `egr_data`
 carry the frame copy of the idle code in the cycles between slots
@@ -20,27 +20,27 @@ Via3 change (`runs/e2_gap_fill_eco.rst`). `make signoff` builds and signs off
 two levels: release 1.3 (`signoff/tsi.toml`) and, on its final database, the
 ECO level (`signoff/tsi_eco2.toml`).
 
-Release 1.3 is signed off (run p1l). Release 1.4 is not yet signed off. Its
-candidate run e2a (the flow of commit 2fe4ef2, on release 1.3's database)
-passed every layout check of the ECO level with its views committed, and
-failed one goal, a latency figure that the testbench patch's new sweep
-misread (10 cycles for 6), since fixed in the testbench patch. Its release
-run is one `make signoff` of a clean checkout of the release commit.
+Release 1.4 is the signed-off release of the block. Its release run e2b, one
+`make signoff` of a clean checkout of commit 06b46da with `build/` empty,
+printed `SIGNOFF PASS tsi: 30 passed` for release 1.3's level and `SIGNOFF
+PASS tsi_eco2: 31 passed` for the ECO level, with every project script
+passing on both, and `signoff run --release` on its databases printed the
+same two verdicts (`runs/release_1.4.rst`). Release 1.3 stays signed off and
+rebuildable from its own commit.
 
 | Release | Built by | Verdict |
 |---|---|---|
 | 1.1 | run r12g, the flow of commit ca55eb3 | `SIGNOFF PASS` recorded and with `--release` (31 passed) |
 | 1.2 | run e1e, commit 290e418, views committed at 383d7a7, README at d510323 | release 1.1's level `SIGNOFF PASS` (30 passed); the ECO level `SIGNOFF PASS` recorded (30 passed) and with `--release` (31 passed), on e1e's database with its views committed |
 | 1.3 | run p1l, a `make signoff` of a clean checkout of 0e3ec87 (candidate p1k's flow of 5abe469, with its views and record committed at de00c4b) | `SIGNOFF PASS tsi: 30 passed` in one go, rebuilt and record included, every project script passing; `SIGNOFF PASS tsi: 30 passed` with `--release` |
-| 1.4 | candidate run e2a, the flow of 2fe4ef2, views and record committed at the release commit | ECO level: 30 passed, goals failed on the testbench's latency figure (fixed in the testbench patch); release run pending |
+| 1.4 | run e2b, a `make signoff` of a clean checkout of 06b46da (candidate e2a's flow of 2fe4ef2, with its views and record committed by 06b46da) | `SIGNOFF PASS tsi: 30 passed` and `SIGNOFF PASS tsi_eco2: 31 passed` in one go, rebuilt and record included, every project script passing on both levels; the same two verdicts with `--release` |
 
 Release 1.2 was release 1.1 with ECO 1, which makes the idle octet
 programmable (register `IDLE_CODE` at 16'h2006, `doc/interface.rst`), made on
 release 1.1's routed database and signed off as a second level beside it
 (`runs/e1_idle_code_eco.rst`, `runs/release_1.2.rst`). That level is no
 longer in the tree. `rtl/` and `tb/` now hold release 1.1's sources with ECO
-1's changes, and `make signoff` builds and signs off the one level with
-`signoff/tsi.toml`.
+1's changes, which release 1.3 builds and signs off with `signoff/tsi.toml`.
 
 ### Rebuilding release 1.2
 
@@ -95,9 +95,12 @@ make signoff NUM_CORES=8
 
 This rebuilds release 1.3's database first, as its own commit does, then the
 ECO level on it, and signs off both.
-A `make signoff` of 06b46da in this way is release 1.4's release run e2b.
-The ECO stages of run e2a, built twice from the same start database at 4
-threads, gave the same final database and views byte for byte.
+Run e2b, made in this way, took 189 minutes and printed `SIGNOFF PASS tsi:
+30 passed; not applicable: lock, frozen, levels, faults` and `SIGNOFF PASS
+tsi_eco2: 31 passed; not applicable: lock, levels, faults`, with
+`signoff-scripts: 7 passed, 0 failed` on both levels and `eco2-signoff-scripts:
+2 passed, 0 failed`. Its release 1.3 database has p1l's sha256 and its ECO
+database e2a's, so a rebuild at 8 threads is expected to repeat both exactly.
 
 ### Release 1.3
 
@@ -118,12 +121,12 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV on the extracted final
 databases, from `signoff run` and the project's own checks. Release 1.2's
 column is run e1e (commit 290e418) on the ECO level's database, release
 1.3's the release run p1l (commit 0e3ec87), whose database is the candidate
-p1k's bit for bit, and release 1.4's run e2a (the flow of commit 2fe4ef2) on
-the ECO level's database. The clock script reads
+p1k's bit for bit, and release 1.4's the release run e2b (commit 06b46da) on
+the ECO level's database, which is candidate e2a's bit for bit. The clock script reads
 the extracted parasitics with sign-off's slow-corner capacitance (x1.12).
 Power is sign-off's on its workload, at the typical corner.
 
-| Target (specification) | Limit | Release 1.2 (e1e) | Release 1.3 (p1l) | Release 1.4 (e2a) |
+| Target (specification) | Limit | Release 1.2 (e1e) | Release 1.3 (p1l) | Release 1.4 (e2b) |
 |---|---|---|---|---|
 | clk_core setup | 115 MHz (8.6956 ns) | +0.447 ns | +0.069 ns | +0.066 ns |
 | Hold, every corner and mode | 0 ns | +0.057 ns (fast corner) | +0.055 ns (fast corner) | +0.055 ns (fast corner) |
@@ -163,7 +166,7 @@ IHP SG13G2 PDK under `$PDK_ROOT`.
 | `make eco2-signoff-command`, `make eco2-signoff-scripts` | `signoff run` on `signoff/tsi_eco2.toml`, and the project's scripts with `eco2-changes` on the ECO database |
 | `make eco2-handoff`, `make eco2-handoff-update` | Release 1.4's hand-off views into `build/eco2/handoff/`, and their LEF, Liberty and SDC into `handoff/eco2/` |
 | `make eco2-judge` | The ECO's connections judged at global route on release 1.3's database, before detailed routing |
-| `make eco2-docs ECO2_RUN='e2a, commit abc1234'` | Release 1.4's trunk plan, gating notes, integration tables (`doc/*_eco2.rst`), spare table, clock tree and layout pictures, path excerpts and the ECO's timing table (`runs/e2a_eco2_timing.txt`) |
+| `make eco2-docs ECO2_RUN='e2b, commit abc1234'` | Release 1.4's trunk plan, gating notes, integration tables (`doc/*_eco2.rst`), spare table, clock tree and layout pictures, path excerpts (`runs/e2b_paths.txt`) and the ECO's timing table (`runs/e2b_eco2_timing.txt`) |
 | `make bad-rtl` | The idle code checks on two bad copies of the RTL and testbench under `build/bad/`, each of which must fail |
 | `make docs RUN='p1j, commit abc1234'` | Every release document and picture of one run, written from `build/flow/6_final.odb`, its SPEF, the flow's reports and sign-off's output in `build/signoff/tsi/`: the trunk plan, gating notes, integration tables, spare cell table, power split by clock region (`doc/power_split_release_1_3.rst`), the clock tree and layout pictures, and `runs/p1j_paths.txt` and `runs/p1j_clock_network.txt`. It stops before writing anything unless sign-off's `report.json` was run on that database |
 | `make trunk-plan`, `make clock-picture`, `make layout-picture` | The trunk plan, the clock tree picture and the layout picture with the spare clusters ringed, of the final database |
@@ -212,13 +215,12 @@ from synthesis.
 
 ## Status
 
-Release 1.3 is signed off: run p1l, one `make signoff` of a clean checkout of
-0e3ec87 with `build/` empty, printed `SIGNOFF PASS tsi: 30 passed` with every
-project script passing, and `--release` on its database printed `SIGNOFF PASS
-tsi: 30 passed` (`runs/release_1.3.rst`). Release 1.4 is not yet signed off.
-Its release run e2b, one `make signoff` of a clean checkout of 06b46da, had
-not finished when this was written, and its candidate e2a failed one goal on
-a testbench figure that has since been fixed (`runs/e2_gap_fill_eco.rst`).
+Release 1.4 is the signed-off release: run e2b, one `make signoff` of a clean
+checkout of 06b46da with `build/` empty, gave `SIGNOFF PASS` on both levels
+with every project script passing, and `--release` on its databases gave
+`SIGNOFF PASS tsi: 30 passed` and `SIGNOFF PASS tsi_eco2: 31 passed`
+(`runs/release_1.4.rst`). Release 1.3 was signed off by run p1l
+(`runs/release_1.3.rst`), and e2b rebuilt its database bit for bit.
 
 Closed for release 1.4, from run e2b unless named:
 
@@ -232,6 +234,9 @@ Closed for release 1.4, from run e2b unless named:
   passes (12 of 12 runs, 98.9% of lines, mutants 93.3%, the same five
   survivors as release 1.3), and `make eco2-bad-rtl` sees all six bad RTL
   copies fail at their checks (`doc/test_plan.rst`).
+- Sign-off of both levels in one go from a clean checkout, rebuilt and
+  record included, since e2a's views and record were committed before the
+  release run.
 - The metal-only ECO: 8 spares, 22 nets routed on Metal1 to Metal4, no cell
   added, removed, moved or resized, only Metal1 to Metal4 and Via1 to Via3
   changed (`runs/e2_gap_fill_eco.rst`). Every tapped net stays under eight
