@@ -432,6 +432,15 @@ estimated from placement.
      - 0
      - 0
      - 864,972 cells (59.5%)
+   * - ECO 2 first edit, route only (``runs/e2_gap_fill_eco.rst``, First edit)
+     - e3a2d74 on p1k's final database, 4 threads for the ECO stages
+     - scratch route failed: 1 Metal2 spacing marker at bit 3's gate pin beside a held clock wire after 64 iterations, on Metal2 to Metal4 and again on Metal1 to Metal4; the gap term was moved to the valid stage's buffer
+     - 
+     - 
+     - 
+     - 0
+     - 1 (router)
+     - 
    * - e2a ECO 2 candidate, release 1.4 (``runs/e2_gap_fill_eco.rst``)
      - the flow of 2fe4ef2 on p1k's final database, 4 threads for the ECO stages
      - metal-only ECO routed (22 nets, 8 spares) and signed off with --record: 30 passed, goals failed on the testbench's latency figure (10 for 6), fixed in the testbench patch
