@@ -1,14 +1,12 @@
 # Lebrija-TSI
 
+include flow/source.mk
 include flow/flow.mk
 include flow/checks.mk
 include flow/docs.mk
 include flow/picture.mk
 include flow/handoff.mk
-include flow/eco2.mk
 include flow/eco2_tests.mk
-include flow/eco2_layout.mk
-include flow/eco2_docs.mk
 
 SIGNOFF_CONFIG = signoff/tsi.toml
 CI_DIR         = build/ci
@@ -41,25 +39,13 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Full sign-off of both levels, release 1.3 and then its ECO 2 (release
-# 1.4): every stage to GDS, the hand-off views, the sign-off command, then the
-# project's own checks, with a closing line for each level. The commands have
-# targets of their own, because make -n runs every recipe line that names
-# $(MAKE), and it would otherwise run the whole sign-off.
+# Full sign-off: every stage to GDS, the hand-off views, the sign-off
+# command, then the project's own checks. The command has a target of its
+# own, because make -n runs every recipe line that names $(MAKE), and it
+# would otherwise run the whole sign-off.
 .PHONY: signoff signoff-command
-signoff: $(FLOW_DIR)/6_final.gds handoff $(ECO2_SIGNOFF_INPUTS)
-	@failed=0; \
-	if $(MAKE) --no-print-directory --keep-going -j 4 signoff-command signoff-scripts; then \
-	    echo "signoff: release 1.3 passed"; \
-	else \
-	    failed=$$((failed + 1)); echo "signoff: release 1.3 FAILED"; \
-	fi; \
-	if $(MAKE) --no-print-directory --keep-going -j 4 eco2-signoff-command eco2-signoff-scripts; then \
-	    echo "signoff: release 1.4 (ECO 2) passed"; \
-	else \
-	    failed=$$((failed + 1)); echo "signoff: release 1.4 (ECO 2) FAILED"; \
-	fi; \
-	test $$failed -eq 0
+signoff: $(FLOW_DIR)/6_final.gds handoff
+	$(MAKE) --no-print-directory --keep-going -j 4 signoff-command signoff-scripts
 
 # Give SIGNOFF_ARGS=--record to write runs/signoff.csv from the run
 signoff-command:

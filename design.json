@@ -1,22 +1,22 @@
 {
   "top": "tsi",
   "files": [
-    "rtl/tsi_sync_bit.sv",
-    "rtl/tsi_reset_sync.sv",
-    "rtl/tsi_clock_mux.sv",
-    "rtl/tsi_clock_gate.sv",
-    "rtl/tsi_sram_1p.sv",
-    "rtl/tsi_sram_2p.sv",
-    "rtl/tsi_ingress.sv",
-    "rtl/tsi_frame_control.sv",
-    "rtl/tsi_decoder.sv",
-    "rtl/tsi_fragment.sv",
-    "rtl/tsi_dispatch.sv",
-    "rtl/tsi_bank.sv",
-    "rtl/tsi_egress.sv",
-    "rtl/tsi_table_port.sv",
-    "rtl/tsi_ring.sv",
-    "rtl/tsi.sv"
+    "build/src/rtl/tsi_sync_bit.sv",
+    "build/src/rtl/tsi_reset_sync.sv",
+    "build/src/rtl/tsi_clock_mux.sv",
+    "build/src/rtl/tsi_clock_gate.sv",
+    "build/src/rtl/tsi_sram_1p.sv",
+    "build/src/rtl/tsi_sram_2p.sv",
+    "build/src/rtl/tsi_ingress.sv",
+    "build/src/rtl/tsi_frame_control.sv",
+    "build/src/rtl/tsi_decoder.sv",
+    "build/src/rtl/tsi_fragment.sv",
+    "build/src/rtl/tsi_dispatch.sv",
+    "build/src/rtl/tsi_bank.sv",
+    "build/src/rtl/tsi_egress.sv",
+    "build/src/rtl/tsi_table_port.sv",
+    "build/src/rtl/tsi_ring.sv",
+    "build/src/rtl/tsi.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,7 +51,7 @@
   "bench": {
     "top": "tsi_tb",
     "files": [
-      "tb/tsi_tb.sv"
+      "build/src/tb/tsi_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -81,7 +81,7 @@
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/tsi_model.py",
+  "model": "build/src/model/tsi_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -9,7 +9,7 @@ SRAM_DIR     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS        = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # Sources
-export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export VERILOG_FILES      ?= $(patsubst $(PROJECT_DIR)/rtl/%,$(PROJECT_DIR)/build/src/rtl/%,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 export SDC_FILE            = $(PROJECT_DIR)/constraints/flow.sdc
 export SYNTH_HDL_FRONTEND  = slang
 

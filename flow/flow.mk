@@ -13,7 +13,7 @@ ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
 export QT_QPA_PLATFORM = offscreen
 OPENROAD     = openroad -exit -no_init -threads $(NUM_CORES)
 
-RTL         = $(or $(VERILOG_FILES),$(wildcard rtl/*.sv))
+RTL         = $(SRC_RTL)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 
 # Run one stage script and keep its log
@@ -60,7 +60,7 @@ $(KEY_DIR)/1_synth.odb.key: $(RTL) flow/config.mk
 $(FLOW_DIR)/1_synth.odb: $(KEY_DIR)/1_synth.odb.key
 	@mkdir -p $(FLOW_DIR)/reports
 	$(ORFS) clean_synth
-	$(ORFS) synth
+	$(ORFS) VERILOG_FILES="$(abspath $(RTL))" synth
 	cp $(ORFS_RESULTS)/1_synth.odb $(FLOW_DIR)/1_synth.odb
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/1_synth.v
 	cp $(ORFS_DIR)/reports/ihp-sg13g2/tsi/base/synth_stat.txt $(FLOW_DIR)/reports/

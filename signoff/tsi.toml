@@ -9,7 +9,7 @@ design = "design.json"
 # keeps only the cells' names, so the full gate monitor runs in make gating.
 [[extra_bench]]
 top = "tsi_tb"
-files = ["tb/tsi_tb.sv", "tb/tsi_gate_test_check.sv"]
+files = ["build/src/tb/tsi_tb.sv", "build/src/tb/tsi_gate_test_check.sv"]
 plusargs = ["+test=workload +seed=1"]
 
 [files]

@@ -1,7 +1,7 @@
 # Lebrija-TSI ECO 2 sign-off limits: the limits of tsi, from the block specification
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 60000
+cells = 30000
 
 [limits]
 ir_drop_pct = 3
