@@ -320,7 +320,10 @@ Resets
 ------
 
 Both resets are asynchronous and active low. Each is synchronized to its own
-clock, asserted at once and released after two edges. Keep ``clk_core`` and
+clock, asserted at once and released after two edges. The ring node's copy of
+the core reset passes two more ``clk_ring`` flops, so it follows
+``rst_core_n`` by two ``clk_ring`` edges at the fall and four at the rise.
+Keep ``clk_core`` and
 ``clk_ring`` running throughout every reset, because the block clears its SRAM
 enables, synchronizers and bridge handshake at clock edges. The lengths and
 effects below are specified in "Lebrija-TSI interface", section Resets.
@@ -338,8 +341,9 @@ effects below are specified in "Lebrija-TSI interface", section Resets.
        queues and the core half of the ring bridge. The tables keep their
        contents, and ``scatter_enable`` is cleared. While the reset is asserted
        the egress holds ``egr_valid`` and ``egr_sync`` low and ``egr_data`` at
-       8'hFF, and the ring node answers every request for the core as not
-       ready. A request that was outstanding is withdrawn, and fetches answer
+       8'hFF, and strobes presented at the ingress are not taken. The ring
+       node answers every request for the core as not ready while it sees the
+       reset. A request that was outstanding is withdrawn, and fetches answer
        aborted until the next write or read is accepted.
    * - ``rst_ring_n``
      - 160 ns (4 ``clk_ring`` cycles)
@@ -358,12 +362,13 @@ Bring the block up in this order:
 4. Load the slot and fragment entries that the map needs, then set
    ``CONTROL.scatter_enable``.
 
-The first ``ing_sync`` after the core reset ends starts frame 0. The egress
-strobes follow the ingress strobes 6 cycles later from the eighth cycle after
-the core reset ends. ``egr_data`` stays 8'hFF until the first frame that was
-received whole and scattered with the enable set leaves, two frames after it
-arrived. A ring request sent just after a reset can be answered busy until the
-core has taken the bridge back to idle, so repeat it.
+The first ``ing_sync`` taken at the third ``clk_core`` edge after
+``rst_core_n`` rises or later starts frame 0, and the egress strobes follow
+the ingress strobes 6 cycles later from the eighth edge. ``egr_data`` stays
+8'hFF until the first frame that was received whole and scattered with the
+enable set leaves, two frames after it arrived. A ring write or read is
+accepted as soon as the ring node takes it after a reset and sees the core
+running, and a fetch then gives its outcome as usual.
 
 After a core reset alone, set ``scatter_enable`` again and repeat any request
 that a fetch answers aborted. After scan, lower ``test_mode`` and then apply
@@ -401,6 +406,11 @@ Only shift is timed. A capture cycle, with ``test_mode`` high and ``scan_en``
 low, is not constrained, and the SRAMs are disabled throughout test mode, so
 the flops that take SRAM read data capture no known value. Time your capture
 cycles at the chip, and treat those flops as unknown in your patterns.
+
+The tables do not survive scan. Shift leaves every SRAM enable flop in any
+state, so a memory can take any word at the edges after ``test_mode`` falls.
+After scan, clear the tables and load them again before you set
+``scatter_enable``.
 
 SRAM test pins
 ^^^^^^^^^^^^^^

@@ -10,10 +10,13 @@ the configuration ring on the north edge.
 
 This document is what you see at the ports and registers. It is written so that
 a testbench can be built from it without the RTL. It covers releases 1.1 to
-1.4. Release 1.1 always sends 8'hFF where it has no input bits to send, and
+1.5. Release 1.1 always sends 8'hFF where it has no input bits to send, and
 release 1.2 sends a code that you program (see Idle octet). Release 1.3 has the
 function of release 1.2. Release 1.4 can also send the code in the cycles
-between slots (see Gaps between slots).
+between slots (see Gaps between slots). Release 1.5 has the function of
+release 1.4 with two reset faults mended: strobes presented during a core reset
+no longer leave the egress after it (Egress timing), and the ring node takes
+the core reset at one ``clk_ring`` edge for all its logic (Resets).
 
 Ports
 -----
@@ -124,9 +127,19 @@ Egress timing
 ^^^^^^^^^^^^^
 
 The egress strobes follow the ingress strobes: ``egr_valid`` and ``egr_sync``
-equal ``ing_valid`` and ``ing_sync`` exactly L = 6 cycles earlier, in every cycle
-starting 8 cycles after the core reset has ended (``ing_valid`` and
-``ing_sync`` count as 0 while the reset or its synchronizer is active). The octet sent with the egress strobe of slot n
+equal ``ing_valid`` and ``ing_sync`` exactly L = 6 cycles earlier. ``ing_valid``
+and ``ing_sync`` count as 0 while the core reset or its synchronizer is active.
+Number the ``clk_core`` edges after ``rst_core_n`` rises from 1. The samples
+taken at edges 1 and 2 count as 0, and the sample at edge 3 is the first that
+counts, so a sync driven in the second whole cycle after the rise can start
+frame 0. ``egr_valid`` and ``egr_sync`` are low from the reset until edge 8 and
+follow the ingress from there on. A rise too close to edge 1 for the reset
+synchronizer's recovery time can be taken one edge later, which moves every
+edge above by one. In release 1.4 and earlier the sample at edge 2 counted,
+and strobes presented during the reset could leave the egress 3 to 6 edges
+after the rise.
+
+The octet sent with the egress strobe of slot n
 of frame m+2 is output octet n of input frame m. Because slot n arrives at the
 same cycle offset in frames m and m+2, the latency of every octet is exactly two
 frames plus 6 cycles.
@@ -161,10 +174,17 @@ At most 4,096 fragments of a frame are written. The fragments after the
 4,096th (counting valid and invalid entries) are dropped, and ``fragment_limit``
 is set in ``STATUS``.
 
-A map with F fragments in S slots that carry fragments finishes within
-2,048 + F - S cycles plus the pipeline depth and up to 256 cycles of egress
-port use per bank, which is under 10,000 cycles for every map that fits the
-fragment table. ``LAST_SCATTER`` gives the figure.
+A scatter runs, for the overrun rule below, until the decoder has passed
+every slot and every bank write has retired. A map with F fragments in S slots
+that carry fragments finishes within 2,048 + F - S cycles, plus about 55
+cycles of pipeline and of the decoder's waits for the input page, plus up to
+256 cycles of egress port use per bank. That is under 10,000 cycles for every
+map that fits the fragment table. With slots evenly spaced over the frame, a
+single fragment in slot 0 is written in cycle 17 of the scatter, and one in
+slot 2,047 in cycle 2,101. ``LAST_SCATTER``
+counts only to the last bank write, which can come long before the end. With
+eight 1-bit fragments in each of slots 0 to 511, for example, it reads 4,119,
+and an early sync up to cycle 5,807 of the scatter still sets ``overrun``.
 
 Scatter enable
 ^^^^^^^^^^^^^^
@@ -181,7 +201,8 @@ Frame errors and overrun
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 After a core reset no slot is counted and no error is flagged until the first
-``ing_sync``, which starts frame 0. Slots before it are ignored.
+``ing_sync`` that counts (see Egress timing), which starts frame 0. Slots
+before it are ignored.
 
 An input frame is good when it holds exactly 2,048 slots between two syncs.
 
@@ -217,12 +238,14 @@ leaves the code unchanged.
 One code serves every slot of the block. A code for each line is not provided,
 so lines that expect different idle octets cannot each be given their own.
 
-The egress does not send ``IDLE_CODE`` directly. It copies the register at the
-start of every output frame, at the ``clk_core`` edge before the one that
-raises ``egr_sync``, and uses that frame copy until the next copy is taken. The
-sync slot already carries the new copy, so one frame never carries two codes.
-Note that a copy is taken at every ``egr_sync``, including one with
-``egr_valid`` low, which follows an ``ing_sync`` that the slot counter ignored.
+The egress does not send ``IDLE_CODE`` directly. It copies the register at
+every ``egr_sync``, at the ``clk_core`` edge before the one that raises it, and
+uses that frame copy until the next copy is taken. The sync slot therefore
+carries the new copy. A copy is taken at an ``egr_sync`` with ``egr_valid`` low
+too, which follows an ``ing_sync`` with ``ing_valid`` low that the slot counter
+ignores. Such a sync in mid-frame gives that frame two codes: its unsent slots
+and gaps after the sync, and the clear code of the groups read after it, carry
+the new copy.
 
 .. list-table:: Idle octet in each release
    :header-rows: 1
@@ -241,7 +264,8 @@ Note that a copy is taken at every ``egr_sync``, including one with
    * - Bits that no fragment writes in a sent frame
      - 1
      - The code's bit at that position, from the clear of that page
-   * - From a core reset until the first output frame after it
+   * - From a core reset until the first ``egr_sync`` after it, which an
+       ignored sync before frame 0 also gives
      - 8'hFF
      - 8'hFF
 
@@ -406,19 +430,28 @@ and 5. Every other message is passed on unchanged.
      - reserved op, nothing done
 
 For write and read answers, bytes 4 and 5 pass unchanged. A fetch with no
-read since the ring reset answers with data 16'h0000. A request to an
-address outside the map completes with no effect, and reads 16'h0000.
+request since the ring reset answers done, and until a read completes after
+the ring reset a fetch answered done carries data 16'h0000. In a fetch answered busy, not
+ready or aborted, bytes 4 and 5 carry no meaning (the node sends its last read
+data, which can change between the two bytes). A request to an address outside
+the map completes with no effect, and reads 16'h0000.
 
-A request completes within 30 ``clk_ring`` cycles when the core is running, of
-which a table access waits at most 10 ``clk_core`` cycles for its memory. While
-a table clear runs, a request for a table address waits for the clear to end.
+When the core is running, a request completes within 30 ``clk_ring`` cycles,
+counted from the cycle in which its status byte passes the node, and a table
+access waits at most 10 ``clk_core`` cycles of that for its memory. While a
+table clear runs, a request for a table address waits for the clear to end.
 
-While the core is in reset every op but the reserved one, fetch included, is
-answered not ready. The aborted record is kept until the next write or read is
+While the node sees the core in reset (see Resets), every op but the reserved
+one, fetch included, is answered not ready. The aborted record is kept until the next write or read is
 accepted, so fetches after the reset answer aborted until then. A write or read
 that arrives while the core half of the bridge is still returning to idle is
-accepted and waits there. A message cut short by the marker of the next one is
-dropped, and the next fetch answers aborted.
+accepted and waits there.
+
+A message is cut short when the marker of the next one arrives before its
+byte 5. An accepted write cut before its byte 5, or an accepted read cut
+before its byte 3, is dropped, and fetches answer aborted until the next write
+or read is accepted. A read whose address bytes have arrived is carried out.
+Other cut messages have no effect.
 
 Address map
 ^^^^^^^^^^^
@@ -442,7 +475,8 @@ Address map
    * - 16'h2000
      - ``CONTROL``
      - bit 0 ``scatter_enable`` (read and write); bit 1 ``table_clear``: write 1
-       to clear every slot and fragment entry to 16'h0000, reads 1 until done
+       to clear every slot and fragment entry to 16'h0000, reads 1 until done.
+       A 1 written while a clear runs is ignored, and that clear goes on
    * - 16'h2001
      - ``STATUS``
      - bit 0 ``framing_error``, bit 1 ``overrun``, bit 2 ``fragment_limit``;
@@ -455,18 +489,25 @@ Address map
      - overruns, modulo 2^16
    * - 16'h2004
      - ``LAST_FRAGMENTS``
-     - fragments of the last scattered frame, including dropped ones,
+     - fragments of the last finished scatter, including dropped ones,
        saturating at 8,191
    * - 16'h2005
      - ``LAST_SCATTER``
      - cycles from the sync that started the last finished scatter to its last
-       bank write
+       bank write, or to the end of the decoder's walk (2,090 cycles with
+       evenly spaced slots) if it wrote no bank
    * - 16'h2006
      - ``IDLE_CODE``
      - bits 7:0 the idle code (read and write, 8'hFF after a core reset),
        bit 8 ``gap_fill`` (read and write, 0 after a core reset, release 1.4
        only), bits 15:9 read as 0, ignore writes and must be written as 0.
        Releases 1.2 to 1.4. In releases 1.2 and 1.3 bits 15:8 read as 0
+
+A scatter stopped by an overrun does not finish, so it leaves
+``LAST_FRAGMENTS`` and ``LAST_SCATTER`` unchanged. Writes to ``FRAME_COUNT``,
+``OVERRUN_COUNT``, ``LAST_FRAGMENTS`` and ``LAST_SCATTER``, and to the bits of
+``CONTROL`` and ``STATUS`` that have no function, have no effect, and those
+bits read 0.
 
 Each ``STATUS`` bit is set once per event: ``framing_error`` at each early sync
 and at each late slot, ``overrun`` at each overrun, and ``fragment_limit`` once
@@ -510,9 +551,10 @@ Requests that meet
      - The copy takes the old code, and the new code is copied at the next
        ``egr_sync``. In release 1.4 a new ``gap_fill`` applies from the next
        edge all the same, so the gaps of that frame carry the old code
-   * - Ring request during a core reset
+   * - Ring request during a core reset, as the ring node sees it (Resets)
      - Answered not ready, nothing done
-   * - Ring request outstanding when a core reset starts
+   * - Ring request outstanding when the ring node sees a core reset start,
+       including one accepted in the two ``clk_ring`` edges before it does
      - Withdrawn; the next fetch answers aborted
    * - Ring message during a ring reset
      - Lost; ``ring_out`` is idle (marker 0, data 8'h00)
@@ -521,7 +563,15 @@ Resets
 ------
 
 Both resets are asynchronous and active low. Each is synchronized to its own
-clock (asserted at once, released after two edges).
+clock, asserted at once and released after two edges. The ring node takes its
+own copy of the core reset through a reset synchronizer on ``clk_ring`` and two
+more ``clk_ring`` flops, so that all its logic sees the core reset change at
+one edge. Counting the ``clk_ring`` edges after an edge of ``rst_core_n`` from
+1, the node sees the core in reset from edge 2 after the fall until edge 4
+after the rise. A status byte that it takes at edge 3 after the fall or later,
+up to and including edge 4 after the rise, is answered not ready. A fall or
+rise too close to edge 1 can be taken one edge later. In release 1.4 and
+earlier the node saw the fall at once and the rise at edge 2.
 
 .. list-table::
    :header-rows: 1
@@ -538,18 +588,29 @@ clock (asserted at once, released after two edges).
      - 160 ns (4 ``clk_ring`` cycles)
      - ring node state and its half of the bridge
 
-Both clocks must run during a reset. Neither reset clears the tables. While ``rst_core_n`` is low, every clock gate
-is forced on so that each SRAM enable is cleared at a clock edge, and the egress
-strobes ``egr_valid`` and ``egr_sync`` are low with ``egr_data`` at 8'hFF. The first ``ing_sync`` after release starts
-frame 0. The first ring request after a core reset may start in the first ring
-cycle after the reset is seen released; it may be answered busy until the
-core has taken the bridge back to idle.
+Both clocks must run during a reset. Neither reset clears the tables. While
+``rst_core_n`` is low, every clock gate is forced on so that each SRAM enable
+is cleared at a clock edge, and the egress strobes ``egr_valid`` and
+``egr_sync`` are low with ``egr_data`` at 8'hFF. The first ``ing_sync`` that
+counts after the release starts frame 0 (see Egress timing).
+
+The ring node leaves a ring reset at the third ``clk_ring`` edge after
+``rst_ring_n`` rises. A marker taken at that edge or later starts a message
+and is passed on, and bytes at edges 1 and 2 are lost.
+
+Neither reset leaves the node busy. After either reset a write or read is
+accepted as soon as the node takes it and sees the core running, and it is
+answered busy only while an earlier request, accepted since the reset, is
+outstanding. After a ring reset, the first request waits until the core half
+has finished any request that it had sampled before the reset. A table access
+that waits for a table clear holds it until the clear ends.
 
 A ring reset alone resets only the ring node and its half of the bridge. A
 request that the core had already sampled completes exactly once; one that it
 had not sampled is not carried out.
 
 A core reset alone clears the core half of the bridge. The ring node withdraws
-an outstanding request and answers not ready until the core reset has ended.
+an outstanding request and answers not ready while it sees the core in reset,
+as given above.
 
 With both resets together, each side starts idle.

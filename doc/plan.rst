@@ -345,8 +345,12 @@ response data are held stable. A reset of one domain clears only its own
 request or acknowledge and its handshake state, never the held data, so a
 request that the other side has already sampled completes exactly once. After
 its own reset, each side ignores the other's handshake signal until it has
-returned low. The core reset is also synchronized into ``clk_ring``. While it
-is asserted the ring node loads nothing into the bridge and answers not ready.
+returned low. The core reset is also synchronized into ``clk_ring``, by a
+reset synchronizer whose output passes two more ``clk_ring`` flops, so that its
+assertion as well as its release reaches every ring flop at one edge. A reset
+synchronizer alone would not do, because it clears at once, and flops that
+read it as data could take different values at one edge. While the ring node
+sees the core reset it loads nothing into the bridge and answers not ready.
 When the ring node sees a core reset with a request outstanding, it withdraws
 the request, answers aborted at the next fetch, and waits for the acknowledge
 to return low before it sends another.

@@ -78,7 +78,7 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_reset_sync_core.stages", "u_ring.u_core_reset_sync.stages"]
 modes = ["func"]
-reason = "the core reset is asserted at once and released after two edges, in the core domain and, for the ring node's not-ready answer, in the ring domain"
+reason = "the core reset is asserted at once and released after two edges by a reset synchronizer in each domain; in the ring domain that synchronizer's output passes two more ring flops, u_ring.u_core_ready_sync, and only their output reaches the ring node's logic"
 
 [[crossing]]
 scheme = "reset"
