@@ -491,10 +491,7 @@ expect {![llength $in_chains]} "no spare is in a scan chain or on a scan net ([l
 expect {![llength $on_clocks]} "no spare is on a clock net ([llength $on_clocks]: [lrange $on_clocks 0 4])"
 
 # Constrained endpoints
-sta::redirect_string_begin
-check_setup -unconstrained_endpoints
-set unconstrained [sta::redirect_string_end]
-expect {![regexp {unconstrained endpoints} $unconstrained]} "no unconstrained endpoint [string trim $unconstrained]"
+source flow/checks/endpoints.tcl
 
 # Placement legality, once the cells are legalized
 if {$global} {
