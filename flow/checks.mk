@@ -137,7 +137,7 @@ signoff-scripts-bad:
 	@failed=0; \
 	for case in clock-tree-bad clock-plan-bad trunk-plan-bad clock-slew-bad clock-report-bad scan-shift-bad scan-end-bad \
 	        xcheck-bad gating-bad reset-cases-bad table-port-bad topmetal2-bad utilization-bad mutant-proofs-bad spares-bad \
-	        power-split-bad pictures-bad docs-bad; do \
+	        power-split-bad pictures-bad docs-bad endpoints-bad; do \
 	    $(MAKE) --no-print-directory $$case || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff-scripts-bad: $$failed cases not caught"; \
@@ -218,6 +218,16 @@ spares-bad: $(FLOW_DIR)/3_2_scan_chains.odb
 	$(call spares_case,spares_scan_flop,FAIL no spare is a scan flop)
 	$(call spares_case,spares_clock_net,FAIL no spare is on a clock net)
 	$(call spares_case,spares_tie_fanout,FAIL no tie cell drives more than 8 inputs)
+
+# The endpoint check on a one-flop netlist, first with its output delay, then without it
+.PHONY: endpoints-bad
+endpoints-bad: CHECK_OPENROAD = openroad -exit -no_init -threads 1
+endpoints-bad:
+	CHECK_NETLIST=tests/cases/endpoints_one_output.v CHECK_TOP=endpoints_one_output \
+	  CHECK_SDC=tests/cases/endpoints_constrained.sdc $(CHECK_OPENROAD) flow/checks/endpoints.tcl
+	$(call expect_failure,CHECK_NETLIST=tests/cases/endpoints_one_output.v CHECK_TOP=endpoints_one_output \
+	    CHECK_SDC=tests/cases/endpoints_no_output_delay.sdc $(CHECK_OPENROAD) flow/checks/endpoints.tcl,\
+	    endpoints-bad,FAIL no unconstrained endpoint (1: q))
 
 scan-end-bad: $(FLOW_DIR)/3_1_global_place.odb
 	CASE_DB=$< CASE_OUT=$(CASES_DIR)/scan_synchronizer_end.odb $(CHECK_OPENROAD) tests/cases/scan_synchronizer_end.tcl

@@ -37,10 +37,15 @@ if {$alone} {
   read_sdc $::env(CHECK_SDC)
 }
 
+# List the endpoints that no clock constrains. The warning reads "There is 1
+# unconstrained endpoint" for one, so its wording is not matched. check_setup
+# returns 1 only when it finds none, and -verbose lists each endpoint.
 sta::redirect_string_begin
-check_setup -unconstrained_endpoints
-set unconstrained [sta::redirect_string_end]
-expect {![regexp {unconstrained endpoints} $unconstrained]} "no unconstrained endpoint [string trim $unconstrained]"
+set status [catch {check_setup -verbose -unconstrained_endpoints} clean]
+set report [sta::redirect_string_end]
+set endpoints [lmap line [split $report \n] { expr {[string match "  *" $line] ? [string trim $line] : [continue]} }]
+expect {!$status && $clean eq "1" && ![llength $endpoints]} \
+  "no unconstrained endpoint ([llength $endpoints]: [lrange $endpoints 0 4][expr {$status ? ", $clean" : ""}])"
 
 if {$alone} {
   if {$failures} {

@@ -1,0 +1,5 @@
+# One-output case, fully constrained
+
+create_clock -name clk -period 10.0 [get_ports clk]
+set_input_delay 2.0 -clock clk [get_ports {rst_n d}]
+set_output_delay 2.0 -clock clk [get_ports q]
