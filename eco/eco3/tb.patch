@@ -148,7 +148,74 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
    // A gap carries the frame copy while gap_fill is set, else 8'hFF. A write that changes gap_fill
    // lands at a cycle that the ring timing leaves open, so while it is in flight either value may
    // show, and once the new one has shown the old one must not come back.
-@@ -1695,6 +1727,93 @@
+@@ -1075,19 +1107,20 @@
+ 
+   // Judge the core reset as the ring node sees it at a ring edge (0 in reset, 1 unsure, 2 running).
+   // The node synchronizes the core reset into clk_ring, asserted at once and released after two
+-  // edges, so a byte at edge E sees the reset if it was low at any time after edge E-2.
++  // edges, and its ring flops read that through two more flops. A byte at edge E therefore sees
++  // the reset if it was low at any time between edges E-4 and E-2.
+   function automatic int core_view(input int edge_number);
+-    real now_time;
+-    real before_time;
+-    if (ring_edge - edge_number >= 60 || edge_number < 3) begin
++    real first_time;
++    real last_time;
++    if (ring_edge - edge_number >= 60 || edge_number < 5) begin
+       return 1;
+     end
+-    now_time = ring_edge_time[edge_number%64];
+-    before_time = ring_edge_time[(edge_number-2)%64];
+-    if (!core_level_at(before_time + EDGE_MARGIN) || core_fell_between(before_time + EDGE_MARGIN, now_time - EDGE_MARGIN)) begin
++    first_time = ring_edge_time[(edge_number-4)%64];
++    last_time = ring_edge_time[(edge_number-2)%64];
++    if (!core_level_at(first_time + EDGE_MARGIN) || core_fell_between(first_time + EDGE_MARGIN, last_time - EDGE_MARGIN)) begin
+       return 0;
+     end
+-    if (core_level_at(before_time - EDGE_MARGIN) && !core_fell_between(before_time - EDGE_MARGIN, now_time + EDGE_MARGIN)) begin
++    if (core_level_at(first_time - EDGE_MARGIN) && !core_fell_between(first_time - EDGE_MARGIN, last_time + EDGE_MARGIN)) begin
+       return 2;
+     end
+     return 1;
+@@ -1230,12 +1263,14 @@
+           host_accept_edge = last_edge;
+           host_withdrawn = 1'b0;
+ 
+-          // A reset after byte 1 was answered meets the request before this task sees the answer
++          // A reset after byte 1 was answered meets the request before this task sees the answer.
++          // The node sees a core reset two ring edges late, so one that falls up to three edges
++          // ahead of byte 1 still finds the request taken, with the core already in reset.
+           last_request_cut = ring_reset_ring_edge >= status_edge - 1 && ring_reset_ring_edge < last_edge ||
+-              core_reset_ring_edge >= status_edge - 1 && core_reset_ring_edge < last_edge;
++              core_reset_ring_edge >= status_edge - 3 && core_reset_ring_edge < last_edge;
+           if (ring_reset_ring_edge >= status_edge - 1) begin
+             host_ring_reset();
+-          end else if (core_reset_ring_edge >= status_edge - 1) begin
++          end else if (core_reset_ring_edge >= status_edge - 3) begin
+             host_core_reset(core_reset_ring_edge);
+           end
+           return;
+@@ -1610,7 +1645,7 @@
+         first_frame = frame_number + 1;
+       end
+       begin
+-        wait_ring_core_release(1);
++        wait_ring_core_release(3);
+         ring_gap = 0;
+         if (access != FIRST_NONE && transmit_data.size() > 0) begin
+           bench_problem("ring bytes still queued at the core reset release");
+@@ -1632,8 +1667,8 @@
+       bench_problem("the frame sync missed the first core cycle after the reset");
+     end
+     if (access != FIRST_NONE) begin
+-      if (first_status_edge != core_release_ring_edge + 2) begin
+-        bench_problem($sformatf("the first ring request after the core reset met ring edge %0d after the release, not 3",
++      if (first_status_edge != core_release_ring_edge + 4) begin
++        bench_problem($sformatf("the first ring request after the core reset met ring edge %0d after the release, not 5",
+                                 first_status_edge - core_release_ring_edge + 1));
+       end
+       if (status != DONE) begin
+@@ -1695,6 +1730,93 @@
      end
    endtask
  
@@ -242,7 +309,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
    // Call one procedure of the service process and wait for it
    task automatic service(input int kind, input int argument);
      service_kind = kind;
-@@ -2542,6 +2661,17 @@
+@@ -2542,6 +2664,17 @@
      access_tables_in_windows(3);
      run_frames(1, 1'b1);
  
