@@ -215,7 +215,7 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
                                  first_status_edge - core_release_ring_edge + 1));
        end
        if (status != DONE) begin
-@@ -1695,6 +1730,93 @@
+@@ -1695,6 +1730,111 @@
      end
    endtask
  
@@ -271,14 +271,18 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
 +  endtask
 +
 +  // Release a core reset with a frame sync sampled at the second edge after it, which the core must
-+  // ignore, and slot 0 of a frame at the third, which must start frame 0. A release clear of the
-+  // clock edges leaves no doubt about either edge.
++  // ignore, and slot 0 of a frame at the third, which must start frame 0. Then read CONTROL with its
++  // status byte at the fourth ring edge after the release, the last at which the node must still
++  // answer not ready. A release clear of both clocks' edges leaves no doubt about any of them.
 +  task automatic sync_at_release_edges();
++    logic [7:0] status;
 +    int falls;
 +    int syncs;
 +    syncs = first_cycle_syncs;
 +    falls = reset_falls();
-+    @(negedge clk_core);
++    do begin
++      @(negedge clk_core);
++    end while (!release_clear_of_edges($realtime + falls * core_period + RELEASE_AFTER_FALL));
 +    #(falls * core_period + RELEASE_AFTER_FALL - CORE_RESET_NS);
 +    ingress_on = 1'b0;
 +    strobe_watch = 1'b1;
@@ -297,19 +301,33 @@ diff -ru a/tb/tsi_tb.sv b/tb/tsi_tb.sv
 +    wait_core_release(2);
 +    frame_length = frame_cycle;
 +    ingress_on = 1'b1;
-+    wait_core(LATENCY + 4);
++
++    // Send the read so that its status byte meets the fourth ring edge
++    wait_ring_core_release(2);
++    ring_gap = 0;
++    if (transmit_data.size() > 0) begin
++      bench_problem("ring bytes still queued at the core reset release");
++    end
++    host_request(OP_READ, CONTROL, 16'h0000, 16'h0000, 1'b1, 1'b1, status);
++    if (first_status_edge != core_release_ring_edge + 3) begin
++      bench_problem($sformatf("the read after the core reset met ring edge %0d after the release, not 4",
++                              first_status_edge - core_release_ring_edge + 1));
++    end
++    if (status != NOT_READY) begin
++      fail($sformatf("read at the fourth ring edge after a core reset answered %02x, expected not ready", status));
++    end
 +    strobe_watch = 1'b0;
 +    if (first_cycle_syncs != syncs + 1) begin
 +      bench_problem("slot 0 missed the third core edge after the reset");
 +    end
-+    $display("core reset released with a frame sync at the second core edge after it and slot 0 of frame %0d at the third",
-+             frame_number);
++    $display("core reset released with a frame sync at the second core edge after it and slot 0 of frame %0d at %s",
++             frame_number, "the third, and a read at the fourth ring edge answered not ready");
 +  endtask
 +
    // Call one procedure of the service process and wait for it
    task automatic service(input int kind, input int argument);
      service_kind = kind;
-@@ -2542,6 +2664,17 @@
+@@ -2542,6 +2682,17 @@
      access_tables_in_windows(3);
      run_frames(1, 1'b1);
  
