@@ -7,6 +7,7 @@ include flow/docs.mk
 include flow/picture.mk
 include flow/handoff.mk
 include flow/eco2_tests.mk
+include flow/eco3_tests.mk
 
 SIGNOFF_CONFIG = signoff/tsi.toml
 CI_DIR         = build/ci
