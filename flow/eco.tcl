@@ -36,6 +36,80 @@ proc layout_state {} {
 }
 set before [layout_state]
 
+# Even the regional gates' clock pins on the extracted routes. The balance
+# stage evens them on its own global routes, but the route stage's global
+# route moves the long branches again: in f1a it left bank 3's gate 85 ps
+# early and bank 1's 46 ps late, a spread of 164 ps against 150. Each gate
+# more than 90 ps before the latest has its chain of delay cells resized, one
+# cell at a time, towards 60 ps before the latest.
+set pad_sizes {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set core_root ""
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clock_mux_core\.} [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_mux2_2"} {
+    set core_root [[$inst findITerm X] getNet]
+  }
+}
+set gate_pins [lmap entry [clock_sinks $core_root] { expr {[lindex $entry 1] eq "gate" ? [lindex $entry 0] : [continue]} }]
+if {[llength $gate_pins] != 6} {
+  error "flow: found [llength $gate_pins] regional gates below the core root, not 6"
+}
+set gate_chains {}
+foreach inst [$block getInsts] {
+  if {[string match clock_pad_* [$inst getName]]} {
+    set below [lmap entry [clock_sinks [[$inst findITerm X] getNet]] { expr {[lindex $entry 1] eq "gate" ? [lindex $entry 0] : [continue]} }]
+    if {[llength $below] == 1} {
+      dict lappend gate_chains [lindex $below 0] $inst
+    }
+  }
+}
+set latest_gate [tcl::mathfunc::max {*}[arrivals $gate_pins clk_core]]
+set resized_pads {}
+foreach pin $gate_pins {
+  set time [arrivals [list $pin] clk_core]
+  if {$latest_gate - $time <= 0.09 || ![dict exists $gate_chains $pin]} {
+    puts [format "flow: gate clock pin %s at %.3f ns, %.0f ps before the latest" $pin $time [expr {($latest_gate - $time) * 1000}]]
+    continue
+  }
+  set goal [expr {$latest_gate - 0.06}]
+  set error [expr {$goal - $time}]
+  for {set step 0} {$step < 4 && abs($error) > 0.02} {incr step} {
+    set best ""
+    foreach pad [dict get $gate_chains $pin] {
+      set master [[$pad getMaster] getName]
+      foreach size $pad_sizes {
+        if {$size eq $master} {
+          continue
+        }
+        replace_cell [$pad getName] $size
+        set trial [expr {$goal - [arrivals [list $pin] clk_core]}]
+        if {abs($trial) < abs($error) && ($best eq "" || abs($trial) < abs($best_error))} {
+          set best [list $pad $size]
+          set best_error $trial
+        }
+      }
+      replace_cell [$pad getName] $master
+    }
+    if {$best eq ""} {
+      break
+    }
+    replace_cell [[lindex $best 0] getName] [lindex $best 1]
+    lappend resized_pads [lindex $best 0]
+    set error $best_error
+  }
+  puts [format "flow: gate clock pin %s from %.3f to %.3f ns against %.3f ns, %s" $pin $time \
+    [arrivals [list $pin] clk_core] $goal [join [lmap pad [dict get $gate_chains $pin] { format "%s %s" [$pad getName] [[$pad getMaster] getName] }] ", "]]
+}
+set resized_pads [lsort -unique $resized_pads]
+set resized_nets {}
+foreach pad $resized_pads {
+  foreach iterm [$pad getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set resized_nets [[$iterm getNet] getName] 1
+    }
+  }
+}
+puts "flow: [llength $resized_pads] clock delay cells resized, [dict size $resized_nets] clock nets to route again"
+
 # Keep the clock network's cells where they are
 set clock_nets {}
 foreach net [$block getNets] {
@@ -50,6 +124,9 @@ foreach net [$block getNets] {
       $inst setDoNotTouch true
     }
   }
+}
+foreach pad $resized_pads {
+  $pad setPlacementStatus PLACED
 }
 puts "flow: [llength $clock_nets] clock nets kept in place with their drivers"
 
@@ -142,7 +219,7 @@ foreach net [$block getNets] {
   }
 }
 foreach net [dict values $changed] {
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $resized_nets [$net getName]]} {
     error "flow: the ECO changed clock net [$net getName]"
   }
   if {[$net getWire] ne "NULL"} {
