@@ -38,10 +38,12 @@ set before [layout_state]
 
 # Even the regional gates' clock pins on the extracted routes. The balance
 # stage evens them on its own global routes, but the route stage's global
-# route moves the long branches again: in f1a it left bank 3's gate 85 ps
-# early and bank 1's 46 ps late, a spread of 164 ps against 150. Each gate
-# more than 90 ps before the latest has its chain of delay cells resized, one
-# cell at a time, towards 60 ps before the latest.
+# route moves the long branches again, and extraction moves them once more:
+# in f1a bank 3's gate came 191 ps before bank 1's, against a limit of 150 ps.
+# Each gate more than 120 ps before the latest is brought towards 100 ps
+# before it, by resizing its chain of delay cells or, where it has none, with
+# a new one beside it. A new cell's input net loses its extracted parasitics,
+# so the cell is sized by its own delay, from its input pin to the gate's.
 set pad_sizes {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set core_root ""
 foreach inst [$block getInsts] {
@@ -63,52 +65,81 @@ foreach inst [$block getInsts] {
   }
 }
 set latest_gate [tcl::mathfunc::max {*}[arrivals $gate_pins clk_core]]
-set resized_pads {}
+set changed_pads {}
+set pads_added 0
 foreach pin $gate_pins {
   set time [arrivals [list $pin] clk_core]
-  if {$latest_gate - $time <= 0.09 || ![dict exists $gate_chains $pin]} {
+  if {$latest_gate - $time <= 0.12} {
     puts [format "flow: gate clock pin %s at %.3f ns, %.0f ps before the latest" $pin $time [expr {($latest_gate - $time) * 1000}]]
     continue
   }
-  set goal [expr {$latest_gate - 0.06}]
-  set error [expr {$goal - $time}]
-  for {set step 0} {$step < 4 && abs($error) > 0.02} {incr step} {
-    set best ""
-    foreach pad [dict get $gate_chains $pin] {
-      set master [[$pad getMaster] getName]
-      foreach size $pad_sizes {
-        if {$size eq $master} {
-          continue
+  set goal [expr {$latest_gate - 0.1}]
+
+  # Resize an existing chain, one cell a step
+  if {[dict exists $gate_chains $pin]} {
+    set error [expr {$goal - $time}]
+    for {set step 0} {$step < 4 && abs($error) > 0.02} {incr step} {
+      set best ""
+      foreach pad [dict get $gate_chains $pin] {
+        set master [[$pad getMaster] getName]
+        foreach size $pad_sizes {
+          if {$size eq $master} {
+            continue
+          }
+          replace_cell [$pad getName] $size
+          set trial [expr {$goal - [arrivals [list $pin] clk_core]}]
+          if {abs($trial) < abs($error) && ($best eq "" || abs($trial) < abs($best_error))} {
+            set best [list $pad $size]
+            set best_error $trial
+          }
         }
-        replace_cell [$pad getName] $size
-        set trial [expr {$goal - [arrivals [list $pin] clk_core]}]
-        if {abs($trial) < abs($error) && ($best eq "" || abs($trial) < abs($best_error))} {
-          set best [list $pad $size]
-          set best_error $trial
-        }
+        replace_cell [$pad getName] $master
       }
-      replace_cell [$pad getName] $master
+      if {$best eq ""} {
+        break
+      }
+      replace_cell [[lindex $best 0] getName] [lindex $best 1]
+      lappend changed_pads [lindex $best 0]
+      set error $best_error
     }
-    if {$best eq ""} {
-      break
-    }
-    replace_cell [[lindex $best 0] getName] [lindex $best 1]
-    lappend resized_pads [lindex $best 0]
-    set error $best_error
+    puts [format "flow: gate clock pin %s from %.3f to %.3f ns against %.3f ns" $pin $time [arrivals [list $pin] clk_core] $goal]
+    continue
   }
-  puts [format "flow: gate clock pin %s from %.3f to %.3f ns against %.3f ns, %s" $pin $time \
-    [arrivals [list $pin] clk_core] $goal [join [lmap pad [dict get $gate_chains $pin] { format "%s %s" [$pad getName] [[$pad getMaster] getName] }] ", "]]
+
+  # Put a delay cell beside a gate that has no chain
+  set gate [[sta::sta_to_db_pin [get_pins $pin]] getInst]
+  set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+  lassign [$gate getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_1 -net [$net getName] -load_pins [list $pin] \
+    -location [list [expr {$x / double($dbu) - 5.0}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_pad_eco_$pads_added -net_name clock_pad_eco_${pads_added}_net
+  incr pads_added
+  set pad [[[sta::sta_to_db_pin [get_pins $pin]] getNet] getFirstOutput]
+  set pad [$pad getInst]
+  set best ""
+  foreach size [lrange $pad_sizes 1 end] {
+    replace_cell [$pad getName] $size
+    set delay [expr {[arrivals [list $pin] clk_core] - [arrivals [list [$pad getName]/A] clk_core]}]
+    if {$best eq "" || abs($goal - $time - $delay) < abs($goal - $time - $best_delay)} {
+      set best $size
+      set best_delay $delay
+    }
+  }
+  replace_cell [$pad getName] $best
+  lappend changed_pads $pad
+  puts [format "flow: gate clock pin %s at %.3f ns given %s, a %s of %.3f ns, for %.3f ns against %.3f ns" $pin $time \
+    [$pad getName] $best $best_delay [expr {$time + $best_delay}] $goal]
 }
-set resized_pads [lsort -unique $resized_pads]
-set resized_nets {}
-foreach pad $resized_pads {
+set changed_pads [lsort -unique $changed_pads]
+set changed_clock_nets {}
+foreach pad $changed_pads {
   foreach iterm [$pad getITerms] {
     if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-      dict set resized_nets [[$iterm getNet] getName] 1
+      dict set changed_clock_nets [[$iterm getNet] getName] 1
     }
   }
 }
-puts "flow: [llength $resized_pads] clock delay cells resized, [dict size $resized_nets] clock nets to route again"
+puts "flow: [llength $changed_pads] clock delay cells added or resized, [dict size $changed_clock_nets] clock nets to route again"
 
 # Keep the clock network's cells where they are
 set clock_nets {}
@@ -125,7 +156,7 @@ foreach net [$block getNets] {
     }
   }
 }
-foreach pad $resized_pads {
+foreach pad $changed_pads {
   $pad setPlacementStatus PLACED
 }
 puts "flow: [llength $clock_nets] clock nets kept in place with their drivers"
@@ -219,7 +250,7 @@ foreach net [$block getNets] {
   }
 }
 foreach net [dict values $changed] {
-  if {[$net getSigType] eq "CLOCK" && ![dict exists $resized_nets [$net getName]]} {
+  if {[$net getSigType] eq "CLOCK" && ![dict exists $changed_clock_nets [$net getName]]} {
     error "flow: the ECO changed clock net [$net getName]"
   }
   if {[$net getWire] ne "NULL"} {
