@@ -156,8 +156,12 @@ foreach net [$block getNets] {
     }
   }
 }
+# The added and resized delay cells may move in legalization. A cell that
+# is left dont_touch gets no supply pins from global_connect, and in f1b its
+# new output net got no guides and stayed open.
 foreach pad $changed_pads {
   $pad setPlacementStatus PLACED
+  $pad setDoNotTouch false
 }
 puts "flow: [llength $clock_nets] clock nets kept in place with their drivers"
 
@@ -199,13 +203,15 @@ dict for {name net} $slow_nets {
 }
 puts "flow: $edge_count nets over a 1.5 ns edge driven from a buffer beside their driver"
 
-# Repair only where a check fails, so that a clean design is not routed
-# again: setup by sizing alone, then hold with a margin, then mend what the
-# hold repair leaves. Buffering for setup stops with RSZ-0074 on routed nets.
+# Repair only where a check fails or hold is thin, so that a clean design is
+# not routed again: setup by sizing alone, then hold with a margin, then mend
+# what the hold repair leaves. Buffering for setup stops with RSZ-0074 on
+# routed nets. Hold is repaired below 30 ps, because f1b's +3 ps at an SRAM
+# input came out at -1 ps in sign-off after the ECO's full route.
 if {[worst_slack slow max] < 0} {
   repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal
 }
-if {min([worst_slack fast min], [worst_slack slow min]) < 0} {
+if {min([worst_slack fast min], [worst_slack slow min]) < 0.03} {
   repair_timing -hold -hold_margin 0.05
   set mended [mend_hold 0.05 eco_mend]
   puts "flow: $mended delay cells put in front of pins short of hold"
