@@ -10,6 +10,12 @@ module tsi_control_tb;
     localparam real CORE_RESET_LENGTH = 320.0;
     localparam real RING_RESET_LENGTH = 160.0;
 
+    // The node reads its copy of the core reset through four clk_ring flops. A status byte
+    // answers not ready from the 3rd ring edge after rst_core_n falls, and ready again from
+    // the 5th edge after it rises.
+    localparam int NOT_READY_EDGE = 3;
+    localparam int READY_EDGE = 5;
+
     localparam logic [1:0] OP_WRITE = 2'd0;
     localparam logic [1:0] OP_READ = 2'd1;
     localparam logic [1:0] OP_FETCH = 2'd2;
@@ -44,6 +50,7 @@ module tsi_control_tb;
     logic        scatter_enable;
     logic        table_clearing;
     logic [7:0]  idle_code;
+    logic        gap_fill;
     logic        frame_good = 1'b0;
     logic        framing_error = 1'b0;
     logic        overrun = 1'b0;
@@ -128,6 +135,7 @@ module tsi_control_tb;
         .scatter_enable      (scatter_enable),
         .table_clearing      (table_clearing),
         .idle_code           (idle_code),
+        .gap_fill            (gap_fill),
         .frame_good          (frame_good),
         .framing_error       (framing_error),
         .overrun             (overrun),
@@ -548,6 +556,7 @@ module tsi_control_tb;
     logic [12:0] expected_fragments = 13'h0000;
     logic [15:0] expected_scatter = 16'h0000;
     logic [7:0]  expected_idle_code = 8'hFF;
+    logic        expected_gap_fill = 1'b0;
 
     task automatic pulse_datapath(input int cycles);
         repeat (cycles) begin
@@ -580,6 +589,7 @@ module tsi_control_tb;
         expected_fragments = 13'h0000;
         expected_scatter = 16'h0000;
         expected_idle_code = 8'hFF;
+        expected_gap_fill = 1'b0;
     endtask
 
     task automatic check_registers(input logic expected_enable);
@@ -589,9 +599,12 @@ module tsi_control_tb;
         expect_read(16'h2003, expected_overruns);
         expect_read(16'h2004, {3'b000, expected_fragments});
         expect_read(16'h2005, expected_scatter);
-        expect_read(16'h2006, {8'h00, expected_idle_code});
+        expect_read(16'h2006, {7'h00, expected_gap_fill, expected_idle_code});
         if (idle_code !== expected_idle_code) begin
             fail($sformatf("idle code output %h, expected %h", idle_code, expected_idle_code));
+        end
+        if (gap_fill !== expected_gap_fill) begin
+            fail($sformatf("gap_fill output %b, expected %b", gap_fill, expected_gap_fill));
         end
     endtask
 
@@ -735,7 +748,7 @@ module tsi_control_tb;
         end
 
         // Check the address map edges
-        expect_read(16'h2006, {8'h00, expected_idle_code});
+        expect_read(16'h2006, {7'h00, expected_gap_fill, expected_idle_code});
         expect_read(16'h2007, 16'h0000);
         expect_read(16'h2008, 16'h0000);
         expect_read(16'h3000, 16'h0000);
@@ -769,22 +782,31 @@ module tsi_control_tb;
         check_registers(1'b0);
         ring_write(16'h2006, 16'hA55A);
         expected_idle_code = 8'h5A;
+        expected_gap_fill = 1'b1;
+        check_registers(1'b0);
+        ring_write(16'h2006, 16'hFE5A);
+        expected_gap_fill = 1'b0;
         check_registers(1'b0);
         ring_write(16'h2006, 16'hFF00);
         expected_idle_code = 8'h00;
+        expected_gap_fill = 1'b1;
+        check_registers(1'b0);
+        ring_write(16'h2006, 16'h0000);
+        expected_gap_fill = 1'b0;
         check_registers(1'b0);
 
         // Write the code while a table clear runs, which neither waits for it nor changes the code
         ring_write(16'h2000, 16'h0002);
-        ring_write(16'h2006, 16'h0069);
+        ring_write(16'h2006, 16'h0169);
         expected_idle_code = 8'h69;
-        if (!table_clearing || idle_code !== 8'h69) begin
+        expected_gap_fill = 1'b1;
+        if (!table_clearing || idle_code !== 8'h69 || gap_fill !== 1'b1) begin
             fail("idle code write held behind the table clear");
         end
         wait (!table_clearing);
         check_registers(1'b0);
 
-        // Reset the ring alone, which leaves the code
+        // Reset the ring alone, which leaves the code and gap_fill
         rst_ring_n = 1'b0;
         #(RING_RESET_LENGTH);
         rst_ring_n = 1'b1;
@@ -792,11 +814,11 @@ module tsi_control_tb;
         idle_ring(2);
         check_registers(1'b0);
 
-        // Reset the core, which sets the code to 8'hFF
+        // Reset the core, which sets the code to 8'hFF and clears gap_fill
         rst_core_n = 1'b0;
         #(CORE_RESET_LENGTH);
-        if (idle_code !== 8'hFF) begin
-            fail($sformatf("idle code output %h in core reset", idle_code));
+        if (idle_code !== 8'hFF || gap_fill !== 1'b0) begin
+            fail($sformatf("idle code output %h and gap_fill %b in core reset", idle_code, gap_fill));
         end
         rst_core_n = 1'b1;
         clear_expected_registers();
@@ -870,6 +892,72 @@ module tsi_control_tb;
         end
     endtask
 
+    // Send a request whose status byte the node samples at the given ring edge after now. The
+    // caller starts it more than 1 ns ahead of a ring edge.
+    task automatic request_at_edge(input int edge_number, input logic [1:0] op, input logic [15:0] address,
+                                   input logic [15:0] data, output logic [7:0] status);
+        logic [15:0] rdata;
+        repeat (edge_number - 2) @(posedge clk_ring);
+        ring_request(op, address, data, 1'b1, status, rdata);
+    endtask
+
+    // Find the exact ring edges at which the node answers not ready and ready again, with the
+    // core reset's edges at 19 phases of clk_ring
+    task automatic test_core_ready_edges();
+        logic [7:0]  status;
+        logic [15:0] rdata;
+        logic [15:0] address;
+        int          writes;
+        $display("%t test the ring edges of the core reset", $realtime);
+        for (int phase = 2; phase <= 38; phase += 2) begin
+            for (int early = 0; early < 2; early++) begin
+
+                // Start a core reset one edge before and at the edge at which the node sees it
+                address = random_table_address();
+                writes = entry_writes(address);
+                @(posedge clk_ring);
+                #(phase);
+                rst_core_n = 1'b0;
+                request_at_edge(NOT_READY_EDGE - early, OP_WRITE, address, 16'h5A5A, status);
+                if (early && status !== STATUS_DONE) begin
+                    fail($sformatf("write at ring edge %0d of a core reset (phase %0d ns) answered %h, expected done",
+                                   NOT_READY_EDGE - 1, phase, status));
+                end
+                if (!early && status !== STATUS_NOT_READY) begin
+                    fail($sformatf("write at ring edge %0d of a core reset (phase %0d ns) answered %h, expected not ready",
+                                   NOT_READY_EDGE, phase, status));
+                end
+                #(CORE_RESET_LENGTH);
+
+                // End it, and read one edge before and at the edge at which the node sees the release
+                @(posedge clk_ring);
+                #(phase);
+                rst_core_n = 1'b1;
+                clear_expected_registers();
+                request_at_edge(READY_EDGE - early, OP_READ, 16'h2002, 16'h0000, status);
+                if (early && status !== STATUS_NOT_READY) begin
+                    fail($sformatf("read at ring edge %0d after a core reset (phase %0d ns) answered %h, expected not ready",
+                                   READY_EDGE - 1, phase, status));
+                end
+                if (!early && status !== STATUS_DONE && status !== STATUS_BUSY) begin
+                    fail($sformatf("read at ring edge %0d after a core reset (phase %0d ns) answered %h",
+                                   READY_EDGE, phase, status));
+                end
+                idle_ring(4);
+                settle(status, rdata);
+                if (early && status !== STATUS_ABORTED) begin
+                    fail($sformatf("fetch after a write withdrawn by a core reset answered %h, expected aborted", status));
+                end
+                if (entry_writes(address) != writes) begin
+                    fail("write taken at the start of a core reset was carried out");
+                end
+                if (!early) begin
+                    expect_read(16'h2002, 16'h0000);
+                end
+            end
+        end
+    endtask
+
     // Reset each side at an offset into a transfer
     typedef enum int {
         RESET_RING,
@@ -933,13 +1021,13 @@ module tsi_control_tb;
             clear_expected_registers();
         end
 
-        // Send a request in the first cycle after the release is seen
+        // Send a request whose status byte meets the first ring edge that sees the release
         second_address = address ^ 16'h0404;
         second_value = 16'($urandom);
-        if (kind == RESET_CORE) begin
-            @(posedge clk_ring);
-        end else begin
+        if (kind == RESET_RING) begin
             wait (ring_rst_n);
+        end else begin
+            repeat (READY_EDGE - 2) @(posedge clk_ring);
         end
         ring_request(OP_WRITE, second_address, second_value, 1'b1, first_status, rdata);
         if (first_status != STATUS_DONE && first_status != STATUS_BUSY) begin
@@ -1157,6 +1245,7 @@ module tsi_control_tb;
         measure_round_trip("table_free", 16'h0123, 1'b0);
         measure_round_trip("table_busy", 16'h1123, 1'b1);
         test_core_reset_requests();
+        test_core_ready_edges();
         test_abort();
         test_resets();
         test_back_to_back();

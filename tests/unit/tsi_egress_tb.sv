@@ -17,6 +17,7 @@ module tsi_egress_tb;
     logic             frame_send = 1'b0;
     logic             sending = 1'b0;
     logic [7:0]       idle_code = 8'hFF;
+    logic             gap_fill = 1'b0;
     logic             announce;
     logic             read_select;
     logic [7:0]       read_address;
@@ -39,10 +40,12 @@ module tsi_egress_tb;
     logic [7:0]       output_copy = 8'hFF;
     logic             write_at_copy = 1'b0;
     logic [7:0]       code_at_copy;
+    logic             gap_before = 1'b0;
     int               errors = 0;
     int               octets = 0;
     int               clears = 0;
     int               gated_cycles = 0;
+    int               filled_gaps = 0;
 
     always #4.3478 clk = !clk;
 
@@ -66,6 +69,7 @@ module tsi_egress_tb;
         .group_address  (group_address),
         .frame_send     (frame_send),
         .idle_code      (idle_code),
+        .gap_fill       (gap_fill),
         .announce       (announce),
         .read_select    (read_select),
         .read_address   (read_address),
@@ -108,14 +112,15 @@ module tsi_egress_tb;
         end
     end
 
-    // Compare the output with the strobes six cycles earlier
+    // Compare the output with the strobes six cycles earlier. Strobes taken in reset never leave.
     always @(posedge clk) begin
         logic [2:0] want;
         want = delay_line[4];
         for (int stage = 4; stage > 0; stage--) begin
-            delay_line[stage] <= delay_line[stage - 1];
+            delay_line[stage] <= rst_n ? delay_line[stage - 1] : 3'b000;
         end
-        delay_line[0] <= {slot_valid, slot_sync, slot_counted && sending};
+        delay_line[0] <= rst_n ? {slot_valid, slot_sync, slot_counted && sending} : 3'b000;
+        gap_before <= gap_fill;
 
         // Copy the code at the edge before the one that sends the sync slot
         if (!rst_n) begin
@@ -136,9 +141,17 @@ module tsi_egress_tb;
             $display("BENCH FAIL strobes %b%b, expected %b", egr_valid, egr_sync, want[2:1]);
             errors++;
         end
-        if (rst_n && !want[2] && egr_data !== 8'hFF) begin
+        if (rst_n && !want[2] && !gap_before && egr_data !== 8'hFF) begin
             $display("BENCH FAIL data %h, expected idle", egr_data);
             errors++;
+        end
+        if (rst_n && !want[2] && gap_before) begin
+            filled_gaps++;
+            if (egr_data !== output_copy) begin
+                $display("BENCH FAIL data %h in a gap with gap_fill set, expected the frame copy %h", egr_data,
+                         output_copy);
+                errors++;
+            end
         end
         if (rst_n && want[2] && !want[0] && egr_data !== output_copy) begin
             $display("BENCH FAIL data %h of an unsent slot, expected the frame copy %h", egr_data, output_copy);
@@ -267,9 +280,48 @@ module tsi_egress_tb;
         $display("short frame of page 0, not sent, code 3c");
         frame(1'b0, 1'b0, 300, 2);
         check_cleared(1'b1, 8'h96);
+
+        $display("gapped slots with gap_fill set, page 1 sent, code a5, gap_fill cleared and set again in the frame");
+        idle_code = 8'hA5;
+        gap_fill = 1'b1;
+        fork
+            begin
+                repeat (2500) @(negedge clk);
+                gap_fill = 1'b0;
+                repeat (1500) @(negedge clk);
+                gap_fill = 1'b1;
+            end
+        join_none
+        frame(1'b1, 1'b1, 2048, 6, 2);
+        $display("short frame of page 0 with gap_fill set, not sent, code a5");
+        frame(1'b0, 1'b0, 500, 4);
+        repeat (12) @(negedge clk);
+
+        // Hold the strobes high through a core reset, as the port register did before it was reset
+        $display("core reset with slot strobes high, and unsent slots after it");
+        slot_valid = 1'b1;
+        repeat (20) @(negedge clk);
+        rst_n = 1'b0;
+        gap_fill = 1'b0;
+        for (int cycle = 0; cycle < 37; cycle++) begin
+            slot_sync = cycle % 5 == 3;
+            @(negedge clk);
+        end
+        slot_sync = 1'b0;
+        rst_n = 1'b1;
+        repeat (3) @(negedge clk);
+        slot_valid = 1'b0;
+        repeat (12) @(negedge clk);
+        idle_code = 8'h3C;
+        frame(1'b1, 1'b1, 2048, 2);
         repeat (12) @(posedge clk);
 
-        $display("octets %0d, clears %0d, gate closed in %0d cycles", octets, clears, gated_cycles);
+        $display("octets %0d, clears %0d, filled gaps %0d, gate closed in %0d cycles", octets, clears, filled_gaps,
+                 gated_cycles);
+        if (filled_gaps < 1000) begin
+            $display("BENCH FAIL only %0d gaps with gap_fill set were checked", filled_gaps);
+            errors++;
+        end
         if (expected.size() != 0) begin
             $display("BENCH FAIL %0d octets never sent", expected.size());
             errors++;
