@@ -110,7 +110,7 @@ gating-doc: gating
 	cp $(SCRIPTS_DIR)/gating/gating.rst $(DOC_DIR)/gating.rst
 
 # Proofs that the surviving mutants change no output, with the lemmas they rest on
-mutant-proofs:
+mutant-proofs: $(SRC_DIR)/applied
 	FORMAL_OUT=$(SCRIPTS_DIR)/formal tests/formal/run.sh
 
 # Nothing on TopMetal2
@@ -276,7 +276,7 @@ table-port-bad:
 	    GATING_OUT=$(CASES_DIR)/table_clear tests/gating/run.sh,table-clear-bad,waiting for a table clear ended with status 01)
 
 # Each harness on a change that does reach an output or break a lemma
-mutant-proofs-bad:
+mutant-proofs-bad: $(SRC_DIR)/applied
 	$(call expect_failure,FORMAL_OUT=$(CASES_DIR)/formal FORMAL_PROOFS=bridge:bridge_ready_during_core_reset \
 	    tests/formal/run.sh,mutant-proofs-bridge-bad,bridge with bridge_ready_during_core_reset FAILED)
 	$(call expect_failure,FORMAL_OUT=$(CASES_DIR)/formal FORMAL_PROOFS=dispatch_idle:dispatch_idle_without_near \
@@ -291,6 +291,8 @@ mutant-proofs-bad:
 	    tests/formal/run.sh,mutant-proofs-busy-bad,bank_busy with bank_idle_with_push FAILED)
 	$(call expect_failure,FORMAL_OUT=$(CASES_DIR)/formal FORMAL_PROOFS=bridge:bridge_idle_code_reset_zero \
 	    tests/formal/run.sh,mutant-proofs-idle-code-bad,bridge with bridge_idle_code_reset_zero FAILED)
+	$(call expect_failure,FORMAL_OUT=$(CASES_DIR)/formal FORMAL_PROOFS=bridge:bridge_gap_fill_unwritten \
+	    tests/formal/run.sh,mutant-proofs-gap-fill-bad,bridge with bridge_gap_fill_unwritten FAILED)
 
 BAD_DIR = build/bad
 

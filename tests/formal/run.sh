@@ -2,6 +2,7 @@
 # Proofs that the surviving mutants change no output
 set -uo pipefail
 cd "$(dirname "$0")/../.."
+rtl=${FORMAL_RTL:-build/src/rtl}
 out=${FORMAL_OUT:-build/formal}
 jobs=${FORMAL_JOBS:-4}
 timeout=${FORMAL_TIMEOUT:-7200}
@@ -18,6 +19,8 @@ fail() {
     exit 1
 }
 
+echo "formal: RTL from $rtl/"
+ls "$rtl"/*.sv > /dev/null 2>&1 || fail "no RTL in $rtl/"
 command -v sby > /dev/null || fail "sby is not installed"
 command -v yosys-abc > /dev/null || fail "yosys-abc is not installed"
 command -v z3 > /dev/null || fail "z3 is not installed"
@@ -31,14 +34,14 @@ for proof in $proofs; do
     [ -f "tests/formal/$harness.ys" ] || fail "no harness tests/formal/$harness.ys"
     rm -rf "$dir"
     mkdir -p "$dir/gold" "$dir/gate"
-    cp rtl/*.sv "$dir/gold/"
-    cp rtl/*.sv "$dir/gate/"
+    cp "$rtl"/*.sv "$dir/gold/"
+    cp "$rtl"/*.sv "$dir/gate/"
     if [ "$change" != none ]; then
         [ -f "tests/cases/$change.sed" ] || fail "no change tests/cases/$change.sed"
         changed=""
         for file in "$dir"/gate/*.sv; do
             sed -i -f "tests/cases/$change.sed" "$file" || fail "sed could not apply $change"
-            cmp -s "$file" "rtl/$(basename "$file")" || changed="$changed $(basename "$file")"
+            cmp -s "$file" "$rtl/$(basename "$file")" || changed="$changed $(basename "$file")"
         done
         [ "$(echo $changed | wc -w)" -eq 1 ] || fail "$change must change exactly one RTL file, not:${changed:- none}"
         echo "formal: $change changes$changed"

@@ -38,12 +38,36 @@ module tsi_bridge_miter (
         end
     end
 
+    // Hold every core reset over at least 8 clk_ring rising edges, which its minimum length of
+    // 320 ns gives at 25 MHz. The ring node sees a core reset only at its third ring edge, so a
+    // shorter reset can end before the node has withdrawn its request.
+    reg       ring_before = 1'b0;
+    reg       core_reset_released = 1'b0;
+    reg [3:0] reset_ring_edges = 4'd0;
+
+    always @($global_clock) begin
+        ring_before <= clk_ring;
+        core_reset_released <= rst_core_n;
+        if (rst_core_n) begin
+            reset_ring_edges <= 4'd0;
+        end else if (clk_ring && !ring_before && reset_ring_edges != 4'd8) begin
+            reset_ring_edges <= reset_ring_edges + 4'd1;
+        end
+    end
+
+    always @(*) begin
+        if (rst_core_n && !core_reset_released) begin
+            assume (reset_ring_edges == 4'd8);
+        end
+    end
+
     // Original and mutant on the same inputs
     wire [7:0]  gold_ring_out_data, gate_ring_out_data;
     wire        gold_ring_out_marker, gate_ring_out_marker;
     wire        gold_scatter_enable, gate_scatter_enable;
     wire        gold_table_clearing, gate_table_clearing;
     wire [7:0]  gold_idle_code, gate_idle_code;
+    wire        gold_gap_fill, gate_gap_fill;
     wire        gold_slot_request, gate_slot_request;
     wire        gold_slot_stall, gate_slot_stall;
     wire        gold_slot_mask_access, gate_slot_mask_access;
@@ -69,6 +93,7 @@ module tsi_bridge_miter (
         .scatter_enable      (gold_scatter_enable),
         .table_clearing      (gold_table_clearing),
         .idle_code           (gold_idle_code),
+        .gap_fill            (gold_gap_fill),
         .frame_good          (frame_good),
         .framing_error       (framing_error),
         .overrun             (overrun),
@@ -108,6 +133,7 @@ module tsi_bridge_miter (
         .scatter_enable      (gate_scatter_enable),
         .table_clearing      (gate_table_clearing),
         .idle_code           (gate_idle_code),
+        .gap_fill            (gate_gap_fill),
         .frame_good          (frame_good),
         .framing_error       (framing_error),
         .overrun             (overrun),
@@ -142,6 +168,7 @@ module tsi_bridge_miter (
         assert (gold_scatter_enable == gate_scatter_enable);
         assert (gold_table_clearing == gate_table_clearing);
         assert (gold_idle_code == gate_idle_code);
+        assert (gold_gap_fill == gate_gap_fill);
         assert (gold_slot_request == gate_slot_request);
         assert (gold_slot_stall == gate_slot_stall);
         assert (gold_slot_mask_access == gate_slot_mask_access);
