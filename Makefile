@@ -14,11 +14,11 @@ CI_DIR         = build/ci
 .PHONY: ci unit function early-ci
 
 # Unit benches of single units
-unit:
+unit: $(SRC_DIR)/applied
 	tests/unit/run.sh
 
-# Testbench, its mutants and the lock, on the RTL
-function:
+# Testbench, its mutants and the lock, on the patched RTL
+function: $(SRC_DIR)/applied
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(CI_DIR)/function
 
 # Constraints and taps on the database after global placement and scan stitching
@@ -28,7 +28,7 @@ early-ci: $(FLOW_DIR)/3_2_scan_chains.odb
 # Every CI step in turn, with a closing count
 ci:
 	@passed=0; failed=0; \
-	for step in unit function gating bad-rtl eco2-function eco2-cases eco2-bad-rtl ci-place early-ci; do \
+	for step in unit function gating bad-rtl eco2-cases eco2-bad-rtl ci-place early-ci; do \
 	    echo "ci: step $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "ci: step $$step passed"; \

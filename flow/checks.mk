@@ -90,7 +90,7 @@ clock-report: $(CLOCK_DB) $(CLOCK_SPEF_$(CLOCK_STAGE)) $(CLOCK_SHARES)
 
 # Closed cycles of each gate over the workload window
 clock-shares: $(SCRIPTS_DIR)/clock_shares/shares.txt
-$(SCRIPTS_DIR)/clock_shares/shares.txt: $(wildcard rtl/*.sv tb/*.sv) design.json tests/gating/run.sh
+$(SCRIPTS_DIR)/clock_shares/shares.txt: $(SRC_DIR)/applied design.json tests/gating/run.sh
 	GATING_RUNS="+test=workload +seed=1" GATING_OUT=$(SCRIPTS_DIR)/clock_shares tests/gating/run.sh
 
 # Scan shift through every chain of the final netlist
@@ -98,11 +98,11 @@ scan-shift: $(FINAL_NETLIST) $(SCAN_REPORT)
 	SCAN_NETLIST=$< SCAN_CHAINS=$(SCAN_REPORT) SCAN_OUT=$(SCRIPTS_DIR)/scan tests/scan/run.sh
 
 # Four-state reset check of the RTL
-xcheck:
+xcheck: $(SRC_DIR)/applied
 	XCHECK_OUT=$(SCRIPTS_DIR)/xcheck tests/xcheck/run.sh
 
 # Gate rules and closed shares, on the RTL with the gate monitor bound
-gating:
+gating: $(SRC_DIR)/applied
 	GATING_OUT=$(SCRIPTS_DIR)/gating tests/gating/run.sh
 
 # Copy the closed shares into doc/
@@ -224,54 +224,54 @@ scan-end-bad: $(FLOW_DIR)/3_1_global_place.odb
 	$(call expect_failure,SCAN_DB=$(CASES_DIR)/scan_synchronizer_end.odb $(CHECK_OPENROAD) flow/scan_chains.tcl,\
 	    scan-end-bad,would end on u_ring)
 
-xcheck-bad:
+xcheck-bad: $(SRC_DIR)/applied
 	rm -rf $(CASES_DIR)/xcheck_rtl
 	mkdir -p $(CASES_DIR)/xcheck_rtl
-	cp rtl/*.sv $(CASES_DIR)/xcheck_rtl/
+	cp $(SRC_DIR)/rtl/*.sv $(CASES_DIR)/xcheck_rtl/
 	sed -i -f tests/cases/xcheck_unmasked_octet.sed $(CASES_DIR)/xcheck_rtl/tsi_egress.sv
-	! cmp -s rtl/tsi_egress.sv $(CASES_DIR)/xcheck_rtl/tsi_egress.sv
+	! cmp -s $(SRC_DIR)/rtl/tsi_egress.sv $(CASES_DIR)/xcheck_rtl/tsi_egress.sv
 	$(call expect_failure,XCHECK_RTL=$(CASES_DIR)/xcheck_rtl XCHECK_OUT=$(CASES_DIR)/xcheck \
 	    tests/xcheck/run.sh,xcheck-bad,egr_data xxxxxxxx)
 
 # Hold a bank gate open, then the decoder gate
-gating-bad:
+gating-bad: $(SRC_DIR)/applied
 	rm -rf $(CASES_DIR)/gating_rtl
 	mkdir -p $(CASES_DIR)/gating_rtl
-	cp rtl/*.sv $(CASES_DIR)/gating_rtl/
+	cp $(SRC_DIR)/rtl/*.sv $(CASES_DIR)/gating_rtl/
 	sed -i -f tests/cases/gating_bank_always_on.sed $(CASES_DIR)/gating_rtl/tsi_bank.sv
-	! cmp -s rtl/tsi_bank.sv $(CASES_DIR)/gating_rtl/tsi_bank.sv
+	! cmp -s $(SRC_DIR)/rtl/tsi_bank.sv $(CASES_DIR)/gating_rtl/tsi_bank.sv
 	$(call expect_failure,GATING_RTL=$(CASES_DIR)/gating_rtl GATING_RUNS="+test=workload +seed=1" \
 	    GATING_OUT=$(CASES_DIR)/gating tests/gating/run.sh,gating-bad,bank 0 region clocks with an empty queue)
-	cp rtl/tsi_bank.sv $(CASES_DIR)/gating_rtl/
+	cp $(SRC_DIR)/rtl/tsi_bank.sv $(CASES_DIR)/gating_rtl/
 	sed -i -f tests/cases/gating_decoder_always_on.sed $(CASES_DIR)/gating_rtl/tsi.sv
-	! cmp -s rtl/tsi.sv $(CASES_DIR)/gating_rtl/tsi.sv
+	! cmp -s $(SRC_DIR)/rtl/tsi.sv $(CASES_DIR)/gating_rtl/tsi.sv
 	$(call expect_failure,GATING_RTL=$(CASES_DIR)/gating_rtl GATING_RUNS="+test=workload +seed=1" \
 	    GATING_OUT=$(CASES_DIR)/gating_decoder tests/gating/run.sh,gating-decoder-bad,\
 	    decoder region clocks with no slot left to scatter)
 
 # The testbench's reset cases on a synchronizer one stage too deep
-reset-cases-bad:
+reset-cases-bad: $(SRC_DIR)/applied
 	rm -rf $(CASES_DIR)/reset_rtl
 	mkdir -p $(CASES_DIR)/reset_rtl
-	cp rtl/*.sv $(CASES_DIR)/reset_rtl/
+	cp $(SRC_DIR)/rtl/*.sv $(CASES_DIR)/reset_rtl/
 	sed -i -f tests/cases/reset_sync_three_stages.sed $(CASES_DIR)/reset_rtl/tsi_reset_sync.sv
-	! cmp -s rtl/tsi_reset_sync.sv $(CASES_DIR)/reset_rtl/tsi_reset_sync.sv
+	! cmp -s $(SRC_DIR)/rtl/tsi_reset_sync.sv $(CASES_DIR)/reset_rtl/tsi_reset_sync.sv
 	$(call expect_failure,GATING_RTL=$(CASES_DIR)/reset_rtl GATING_RUNS="+test=core_reset +seed=5" \
 	    GATING_OUT=$(CASES_DIR)/reset tests/gating/run.sh,reset-cases-bad,in the first ring cycle after a ring reset)
 
 # The testbench's table port cases, without the RTL's assertions, on a fragment stage that is
 # never stalled and on a slot table access that stays pending in its done cycle (mutant 27)
-table-port-bad:
+table-port-bad: $(SRC_DIR)/applied
 	rm -rf $(CASES_DIR)/table_rtl
 	mkdir -p $(CASES_DIR)/table_rtl
-	cp rtl/*.sv $(CASES_DIR)/table_rtl/
+	cp $(SRC_DIR)/rtl/*.sv $(CASES_DIR)/table_rtl/
 	sed -i -f tests/cases/fragment_stall_removed.sed $(CASES_DIR)/table_rtl/tsi_table_port.sv
-	! cmp -s rtl/tsi_table_port.sv $(CASES_DIR)/table_rtl/tsi_table_port.sv
+	! cmp -s $(SRC_DIR)/rtl/tsi_table_port.sv $(CASES_DIR)/table_rtl/tsi_table_port.sv
 	$(call expect_failure,GATING_RTL=$(CASES_DIR)/table_rtl GATING_ASSERTIONS=off GATING_RUNS="+test=core_reset +seed=5" \
 	    GATING_OUT=$(CASES_DIR)/table_stall tests/gating/run.sh,table-stall-bad,ring cycles after the last request was taken)
-	cp rtl/tsi_table_port.sv $(CASES_DIR)/table_rtl/
+	cp $(SRC_DIR)/rtl/tsi_table_port.sv $(CASES_DIR)/table_rtl/
 	sed -i -f tests/cases/mutant_27_slot_pending_without_done.sed $(CASES_DIR)/table_rtl/tsi_table_port.sv
-	! cmp -s rtl/tsi_table_port.sv $(CASES_DIR)/table_rtl/tsi_table_port.sv
+	! cmp -s $(SRC_DIR)/rtl/tsi_table_port.sv $(CASES_DIR)/table_rtl/tsi_table_port.sv
 	$(call expect_failure,GATING_RTL=$(CASES_DIR)/table_rtl GATING_ASSERTIONS=off GATING_RUNS="+test=scatter_enable +seed=10" \
 	    GATING_OUT=$(CASES_DIR)/table_clear tests/gating/run.sh,table-clear-bad,waiting for a table clear ended with status 01)
 
@@ -296,7 +296,7 @@ mutant-proofs-bad: $(SRC_DIR)/applied
 
 BAD_DIR = build/bad
 
-# The idle code checks on two bad copies of the RTL, each in its own folder
+# The idle code checks on two bad copies of the patched RTL and testbench, each in its own folder
 bad-rtl:
 	@failed=0; \
 	for case in copy-late-bad clear-ones-bad; do \
@@ -307,11 +307,11 @@ bad-rtl:
 
 copy-late-bad clear-ones-bad: CASES_DIR = $(BAD_DIR)
 
-# Copy the RTL and testbench and apply one bad patch on top
-$(BAD_DIR)/%/applied: tests/cases/idle_%.patch $(wildcard rtl/*.sv) $(wildcard tb/*.sv)
+# Copy the patched RTL and testbench and apply one bad patch on top
+$(BAD_DIR)/%/applied: tests/cases/idle_%.patch $(SRC_DIR)/applied
 	rm -rf $(BAD_DIR)/$*
 	mkdir -p $(BAD_DIR)/$*
-	cp -r rtl tb $(BAD_DIR)/$*/
+	cp -r $(SRC_DIR)/rtl $(SRC_DIR)/tb $(BAD_DIR)/$*/
 	patch -p1 --no-backup-if-mismatch -d $(BAD_DIR)/$* < $<
 	touch $@
 

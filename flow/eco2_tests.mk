@@ -1,25 +1,21 @@
-# Lebrija-TSI ECO 2 project checks on the patched RTL, testbench and model
+# Lebrija-TSI ECO 2 checks of gap_fill on the patched sources
 
-ECO2_SCRIPTS = $(ECO2_DIR)/scripts
-ECO2_BAD     = $(ECO2_DIR)/bad
-comma       := ,
+ECO2_TESTS_DIR = build/eco2_tests
+ECO2_BAD       = $(ECO2_TESTS_DIR)/bad
+comma         := ,
 
 .PHONY: eco2-gating eco2-xcheck eco2-cases eco2-cases-bad eco2-bad-rtl eco2-reset-one-bad eco2-gap-from-register-bad \
         eco2-unread-bad eco2-late-bad eco2-always-filled-bad eco2-cleared-bad
 
-# Gate rules and closed shares with the patched testbench
-eco2-gating: $(ECO2_SRC)/applied
-	GATING_RTL=$(ECO2_SRC)/rtl GATING_TB=$(ECO2_SRC)/tb GATING_OUT=$(ECO2_SCRIPTS)/gating tests/gating/run.sh
-
-# Four-state reset check of the patched RTL
-eco2-xcheck: $(ECO2_SRC)/applied
-	XCHECK_RTL=$(ECO2_SRC)/rtl XCHECK_OUT=$(ECO2_SCRIPTS)/xcheck tests/xcheck/run.sh
+# The gate monitor and the four-state reset check, which now run on the patched sources
+eco2-gating: gating
+eco2-xcheck: xcheck
 
 # Release 1.3's cases from the patched model, which must equal the committed ones byte for byte
-ECO2_CASES_MODEL     ?= $(ECO2_SRC)/model
-ECO2_CASES_OUT       ?= $(ECO2_DIR)/cases
+ECO2_CASES_MODEL     ?= $(SRC_DIR)/model
+ECO2_CASES_OUT       ?= $(ECO2_TESTS_DIR)/cases
 ECO2_CASES_REFERENCE ?= tests/cases
-eco2-cases: $(ECO2_SRC)/applied
+eco2-cases: $(SRC_DIR)/applied
 	rm -rf $(ECO2_CASES_OUT)
 	python3 $(ECO2_CASES_MODEL)/gen_cases.py --out $(ECO2_CASES_OUT)
 	@folders=$$(cd $(ECO2_CASES_REFERENCE) && find . -mindepth 2 -name '*.hex' -printf '%h\n' | sort -u); \
@@ -39,10 +35,10 @@ eco2-cases: $(ECO2_SRC)/applied
 
 # The comparison on a model that sets gap_fill by default, and on a reference with one octet changed
 eco2-cases-bad: CASES_DIR = $(ECO2_BAD)
-eco2-cases-bad: $(ECO2_SRC)/applied
+eco2-cases-bad: $(SRC_DIR)/applied
 	rm -rf $(ECO2_BAD)/model_gap_fill_set
 	mkdir -p $(ECO2_BAD)/model_gap_fill_set
-	cp -r $(ECO2_SRC)/model $(ECO2_BAD)/model_gap_fill_set/
+	cp -r $(SRC_DIR)/model $(ECO2_BAD)/model_gap_fill_set/
 	patch -p1 --no-backup-if-mismatch -d $(ECO2_BAD)/model_gap_fill_set < tests/cases/eco2_model_gap_fill_set.patch
 	$(call expect_failure,$(MAKE) --no-print-directory eco2-cases ECO2_CASES_MODEL=$(ECO2_BAD)/model_gap_fill_set/model \
 	    ECO2_CASES_OUT=$(ECO2_BAD)/cases_gap_fill_set,eco2-cases-model-bad,model check: gap table gave)
@@ -67,10 +63,10 @@ eco2-bad-rtl:
 $(ECO2_BAD_CASES): CASES_DIR = $(ECO2_BAD)
 
 # Copy the patched sources and apply one bad patch on top
-$(ECO2_BAD)/%/applied: tests/cases/eco2_%.patch $(ECO2_SRC)/applied
+$(ECO2_BAD)/%/applied: tests/cases/eco2_%.patch $(SRC_DIR)/applied
 	rm -rf $(ECO2_BAD)/$*
 	mkdir -p $(ECO2_BAD)/$*
-	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_BAD)/$*/
+	cp -r $(SRC_DIR)/rtl $(SRC_DIR)/tb $(ECO2_BAD)/$*/
 	patch -p1 --no-backup-if-mismatch -d $(ECO2_BAD)/$* < $<
 	touch $@
 
@@ -99,11 +95,13 @@ eco2-late-bad: $(ECO2_BAD)/gap_fill_late/applied
 	    GATING_ASSERTIONS=off GATING_RUNS="+test=scatter_enable +seed=10" GATING_OUT=$(ECO2_BAD)/gap_fill_late/run \
 	    tests/gating/run.sh,eco2-late-bad,but the sync slot carries the new code)
 
-# Gaps filled whatever gap_fill holds
+# Gaps filled whatever gap_fill holds, seen where the sweep near frame starts clears gap_fill with a
+# copy of 8'hC3. The release 1.4 testbench stops core_reset, which holds the case's own check, on
+# the ring node's later view of the core reset before it gets there.
 eco2-always-filled-bad: $(ECO2_BAD)/gap_always_filled/applied
 	$(call expect_failure,GATING_RTL=$(ECO2_BAD)/gap_always_filled/rtl GATING_TB=$(ECO2_BAD)/gap_always_filled/tb \
-	    GATING_ASSERTIONS=off GATING_RUNS="+test=core_reset +seed=5" GATING_OUT=$(ECO2_BAD)/gap_always_filled/run \
-	    tests/gating/run.sh,eco2-always-filled-bad,egr_data 3c in a gap with gap_fill clear$(comma) expected ff)
+	    GATING_ASSERTIONS=off GATING_RUNS="+test=scatter_enable +seed=10" GATING_OUT=$(ECO2_BAD)/gap_always_filled/run \
+	    tests/gating/run.sh,eco2-always-filled-bad,egr_data c3 in a gap with gap_fill clear$(comma) expected ff)
 
 # gap_fill cleared by a table clear, which empties the gaps of the one run that clears with it set
 eco2-cleared-bad: $(ECO2_BAD)/gap_fill_cleared/applied

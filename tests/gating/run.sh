@@ -2,8 +2,8 @@
 # Testbench runs with the gate monitor bound
 set -uo pipefail
 cd "$(dirname "$0")/../.."
-rtl=${GATING_RTL:-rtl}
-tb=${GATING_TB:-tb}
+rtl=${GATING_RTL:-build/src/rtl}
+tb=${GATING_TB:-build/src/tb}
 out=${GATING_OUT:-build/scripts/gating}
 liberty=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -34,8 +34,13 @@ if [ "$assertions" = off ]; then
     assert_option="--no-assert"
     echo "gating: the RTL's assertions are left out"
 fi
-sources=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" | sed "s#rtl/#$rtl/#g")
+# design.json names the files under build/src, so take only their names from it
+sources=$(python3 -c "import json, os; print(' '.join(os.path.basename(name) for name in json.load(open('design.json'))['files']))")
 [ -n "$sources" ] || fail "design.json lists no RTL"
+sources=$(for name in $sources; do echo "$rtl/$name"; done)
+for file in $sources; do
+    [ -f "$file" ] || fail "$file is missing"
+done
 echo "gating: building the bench"
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $assert_option \
     --x-initial unique --x-assign unique --top-module tsi_tb --Mdir "$out/obj" -o bench \
@@ -82,7 +87,7 @@ awk '{ printf "gating: %-15s closed %5.1f%% of %d core cycles\n", $2, 100 * $8, 
 
 # Write the figures as a document for doc/
 commit=$(git rev-parse --short HEAD)
-git diff --quiet HEAD -- rtl tb tests/gating design.json || commit="$commit with local changes"
+git diff --quiet HEAD -- rtl tb eco flow/source.mk tests/gating design.json || commit="$commit with local changes"
 python3 tests/gating/write_doc.py --source "${GATING_DOC_SOURCE:-at commit $commit}" --target "${GATING_DOC_TARGET:-gating}" \
     --title "${GATING_DOC_TITLE:-Lebrija-TSI clock gating}" "$out/shares.txt" "$workload" "${logs[@]}" > "$out/gating.rst" \
     || fail "could not write $out/gating.rst"

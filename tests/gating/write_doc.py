@@ -148,7 +148,8 @@ the quiet part of frames between scatters.
      - {decoder_violations:,}
      - {outside:,}""")
     window = textwrap.fill("with the scatter of the workload map in every frame. The figures come from the testbench "
-                           f"and the RTL {source}.", 79)
+                           "and the RTL in ``build/src``, which ``make source`` builds from ``rtl/`` and ``tb/`` with "
+                           f"the patches of ``eco/``, {source}.", 79)
     print(f"""
 Closed share
 ------------

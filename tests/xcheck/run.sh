@@ -2,7 +2,7 @@
 # Four-state reset check of the RTL
 set -uo pipefail
 cd "$(dirname "$0")/../.."
-rtl=${XCHECK_RTL:-rtl}
+rtl=${XCHECK_RTL:-build/src/rtl}
 tb=${XCHECK_TB:-tests/xcheck}
 out=${XCHECK_OUT:-build/scripts/xcheck}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
