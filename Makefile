@@ -30,7 +30,8 @@ early-ci: $(FLOW_DIR)/3_2_scan_chains.odb
 # Every CI step in turn, with a closing count
 ci:
 	@passed=0; failed=0; \
-	for step in unit function gating bad-rtl eco2-cases eco2-bad-rtl ci-place early-ci; do \
+	for step in unit function gating bad-rtl eco2-cases eco2-bad-rtl eco3-reset-strobes eco3-reset-strobes-bad \
+	        reset-domains reset-domains-bad endpoints-bad ci-place early-ci; do \
 	    echo "ci: step $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "ci: step $$step passed"; \
