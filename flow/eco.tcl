@@ -36,6 +36,12 @@ proc layout_state {} {
 }
 set before [layout_state]
 
+# Open an incremental global route for the changed nets. It must be open
+# before the first edit, because it routes only the nets that change while it
+# is open, and in f1c the delay cell added beside bank 3's gate drove a net
+# with no guides that stayed unrouted.
+global_route -start_incremental
+
 # Even the regional gates' clock pins on the extracted routes. The balance
 # stage evens them on its own global routes, but the route stage's global
 # route moves the long branches again, and extraction moves them once more:
@@ -169,9 +175,6 @@ puts "flow: [llength $clock_nets] clock nets kept in place with their drivers"
 proc worst_slack {corner kind} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $kind]]
 }
-
-# Open an incremental global route for the changed nets
-global_route -start_incremental
 
 # Drive each net whose edge passes 1.5 ns at the slow corner from a buf_8
 # beside its driver. A buffer that the route stage's repair put over an SRAM
