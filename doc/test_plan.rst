@@ -1043,3 +1043,193 @@ test release 1.3's units and were not extended to ``gap_fill``. The proofs in
 ``tests/formal`` were not run on the patched copy, and their ``bridge`` miter
 does not compare ``gap_fill``, so the proofs of the five survivors rest on
 the unpatched RTL.
+
+Checks on the patched sources
+-----------------------------
+
+The block is now built and tested from ``build/src``, which ``make source``
+writes from ``rtl/``, ``tb/`` and ``model/`` with the patches of
+``eco/eco2`` (``gap_fill``) and then ``eco/eco3``, in that order. The second
+change order resets the ingress port strobes and the egress slot-strobe
+stages, and gives the ring node its copy of the core reset through two more
+``clk_ring`` flops. Every project check of the function reads the patched
+copy, so it tests what is laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Sources
+   * - ``make unit`` (``tests/unit/run.sh``)
+     - ``build/src/rtl``, or ``UNIT_RTL``
+   * - ``make gating`` and the gating script's bad inputs
+     - ``build/src/rtl`` and ``build/src/tb``, or ``GATING_RTL`` and
+       ``GATING_TB``. The script takes only the file names from
+       ``design.json``.
+   * - ``make xcheck``
+     - ``build/src/rtl``, or ``XCHECK_RTL``
+   * - ``make mutant-proofs``
+     - ``build/src/rtl``, or ``FORMAL_RTL``, for the original and the
+       mutant copy of every proof
+   * - ``make eco2-cases``
+     - The patched model in ``build/src/model``
+   * - ``make bad-rtl``, ``make eco2-bad-rtl``, ``make xcheck-bad``,
+       ``make gating-bad``, ``make reset-cases-bad``, ``make table-port-bad``
+     - A copy of ``build/src`` with one bad change, under ``build/bad``,
+       ``build/eco2_tests/bad`` and ``build/scripts/cases``
+
+``make eco2-gating`` and ``make eco2-xcheck`` are now other names for ``make
+gating`` and ``make xcheck``. ``tests/scan`` reads the final netlist and no
+RTL, so it is unchanged.
+
+Unit benches
+^^^^^^^^^^^^
+
+The egress and control benches connect ``gap_fill``, which the build's
+missing-pin check requires, and each new check has a bad copy of its unit
+in ``tests/cases`` that ``make unit`` builds and runs and that must fail
+with the message below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check
+     - Bench and phase
+     - Bad unit and message
+   * - Every cycle with ``egr_valid`` low carries the frame copy while
+       ``gap_fill`` is set, and 8'hFF while it is clear
+     - Egress, a sent frame with gaps and code 8'hA5, with ``gap_fill``
+       cleared and set again in mid-frame, and an unsent frame
+     - ``unit_gap_fill_ignored.sed``: "data ff in a gap with gap_fill set,
+       expected the frame copy a5"
+   * - Slot strobes taken during a core reset never reach ``egr_valid`` or
+       ``egr_sync``
+     - Egress, ``slot_valid`` high through a reset of 37 cycles and for 3
+       cycles after it, with ``slot_sync`` in every fifth cycle
+     - ``unit_egress_strobes_unreset.sed``: "strobes 10, expected 00"
+   * - ``IDLE_CODE`` bit 8 is written, read back and cleared by the core
+       reset, and kept by a table clear and a ring reset
+     - Control, writes of 16'hA55A, 16'hFE5A, 16'hFF00, 16'h0000 and
+       16'h0169
+     - None of its own. The bridge proof below compares ``gap_fill``.
+   * - A status byte at the 3rd ``clk_ring`` edge after ``rst_core_n``
+       falls answers not ready, one at the 2nd is accepted and its request
+       is withdrawn (the next fetch answers aborted, the table is not
+       written). A status byte at the 5th edge after the release is
+       answered, one at the 4th answers not ready.
+     - Control, both edges of the core reset at 19 phases of ``clk_ring``
+       (2 to 38 ns after a ring edge), each at both status edges
+     - ``unit_core_ready_unsynchronized.sed``: "write at ring edge 2 of a
+       core reset (phase 2 ns) answered 03, expected done"
+
+The control bench's reset sweep sends its first request after a core reset,
+or after both resets, so that the status byte meets the 5th ring edge after
+the release, the first at which the node sees it.
+
+Bridge proof
+^^^^^^^^^^^^
+
+The ``bridge`` miter now compares ``gap_fill`` as well. It also holds every
+core reset over at least 8 ``clk_ring`` rising edges, which the interface's
+minimum length of 320 ns gives at 25 MHz. Without that assumption the proof
+of mutant 0 failed on the patched RTL, with core resets of about ten
+``clk_core`` cycles that ended before the ring node, which sees a core reset
+only at its third ring edge, had withdrawn its request. Release 1.4's ring
+node saw the reset at once, so the miter needed no minimum length. ``make
+mutant-proofs-bad`` has a case that never writes ``gap_fill``
+(``bridge_gap_fill_unwritten.sed``). Its counterexample releases the core
+reset after exactly 8 ring edges and then writes ``IDLE_CODE``, so the
+assumption still lets the core leave its reset.
+
+Open faults of the testbench
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.4's testbench judges the core reset as the ring node saw it
+before, asserted at once and released after two ring edges. On the patched
+RTL the node answers not ready from the 3rd edge after the fall and until
+the 5th after the release, as the change order states, and three runs fail
+on that alone:
+
+- ``core_reset``: "not ready while the core runs", "request in the first ring
+  cycle after a core reset ended with status 03", "request to 0000 answered
+  01 while the ring node sees the core reset" and "fetch answered aborted
+  with no request withdrawn"
+- ``both_resets``: "fetch answered not ready while the core runs"
+- ``ring_traffic``: "not ready while the core runs, request to 2006", after
+  which the ``IDLE_CODE`` write of that cycle is missing from every later
+  check
+
+Each run stops at its tenth error, so a fault behind those errors would not
+show. A copy of the testbench with the node's view moved by two ring edges
+was run once by hand on ``core_reset`` and ``both_resets``. ``both_resets``
+passed, and ``core_reset`` failed only on "fetch answered aborted with no
+request withdrawn", because the testbench's host does not yet count a
+request accepted in the two ring edges after the fall as withdrawn.
+
+The bad inputs whose run is ``core_reset`` (``reset-cases-bad``,
+``table-stall-bad`` and ``eco2-reset-one-bad``) still fail with their own
+messages, but in a run that also fails on ``build/src`` without a bad change. The case
+``eco2-always-filled-bad`` no longer reached its check in ``core_reset``,
+so it now runs ``scatter_enable``, where the sweep near frame starts clears
+``gap_fill`` with a copy of 8'hC3 and the case fails with "egr_data c3 in a
+gap with gap_fill clear, expected ff".
+
+Results
+^^^^^^^
+
+These ran at commit 439d777 with at most three threads, the proofs two at a
+time beside the other checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Target
+     - Result
+   * - ``make unit``
+     - "unit: 8 passed, 0 failed" in 2 min on one core. The egress bench
+       sent 11,762 octets and 735 clears and checked 6,052 gaps with
+       ``gap_fill`` set, and the three new bad units and the two earlier
+       bad inputs failed with the messages above.
+   * - ``make gating``
+     - Fails, "gating: FAIL 2 runs failed" (``core_reset`` and
+       ``both_resets``, above). The other four runs pass with no gate
+       violation and no decoder edge outside a scatter, and the closed
+       shares of ``workload`` are release 1.3's: banks 94.9%, 93.5%, 93.5%
+       and 94.1%, decoder 86.1% and egress 82.2%.
+   * - ``make xcheck``
+     - "xcheck: PASS", 4,033 core and 877 ring cycles with no unknown output
+   * - ``make mutant-proofs``
+     - "formal: PASS, 8 proofs". The ``bridge`` proofs of mutants 0, 11 and
+       108 passed by pdr in 2,434 s, 2,996 s and 3,055 s, ``dispatch_idle``
+       (mutant 90) in 9 s, ``frame_control`` (mutant 93) in 1 s, and lemmas
+       ``bank_busy``, ``region_flush`` and ``bank_flush`` in 10 s at most.
+       Sign-off's mutant check was not run on the patched RTL, so these are
+       release 1.4's five survivors, not a new draw.
+   * - ``make mutant-proofs-bad``
+     - Every harness fails on its bad input, the ``gap_fill`` case included
+   * - ``make bad-rtl``
+     - "bad-rtl: 0 cases not caught"
+   * - ``make eco2-cases``, ``make eco2-cases-bad``
+     - "eco2-cases: 44 files compared, 0 differ", and both bad inputs fail
+       as they must
+   * - ``make eco2-bad-rtl``
+     - "eco2-bad-rtl: 0 cases not caught"
+   * - ``make xcheck-bad``, ``make gating-bad``, ``make reset-cases-bad``,
+       ``make table-port-bad``
+     - Each fails on its bad input with its message
+   * - ``signoff run`` with ``--only lock,design,bench -j 1``
+     - ``SIGNOFF FAIL``, design passed, bench 14 of 17 items, with
+       ``core_reset``, ``both_resets`` and ``ring_traffic`` failing as
+       above. Coverage and mutants were not run, because the mutant check
+       needs every run to pass without a mutant.
+
+The layout cases of ``make signoff-scripts-bad`` (``clock-tree-bad``,
+``clock-plan-bad``, ``trunk-plan-bad``, ``clock-slew-bad``,
+``clock-report-bad``, ``scan-shift-bad``, ``scan-end-bad``,
+``topmetal2-bad``, ``utilization-bad``, ``spares-bad``, ``power-split-bad``,
+``pictures-bad`` and ``docs-bad``) need the databases of a layout run and
+were not run. ``doc/gating.rst`` was not written again, because ``make
+gating`` does not pass.
