@@ -75,16 +75,14 @@ power-split-bad:
 # the run and commit (RUN='p1j, commit abc1234'). The sub-targets run with
 # the flow's outputs taken as they stand (make -o), so that a changed flow
 # script never starts a flow run here, and a missing file stops docs-inputs.
-RELEASE       ?= 1.3
+RELEASE       ?= 1.5
 COMMA         := ,
 RUN_NAME       = $(firstword $(subst $(COMMA), ,$(RUN)))
 DOCS_FLOW      = $(FINAL_DB) $(FINAL_SPEF) $(basename $(FINAL_DB))_slow.spef $(basename $(FINAL_DB))_fast.spef \
                  $(FINAL_NETLIST) $(CTS_DB) $(SCAN_REPORT) $(ROUTE_CLOCK_REPORT)
 DOCS_INPUTS    = $(DOCS_FLOW) $(FLOW_REPORTS)/clock_levels_cts.txt $(FLOW_REPORTS)/clock_levels_global_route.txt \
                  $(DOC_SIGNOFF) $(POWER_TSV)
-# doc/spares.tsv is release 1.4's, with each used spare's function, and
-# make eco2-docs writes it
-DOCS_TARGETS   = spares-table gating-doc trunk-plan integration-tables power-split-doc clock-network \
+DOCS_TARGETS   = spares-table-update gating-doc trunk-plan integration-tables power-split-doc clock-network \
                  path-excerpts clock-picture layout-picture
 DOCS_SETTINGS  = CHECK_RUN='$(RUN)' DOC_RUN='$(RUN)' POWER_RUN='$(RUN)' \
                  POWER_DOC=$(DOC_DIR)/power_split_release_$(subst .,_,$(RELEASE)).rst \

@@ -10,9 +10,9 @@ if {![info exists tsi_corner] || $tsi_corner ni {slow typical fast}} {
 # edge at its pin. Each port budget counts from this arrival, which a
 # virtual clock of the port registers carries as its source latency.
 set tsi_clock_arrival [dict get {
-  slow     {clk_core 2.3044 clk_ring 0.7471}
-  typical  {clk_core 1.4686 clk_ring 0.4713}
-  fast     {clk_core 0.9966 clk_ring 0.3136}
+  slow     {clk_core 2.3116 clk_ring 0.7394}
+  typical  {clk_core 1.4797 clk_ring 0.4623}
+  fast     {clk_core 1.0111 clk_ring 0.3058}
 } $tsi_corner]
 
 # clk_core

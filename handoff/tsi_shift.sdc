@@ -10,9 +10,9 @@ if {![info exists tsi_corner] || $tsi_corner ni {slow typical fast}} {
 # edge at its pin. Each port budget counts from this arrival, which a
 # virtual clock of the port registers carries as its source latency.
 set tsi_clock_arrival [dict get {
-  slow     {clk_scan 2.3023}
-  typical  {clk_scan 1.4638}
-  fast     {clk_scan 0.9960}
+  slow     {clk_scan 2.3099}
+  typical  {clk_scan 1.4749}
+  fast     {clk_scan 1.0104}
 } $tsi_corner]
 
 # clk_scan

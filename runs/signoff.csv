@@ -3,19 +3,19 @@ tsi,bench_egress_extra_cycles,6
 tsi,bench_scatter_cycles,2104
 tsi,bench_workload_end_ns,1.37046e+06
 tsi,bench_workload_start_ns,713689
-tsi,cell_area_um2,864972
+tsi,cell_area_um2,862116
 tsi,core_area_um2,3.36115e+06
 tsi,die_area_um2,3.39257e+06
 tsi,excepted_endpoints,130
 tsi,exceptions,10
-tsi,hold_slack_ns,0.055027
+tsi,hold_slack_ns,0.057643
 tsi,max_delays_ns,13.6956
 tsi,period_ns,8.6956
-tsi,power_mw,10.2407
-tsi,setup_slack_ns,0.068805
-tsi,synth_cells,32652
-tsi,timed_endpoints,30972
-tsi,wire_length_um,3.54206e+06
+tsi,power_mw,10.1671
+tsi,setup_slack_ns,0.267161
+tsi,synth_cells,32634
+tsi,timed_endpoints,30994
+tsi,wire_length_um,3.45984e+06
 tsi_eco1,bench_egress_extra_cycles,6
 tsi_eco1,bench_scatter_cycles,2104
 tsi_eco1,bench_workload_end_ns,1.37046e+06
