@@ -9,13 +9,14 @@ specified in "Lebrija-TSI interface", and the floorplan, clocking and budgets
 in "Lebrija-TSI plan".
 
 The included tables are read from the layout and the sign-off report of run
-p1l (commit 0e3ec87), the release run of release 1.3, by ``make
+f1d (commit 4507b27), the candidate of release 1.5, by ``make
 integration-tables``, and are regenerated for every released database. Each
 of them names the run it was read from. Figures in the text that name run r12g
 are release 1.1's. What was not run is listed under "Open items and
 estimates". Release 1.2 keeps release 1.1's pins and changes only the idle
-octet, and release 1.3 keeps both and changes the clock tree and adds spare
-cells, as described at the end of these notes.
+octet, release 1.3 keeps both and changes the clock tree and adds spare
+cells, release 1.4 fills the gaps between slots, and release 1.5 mends two
+reset faults and is laid out anew, as described at the end of these notes.
 
 Outline and pins
 ----------------
@@ -703,3 +704,55 @@ buffer, which also feeds a scan input. The eight chains keep their cells,
 order and lengths. In a capture cycle it is an uncontrolled input of the
 ``egr_data`` and ``bridge_rdata[8]`` logic, so treat it as unknown in your
 patterns. The gated share of ``clk_core`` flops is 6,607 of 7,273 (90.8%).
+
+
+Release 1.5
+-----------
+
+Release 1.5 has release 1.4's function with two reset faults mended. Strobes
+that the line framers present during a core reset no longer leave the egress
+after it, and the first ingress sample that counts after the reset is the one
+at the third ``clk_core`` edge after ``rst_core_n`` rises, where release 1.4
+took the second. The ring node now sees the core reset two ``clk_ring`` edges
+after ``rst_core_n`` falls and four after it rises, so it answers not ready
+from the third edge after the fall to the fourth after the rise, and a
+request accepted in the two edges before it sees the fall is withdrawn.
+"Lebrija-TSI interface", sections Egress timing and Resets, gives the edges.
+Software written for release 1.4 that waits for a fetch to answer done after
+a core reset needs no change.
+
+The block is laid out anew from synthesis, on release 1.3's floorplan, pins,
+power grid, constraints and clock plan, with 77 spare clusters placed by the
+same rule (``doc/spares.tsv``). The abstract LEF in ``handoff/`` is release
+1.3's and 1.4's byte for byte, so the pin table, the supply pins and the
+strap plan above apply unchanged. The Liberty and SDC views in ``handoff/``
+are release 1.5's and must replace release 1.4's in ``handoff/eco2/``, with
+release 1.5's GDS and netlist. ``gap_fill`` is now an ordinary scan flop of
+the table port, so every ``clk_core`` flop is in a chain and nothing is left
+uncontrolled in a capture cycle.
+
+.. list-table:: Release 1.5 against release 1.4
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4 (e2b)
+     - Release 1.5 (f1d)
+   * - Setup slack, clk_core
+     - +0.066 ns
+     - +0.267 ns
+   * - Hold slack, every corner and mode
+     - +0.055 ns
+     - +0.058 ns
+   * - clk_core insertion delay, skew
+     - 2.632 ns, 0.576 ns
+     - 2.674 ns, 0.543 ns
+   * - Regional gate clock pin spread
+     - 124 ps
+     - 99 ps
+   * - Power on the workload, of it the clock network
+     - 10.25 mW, 3.61 mW
+     - 10.17 mW, 3.54 mW
+   * - Static IR drop
+     - 0.050% (0.60 mV)
+     - 0.047% (0.56 mV)

@@ -195,7 +195,9 @@ testbench starts frame 0 there when it drives slot 0 with its sync in that
 cycle. Egress strobes are judged from the eighth cycle after the release, as
 the interface states. On the ring, the bytes of the first two edges after a
 ring reset are dropped and the third is parsed. The ring node sees a core
-reset's release at the third ring edge after it.
+reset from the second ring edge after ``rst_core_n`` falls until the fourth
+after it rises, so a status byte at the third edge after the fall answers not
+ready and the first answered after the release meets the fifth edge.
 
 .. list-table::
    :header-rows: 1
@@ -1143,44 +1145,53 @@ mutant-proofs-bad`` has a case that never writes ``gap_fill``
 reset after exactly 8 ring edges and then writes ``IDLE_CODE``, so the
 assumption still lets the core leave its reset.
 
-Open faults of the testbench
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+The reset strobe test
+^^^^^^^^^^^^^^^^^^^^^
 
-Release 1.4's testbench judges the core reset as the ring node saw it
-before, asserted at once and released after two ring edges. On the patched
-RTL the node answers not ready from the 3rd edge after the fall and until
-the 5th after the release, as the change order states, and three runs fail
-on that alone:
+``eco/eco3/tb.patch`` adds the test of the ingress strobes through a core
+reset to the ``core_reset`` run, since the bench already has the twelve runs
+that sign-off allows. During a scatter, ``ing_valid`` is held high in every
+cycle of a 320 ns core reset, with ``ing_sync`` in every other cycle, and
+high alone in the cycle of the release. ``egr_valid`` and ``egr_sync`` must
+stay low until the first slot after the traffic resumes. A second core reset
+drives a frame sync at the second core edge after the release, which must be
+ignored, and slot 0 with its sync at the third, which must start frame 0.
+A ``CONTROL`` read whose status byte meets the fourth ring edge after that
+release must answer not ready. The tracker takes the sample at the third
+edge as the first that counts, and the bench's view of the core reset on the
+ring follows the ring node's two extra flops.
 
-- ``core_reset``: "not ready while the core runs", "request in the first ring
-  cycle after a core reset ended with status 03", "request to 0000 answered
-  01 while the ring node sees the core reset" and "fetch answered aborted
-  with no request withdrawn"
-- ``both_resets``: "fetch answered not ready while the core runs"
-- ``ring_traffic``: "not ready while the core runs, request to 2006", after
-  which the ``IDLE_CODE`` write of that cycle is missing from every later
-  check
+``make eco3-reset-strobes`` runs ``core_reset`` on ``build/src`` and checks
+that both resets of the test ran. ``make eco3-reset-strobes-bad`` builds a
+copy with the testbench patch but without ``eco/eco3/rtl.patch`` and expects
+"egr_valid 1 egr_sync 1 egr_data ff at core edge 3 after a core reset
+release". The strobes are checked this way only in the test's own window.
+Every other reset of every run still judges the egress before the fifth
+edge by ``egr_data`` alone. The ``core_reset`` sweep now meets no refused
+request, since the node sees the reset two ring edges late, and refusals are
+exercised by ``ring_traffic`` (13 requests during a core reset) and the
+``both_resets`` sweep (30).
 
-Each run stops at its tenth error, so a fault behind those errors would not
-show. A copy of the testbench with the node's view moved by two ring edges
-was run once by hand on ``core_reset`` and ``both_resets``. ``both_resets``
-passed, and ``core_reset`` failed only on "fetch answered aborted with no
-request withdrawn", because the testbench's host does not yet count a
-request accepted in the two ring edges after the fall as withdrawn.
+Reset-domain crossings
+^^^^^^^^^^^^^^^^^^^^^^
 
-The bad inputs whose run is ``core_reset`` (``reset-cases-bad``,
-``table-stall-bad`` and ``eco2-reset-one-bad``) still fail with their own
-messages, but in a run that also fails on ``build/src`` without a bad change. The case
-``eco2-always-filled-bad`` no longer reached its check in ``core_reset``,
-so it now runs ``scatter_enable``, where the sweep near frame starts clears
-``gap_fill`` with a copy of 8'hC3 and the case fails with "egr_data c3 in a
-gap with gap_fill clear, expected ff".
+A zero-delay simulation cannot show two ring flops taking different values
+of the core reset at one edge, so ``make reset-domains`` checks the RTL's
+structure instead (``flow/checks/reset_domains.py``). A flop cleared by one
+asynchronous reset must feed, through logic, no flop cleared by another,
+except the first stage of a synchronizer. On ``build/src`` it finds no such
+pair in 7,475 flop bits. ``make reset-domains-bad`` runs it on release 1.4's
+RTL, where it fails with six pairs from ``u_ring.u_core_reset_sync.stages[1]``
+into ``bridge_req``, ``bridge_state``, ``outcome``, ``read_data``,
+``ring_out_data`` and ``settled``. Flops with no reset are not judged by the
+rule, and the check lists the 19 of them that read sources of two resets.
 
 Results
 ^^^^^^^
 
-These ran at commit 439d777 with at most three threads, the proofs two at a
-time beside the other checks.
+The unit benches, the proofs and the bad inputs ran at commit 439d777, with
+at most three threads, and the rest on the merged sources with the
+testbench patch, where the commit is given.
 
 .. list-table::
    :header-rows: 1
@@ -1193,12 +1204,21 @@ time beside the other checks.
        sent 11,762 octets and 735 clears and checked 6,052 gaps with
        ``gap_fill`` set, and the three new bad units and the two earlier
        bad inputs failed with the messages above.
-   * - ``make gating``
-     - Fails, "gating: FAIL 2 runs failed" (``core_reset`` and
-       ``both_resets``, above). The other four runs pass with no gate
-       violation and no decoder edge outside a scatter, and the closed
-       shares of ``workload`` are release 1.3's: banks 94.9%, 93.5%, 93.5%
-       and 94.1%, decoder 86.1% and egress 82.2%.
+   * - ``make gating`` (d4d9dd1)
+     - "gating: PASS", six runs with no gate violation and no decoder edge
+       outside a scatter. The closed shares of ``workload`` are release
+       1.3's: banks 94.9%, 93.5%, 93.5% and 94.1%, decoder 86.1% and egress
+       82.2%.
+   * - ``make eco3-reset-strobes``, ``make eco3-reset-strobes-bad`` (d4d9dd1)
+     - "eco3-reset-strobes: PASS", and the unmended copy "failed as it
+       should" with the message above
+   * - ``make reset-domains``, ``make reset-domains-bad`` (d4d9dd1)
+     - "PASS no reset-domain crossing outside a synchronizer's first stage
+       in 7475 flop bits", and "FAIL 6 flop pairs cross from one
+       asynchronous reset to another" on release 1.4's RTL
+   * - ``make endpoints-bad`` (d4d9dd1)
+     - "FAIL no unconstrained endpoint (1: q)" on the bad input, after the
+       good input passed
    * - ``make xcheck``
      - "xcheck: PASS", 4,033 core and 877 ring cycles with no unknown output
    * - ``make mutant-proofs``
@@ -1206,30 +1226,24 @@ time beside the other checks.
        108 passed by pdr in 2,434 s, 2,996 s and 3,055 s, ``dispatch_idle``
        (mutant 90) in 9 s, ``frame_control`` (mutant 93) in 1 s, and lemmas
        ``bank_busy``, ``region_flush`` and ``bank_flush`` in 10 s at most.
-       Sign-off's mutant check was not run on the patched RTL, so these are
-       release 1.4's five survivors, not a new draw.
    * - ``make mutant-proofs-bad``
      - Every harness fails on its bad input, the ``gap_fill`` case included
-   * - ``make bad-rtl``
-     - "bad-rtl: 0 cases not caught"
+   * - ``make bad-rtl``, ``make eco2-bad-rtl``
+     - "bad-rtl: 0 cases not caught", "eco2-bad-rtl: 0 cases not caught"
    * - ``make eco2-cases``, ``make eco2-cases-bad``
      - "eco2-cases: 44 files compared, 0 differ", and both bad inputs fail
        as they must
-   * - ``make eco2-bad-rtl``
-     - "eco2-bad-rtl: 0 cases not caught"
    * - ``make xcheck-bad``, ``make gating-bad``, ``make reset-cases-bad``,
        ``make table-port-bad``
      - Each fails on its bad input with its message
-   * - ``signoff run`` with ``--only lock,design,bench -j 1``
-     - ``SIGNOFF FAIL``, design passed, bench 14 of 17 items, with
-       ``core_reset``, ``both_resets`` and ``ring_traffic`` failing as
-       above. Coverage and mutants were not run, because the mutant check
-       needs every run to pass without a mutant.
+   * - Sign-off's function checks, in candidate f1d's ``make signoff``
+       (4507b27)
+     - design 14 of 14, bench 17 of 17 items (twelve runs), coverage 98.9%
+       of lines and 99.1% of branches, mutants 28 of 30 (93.3%) and 17 of
+       20 in control logic (85%), with release 1.4's five survivors. Gate
+       simulation 24 of 24 and equivalence passed on f1d's netlists.
 
-The layout cases of ``make signoff-scripts-bad`` (``clock-tree-bad``,
-``clock-plan-bad``, ``trunk-plan-bad``, ``clock-slew-bad``,
-``clock-report-bad``, ``scan-shift-bad``, ``scan-end-bad``,
-``topmetal2-bad``, ``utilization-bad``, ``spares-bad``, ``power-split-bad``,
-``pictures-bad`` and ``docs-bad``) need the databases of a layout run and
-were not run. ``doc/gating.rst`` was not written again, because ``make
-gating`` does not pass.
+The bad inputs whose run is ``core_reset`` (``reset-cases-bad``,
+``table-stall-bad`` and ``eco2-reset-one-bad``) were run at 439d777, before
+the testbench patch, in a run that also failed without a bad change. They
+were not run again with the patch.

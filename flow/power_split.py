@@ -23,10 +23,11 @@ SINK_PINS = {"CLK", "GATE", "GATE_N", "A_CLK", "B_CLK"}
 ANTENNA_CELL = re.compile(r"^sg13g2_antennanp$")
 PHYSICAL_CELLS = re.compile(r"^sg13g2_(fill|decap)_[0-9]+$")
 
-# Role of a cell ahead of the gates, by the name that the clock stage gave it
+# Role of a cell ahead of the gates, by the name that the clock stage or the
+# ECO stage gave it
 TRUNK_NAME = re.compile(r"^clock_(trunk_[0-9]+|tap)$")
 HEAD_NAME = re.compile(r"^clock_(free|sram)$")
-PAD_NAME = re.compile(r"^clock_pad_[0-9]+$")
+PAD_NAME = re.compile(r"^clock_pad_(eco_)?[0-9]+$")
 FEED_NAME = re.compile(r"^clock_ring_feed$")
 CHAIN_NAME = re.compile(r"^clock_(?!spine_|pad_|split_|near_|even_|ring_)[a-z0-9_]+_[0-9]+$")
 

@@ -459,3 +459,39 @@ estimated from placement.
      - 0
      - 0
      - 864,972 cells (59.5%)
+   * - f1a release 1.5, laid out anew (``runs/f1_reset_faults.rst``)
+     - db1eda2, ``make final``, 8 threads
+     - routed and extracted: insertion 2.630 ns, skew 0.507 ns, but the gates within 191 ps against 150; stopped in the ECO stage
+     - -0.073
+     - -0.089
+     - 0.003
+     - 0
+     - 0 (router)
+     - 
+   * - f1b ECO stage evening the gates
+     - 47f89bd on f1a's routed database
+     - signed off with the gates within 97 ps, but the new delay cell had no supply pins and its net was open; hold -0.001 ns
+     - 
+     - 
+     - -0.001
+     - 0
+     - 
+     - 
+   * - f1c ECO stage, cell released from dont_touch, hold below 30 ps repaired
+     - c893ace on f1a's routed database
+     - the new cell's net still unrouted (made before the incremental route opened); sign-off's parasitics check failed
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+   * - f1d candidate of release 1.5 (``runs/f1_reset_faults.rst``)
+     - 4507b27 on f1a's routed database, views and record committed at 61cc518
+     - signed off with --record: 29 passed, rebuilt failed on release 1.3's views alone; every project script passed
+     - 0.267
+     - 0.000
+     - 0.058
+     - 0
+     - 0
+     - 862,116 cells (59.4%)
