@@ -841,11 +841,13 @@ set, ``egr_data`` carries the frame copy of the idle code in every cycle with
 ``egr_valid`` low, where release 1.3 sends 8'hFF. The change is a metal-only
 ECO on release 1.3's database, so ``rtl/``, ``tb/`` and ``model/`` stay as
 release 1.3 left them. The ECO's RTL, testbench and model changes are the
-patches ``eco/eco2/rtl.patch``, ``tb.patch`` and ``model.patch``, which
-``make eco2-source`` applies to a copy under ``build/eco2/src/``. You run
-sign-off's lock, design, bench, coverage and mutant checks on that copy with
-``make eco2-function``, through ``signoff/tsi_eco2.toml`` and
-``eco/eco2/design.json``. The bench keeps its twelve runs with their names and
+patches ``eco/eco2/rtl.patch``, ``tb.patch`` and ``model.patch``. At
+commit 06b46da, which this section describes, ``make eco2-source`` applied
+them to a copy under ``build/eco2/src/``, and ``make eco2-function`` ran
+sign-off's function checks on it through ``signoff/tsi_eco2.toml`` and
+``eco/eco2/design.json``. From release 1.5 on, every build applies them with
+``eco/eco3``'s patches under ``build/src`` (Checks on the patched sources).
+The bench keeps its twelve runs with their names and
 plusargs, so the gap checks go into existing runs. No case file is added,
 because a gap carries either 8'hFF or the frame copy, which the testbench
 already follows.

@@ -8,25 +8,21 @@ pseudowire packetizer two frames plus 6 cycles later. It is one flat hard block,
 `tsi`, in IHP SG13G2 at 115 MHz, with nine SRAMs, about 30,000 cells, a planned
 clock trunk and six regional clock gates.
 
-![Routed layout of release 1.4, run e2b, with the ECO's spares and wires marked](runs/layout_eco2.png)
+![Routed layout of release 1.5, run f1d, with the spare clusters ringed](runs/layout.png)
 
-Release 1.4 adds `gap_fill`, bit 8 of `IDLE_CODE`, which makes `egr_data`
-carry the frame copy of the idle code in the cycles between slots
-(`doc/interface.rst`, Gaps between slots). It is the block's first metal-only
-ECO: eight of release 1.3's spare cells are connected on release 1.3's routed
-database, 22 nets are routed on Metal1 to Metal4, and no cell is added,
-removed, moved or resized, so only the masks of Metal1 to Metal4 and Via1 to
-Via3 change (`runs/e2_gap_fill_eco.rst`). `make signoff` builds and signs off
-two levels: release 1.3 (`signoff/tsi.toml`) and, on its final database, the
-ECO level (`signoff/tsi_eco2.toml`).
+Release 1.5 mends two reset faults of release 1.4. Strobes that the line
+framers present during a core reset no longer leave the egress after it, and
+the ring node reads the core reset through a full synchronizer, so that all
+its flops see the reset change at one `clk_ring` edge
+(`doc/interface.rst`, Egress timing and Resets). The block is laid out anew
+from synthesis, with release 1.4's function (`gap_fill`, bit 8 of
+`IDLE_CODE`) in the main level. The frozen sources in `rtl/`, `tb/` and
+`model/` stay release 1.2's, and `make` builds and tests a copy in
+`build/src/` with the patches of `eco/eco2/` (release 1.4's function) and
+`eco/eco3/` (release 1.5's mends) applied in that order. `make signoff`
+builds and signs off one level, `signoff/tsi.toml`.
 
-Release 1.4 is the signed-off release of the block. Its release run e2b, one
-`make signoff` of a clean checkout of commit 06b46da with `build/` empty,
-printed `SIGNOFF PASS tsi: 30 passed` for release 1.3's level and `SIGNOFF
-PASS tsi_eco2: 31 passed` for the ECO level, with every project script
-passing on both, and `signoff run --release` on its databases printed the
-same two verdicts (`runs/release_1.4.rst`). Release 1.3 stays signed off and
-rebuildable from its own commit.
+XXSTATUS
 
 | Release | Built by | Verdict |
 |---|---|---|
@@ -34,6 +30,7 @@ rebuildable from its own commit.
 | 1.2 | run e1e, commit 290e418, views committed at 383d7a7, README at d510323 | release 1.1's level `SIGNOFF PASS` (30 passed); the ECO level `SIGNOFF PASS` recorded (30 passed) and with `--release` (31 passed), on e1e's database with its views committed |
 | 1.3 | run p1l, a `make signoff` of a clean checkout of 0e3ec87 (candidate p1k's flow of 5abe469, with its views and record committed at de00c4b) | `SIGNOFF PASS tsi: 30 passed` in one go, rebuilt and record included, every project script passing; `SIGNOFF PASS tsi: 30 passed` with `--release` |
 | 1.4 | run e2b, a `make signoff` of a clean checkout of 06b46da (candidate e2a's flow of 2fe4ef2, with its views and record committed by 06b46da) | `SIGNOFF PASS tsi: 30 passed` and `SIGNOFF PASS tsi_eco2: 31 passed` in one go, rebuilt and record included, every project script passing on both levels; the same two verdicts with `--release` |
+| 1.5 | XXROW15 | XXVERDICT15 |
 
 Release 1.2 was release 1.1 with ECO 1, which makes the idle octet
 programmable (register `IDLE_CODE` at 16'h2006, `doc/interface.rst`), made on
@@ -84,7 +81,15 @@ another layout, whose views would then fail the rebuilt check.
 ### Rebuilding release 1.4
 
 Release 1.4's flow and views are those of commit 06b46da, and later commits
-change only documents and records. From a clean checkout, with `build/` empty:
+up to c4d4a94 change only documents and records. Release 1.5 no longer needs
+ECO 2's metal change, and its scripts and configuration stay in the tree
+outside the build and CI: `flow/eco2.mk`, `flow/eco2_layout.mk`,
+`flow/eco2_docs.mk`, the `flow/eco2_*.tcl` and `flow/eco2_*.py` scripts,
+`flow/analysis/eco2_masks.py`, `signoff/tsi_eco2.toml` with its locked
+limits, `eco/eco2/design.json`, `handoff/eco2/` and release 1.4's
+`doc/*_eco2.rst`. They run at commit 06b46da. ECO 2's patches in
+`eco/eco2/` are release 1.5's function and are applied by every build. From
+a clean checkout, with `build/` empty:
 
 ```
 git clone REPOSITORY_URL lebrija-tsi
@@ -118,32 +123,31 @@ grid cell of standard-cell area (`doc/spares.tsv`).
 ## Targets and results
 
 Figures at the slow corner (1.08 V, 125 C) with 5% OCV on the extracted final
-databases, from `signoff run` and the project's own checks. Release 1.2's
-column is run e1e (commit 290e418) on the ECO level's database, release
-1.3's the release run p1l (commit 0e3ec87), whose database is the candidate
-p1k's bit for bit, and release 1.4's the release run e2b (commit 06b46da) on
-the ECO level's database, which is candidate e2a's bit for bit. The clock script reads
-the extracted parasitics with sign-off's slow-corner capacitance (x1.12).
-Power is sign-off's on its workload, at the typical corner.
+databases, from `signoff run` and the project's own checks. Release 1.3's
+column is the release run p1l (commit 0e3ec87), release 1.4's the release
+run e2b (commit 06b46da) on the ECO level's database, and release 1.5's the
+candidate f1d (the flow of 4507b27), XXF1E. The clock script reads the
+extracted parasitics with sign-off's slow-corner capacitance (x1.12). Power
+is sign-off's on its workload, at the typical corner.
 
-| Target (specification) | Limit | Release 1.2 (e1e) | Release 1.3 (p1l) | Release 1.4 (e2b) |
+| Target (specification) | Limit | Release 1.3 (p1l) | Release 1.4 (e2b) | Release 1.5 (f1d) |
 |---|---|---|---|---|
-| clk_core setup | 115 MHz (8.6956 ns) | +0.447 ns | +0.069 ns | +0.066 ns |
-| Hold, every corner and mode | 0 ns | +0.057 ns (fast corner) | +0.055 ns (fast corner) | +0.055 ns (fast corner) |
-| clk_core insertion delay | 2.7 ns | 2.596 ns | 2.632 ns | 2.632 ns |
-| clk_core skew | 0.6 ns | 0.445 ns (2.152 to 2.596 ns) | 0.576 ns (2.056 to 2.632 ns) | 0.576 ns (2.056 to 2.632 ns) |
-| Regional gate clock pin spread | 150 ps | 103 ps | 124 ps (91 ps at global route, against 134 ps) | 124 ps |
-| clk_core flops behind the six gates | at least 85% | 90.9% (6,607 of 7,272) | 90.9% (6,607 of 7,272) | 90.8% (6,607 of 7,273) |
-| Register clock pin slew | 150 ps at the typical corner | 61 ps | 99 ps | 99 ps |
-| Bank regions clock only with queue work, the decoder region only while unscattered slots remain | always | 0 decoder edges outside a scatter in six runs | 0 decoder edges outside a scatter in six runs (`make gating`) | 0 decoder edges outside a scatter in six runs (`make eco2-gating`) |
-| Static IR drop per rail | 3% | 0.087% (1.05 mV) | 0.050% (0.60 mV) | 0.050% (0.60 mV) |
-| Clock network power (`clock_power_mw`), release 1.3 goal | 4.0 mW | 8.22 mW | 3.61 mW | 3.61 mW |
-| Power on the workload (`power_mw`), release 1.3 goal | 11.0 mW | 14.93 mW | 10.24 mW | 10.25 mW |
-| Any map's scatter time | 10,000 cycles | 5,884 cycles (front-loaded bursts, worst map) | the same RTL and testbench | 5,884 cycles (the patched testbench) |
+| clk_core setup | 115 MHz (8.6956 ns) | +0.069 ns | +0.066 ns | +0.267 ns |
+| Hold, every corner and mode | 0 ns | +0.055 ns (fast corner) | +0.055 ns (fast corner) | +0.058 ns (fast corner, shift) |
+| clk_core insertion delay | 2.7 ns | 2.632 ns | 2.632 ns | 2.674 ns |
+| clk_core skew | 0.6 ns | 0.576 ns (2.056 to 2.632 ns) | 0.576 ns (2.056 to 2.632 ns) | 0.543 ns (2.131 to 2.674 ns) |
+| Regional gate clock pin spread | 150 ps | 124 ps (91 ps at global route, against 134 ps) | 124 ps | 99 ps (164 ps at global route, evened in the ECO stage) |
+| clk_core flops behind the six gates | at least 85% | 90.9% (6,607 of 7,272) | 90.8% (6,607 of 7,273) | 90.8% (6,607 of 7,273) |
+| Register clock pin slew | 150 ps at the typical corner | 99 ps | 99 ps | 99 ps |
+| Bank regions clock only with queue work, the decoder region only while unscattered slots remain | always | 0 decoder edges outside a scatter in six runs (`make gating`) | 0 decoder edges outside a scatter in six runs (`make eco2-gating` at 06b46da) | 0 decoder edges outside a scatter in six runs (`make gating`) |
+| Static IR drop per rail | 3% | 0.050% (0.60 mV) | 0.050% (0.60 mV) | 0.047% (0.56 mV) |
+| Clock network power (`clock_power_mw`), release 1.3 goal | 4.0 mW | 3.61 mW | 3.61 mW | 3.54 mW |
+| Power on the workload (`power_mw`), release 1.3 goal | 11.0 mW | 10.24 mW | 10.25 mW | 10.17 mW |
+| Any map's scatter time | 10,000 cycles | 5,884 cycles (front-loaded bursts, worst map) | 5,884 cycles (the patched testbench) | 5,884 cycles |
 | Latency beyond two frames | 8 cycles | 6 cycles | 6 cycles | 6 cycles |
-| Cells | about 30,000 | 29,562 logic cells at synthesis, 32,652 with buffers and ties | the same netlist, and 77 spare clusters of 12 cells each with their ties | the same cells, 8 spares connected in metal |
-| Starting utilization | 52% | 51.88% of the fixed core | 51.88%, and 0.35 points of spares after global placement | unchanged (no cell added) |
-| Aspect ratio | 1.5:1 | 2,245.44 x 1,496.88 um core, fixed at RTL freeze | the same outline, pins and LEF | the same outline, pins and LEF pins |
+| Cells | about 30,000 (sign-off's bar 45,000 logic cells) | 29,562 logic cells at synthesis, 32,652 with buffers and ties, and 77 spare clusters of 12 cells each with their ties | the same cells, 8 spares connected in metal | 29,542 logic cells at synthesis, 32,634 with buffers and ties, and 77 spare clusters |
+| Starting utilization | 52% | 51.88%, and 0.35 points of spares after global placement | unchanged (no cell added) | 51.90%, and the spares as in release 1.3 |
+| Aspect ratio | 1.5:1 | 2,245.44 x 1,496.88 um core, fixed at RTL freeze | the same outline, pins and LEF pins | the same outline, and release 1.3's LEF byte for byte |
 | DRC, LVS | no marker | clean | clean | clean |
 
 ## Using it
@@ -155,25 +159,23 @@ IHP SG13G2 PDK under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: unit benches, testbench with mutants, gate monitor, the idle code's bad RTL inputs, flow through global placement with its floorplan and scan check, early sign-off |
+| `make ci` | The test command: unit benches, testbench with mutants, gate monitor, the idle code's and the gap checks' bad RTL inputs, the model's cases, the reset strobe test and the reset-domain check each with its bad input, the constrained-endpoint check's one-endpoint input, flow through global placement with its floorplan and scan check, early sign-off |
+| `make source` | The patched copy of the RTL, testbench and model in `build/src/`, which every other target builds from: `rtl/`, `tb/` and `model/` with `eco/eco2/*.patch` and then `eco/eco3/*.patch` applied |
 | `make place` | Synthesis, floorplan, scan flops, power grid, placement and scan chains into `build/flow/` |
 | `make final` | Clock tree, clock balance on global routes, routing with all repair ahead of detailed routing, the timing ECO on the extracted routes, fill and the GDS |
-| `make signoff` | Both levels: every stage of release 1.3 to GDS, its hand-off views, `signoff run` and the project's own checks, then the ECO level's edit, route, views, `signoff run` and checks, with a closing line for each level (`SIGNOFF_ARGS=--record` records the runs) |
-| `make eco2-function` | Sign-off's lock, design, bench, coverage and mutant checks on the patched RTL and testbench (`eco/eco2/`, applied under `build/eco2/src/` by `make eco2-source`) |
-| `make eco2-bad-rtl`, `make eco2-cases` | The gap checks on six bad copies of the patched RTL, each of which must fail, and release 1.3's cases regenerated by the patched model and compared byte for byte |
-| `make eco2-final` | The ECO on release 1.3's final database: the spares connected (`flow/eco2_edit.tcl`), the changed nets routed with every other net held, the final database, GDS and SPEF in `build/eco2/flow/` |
-| `make eco2-changes` | The ECO database against release 1.3's: no cell added, removed, moved or resized, the rerouted nets exactly the listed ones on Metal1 to Metal4, every other net unchanged |
-| `make eco2-signoff-command`, `make eco2-signoff-scripts` | `signoff run` on `signoff/tsi_eco2.toml`, and the project's scripts with `eco2-changes` on the ECO database |
-| `make eco2-handoff`, `make eco2-handoff-update` | Release 1.4's hand-off views into `build/eco2/handoff/`, and their LEF, Liberty and SDC into `handoff/eco2/` |
-| `make eco2-judge` | The ECO's connections judged at global route on release 1.3's database, before detailed routing |
-| `make eco2-docs ECO2_RUN='e2b, commit abc1234'` | Release 1.4's trunk plan, gating notes, integration tables (`doc/*_eco2.rst`), spare table, clock tree and layout pictures, path excerpts (`runs/e2b_paths.txt`) and the ECO's timing table (`runs/e2b_eco2_timing.txt`) |
-| `make bad-rtl` | The idle code checks on two bad copies of the RTL and testbench under `build/bad/`, each of which must fail |
-| `make docs RUN='p1j, commit abc1234'` | Every release document and picture of one run, written from `build/flow/6_final.odb`, its SPEF, the flow's reports and sign-off's output in `build/signoff/tsi/`: the trunk plan, gating notes, integration tables, spare cell table, power split by clock region (`doc/power_split_release_1_3.rst`), the clock tree and layout pictures, and `runs/p1j_paths.txt` and `runs/p1j_clock_network.txt`. It stops before writing anything unless sign-off's `report.json` was run on that database |
+| `make signoff` | Every stage to GDS, the hand-off views, `signoff run` and the project's own checks (`SIGNOFF_ARGS=--record` records the run) |
+| `make function` | Sign-off's lock, design, bench, coverage and mutant checks on the patched copy |
+| `make eco3-reset-strobes`, `make eco3-reset-strobes-bad` | The `core_reset` run with the reset strobe test on the patched copy, and on a copy without `eco/eco3/rtl.patch`, where it must fail |
+| `make reset-domains`, `make reset-domains-bad` | The reset-domain crossing check of the RTL on the patched copy, and on release 1.4's RTL, where it must fail naming the ring flops that read the core reset |
+| `make endpoints-bad` | The floorplan check's constrained-endpoint item on a one-flop netlist with its output delay, which must pass, and without it, which must fail |
+| `make eco2-bad-rtl`, `make eco2-cases` | The gap checks on six bad copies of the patched RTL, each of which must fail, and the cases regenerated by the patched model and compared byte for byte with `tests/cases/` |
+| `make bad-rtl` | The idle code checks on two bad copies of the patched RTL and testbench under `build/bad/`, each of which must fail |
+| `make docs RUN='f1d, commit abc1234'` | Every release document and picture of one run, written from `build/flow/6_final.odb`, its SPEF, the flow's reports and sign-off's output in `build/signoff/tsi/`: the trunk plan, gating notes, integration tables, spare cell table, power split by clock region (`doc/power_split_release_1_5.rst`), the clock tree and layout pictures, and `runs/f1d_paths.txt` and `runs/f1d_clock_network.txt`. It stops before writing anything unless sign-off's `report.json` was run on that database |
 | `make trunk-plan`, `make clock-picture`, `make layout-picture` | The trunk plan, the clock tree picture and the layout picture with the spare clusters ringed, of the final database |
 | `make clock-report CLOCK_STAGE=cts` | The clock network at the clock stage (`balance` at global route, `final` extracted): cells by master and region, leaves' sink counts, level loads, the gates' load, delay and edge, the slowest clock pin slews at the slow and typical corners, the clock targets, and the clock power on the workload with each gated cell scaled by its gate's open share |
 | `make power-split` | Sign-off's per-instance power split by clock region, flops, SRAMs and other logic (`POWER_RUN` names the run) |
 | `make integration-tables` | The integration notes' tables from the final database and its sign-off report (`DOC_RUN` names the run) |
-| `make spares-table` | Release 1.3's spare cell table (cluster, cell, place, use) into `build/docs/`. The committed `doc/spares.tsv` is release 1.4's, written by `make eco2-spares-table` |
+| `make spares-table`, `make spares-table-update` | The spare cell table (cluster, cell, place, use) into `build/docs/`, and from there into `doc/spares.tsv` |
 | `make handoff` | The hand-off views of the final database into `build/handoff/`: GDS, LEF, Liberty for each corner and mode, netlists with and without supplies, SPEF for each corner, SDC for each mode |
 | `make handoff-update` | Copies the built LEF, Liberty and SDC into `handoff/`, which sign-off compares with each new build |
 | `make handoff-check` | Reads every hand-off view back in OpenROAD, OpenSTA and Yosys, and places the block in a chip-level wrapper |
@@ -197,109 +199,93 @@ from synthesis.
 - `doc/interface.rst`: ports, frame timing, ring messages, registers and resets.
 - `doc/plan.rst`: the plan, with floorplan, clocking, budgets and their derivation, and the clock tree's sizing for power with the power split of releases 1.2 and 1.3.
 - `doc/design_review.rst`: the review findings and what covers each.
-- `doc/integration.rst`: notes for the chip integrator, with what releases 1.3 and 1.4 change.
-- `doc/trunk_plan.rst`: the clock trunk's planned and measured latencies at the root, the tap and each gate, each gate's load, delay and edge, the clock targets, and the drift by tree level between the clock stage, global route and extraction, written by `make trunk-plan` (run p1l).
-- `doc/test_plan.rst`: the testbench's runs, the table port cases, the run that covers each reset case, the unit benches and the proofs of the surviving mutants.
+- `doc/integration.rst`: notes for the chip integrator, with what releases 1.3 to 1.5 change.
+- `doc/trunk_plan.rst`: the clock trunk's planned and measured latencies at the root, the tap and each gate, each gate's load, delay and edge, the clock targets, and the drift by tree level between the clock stage, global route and extraction, written by `make trunk-plan` (run f1d).
+- `doc/test_plan.rst`: the testbench's runs, the table port cases, the run that covers each reset case, the unit benches, the proofs of the surviving mutants, and the checks of release 1.5's mends.
 - `doc/gating.rst`: the regional gates' rules, their checks and each gate's closed share, written by `make gating-doc`.
-- `doc/spares.tsv`: every spare cell with its cluster, place and use, with the eight that ECO 2 connected marked by their function, written by `make eco2-spares-table`.
-- `doc/power_split_release_1_2.rst`, `doc/power_split_release_1_3.rst`: sign-off's power by clock region, written by `make power-split-doc` (runs e1e and p1l).
-- `doc/handoff_timing.rst`: the timing models against the block's own timing, written by `make handoff-compare` (run p1k: 108 figures agree, the largest difference 5.3 ps). p1l rebuilt the same views byte for byte, and the comparison was not run again on it.
-- `doc/pins.rst`, `doc/clock_latency.rst`, `doc/scan_chains.rst`, `doc/supply_drop.rst`: the integration notes' tables, written by `make integration-tables` (run p1l).
-- `runs/layout.png`, `runs/clock_tree.png`: the routed layout with the spare clusters ringed, and the routed clock trunk, branches and gates, of run p1l (`make docs`).
+- `doc/spares.tsv`: every spare cell with its cluster, place and use, written by `make spares-table-update` (run f1d).
+- `doc/power_split_release_1_2.rst`, `doc/power_split_release_1_3.rst`, `doc/power_split_release_1_5.rst`: sign-off's power by clock region, written by `make power-split-doc` (runs e1e, p1l and f1d).
+- `doc/handoff_timing.rst`: the timing models against the block's own timing, written by `make handoff-compare` (run p1k). It was not run on release 1.5's views.
+- `doc/pins.rst`, `doc/clock_latency.rst`, `doc/scan_chains.rst`, `doc/supply_drop.rst`: the integration notes' tables, written by `make integration-tables` (run f1d).
+- `runs/layout.png`, `runs/clock_tree.png`: the routed layout with the spare clusters ringed, and the routed clock trunk, branches and gates, of run f1d (`make docs`).
 - `runs/runs.rst`: the table of runs, with a record of each run that decided something.
-- `runs/p1_clock_power.rst`: how the clock tree was sized for power, runs p1a to p1k, and release 1.2 against release 1.3. `runs/p1k_paths.txt` and `runs/p1k_clock_network.txt`: the candidate's worst paths and clock network report, and `runs/p1l_paths.txt` and `runs/p1l_clock_network.txt` the release run's. `runs/p1k_margins.rst`: the trace of the skew and setup margins on p1k's databases, with the read-only scripts under `flow/analysis/`.
-- `runs/release_1.3.rst`: the release run p1l, `--release` and `--record`, and release 1.2 against release 1.3.
+- `runs/f1_reset_faults.rst`: release 1.5's faults, their mends and checks, and runs f1a to f1d. `runs/f1d_paths.txt` and `runs/f1d_clock_network.txt`: the candidate's worst paths and clock network report. `runs/release_1.5.rst`: the release run.
+- `runs/p1_clock_power.rst`: how the clock tree was sized for power, runs p1a to p1k, and release 1.2 against release 1.3. `runs/p1k_margins.rst`: the trace of release 1.3's skew and setup margins, with the read-only scripts under `flow/analysis/`. `runs/release_1.3.rst`: the release run p1l.
 - `runs/e1_idle_code_eco.rst`: how ECO 1 was made, and runs e1a to e1d. `runs/release_1.2.rst`: the release run e1e and the comparison with release 1.1.
-- `runs/e2_gap_fill_eco.rst`: ECO 2, release 1.4: the feasibility study (`runs/e2a_study.txt`, `flow/eco2_study.tcl`), the spares used, the nets routed with their layers, the clock leaf before and after, the worst paths (`runs/e2a_eco2_timing.txt`), the masks that changed (`runs/e2a_masks.txt`), and release 1.3 against 1.4.
-- `doc/trunk_plan_eco2.rst`, `doc/gating_eco2.rst`, `doc/pins_eco2.rst`, `doc/clock_latency_eco2.rst`, `doc/scan_chains_eco2.rst`, `doc/supply_drop_eco2.rst`, `runs/layout_eco2.png`, `runs/layout_eco2_zoom.png`, `runs/clock_tree_eco2.png`: release 1.4's documents and pictures, written by `make eco2-docs`.
+- `runs/e2_gap_fill_eco.rst`: ECO 2, release 1.4, the metal-only ECO on release 1.3's database. `runs/release_1.4.rst`: its release run e2b. Release 1.4's documents and pictures (`doc/*_eco2.rst`, `runs/*_eco2*.png`, `runs/e2*`) stay as commit 06b46da's flow wrote them.
 
 ## Status
 
-Release 1.4 is the signed-off release: run e2b, one `make signoff` of a clean
-checkout of 06b46da with `build/` empty, gave `SIGNOFF PASS` on both levels
-with every project script passing, and `--release` on its databases gave
-`SIGNOFF PASS tsi: 30 passed` and `SIGNOFF PASS tsi_eco2: 31 passed`
-(`runs/release_1.4.rst`). Release 1.3 was signed off by run p1l
-(`runs/release_1.3.rst`), and e2b rebuilt its database bit for bit.
+XXRELEASE_STATUS
 
-Closed for release 1.4, from run e2b unless named:
+Closed for release 1.5, from candidate f1d unless named:
 
-- `IDLE_CODE` bit 8, `gap_fill`, specified in `doc/interface.rst` (Gaps
-  between slots, with the cycle at which a write reaches `egr_data` and the
-  rule for bits 15:9), in the reference model (`eco/eco2/model.patch`, with
-  release 1.3's 44 case files regenerated byte for byte by `make
-  eco2-cases`), in the RTL (`eco/eco2/rtl.patch`) and in the testbench
-  (`eco/eco2/tb.patch`, written from the specification independently of the
-  RTL patch, with its checks inside the twelve runs). `make eco2-function`
-  passes (12 of 12 runs, 98.9% of lines, mutants 93.3%, the same five
-  survivors as release 1.3), and `make eco2-bad-rtl` sees all six bad RTL
-  copies fail at their checks (`doc/test_plan.rst`).
-- Sign-off of both levels in one go from a clean checkout, rebuilt and
-  record included, since e2a's views and record were committed before the
-  release run.
-- The metal-only ECO: 8 spares, 22 nets routed on Metal1 to Metal4, no cell
-  added, removed, moved or resized, only Metal1 to Metal4 and Via1 to Via3
-  changed (`runs/e2_gap_fill_eco.rst`). Every tapped net stays under eight
-  loads and none had Metal5 wiring. The clock targets hold on the ECO
-  database as on release 1.3's: insertion 2.632 ns, skew 0.576 ns, gate spread
-  124 ps, 90.8% of flops gated, and the leaf that gained the flop moved 20 ps.
-- Power 10.25 mW against the goal of 11.0 mW and clock power 3.61 mW against
-  4.0 mW, setup +0.066 ns, hold +0.055 ns.
-- Findings R33 to R37 each with the check or run that covers it
-  (`doc/design_review.rst`).
-
-Closed for release 1.3, each from run p1l (commit 0e3ec87) unless named:
-
-- The function of release 1.2 on the main level, with ECO 1's level, stages,
-  configuration, views and documents retired. `make function` (12 of 12
-  runs, 98.9% of lines, mutants 28 of 30 and 17 of 20), `make gating`,
-  `make xcheck`, `make bad-rtl` (both bad idle code inputs caught), `make
-  unit` (five benches, with the new inputs driven) and `make mutant-proofs`
-  (8 proofs) pass (`doc/test_plan.rst`).
-- The clock tree sized for power: clock power 3.61 mW against the goal of
-  4.0 mW, and 10.24 mW for the block against 11.0 mW, from 8.22 mW and
-  14.93 mW in release 1.2. Every clock target holds on the routed database:
-  insertion 2.632 ns, skew 0.576 ns, gate spread 124 ps (91 ps at global
-  route), 90.9% of flops gated, register clock pin slew 99 ps at the typical
-  corner, and the project's clock slew script in both modes at every corner.
-- 77 spare clusters (`doc/spares.tsv`), counted by the floorplan and scan
-  check in CI, with every chain's length unchanged and seven bad inputs seen
-  to fail (`make spares-bad`).
-- Every project check fails on its bad input (`make signoff-scripts-bad`:
-  0 cases not caught, at commit c39ba32).
-- Sign-off in one go from a clean checkout, rebuilt and record included,
-  since p1k's views and record were committed before the release run.
+- Ingress strobes presented during a core reset no longer leave the egress:
+  `slot_valid`, `slot_sync`, `valid_stage` and `sync_stage` take the core's
+  synchronized reset (`eco/eco3/rtl.patch`). The first ingress sample that
+  counts is the one at the third `clk_core` edge after `rst_core_n` rises
+  (`doc/interface.rst`, Egress timing). The testbench's `core_reset` run
+  holds the strobes high through a reset and fails on the unmended RTL
+  (`make eco3-reset-strobes-bad`).
+- The ring node takes the core reset through its reset synchronizer and two
+  more `clk_ring` flops, so all its flops see one value at each edge. It
+  answers not ready from the third ring edge after `rst_core_n` falls to the
+  fourth after it rises, and a request accepted in the two edges before is
+  withdrawn (`doc/interface.rst`, Resets and Requests that meet). A
+  zero-delay simulation cannot show the old split, so the structural
+  reset-domain check stands in: `make reset-domains` passes, and `make
+  reset-domains-bad` fails on release 1.4's RTL naming the ring flops. The
+  unit control bench finds the exact ring edges, and its bad unit with the
+  old connection fails. The crossing's reasons in `signoff/tsi.toml` and
+  `constraints/resets.sdc` and the plan say how the reset reaches the node.
+- The constrained-endpoint check fails on any number of unconstrained
+  endpoints, and `make endpoints-bad` shows it fail on exactly one.
+- The locked limits give `cells = 30000` for both levels. Release 1.5's
+  netlist has 29,542 logic cells against sign-off's bar of 45,000.
+- Sign-off of the new layout: every check of `signoff run` but rebuilt passed
+  on f1d, and rebuilt compares the views that f1d wrote and the commit
+  61cc518 holds. `signoff-scripts: 7 passed, 0 failed`. The clock targets
+  hold with more margin on skew and setup than release 1.3's: skew 0.543 ns,
+  setup +0.267 ns, gate spread 99 ps. Insertion is 2.674 ns, 26 ps under the
+  limit.
+- The interface documents the cut-message rule, `LAST_SCATTER` and
+  `LAST_FRAGMENTS`, the idle code at an ignored sync, the ring's figures
+  and the reset timing that verification needs, several of them from a
+  probe simulation of the patched RTL (`runs/f1_reset_faults.rst`).
 
 Open:
 
-- Release 1.4: `gap_fill` is blocked by `scan_en` only, so in a capture
-  cycle the spare flop, which is outside the chains, is an uncontrolled input
-  of `egr_data` and `bridge_rdata[8]`. The scan input behind the valid
-  stage's buffer sees the gap term in the functional mode, where it is not
-  used.
-- Release 1.4: the 13 existing nets whose pins changed (5 of them tie nets) were
-  routed again whole, because the router takes a net whole, not extended by a
-  branch. None had Metal5 wiring, and the leaf's other sinks were timed on
-  the new route.
-- Release 1.4's LEF abstract has release 1.3's pins and obstructions in
-  another order, because the ECO's database is read back from its DEF.
-- The skew leaves 24 ps to the limit and setup 69 ps to the period.
-  `runs/p1k_margins.rst` traces both: the global route estimate's clock wire
-  capacitance by layer, bank 0's gate driving an 89 um net, two flops that
-  the evening step leaves early, and a cross-deck select path that the ECO
-  stage's full re-route slowed by 0.12 ns. Its proposals have not been run.
-- The ungated groups' leaves hold four to five sinks, not seven or eight.
-- One decoder leaf buffer drives no load after the evening step.
+- Insertion delay is 2.674 ns against 2.7 ns. The ECO stage's delay cell
+  beside bank 3's gate adds 0.118 ns to bank 3, whose latest register sets
+  the figure.
+- The balance stage evens the gates on its own global route, and the route
+  stage's global route and then extraction moved them again (164 ps and then
+  191 ps). The ECO stage now evens them on the extracted routes. The global
+  route's clock wire capacitance by layer (`runs/p1k_margins.rst`) is still
+  not corrected.
+- Bank 1's gate sits at its flops' centroid, 358 um from its tree's root,
+  and bank 1's registers are the latest group but bank 3.
+- The reset strobe test checks the egress strobes only in its own window.
+  Every other reset of every run judges the egress before the fifth edge by
+  `egr_data` alone.
+- The reset-domain check judges only flops that have a reset. The 19 unreset
+  flops that read sources of two resets are listed by the check and not
+  judged.
+- `doc/handoff_timing.rst` was not written again for release 1.5's views.
+- The ungated leaves hold four to five sinks, not seven or eight, as in
+  release 1.3.
 - Nothing is listed in `signoff/pending`.
+
 
 RTL freeze was declared at commit d56da0a. Release 1.1 changed the RTL once
 more, with a reason from a review finding: the table port now serves ring
 table accesses from its own ungated registers through a port mux at each
 table SRAM, because the decoder region clocked for them against the
 specification's rule (`runs/r12_decoder_gate_rule.rst`). Release 1.2 added
-the idle code register by ECO 1. The outline is fixed at RTL freeze
-(`flow/floorplan.tcl`, derived in `doc/plan.rst`), and the netlist of
-release 1.2's function starts at 51.88% of it.
+the idle code register by ECO 1, release 1.4 `gap_fill` by ECO 2, and
+release 1.5 mends two reset faults, each change as patches on the frozen
+sources. The outline is fixed at RTL freeze (`flow/floorplan.tcl`, derived
+in `doc/plan.rst`), and release 1.5's netlist starts at 51.90% of it.
 
 A `make signoff` whose layout changes the Liberty models fails sign-off's
 rebuilt check until `make handoff-update` copies the new views. The release
@@ -307,9 +293,11 @@ run is therefore made from a commit whose views came from a candidate run of
 the same flow files, so that it passes the rebuilt and record checks in one
 go.
 
-The ECO stage (`flow/eco.tcl`) buffers routed nets whose edge passes 1.5 ns
-at the slow corner, repairs setup and hold on the extracted routes only where
-a check fails, and then routes every net again from its guides. An
+The ECO stage (`flow/eco.tcl`) evens the regional gates' clock pins on the
+extracted routes, resizing a gate's delay cells or putting a new one beside
+a gate that has none, buffers routed nets whose edge passes 1.5 ns at the
+slow corner, repairs setup where it fails and hold where it is under 30 ps,
+and then routes every net again from its guides. An
 incremental detailed route re-routes the neighbours of the changed nets,
 clock trunk nets with their non-default rule among them, and left seven of
 them open in r11f (as in r06 and r08).
