@@ -1245,7 +1245,10 @@ testbench patch, where the commit is given.
        20 in control logic (85%), with release 1.4's five survivors. Gate
        simulation 24 of 24 and equivalence passed on f1d's netlists.
 
-The bad inputs whose run is ``core_reset`` (``reset-cases-bad``,
-``table-stall-bad`` and ``eco2-reset-one-bad``) were run at 439d777, before
-the testbench patch, in a run that also failed without a bad change. They
-were not run again with the patch.
+``make signoff-scripts-bad`` ran on candidate f1d's databases at commit
+d1c3a3d, with the testbench patch, and gave "signoff-scripts-bad: 0 cases not
+caught", the layout cases, ``reset-cases-bad``, ``table-port-bad``,
+``endpoints-bad``, ``reset-domains-bad`` and ``eco3-reset-strobes-bad``
+included. ``eco2-reset-one-bad``, whose run is ``core_reset`` too, ran at
+439d777 only, before the testbench patch, in a run that also failed without a
+bad change.

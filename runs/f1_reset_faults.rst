@@ -167,8 +167,8 @@ was answered busy; after a ring reset, a write whose marker met the third edge
 was accepted and waited 650 ring cycles behind a table write that the core
 had sampled during a table clear.
 
-What was not run or stays open
-------------------------------
+What was run after, and what stays open
+---------------------------------------
 
 * The balance stage's global route still overestimates the Metal4 clock
   wires (``runs/p1k_margins.rst``), so the gates move between it and
@@ -176,4 +176,7 @@ What was not run or stays open
 * Insertion is 26 ps under its limit, set by bank 3 behind its new delay
   cell.
 * ``make handoff-compare`` was not run on release 1.5's views.
-* The layout cases of ``make signoff-scripts-bad`` were not run on f1d.
+* ``make signoff-scripts-bad`` on f1d's databases (commit d1c3a3d) gave
+  "signoff-scripts-bad: 0 cases not caught", the layout cases, the
+  one-endpoint input, the reset-domain check's input and the unmended reset
+  strobe test included.
