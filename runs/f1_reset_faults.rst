@@ -89,6 +89,10 @@ Runs
        ``SIGNOFF FAIL tsi (not signed off): 29 passed; failed: rebuilt``,
        rebuilt failing on release 1.3's views alone, and ``signoff-scripts:
        7 passed, 0 failed``. Its views and record were committed at 61cc518.
+       Then ``signoff run signoff/tsi.toml -j 6 --release`` on its database
+       in the project's checkout printed ``SIGNOFF PASS tsi: 31 passed; not
+       applicable: frozen, levels, faults``, lock, rebuilt (9 of 9) and
+       record (19 of 19) included.
 
 Candidate f1d
 -------------
