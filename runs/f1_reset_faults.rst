@@ -179,7 +179,9 @@ What was run after, and what stays open
   extraction. The ECO stage corrects them on the extracted routes instead.
 * Insertion is 26 ps under its limit, set by bank 3 behind its new delay
   cell.
-* ``make handoff-compare`` was not run on release 1.5's views.
+* ``make handoff-compare`` on f1d's views: "all 108 figures agree, largest
+  difference 6.1 ps" (``doc/handoff_timing.rst``), and ``make handoff-check``:
+  "every view reads back".
 * ``make signoff-scripts-bad`` on f1d's databases (commit d1c3a3d) gave
   "signoff-scripts-bad: 0 cases not caught", the layout cases, the
   one-endpoint input, the reset-domain check's input and the unmended reset

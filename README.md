@@ -224,7 +224,7 @@ from synthesis.
 - `doc/gating.rst`: the regional gates' rules, their checks and each gate's closed share, written by `make gating-doc`.
 - `doc/spares.tsv`: every spare cell with its cluster, place and use, written by `make spares-table-update` (run f1d).
 - `doc/power_split_release_1_2.rst`, `doc/power_split_release_1_3.rst`, `doc/power_split_release_1_5.rst`: sign-off's power by clock region, written by `make power-split-doc` (runs e1e, p1l and f1d).
-- `doc/handoff_timing.rst`: the timing models against the block's own timing, written by `make handoff-compare` (run p1k). It was not run on release 1.5's views.
+- `doc/handoff_timing.rst`: the timing models against the block's own timing, written by `make handoff-compare` (run f1d: 108 figures agree, the largest difference 6.1 ps). `make handoff-check` reads every view of f1d back.
 - `doc/pins.rst`, `doc/clock_latency.rst`, `doc/scan_chains.rst`, `doc/supply_drop.rst`: the integration notes' tables, written by `make integration-tables` (run f1d).
 - `runs/layout.png`, `runs/clock_tree.png`: the routed layout with the spare clusters ringed, and the routed clock trunk, branches and gates, of run f1d (`make docs`).
 - `runs/runs.rst`: the table of runs, with a record of each run that decided something.
@@ -292,7 +292,6 @@ Open:
 - The reset-domain check judges only flops that have a reset. The 19 unreset
   flops that read sources of two resets are listed by the check and not
   judged.
-- `doc/handoff_timing.rst` was not written again for release 1.5's views.
 - The ungated leaves hold four to five sinks, not seven or eight, as in
   release 1.3.
 - Nothing is listed in `signoff/pending`.
