@@ -179,12 +179,13 @@ every slot and every bank write has retired. A map with F fragments in S slots
 that carry fragments finishes within 2,048 + F - S cycles, plus about 55
 cycles of pipeline and of the decoder's waits for the input page, plus up to
 256 cycles of egress port use per bank. That is under 10,000 cycles for every
-map that fits the fragment table. With slots evenly spaced over the frame, a
-single fragment in slot 0 is written in cycle 17 of the scatter, and one in
-slot 2,047 in cycle 2,101. ``LAST_SCATTER``
-counts only to the last bank write, which can come long before the end. With
-eight 1-bit fragments in each of slots 0 to 511, for example, it reads 4,119,
-and an early sync up to cycle 5,807 of the scatter still sets ``overrun``.
+map that fits the fragment table. In a simulation of release 1.5 with slots
+evenly spaced over the frame (run f1, probe), a single fragment in slot 0 was
+written in cycle 17 of the scatter, and one in slot 2,047 in cycle 2,101.
+``LAST_SCATTER`` counts only to the last bank write, which can come long
+before the end. With eight 1-bit fragments in each of slots 0 to 511, for
+example, a simulation of release 1.4 read 4,119, and an early sync up to cycle
+5,807 of the scatter still set ``overrun``.
 
 Scatter enable
 ^^^^^^^^^^^^^^
@@ -494,8 +495,8 @@ Address map
    * - 16'h2005
      - ``LAST_SCATTER``
      - cycles from the sync that started the last finished scatter to its last
-       bank write, or to the end of the decoder's walk (2,090 cycles with
-       evenly spaced slots) if it wrote no bank
+       bank write, or to the end of the decoder's walk if it wrote no bank
+       (2,090 cycles with evenly spaced slots in run f1's probe)
    * - 16'h2006
      - ``IDLE_CODE``
      - bits 7:0 the idle code (read and write, 8'hFF after a core reset),
