@@ -4,7 +4,8 @@ f1: reset faults mended, laid out anew
 Release 1.5 mends two reset faults of release 1.4 and is laid out once more
 from synthesis, because the mends add resets to six flops and two flops to
 the ring node, which release 1.3's spares could not give in metal alone. The
-runs below are f1a to f1e.
+runs below are f1a to f1d, and the release run f1e is in
+``runs/release_1.5.rst``.
 
 The faults and their mends
 --------------------------

@@ -495,3 +495,12 @@ estimated from placement.
      - 0
      - 0
      - 862,116 cells (59.4%)
+   * - f1e release run of release 1.5 (``runs/release_1.5.rst``)
+     - make signoff of a clean checkout of 61cc518, build/ empty, 8 threads
+     - signed off in one go: SIGNOFF PASS tsi (30 passed), rebuilt and record included; every project script passed; databases bit-identical to f1d's
+     - 0.267
+     - 0.000
+     - 0.058
+     - 0
+     - 0
+     - 862,116 cells (59.4%)

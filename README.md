@@ -27,7 +27,11 @@ the flow of commit 4507b27, passed every check of `signoff run` but rebuilt,
 which compared release 1.3's views, and every project script. With its views
 and record committed (61cc518), `signoff run --release` on its database
 printed `SIGNOFF PASS tsi: 31 passed; not applicable: frozen, levels, faults`
-(`runs/f1_reset_faults.rst`). F1E_SENTENCE
+(`runs/f1_reset_faults.rst`). The release run f1e, one `make signoff` of a
+clean checkout of 61cc518 with `build/` empty, built f1d's final database bit
+for bit and printed `SIGNOFF PASS tsi: 30 passed; not applicable: lock,
+frozen, levels, faults`, rebuilt and record included, with every project
+script passing (`runs/release_1.5.rst`).
 
 | Release | Built by | Verdict |
 |---|---|---|
@@ -35,7 +39,7 @@ printed `SIGNOFF PASS tsi: 31 passed; not applicable: frozen, levels, faults`
 | 1.2 | run e1e, commit 290e418, views committed at 383d7a7, README at d510323 | release 1.1's level `SIGNOFF PASS` (30 passed); the ECO level `SIGNOFF PASS` recorded (30 passed) and with `--release` (31 passed), on e1e's database with its views committed |
 | 1.3 | run p1l, a `make signoff` of a clean checkout of 0e3ec87 (candidate p1k's flow of 5abe469, with its views and record committed at de00c4b) | `SIGNOFF PASS tsi: 30 passed` in one go, rebuilt and record included, every project script passing; `SIGNOFF PASS tsi: 30 passed` with `--release` |
 | 1.4 | run e2b, a `make signoff` of a clean checkout of 06b46da (candidate e2a's flow of 2fe4ef2, with its views and record committed by 06b46da) | `SIGNOFF PASS tsi: 30 passed` and `SIGNOFF PASS tsi_eco2: 31 passed` in one go, rebuilt and record included, every project script passing on both levels; the same two verdicts with `--release` |
-| 1.5 | candidate f1d, the flow of 4507b27 (f1a's stages to routing, then its ECO stage), views and record committed at 61cc518 | `SIGNOFF PASS tsi: 31 passed` with `--release`, lock, rebuilt and record included; every project script passing |
+| 1.5 | run f1e, a `make signoff` of a clean checkout of 61cc518 (candidate f1d's flow of 4507b27, with its views and record committed at 61cc518) | `SIGNOFF PASS tsi: 30 passed` in one go, rebuilt and record included, every project script passing; `SIGNOFF PASS tsi: 31 passed` with `--release` on f1d's database, the same bit for bit |
 
 Release 1.2 was release 1.1 with ECO 1, which makes the idle octet
 programmable (register `IDLE_CODE` at 16'h2006, `doc/interface.rst`), made on
@@ -124,7 +128,12 @@ git checkout 61cc518
 make signoff NUM_CORES=8
 ```
 
-F1E_REBUILD
+Run f1e, made in this way, took 93 minutes and printed `SIGNOFF PASS tsi:
+30 passed; not applicable: lock, frozen, levels, faults` and
+`signoff-scripts: 7 passed, 0 failed`. Every database from global placement
+to the final one equals candidate f1d's bit for bit, so a rebuild at 8
+threads is expected to repeat it exactly. A rebuild at another thread count
+was not tried.
 
 ### Release 1.3
 
@@ -145,7 +154,8 @@ Figures at the slow corner (1.08 V, 125 C) with 5% OCV on the extracted final
 databases, from `signoff run` and the project's own checks. Release 1.3's
 column is the release run p1l (commit 0e3ec87), release 1.4's the release
 run e2b (commit 06b46da) on the ECO level's database, and release 1.5's the
-candidate f1d (the flow of 4507b27). The clock script reads the
+candidate f1d (the flow of 4507b27), whose database the release run f1e
+built again bit for bit. The clock script reads the
 extracted parasitics with sign-off's slow-corner capacitance (x1.12). Power
 is sign-off's on its workload, at the typical corner.
 
@@ -237,7 +247,9 @@ from synthesis.
 
 Release 1.5 is signed off: `signoff run --release` on candidate f1d's
 database, with its views and record committed, printed `SIGNOFF PASS tsi:
-31 passed`. F1E_STATUS
+31 passed`, and the release run f1e, a `make signoff` of a clean checkout of
+61cc518, built the same database bit for bit and printed `SIGNOFF PASS tsi: 30
+passed` in one go (`runs/release_1.5.rst`).
 
 Closed for release 1.5, from candidate f1d unless named:
 
