@@ -45,8 +45,9 @@ Release 1.2 was release 1.1 with ECO 1, which makes the idle octet
 programmable (register `IDLE_CODE` at 16'h2006, `doc/interface.rst`), made on
 release 1.1's routed database and signed off as a second level beside it
 (`runs/e1_idle_code_eco.rst`, `runs/release_1.2.rst`). That level is no
-longer in the tree. `rtl/` and `tb/` now hold release 1.1's sources with ECO
-1's changes, which release 1.3 builds and signs off with `signoff/tsi.toml`.
+longer in the tree. `rtl/` and `tb/` hold release 1.1's sources with ECO 1's
+changes, release 1.2's function, which release 1.3 built as they are and
+release 1.5 builds with the patches in `eco/`.
 
 ### Rebuilding release 1.2
 
@@ -275,9 +276,9 @@ Closed for release 1.5, from candidate f1d unless named:
   endpoints, and `make endpoints-bad` shows it fail on exactly one.
 - The locked limits give `cells = 30000` for both levels. Release 1.5's
   netlist has 29,542 logic cells against sign-off's bar of 45,000.
-- Sign-off of the new layout: every check of `signoff run` but rebuilt passed
-  on f1d, and rebuilt compares the views that f1d wrote and the commit
-  61cc518 holds. `signoff-scripts: 7 passed, 0 failed`. The clock targets
+- Sign-off of the new layout in one go from a clean checkout (f1e), rebuilt
+  and record included, with `signoff-scripts: 7 passed, 0 failed` and `make
+  signoff-scripts-bad` giving 0 cases not caught on f1d. The clock targets
   hold with more margin on skew and setup than release 1.3's: skew 0.543 ns,
   setup +0.267 ns, gate spread 99 ps. Insertion is 2.674 ns, 26 ps under the
   limit.
@@ -288,6 +289,9 @@ Closed for release 1.5, from candidate f1d unless named:
 
 Open:
 
+- The trunk plan's stage target for the gate spread at global route, 134 ps
+  (derived from release 1.3's drift), is missed at 164 ps. The ECO stage
+  brings the extracted spread to 99 ps.
 - Insertion delay is 2.674 ns against 2.7 ns. The ECO stage's delay cell
   beside bank 3's gate adds 0.118 ns to bank 3, whose latest register sets
   the figure.
