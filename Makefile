@@ -9,6 +9,7 @@ include flow/handoff.mk
 include flow/eco2_tests.mk
 include flow/reset_domains.mk
 include flow/eco3_tests.mk
+include flow/scatter_bound.mk
 
 SIGNOFF_CONFIG = signoff/tsi.toml
 CI_DIR         = build/ci
@@ -31,7 +32,7 @@ early-ci: $(FLOW_DIR)/3_2_scan_chains.odb
 ci:
 	@passed=0; failed=0; \
 	for step in unit function gating bad-rtl eco2-cases eco2-bad-rtl eco3-reset-strobes eco3-reset-strobes-bad \
-	        reset-domains reset-domains-bad endpoints-bad ci-place early-ci; do \
+	        reset-domains reset-domains-bad scatter-bound scatter-bound-bad endpoints-bad ci-place early-ci; do \
 	    echo "ci: step $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        passed=$$((passed + 1)); echo "ci: step $$step passed"; \

@@ -137,7 +137,7 @@ signoff-scripts-bad:
 	@failed=0; \
 	for case in clock-tree-bad clock-plan-bad trunk-plan-bad clock-slew-bad clock-report-bad scan-shift-bad scan-end-bad \
 	        xcheck-bad gating-bad reset-cases-bad table-port-bad topmetal2-bad utilization-bad mutant-proofs-bad spares-bad \
-	        power-split-bad pictures-bad docs-bad endpoints-bad reset-domains-bad eco3-reset-strobes-bad; do \
+	        power-split-bad pictures-bad docs-bad endpoints-bad reset-domains-bad eco3-reset-strobes-bad scatter-bound-bad; do \
 	    $(MAKE) --no-print-directory $$case || failed=$$((failed + 1)); \
 	done; \
 	echo "signoff-scripts-bad: $$failed cases not caught"; \
