@@ -112,9 +112,12 @@ random memory and flop contents.
        leaves near cycle 5,632, and with pipeline and steals near 5,900, not
        4,400 as first stated.
      - minor
-     - The bound is 2,048 + F - S plus pipeline and steals, and this map, aimed
-       at bank 0, is the testbench's worst case.
-     - ``worst_map`` (``FIGURE scatter_cycles``) against the 10,000-cycle goal
+     - The bound is 2,048 + F - S + 16 plus one cycle for each input word
+       written, egress read and table access during the scatter, 6,032 for
+       this map without table accesses. This map, aimed at bank 0, is the
+       testbench's worst case.
+     - ``worst_map`` (``FIGURE scatter_cycles``) against the 10,000-cycle goal,
+       and ``make scatter-bound`` against the bound
    * - R11
      - 512 slots of two fragments each keep ``u_fragment_0`` busy in every
        cycle, so a table write waits about 930 cycles. Stalling the decoder

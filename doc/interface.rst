@@ -174,18 +174,36 @@ At most 4,096 fragments of a frame are written. The fragments after the
 4,096th (counting valid and invalid entries) are dropped, and ``fragment_limit``
 is set in ``STATUS``.
 
-A scatter runs, for the overrun rule below, until the decoder has passed
-every slot and every bank write has retired. A map with F fragments in S slots
-that carry fragments finishes within 2,048 + F - S cycles, plus about 55
-cycles of pipeline and of the decoder's waits for the input page, plus up to
-256 cycles of egress port use per bank. That is under 10,000 cycles for every
-map that fits the fragment table. In a simulation of release 1.5 with slots
-evenly spaced over the frame (run f1, probe), a single fragment in slot 0 was
-written in cycle 17 of the scatter, and one in slot 2,047 in cycle 2,101.
-``LAST_SCATTER`` counts only to the last bank write, which can come long
-before the end. With eight 1-bit fragments in each of slots 0 to 511, for
-example, a simulation of release 1.4 read 4,119, and an early sync up to cycle
-5,807 of the scatter still set ``overrun``.
+Count the cycles of a scatter from the one in which its ``ing_sync`` is high, as
+cycle 0. A scatter runs, for the overrun rule below, until the decoder has
+passed every slot and every bank write has retired, and an ``ing_sync`` in any
+cycle up to and including its last cycle sets ``overrun``. A map with F
+fragments in the S slots that carry fragments finishes by cycle
+2,048 + F - S + 16 + P + E + T, where:
+
+* 2,048 + F - S covers the slots and fragments, one cycle for each slot and
+  one more for each fragment after the first of a slot.
+* 16 is the latency of the pipeline, so that a fragment of slot 0 is written
+  in cycle 17 when nothing holds the scatter.
+* P is the number of input words written during the walk, one for every 8
+  slots of the new frame and at most 256. Each write holds the decoder for one
+  cycle.
+* E is the number of egress reads during the scatter, one for every 16 slots
+  and at most 128. Each read holds every bank engine for one cycle.
+* T is the number of table accesses and clear steps that take a table memory
+  from the decoder or the fragment stage (see Requests that meet).
+
+Without table accesses a scatter therefore ends by cycle 2,448 + F - S, which
+is 6,032 for the worst map that fits the fragment table (4,096 fragments in 512
+slots). A table clear has 2,048 steps, and since each table access over the
+ring takes a message of at least 4 ``clk_ring`` cycles, at most 544 of them
+meet a scatter of 10,000 cycles. Every map that fits the fragment table
+therefore finishes within 10,000 cycles.
+
+``LAST_SCATTER`` reads the cycle of the last bank write, which can come long
+before the end. With eight 1-bit fragments in each of slots 0 to 511, and no
+input slot after the sync slot and no table access during the scatter, it reads
+4,112, and an ``ing_sync`` up to cycle 5,590 still sets ``overrun``.
 
 Scatter enable
 ^^^^^^^^^^^^^^
@@ -496,7 +514,6 @@ Address map
      - ``LAST_SCATTER``
      - cycles from the sync that started the last finished scatter to its last
        bank write, or to the end of the decoder's walk if it wrote no bank
-       (2,090 cycles with evenly spaced slots in run f1's probe)
    * - 16'h2006
      - ``IDLE_CODE``
      - bits 7:0 the idle code (read and write, 8'hFF after a core reset),

@@ -116,13 +116,17 @@ entry 0. The datapath carries any run of 1 to 8 bits, although only widths of
 The scatter time follows from these rates. Each slot costs one cycle, or one
 cycle for each fragment where it has more than one. With F fragments in the S
 slots that carry any, the last fragment therefore leaves no later than cycle
-(2,048 - S) + F. The pipeline adds about 20 cycles (estimate), and the egress
-takes each bank's ports from the engine for at most 256 cycles a frame.
+(2,048 - S) + F. The pipeline from the sync through the slot read and the
+fragment lookup to the bank write adds 16 cycles. Each input word written
+during the walk holds the decoder for one cycle (one word per 8 slots, so at
+most 256 a frame), and each egress read holds the bank engines for one cycle
+(one per 16 slots, at most 128 a frame). Each table access that takes a table
+memory from its owner adds one cycle more.
 
 The worst map that fits the fragment table has 1,536 empty slots followed by
 512 slots of eight 1-bit fragments, all aimed at bank 0:
 
-.. list-table:: Worst-case scatter time
+.. list-table:: Worst-case scatter time, without table accesses
    :header-rows: 1
    :widths: 60 20
 
@@ -130,16 +134,21 @@ The worst map that fits the fragment table has 1,536 empty slots followed by
      - Cycles
    * - 2,048 + F - S with F = 4,096 and S = 512
      - 5,632
-   * - Pipeline (estimate)
-     - about 20
-   * - Egress reads and clears of bank 0
+   * - Pipeline
+     - 16
+   * - Input words written during the walk
      - 256
+   * - Egress reads
+     - 128
    * - Total, against the specification's bound of 10,000
-     - about 5,910
+     - 6,032
+
+A table clear adds at most its 2,048 steps, and the ring carries at most 544
+table accesses in 10,000 cycles, so the bound holds with both.
 
 Each bank receives at most one write a cycle and retires one a cycle, so its
 queue only has to absorb the cycles that the egress takes. A full queue stalls
-the dispatcher only for cycles that are already counted as steals, and the
+the dispatcher only for cycles that are already counted as egress reads, and the
 bound therefore holds at every queue depth from 48 to 80.
 
 Banks

@@ -1188,6 +1188,42 @@ into ``bridge_req``, ``bridge_state``, ``outcome``, ``read_data``,
 ``ring_out_data`` and ``settled``. Flops with no reset are not judged by the
 rule, and the check lists the 19 of them that read sources of two resets.
 
+Scatter time
+^^^^^^^^^^^^
+
+``make scatter-bound`` holds the RTL to the scatter bound of the interface
+(Scatter): a scatter ends by cycle 2,048 + F - S + 16 + P + E + T. Its bench
+(``tests/scatter_bound``) writes each map straight into the table macros,
+forces ``scatter_enable``, and sends two frames in one slot timing, so that the
+first is scattered during the second. It counts the cycles that actually held
+the scatter: input words written while the decoder asked for the page, egress
+reads while a bank queue held an entry, and table stalls while the decoder or
+the fragment stage had work. The scatter's end is the later of its last bank
+write and the last cycle in which a sync would set ``overrun``, read from the
+frame control's state. A case fails if the end lies more than 16 cycles
+beyond 2,048 + F - S and the counted cycles, if ``LAST_SCATTER`` differs from
+the cycle of the last bank write, or if more than 256 words or 128 reads are
+counted.
+
+The 13 maps are one 8-bit fragment in every slot, the worst map (eight 1-bit
+fragments in each of the last 512 slots, aimed at bank 0), its mirror with
+those slots first, bursts of 8 and of 16 such full slots, two 4-bit fragments
+in every slot, a mix of full, single-fragment and empty slots, one full slot in
+every 8, four 2-bit fragments in each of the last 1,024 slots, random masks in
+the last 600 slots, one 8-bit fragment in every slot with every other entry
+invalid and the rest aimed at one output word, random masks in about three
+slots of four, and one and two fragments in turn. The 7 timings put the slots
+of each frame at its end (only the sync slot falls in the scatter), evenly
+spaced, back to back from the sync, in bursts of 8, 2 cycles apart from cycle
+3,000, and twice at random, the second with table stalls forced on the stall
+nets in about one cycle of 30. Each of three seeds runs the 91 cases. ``make
+scatter-bound-bad`` judges the same cases against a pipeline of 15 cycles and
+must fail on the single-fragment map.
+
+The bench tests the bound on these cases and does not prove it for every map
+and timing. Its table stalls are forced on the nets, not made by ring
+messages, and it does not check the octets, which the testbench does.
+
 Results
 ^^^^^^^
 
@@ -1218,6 +1254,14 @@ testbench patch, where the commit is given.
      - "PASS no reset-domain crossing outside a synchronizer's first stage
        in 7475 flop bits", and "FAIL 6 flop pairs cross from one
        asynchronous reset to another" on release 1.4's RTL
+   * - ``make scatter-bound``, ``make scatter-bound-bad`` (185827f)
+     - "scatter-bound: every case within the bound", 273 cases. The most
+       cycles beyond 2,048 + F - S and the counted cycles were 16, reached
+       wherever nothing held the scatter (for example one fragment in every
+       slot and the slots at the frame's end, ``LAST_SCATTER`` 2,064). The
+       longest scatter was the worst map with slots back to back, 5,884. The
+       bad input failed with "FAIL map 0 timing 0: 16 cycles beyond 2,048 + F
+       - S and the counted waits, limit 15"
    * - ``make endpoints-bad`` (d4d9dd1)
      - "FAIL no unconstrained endpoint (1: q)" on the bad input, after the
        good input passed
