@@ -504,3 +504,12 @@ estimated from placement.
      - 0
      - 0
      - 862,116 cells (59.4%)
+   * - s1 scatter time bound (``runs/s1_scatter_bound.rst``)
+     - 185827f, and the CI run of dbc508a
+     - RTL simulation of 273 scatters: every one within 2,048 + F - S + 16 plus its counted waits, 16 reached; longest 5,884
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -287,6 +287,12 @@ Closed for release 1.5, from candidate f1d unless named:
   `LAST_FRAGMENTS`, the idle code at an ignored sync, the ring's figures
   and the reset timing that verification needs, several of them from a
   probe simulation of the patched RTL (`runs/f1_reset_faults.rst`).
+- The interface (Scatter) gives the scatter time as a bound whose terms add
+  up: 2,048 + F - S + 16 + P + E + T, with the pipeline, the input words
+  written, the egress reads and the table accesses named. It is 6,032 for the
+  worst map without table accesses. `make scatter-bound` tests it on 273
+  cases (185827f, `runs/s1_scatter_bound.rst`), and the figures quoted from
+  earlier simulations are gone.
 
 Open:
 
